@@ -1,0 +1,212 @@
+.. ============================================================================
+.. interface.rst  SLTX ports and registers
+.. ============================================================================
+
+=============================
+SLTX Interface Specification
+=============================
+
+1 Ports
+=======
+
+SLTX has three streaming channels in the ``clk`` domain, an APB slave in the
+``pclk`` domain, and clock, reset and test pins. The ports are listed below.
+Every input goes straight to a flop or to that flop's enable, and every
+output comes straight from a flop, except the scan outputs in shift.
+
++-------------------+-----+--------+-------+---------------------------------------+
+| Port              | Dir | Width  | Clock | Function                              |
++===================+=====+========+=======+=======================================+
+| ``desc_valid``    | in  | 1      | clk   | descriptor beat offered               |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``desc_ready``    | out | 1      | clk   | descriptor beat accepted              |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``desc_last``     | in  | 1      | clk   | last beat of a descriptor             |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``desc_data``     | in  | 64     | clk   | header or PSFCH entries               |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``bits_valid``    | in  | 1      | clk   | coded-bit beat offered                |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``bits_ready``    | out | 1      | clk   | coded-bit beat accepted               |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``bits_last``     | in  | 1      | clk   | last beat of a slot's coded bits      |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``bits_data``     | in  | 64     | clk   | coded bits, bit 0 first               |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``fe_valid``      | out | 1      | clk   | output beat offered                   |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``fe_ready``      | in  | 1      | clk   | output beat accepted                  |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``fe_data``       | out | 128    | clk   | four samples, sample 0 in bits 31:0,  |
+|                   |     |        |       | I low and Q high                      |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``fe_sop``        | out | 1      | clk   | first beat of a symbol                |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``fe_symbol``     | out | 4      | clk   | symbol number in the slot             |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``psel``          | in  | 1      | pclk  | APB select                            |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``penable``       | in  | 1      | pclk  | APB access phase                      |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``pwrite``        | in  | 1      | pclk  | APB write                             |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``paddr``         | in  | 12     | pclk  | byte address                          |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``pwdata``        | in  | 32     | pclk  | write data                            |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``prdata``        | out | 32     | pclk  | read data                             |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``pready``        | out | 1      | pclk  | access completes; low only in reset   |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``pslverr``       | out | 1      | pclk  | access error                          |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``irq``           | out | 1      | pclk  | interrupt, active high                |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``clk``           | in  | 1      |       | core clock, 904 ps                    |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``rst_n``         | in  | 1      |       | core reset, active low, asynchronous  |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``pclk``          | in  | 1      |       | APB clock, 4 ns                       |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``presetn``       | in  | 1      |       | APB reset, active low, asynchronous   |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``test_mode``     | in  | 1      | clk   | test mode, static                     |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``scan_en``       | in  | 1      | clk   | scan shift enable                     |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``scan_in``       | in  | 6      | clk   | scan chain inputs                     |
++-------------------+-----+--------+-------+---------------------------------------+
+| ``scan_out``      | out | 6      | clk   | scan chain outputs, 0 in the RTL      |
++-------------------+-----+--------+-------+---------------------------------------+
+
+1.1 Channel rules
+-----------------
+
+A beat is transferred on a rising edge of ``clk`` at which both valid and
+ready are high. The sender keeps a beat and its valid stable until it is
+transferred. The block's ready outputs may fall without a transfer. The two
+encoder channels are independent: the encoder offers the header of a slot
+without waiting for coded bits to be accepted, and the block completes a
+slot whether the encoder sends the whole descriptor before the coded bits or
+interleaves them. No channel transfers a beat in a cycle in which the logic
+behind it is in reset.
+
+1.2 Output timing
+-----------------
+
+A symbol's beats follow each other without gaps while ``fe_ready`` is high.
+``fe_valid`` can be low between symbols, when the next symbol's transform has
+not ended.
+
+2 Resets
+========
+
+``rst_n`` and ``presetn`` are asynchronous and each is synchronized into its
+own domain. The outcome of each reset alone, and the minimum lengths, are
+given in the SLTX Sidelink Transmit Chain Specification, section 9.2. The
+minimum lengths are restated here because a testbench needs them.
+
++-------------+--------------------------------------------------------------+
+| Reset       | Minimum length                                               |
++=============+==============================================================+
+| ``rst_n``   | 16 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer |
++-------------+--------------------------------------------------------------+
+| ``presetn`` | 4 ``pclk`` cycles and 16 ``clk`` cycles, whichever is longer |
++-------------+--------------------------------------------------------------+
+
+3 Registers
+===========
+
+The registers are 32 bits wide at word-aligned byte addresses. Every access
+completes with ``pready`` high in its access phase, without wait states. An
+access to an address that is not listed, or with ``paddr[1:0]`` not zero,
+completes with ``pslverr`` high, reads 0 and changes nothing. A write to a
+read-only register completes with ``pslverr`` high and changes nothing. The
+registers are listed below.
+
++--------+----------------+--------+-------------+-----------------------------+
+| Offset | Name           | Access | Reset       | Fields                      |
++========+================+========+=============+=============================+
+| 0x000  | ID             | RO     | 0x534C5458  | block identity              |
++--------+----------------+--------+-------------+-----------------------------+
+| 0x004  | CARRIER        | RW     | 0x00000A85  | [7:0] N_PRB (133),          |
+|        |                |        |             | [14:8] SUBCH_SIZE (10)      |
++--------+----------------+--------+-------------+-----------------------------+
+| 0x008  | PSCCH_ID       | RW     | 0x00000000  | [15:0] PSCCH DMRS N_ID      |
++--------+----------------+--------+-------------+-----------------------------+
+| 0x00C  | OUTPUT         | RW     | 0x00000005  | [4:0] OUT_SHIFT             |
++--------+----------------+--------+-------------+-----------------------------+
+| 0x010  | COMMIT         | RW     | 0x00000000  | write bit 0 = 1: commit;    |
+|        |                |        |             | read [0] SEND_PENDING       |
++--------+----------------+--------+-------------+-----------------------------+
+| 0x014  | STATUS         | RO     | 0x00000001  | [0] CORE_RESET, [1]         |
+|        |                |        |             | CORE_BUSY, [2] CONFIG_VALID |
++--------+----------------+--------+-------------+-----------------------------+
+| 0x018  | IRQ_STATUS     | RW1C   | 0x00000000  | [0] SLOT_DONE, [1]          |
+|        |                |        |             | DESC_ERROR, [2] BITS_ERROR  |
++--------+----------------+--------+-------------+-----------------------------+
+| 0x01C  | IRQ_ENABLE     | RW     | 0x00000000  | same bits as IRQ_STATUS     |
++--------+----------------+--------+-------------+-----------------------------+
+| 0x020  | SLOT_COUNT     | RO     | 0x00000000  | [15:0] slots sent           |
++--------+----------------+--------+-------------+-----------------------------+
+| 0x024  | ERROR_COUNT    | RO     | 0x00000000  | [15:0] descriptor errors,   |
+|        |                |        |             | [31:16] coded-bit errors    |
++--------+----------------+--------+-------------+-----------------------------+
+
+Unlisted bits read 0 and ignore writes.
+
+3.1 Register behaviour
+----------------------
+
+A write of COMMIT with bit 0 set copies CARRIER, PSCCH_ID and OUTPUT into
+the committed set and marks it for sending. SEND_PENDING reads 1 from that
+write until the core has acknowledged a transfer that started after it. The
+core's snapshot is therefore the committed set of the last commit, or the
+defaults after an APB reset, and never a mixture of register writes.
+
+STATUS bit CORE_RESET reads 1 while the core's reset pin is asserted, through
+a synchronizer in the ``pclk`` domain. CORE_BUSY is 1 while a slot is in
+flight, and CONFIG_VALID is 1 once the core holds a snapshot. Both come with
+the latest status transfer. SLOT_COUNT and ERROR_COUNT show the core's
+counters from the latest status transfer. The counters wrap, and a core
+reset clears them.
+
+An IRQ_STATUS bit is set when a status transfer shows its counter changed,
+except for the first transfer after a core reset, which only loads the new
+values. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
+
+3.2 Requests that meet
+----------------------
+
+The outcome, wherever two requests can meet on one register or resource, is
+listed below.
+
++---------------------------------------------+------------------------------+
+| Case                                        | Outcome                      |
++=============================================+==============================+
+| W1C write of IRQ_STATUS in the same ``pclk``| The event wins and the bit   |
+| cycle as an event that sets the same bit    | stays set                    |
++---------------------------------------------+------------------------------+
+| COMMIT while a transfer is in flight        | The new committed set is     |
+|                                             | sent when the transfer ends  |
++---------------------------------------------+------------------------------+
+| Several COMMITs while a transfer is in      | One transfer follows, with   |
+| flight                                      | the last committed set       |
++---------------------------------------------+------------------------------+
+| Register write while a transfer is in       | The transfer is unchanged;   |
+| flight                                      | the write waits for a commit |
++---------------------------------------------+------------------------------+
+| Core reset during a transfer                | The committed set is sent    |
+|                                             | again after the reset        |
++---------------------------------------------+------------------------------+
+| APB reset during a transfer                 | The transfer is abandoned;   |
+|                                             | the defaults are sent        |
++---------------------------------------------+------------------------------+
+| Commit while the core takes a slot header   | The slot takes the snapshot  |
+|                                             | that the core held at that   |
+|                                             | edge; the new one applies    |
+|                                             | from the next slot           |
++---------------------------------------------+------------------------------+
+| Mapper, transform and readout on one bank   | Cannot occur: each buffer    |
+|                                             | has one owner at a time      |
++---------------------------------------------+------------------------------+

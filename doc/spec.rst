@@ -1,0 +1,617 @@
+.. ============================================================================
+.. spec.rst  SLTX sidelink transmit chain specification
+.. ============================================================================
+
+==========================================
+SLTX Sidelink Transmit Chain Specification
+==========================================
+
+1 Design
+========
+
+SLTX is the NR V2X sidelink transmit chain of the handset modem. It takes a
+slot descriptor and scrambled coded bits from the encoder, modulates the bits,
+maps PSCCH, PSSCH, their DMRS and PSFCH onto a 2,048-bin grid held in eight
+SRAMs, runs a 2,048-point IFFT in place on the grid, and sends each symbol
+with its cyclic prefix to the digital front end at four samples a cycle. The
+slot's first symbol and the first PSFCH symbol are AGC symbols, which repeat
+the samples of the following symbol with their own prefix. Guard symbols are
+sent as zeros.
+
+The block is one flat level named ``sltx`` on ASAP7 with the metal stack cut
+to M1 to M7. The core clock ``clk`` runs at 1,105.92 MHz (904 ps), 18 times
+the 61.44 Msps sample rate. The APB registers run on their own clock
+``pclk`` at 250 MHz, asynchronous to ``clk``. The ports and registers are
+given in the SLTX Interface Specification. 3GPP TS 38.211, clauses 5 and 8,
+is the reference for the physical channels. Where this specification departs
+from it, the departure is stated.
+
+2 Slot structure
+================
+
+A slot has 14 symbols, numbered 0 to 13. The slot type is set by the
+descriptor's PSFCH flag. The symbol roles are listed below, where L is the
+last data symbol (9 in a PSFCH slot, 12 otherwise).
+
++-------------+------------------------------+------------------------------+
+| Symbol      | Slot without PSFCH           | Slot with PSFCH              |
++=============+==============================+==============================+
+| 0           | AGC copy of symbol 1         | AGC copy of symbol 1         |
++-------------+------------------------------+------------------------------+
+| 1 to L      | PSCCH, PSSCH and DMRS        | PSCCH, PSSCH and DMRS        |
++-------------+------------------------------+------------------------------+
+| 10          | (data, L = 12)               | guard                        |
++-------------+------------------------------+------------------------------+
+| 11          | (data, L = 12)               | AGC copy of symbol 12        |
++-------------+------------------------------+------------------------------+
+| 12          | (data, L = 12)               | PSFCH                        |
++-------------+------------------------------+------------------------------+
+| 13          | guard                        | guard                        |
++-------------+------------------------------+------------------------------+
+
+Data symbols and the PSFCH symbol are transformed. AGC copies and guard
+symbols have no grid buffer of their own. Symbol 0 has a cyclic prefix of 176
+samples and every other symbol one of 144 samples, so a slot is
+(2048 + 176) + 13 x (2048 + 144) = 30,720 samples.
+
+3 Intake
+========
+
+3.1 Descriptor
+--------------
+
+A descriptor is one header beat followed by ceil(P / 2) PSFCH entry beats,
+where P is the number of PSFCH entries (0 to 16). ``desc_last`` is high on
+the last beat. The header fields are listed below.
+
++---------+------------------+------------------------------------------------+
+| Bits    | Field            | Meaning and valid range                        |
++=========+==================+================================================+
+| 4:0     | ``slot``         | slot number n_s in the frame, 0 to 19          |
++---------+------------------+------------------------------------------------+
+| 9:5     | ``subch_start``  | first subchannel of the allocation             |
++---------+------------------+------------------------------------------------+
+| 14:10   | ``subch_count``  | number of subchannels, at least 1; the         |
+|         |                  | allocation ends at or below the carrier's      |
+|         |                  | floor(N_PRB / SUBCH_SIZE) subchannels          |
++---------+------------------+------------------------------------------------+
+| 17:15   | ``pscch_prbs``   | PSCCH width: 0 = 10, 1 = 12, 2 = 15, 3 = 20,   |
+|         |                  | 4 = 25 PRBs, at most SUBCH_SIZE; 5 to 7 invalid|
++---------+------------------+------------------------------------------------+
+| 18      | ``pscch_3sym``   | PSCCH in symbols 1 to 3 (1) or 1 to 2 (0)      |
++---------+------------------+------------------------------------------------+
+| 32:19   | ``dmrs_mask``    | bit l set: symbol l carries PSSCH DMRS; only   |
+|         |                  | bits 1 to L may be set                         |
++---------+------------------+------------------------------------------------+
+| 34:33   | ``mod_order``    | PSSCH modulation: 0 QPSK, 1 16QAM, 2 64QAM,    |
+|         |                  | 3 256QAM (Qm = 2, 4, 6, 8)                     |
++---------+------------------+------------------------------------------------+
+| 35      | ``psfch``        | PSFCH slot                                     |
++---------+------------------+------------------------------------------------+
+| 40:36   | ``psfch_count``  | P, 0 to 16; 0 when ``psfch`` is 0              |
++---------+------------------+------------------------------------------------+
+| 56:41   | ``pssch_id``     | PSSCH DMRS scrambling identity N_ID            |
++---------+------------------+------------------------------------------------+
+| 63:57   | reserved         | ignored                                        |
++---------+------------------+------------------------------------------------+
+
+PSFCH entry 2i is in bits 31:0 of entry beat i, and entry 2i + 1 in bits
+63:32. An odd P leaves the upper half of the last beat unused. The entry
+fields are listed below.
+
++---------+------------------+------------------------------------------------+
+| Bits    | Field            | Meaning and valid range                        |
++=========+==================+================================================+
+| 7:0     | ``prb``          | carrier PRB, below N_PRB, strictly ascending   |
+|         |                  | from entry to entry                            |
++---------+------------------+------------------------------------------------+
+| 12:8    | ``group``        | sequence group u, 0 to 29                      |
++---------+------------------+------------------------------------------------+
+| 16:13   | ``shift``        | initial cyclic shift m0, 0 to 11               |
++---------+------------------+------------------------------------------------+
+| 17      | ``ack``          | HARQ bit: 1 ACK, 0 NACK                        |
++---------+------------------+------------------------------------------------+
+| 31:18   | reserved         | ignored                                        |
++---------+------------------+------------------------------------------------+
+
+The carrier configuration (N_PRB, SUBCH_SIZE, the PSCCH scrambling identity
+and OUT_SHIFT) comes from the configuration snapshot that the core holds when
+it takes a slot's header (section 9). N_PRB must lie from 1 to 133 and
+SUBCH_SIZE must be 10, 12, 15, 20, 25, 50, 75 or 100, or the slot is
+malformed.
+
+3.2 Coded bits
+--------------
+
+The coded bits of a slot are sent symbol by symbol, for symbols 1 to L in
+order. Each symbol's bits start on a new beat, bit 0 of ``bits_data`` first,
+and the unused upper bits of its last beat are ignored. ``bits_last`` is high
+on the last beat of the slot. Symbol l needs
+
+    B(l) = 2 x (PSCCH data REs of l) + Qm x (PSSCH data REs of l)
+
+bits and ceil(B(l) / 64) beats, with the REs counted as in section 4. The
+bits of one RE are consecutive, and the first of them is b(0) of section 5.
+
+3.3 Intake rule
+---------------
+
+A symbol's data enters the block only while that symbol is mapped, so that
+the latency of section 8 counts from the data's arrival:
+
+- a coded-bit beat is accepted only once the mapper has started the symbol
+  that the beat belongs to, and the intake holds at most two beats ahead of
+  the mapper, both of the symbol being mapped;
+- the header of a slot is accepted once the mapper has finished the previous
+  slot's last transformed symbol, or at once when no slot is open;
+- PSFCH entry beats are accepted once the mapper has started symbol 12. To
+  avoid a deadlock with an encoder that offers coded bits only after its
+  whole descriptor has been accepted, the entry beats are also accepted, into
+  a 16-entry store, in any cycle in which the mapper waits for a coded-bit
+  beat, ``bits_valid`` is low and an entry beat is offered. The latency of
+  symbol 12 then counts from that earlier acceptance.
+
+The two channels are independent. The encoder must not hold back the header
+of a slot until coded bits are accepted, because the header is needed before
+any of the slot's bits.
+
+3.4 Errors
+----------
+
+Errors are counted, raise an interrupt (Interface Specification, section 4),
+and never stop the block. The outcomes are listed below.
+
++-------------------------------------+---------------------------------------+
+| Case                                | Outcome                               |
++=====================================+=======================================+
+| Header field out of range, or an    | Malformed slot. Its descriptor beats  |
+| invalid carrier configuration       | up to ``desc_last`` are taken at once,|
+|                                     | its coded bits up to ``bits_last``    |
+|                                     | are discarded, and the slot is sent   |
+|                                     | as 14 guard symbols (symbol 0 with    |
+|                                     | 176 samples of prefix). One           |
+|                                     | descriptor error.                     |
++-------------------------------------+---------------------------------------+
+| ``desc_last`` on the header when    | Missing entries are not mapped. One   |
+| entries are due, or on an entry     | descriptor error.                     |
+| beat before the last                |                                       |
++-------------------------------------+---------------------------------------+
+| ``desc_last`` low on the last       | Following beats are discarded up to   |
+| expected beat                       | and including the next ``desc_last``. |
+|                                     | One descriptor error.                 |
++-------------------------------------+---------------------------------------+
+| PSFCH entry out of range, or its    | The entry is not mapped. One          |
+| PRB not above the previous entry's  | descriptor error for each such entry. |
++-------------------------------------+---------------------------------------+
+| ``bits_last`` before the slot's     | The slot's remaining data REs are     |
+| last expected beat                  | zero. One coded-bit error.            |
++-------------------------------------+---------------------------------------+
+| ``bits_last`` low on the slot's     | Following beats are discarded up to   |
+| last expected beat                  | and including the next ``bits_last``. |
+|                                     | One coded-bit error.                  |
++-------------------------------------+---------------------------------------+
+
+Back-pressure from the front end stalls the readout, then the transform and
+the mapper, then the intake. Nothing is lost. Starvation of coded bits stalls
+the mapper in mid-symbol. The front end then sees ``fe_valid`` low between
+symbols, and the slot completes when the bits arrive.
+
+4 Resource mapping
+==================
+
+The carrier has N_PRB PRBs, subcarriers k = 0 to 12 N_PRB - 1, PRB p = k div
+12 and subcarrier index c = k mod 12. The allocation holds PRBs
+subch_start x SUBCH_SIZE up to (subch_start + subch_count) x SUBCH_SIZE - 1.
+The PSCCH region is symbols 1 to 2 (or 1 to 3) and the first ``pscch_prbs``
+PRBs of the allocation. The RE types of a data symbol l are listed below, the
+first matching row applying.
+
++-----------------------------------------+--------------------+-------------+
+| Condition                               | RE type            | Coded bits  |
++=========================================+====================+=============+
+| p outside the allocation                | zero               | 0           |
++-----------------------------------------+--------------------+-------------+
+| PSCCH region, c = 1, 5 or 9             | PSCCH DMRS         | 0           |
++-----------------------------------------+--------------------+-------------+
+| PSCCH region, other c                   | PSCCH data, QPSK   | 2           |
++-----------------------------------------+--------------------+-------------+
+| bit l of ``dmrs_mask`` set, c even      | PSSCH DMRS         | 0           |
++-----------------------------------------+--------------------+-------------+
+| otherwise                               | PSSCH data         | Qm          |
++-----------------------------------------+--------------------+-------------+
+
+In the PSFCH symbol, entry e fills the 12 subcarriers of PRB ``prb`` with its
+sequence (section 6.2), and every other subcarrier is zero. Coded bits are
+taken in ascending k, so the RE order of a symbol is the order of its
+subcarriers. SCI-2 has no separate mapping; the encoder places it among the
+PSSCH coded bits.
+
+4.1 Grid bins
+-------------
+
+Subcarrier k is placed in bin (k - 6 N_PRB) mod 2048. The mapper writes four
+bins a cycle, in groups aligned to a multiple of four bins, from the group of
+the lowest subcarrier upwards, wrapping from bin 2047 to bin 0. For an odd
+N_PRB the first and last groups hold two bins outside the carrier, which are
+written as zero. A symbol therefore writes the words 1024 - H to 1023 and 0
+to H - 1 of its buffer, where H = 3 N_PRB for an even N_PRB and 3 N_PRB + 1
+for an odd one, in 3 N_PRB or 3 N_PRB + 1 cycles (at most 400). Other words
+are not written, and the transform reads them as zero.
+
+5 Modulation
+============
+
+Modulation follows TS 38.211 clause 5.1 for QPSK, 16QAM, 64QAM and 256QAM.
+Each axis takes the odd amplitude level a given there (for example
+(1 - 2 b(0))(8 - (1 - 2 b(2))(4 - (1 - 2 b(4))(2 - (1 - 2 b(6))))) on I for
+256QAM) and maps it to the integer round(a x 4096 / sqrt(K)), with K = 2, 10,
+42 or 170 and rounding half away from zero. The resulting magnitudes are
+listed below.
+
++---------+------------------------------------------------------------------+
+| Order   | Axis magnitudes for levels 1, 3, 5, ... 15                       |
++=========+==================================================================+
+| QPSK    | 2896                                                             |
++---------+------------------------------------------------------------------+
+| 16QAM   | 1295, 3886                                                       |
++---------+------------------------------------------------------------------+
+| 64QAM   | 632, 1896, 3160, 4424                                            |
++---------+------------------------------------------------------------------+
+| 256QAM  | 314, 942, 1571, 2199, 2827, 3456, 4084, 4712                     |
++---------+------------------------------------------------------------------+
+
+The modulator handles four REs a cycle, with up to 32 coded bits. Grid
+samples are 16-bit two's complement, I in bits 15:0 and Q in bits 31:16 of a
+bin. The largest magnitude that the mapper writes on either axis is 4712.
+
+6 Sequences
+===========
+
+6.1 DMRS
+--------
+
+Both DMRS use the length-31 Gold sequence c(n) of TS 38.211 clause 5.2.1,
+with N_C = 1600, and QPSK values r(m) = ((1 - 2 c(2m)) + j (1 - 2 c(2m + 1)))
+x 2896 on the grid scale. The generator of symbol l starts from
+
+    c_init = (2^17 x (14 n_s + l + 1) x (2 N_ID + 1) + 2 N_ID) mod 2^31
+
+with N_ID the PSCCH scrambling identity (register PSCCH_ID) for PSCCH DMRS
+and ``pssch_id`` for PSSCH DMRS. The index m counts from PRB 0 of the
+carrier, whether or not a PRB is allocated: m = 3 p + i for PSCCH DMRS at
+c = 1 + 4 i, and m = 6 p + i for PSSCH DMRS at c = 2 i. Counting from carrier
+PRB 0 for both, with no amplitude boost, is this block's convention.
+
+6.2 PSFCH
+---------
+
+An entry with group u, initial shift m0 and HARQ bit h sends the length-12
+low-PAPR sequence of TS 38.211 clause 5.2.2.2, with phi(n) from Table
+5.2.2.2-2 and the cyclic shift cs = (m0 + 6 h) mod 12 (NACK 0, ACK 6, as
+TS 38.213 Table 16.3-1 gives for HARQ-ACK alone). Subcarrier n of the PRB
+takes the phase index t(n) = (3 phi(n) + 2 cs n) mod 24 and the value
+(round(4096 cos(pi t / 12)), round(4096 sin(pi t / 12))), rounded half away
+from zero.
+
+7 Grid and transform
+====================
+
+7.1 Buffers and banks
+---------------------
+
+The grid is two buffers, A and B, of four banks each, one ``fakeram_256x64``
+a bank. Word w (0 to 1023) of a buffer holds bins 2w (bits 31:0) and 2w + 1
+(bits 63:32). With w written in base 4 as digits d4 d3 d2 d1 d0, the word
+lies in bank (d0 + d1 + d2 + d3 + d4) mod 4 at row w >> 2. Every access
+pattern of the design then meets four different banks (section 7.3).
+
+A buffer passes from the mapper to the transform to the readout and back.
+Each buffer carries its own context: the slot's configuration snapshot, the
+symbol number and the block exponent. AGC copies and guard symbols are
+entries of the mapper-to-readout queue, with the same context and no buffer.
+The readout holds the buffer of symbol 1, and in a PSFCH slot that of symbol
+12, for two symbols. The mapper starts a symbol that needs a buffer only when
+a buffer is free and the transform is idle or within 420 cycles of its last
+read of the symbol before.
+
+7.2 Transform
+-------------
+
+The IFFT is decimation in frequency on samples X[0..2047] at positions
+pos = 2w + half. Passes 1 to 5 are radix 4 with spans s = 512, 128, 32, 8
+and 2 samples, and pass 6 is radix 2 with span 1. For a radix-4 group of
+size M = 4s starting at G and n = 0 to s - 1, with x_i = X[G + n + i s]:
+
+    y0 = x0 + x1 + x2 + x3
+    y1 = (x0 + j x1 - x2 - j x3) W(n)
+    y2 = (x0 - x1 + x2 - x3) W(2n)
+    y3 = (x0 - j x1 - x2 + j x3) W(3n)
+
+with W(t) = exp(+j 2 pi t / M), and y_i is written back to X[G + n + i s].
+Pass 6 writes x0 + x1 and x0 - x1 back to positions 2w and 2w + 1. Output
+sample k = k0 + 4 k1 + 16 k2 + 64 k3 + 256 k4 + 1024 k5 then lies at position
+512 k0 + 128 k1 + 32 k2 + 8 k3 + 2 k4 + k5.
+
+Twiddles come from TW(tau) = (round(16384 cos(2 pi tau / 2048)),
+round(16384 sin(2 pi tau / 2048))), rounded half away from zero, with
+tau = t x 2048 / M mod 2048. They are read from an octant table. y0 takes no
+twiddle.
+
+7.3 Access order
+----------------
+
+The transform alternates a read cycle, in which each of the four banks of one
+buffer delivers a word, with a write cycle, in which the results return to
+the same words. Pass q works on digit D = 5 - q of the word index (D = 0 for
+passes 5 and 6). In read cycle c (0 to 255) of a pass, the four words are
+base(c) + i 4^D for i = 0 to 3, where base(c) has digit D = 0 and takes the
+base-4 digits of c, lowest first, in its other four digit positions, lowest
+first. The four words of a read cycle differ in one digit, so they lie in
+four banks.
+
+A pass takes 512 cycles. The next pass starts one read/write pair after the
+last read of the pass before, and the first pass of the next symbol reads the
+other buffer right after the last read of the current symbol. The read to
+write latency of the loop is L = 15 cycles, odd so that every write falls in
+a write cycle. The first read of pass q + 1 that needs a write of pass q
+comes at least 115 cycles after that write.
+
+7.4 Block floating point
+------------------------
+
+Stored samples are 16-bit. The engine's internal width is ``SAMPLE_WIDTH``
+= W (16 to 20), with F = max(0, W - 18) fraction bits and a stored-magnitude
+bound B = min(W - 3, 15). Each pass works as follows:
+
+1. A stored value v enters as v x 2^F. The first pass reads words that the
+   mapper did not write (section 4.1) as zero.
+2. The butterfly sums are exact in W bits.
+3. Each twiddle product is rounded: I = (yI TWI - yQ TWQ + 2^13) >> 14 and
+   Q = (yI TWQ + yQ TWI + 2^13) >> 14, with arithmetic shifts. The result
+   needs W + 1 bits, because a component can grow by 4 sqrt(2) in a radix-4
+   pass.
+4. The result z is shifted right by S + F with rounding,
+   (z + 2^(S + F - 1)) >> (S + F), or kept as it is when S + F = 0, and
+   stored.
+
+The shift S of pass q comes from the samples that pass q reads. Let m be the
+bit length of the OR, over every stored component v that pass q - 1 wrote, of
+v XOR (v >>> 15). Then S = clamp(m + 3 - B, 0, 3) for a radix-4 pass and
+S = clamp(m + 2 - B, 0, 2) for pass 6. The first pass takes m = 13, the bit
+length of the mapper's largest magnitude. Every stored magnitude then stays
+below 2^B, so no stored sample wraps. The block exponent E is the sum of the
+six shifts, at most 17.
+
+8 Readout
+=========
+
+The readout takes the queue's entries in symbol order. For a data or PSFCH
+symbol and for an AGC copy it reads the buffer, and it releases the buffer
+after the symbol's last beat that reads it. A beat carries the samples k,
+k + 1, k + 2 and k + 3 (k a multiple of four), sample i in ``fe_data`` bits
+32i + 31 to 32i, I in the low half. The prefix beats carry k = 2048 - CP to
+2047 and the body beats k = 0 to 2047, so a symbol is CP / 4 + 512 beats
+(556 for symbol 0, 548 otherwise). ``fe_sop`` is high on a symbol's first
+beat and ``fe_symbol`` gives its number on every beat. A guard symbol is the
+same number of beats of zeros.
+
+Each sample v of a symbol with exponent E is scaled by d = E - OUT_SHIFT: by
+sat16(v x 2^d) for d >= 0 and by sat16((v + 2^(-d - 1)) >> -d) for d < 0,
+where sat16 clamps to -32768 to 32767.
+
+8.1 Latency and throughput
+--------------------------
+
+The latency of a transformed symbol runs from the clock edge that accepts
+the last port beat carrying its data (the coded-bit beat with its last RE,
+or for the PSFCH symbol the entry beat with its last entry) to the edge that
+accepts its first output beat. The first output beat of symbols 1 and 12 is
+the first beat of their AGC copies. A PSFCH symbol with no entries has no
+latency. With the front end always ready, the latency is at most 3,600
+cycles:
+
++---------------------------------------------------+--------------+
+| Step                                              | Cycles       |
++===================================================+==============+
+| Last RE through modulator and mapper into a bank  | 10           |
++---------------------------------------------------+--------------+
+| Wait for the transform (held by the intake rule)  | 0 to 417     |
++---------------------------------------------------+--------------+
+| Six passes                                        | 3,072        |
++---------------------------------------------------+--------------+
+| Bubbles at five pass hand-overs                   | 10           |
++---------------------------------------------------+--------------+
+| Loop latency L                                    | 15           |
++---------------------------------------------------+--------------+
+| Readout to the first beat                         | 10           |
++---------------------------------------------------+--------------+
+| Total, at most                                    | 3,534        |
++---------------------------------------------------+--------------+
+
+The symbol period is the spacing, in cycles, of the first output beats of
+consecutive transformed symbols of a slot, averaged over the slot, with the
+front end always ready and the encoder never stalling. It is 3,082 cycles
+(3,072 for the passes and 10 for the bubbles), against a goal of 3,100 and
+an air time of 39,456 cycles a symbol.
+
+9 Clocks, resets and modes
+==========================
+
+The clocks and modes are listed below.
+
++-----------+-------+----------+---------------------+------------------------+
+| Clock     | Port  | Period   | Uncertainty         | Mode                   |
+|           |       |          | setup / hold        |                        |
++===========+=======+==========+=====================+========================+
+| ``clk``   | clk   | 0.904 ns | 27 ps / 8 ps        | ``func``               |
++-----------+-------+----------+---------------------+------------------------+
+| ``pclk``  | pclk  | 4.0 ns   | 120 ps / 8 ps       | ``func``, asynchronous |
++-----------+-------+----------+---------------------+------------------------+
+| shift     | clk   | 10.0 ns  | 27 ps / 8 ps        | ``shift``              |
++-----------+-------+----------+---------------------+------------------------+
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
+and a test clock mux clocks the APB domain from ``clk``. Scan runs in six
+chains balanced to within one flop.
+
+Every flop uses a synchronous reset or none, because ASAP7 scan flops have no
+asynchronous reset. Each reset pin enters its domain through a two-stage
+synchronizer. In test mode the synchronized reset is bypassed by the pin.
+Clock gates switch off the transform, the mapper, the readout and each bank
+controller when idle, and every gate enable is ORed with its domain's reset
+so that a reset reaches every flop from any start state.
+
+9.1 Configuration snapshot
+--------------------------
+
+The APB registers are the source of the configuration. A write of the COMMIT
+register copies the configuration registers into a committed set. The
+committed set is sent to the core as one snapshot through a send register
+that is loaded for each transfer, so that later register writes never tear
+a transfer. The transfer is a four-phase request/acknowledge handshake with
+two-stage synchronizers each way. The send side raises its request only when
+it sees the acknowledge low, and the send register holds its value until the
+acknowledge returns. A commit made while a transfer is in flight is sent
+when that transfer ends, carrying the committed set of that time. The core
+takes the latest snapshot when it takes a slot's header, and the snapshot
+then travels with the slot. ``pready`` never waits on the core. Status and
+counters cross the other way by the same handshake, sent again whenever the
+previous transfer has ended.
+
+9.2 Resets
+----------
+
+The reset cases are listed below.
+
++-----------------------+-----------------------------------------------------+
+| Reset                 | Outcome                                             |
++=======================+=====================================================+
+| ``rst_n`` alone       | The core domain is cleared and every slot in flight |
+|                       | is dropped. ``desc_ready``, ``bits_ready`` and      |
+|                       | ``fe_valid`` are low in every cycle in which the    |
+|                       | core's synchronized reset is asserted, including    |
+|                       | the first. After the reset the core requests a      |
+|                       | snapshot and keeps ``desc_ready`` low until it      |
+|                       | arrives. The committed set is sent again.           |
+|                       | APB accesses complete, and STATUS reads the core as |
+|                       | in reset.                                           |
++-----------------------+-----------------------------------------------------+
+| ``presetn`` alone     | The registers and the committed set return to their |
+|                       | defaults, which are sent as a new snapshot. The     |
+|                       | core takes it at its next slot header. Slots        |
+|                       | already taken finish with their own snapshots.      |
+|                       | ``pready`` is low while the APB domain is in reset. |
++-----------------------+-----------------------------------------------------+
+| both                  | Both of the above.                                  |
++-----------------------+-----------------------------------------------------+
+
+A reset must be held for its minimum length, which covers the synchronizers,
+the clock gates and both handshakes: ``rst_n`` low for at least 16 ``clk``
+cycles and at least 4 ``pclk`` cycles, and ``presetn`` low for at least 4
+``pclk`` cycles and at least 16 ``clk`` cycles. Both clocks must run during a
+reset. The encoder shares ``rst_n``, or restarts both channels at a slot
+start after it. After ``test_mode`` falls both resets must be applied,
+because the handshake flops hold shift data.
+
+10 Implementation
+=================
+
+10.1 Units
+----------
+
+The units, in data-flow order, are listed below with the module that holds
+each.
+
++------------------+--------------------------+--------------------------------+
+| Unit             | Module                   | Function                       |
++==================+==========================+================================+
+| Intake           | ``sltx_intake``          | Skid buffers, header parse and |
+|                  |                          | check, entry store, bit stream |
++------------------+--------------------------+--------------------------------+
+| Sequences        | ``sltx_gold_sequence``,  | DMRS Gold sequences with jump  |
+|                  | ``sltx_psfch_sequence``  | ahead, PSFCH sequences         |
++------------------+--------------------------+--------------------------------+
+| Modulator        | ``sltx_modulator``       | QPSK to 256QAM, four REs       |
++------------------+--------------------------+--------------------------------+
+| Resource mapper  | ``sltx_mapper``          | RE types, group writes, queue  |
+|                  |                          | entries                        |
++------------------+--------------------------+--------------------------------+
+| Grid control     | ``sltx_grid_ctrl``,      | Buffer states and contexts,    |
+|                  | ``sltx_bank_ctrl``       | readout queue, bank ports      |
++------------------+--------------------------+--------------------------------+
+| Transform        | ``sltx_engine`` and its  | Address order, butterflies,    |
+|                  | parts                    | twiddles, block floating point |
++------------------+--------------------------+--------------------------------+
+| Readout          | ``sltx_readout``         | Prefix, copies, guards,        |
+|                  |                          | scaling, output skid buffer    |
++------------------+--------------------------+--------------------------------+
+| APB registers    | ``sltx_apb_regs``        | Registers, snapshot and status |
+|                  |                          | handshakes, interrupt          |
++------------------+--------------------------+--------------------------------+
+
+SRAMs, clock gates, synchronizers and the test clock mux stand behind the
+wrappers ``sltx_sram``, ``sltx_clock_gate``, ``sltx_sync_bit``,
+``sltx_reset_sync`` and ``sltx_clock_mux``.
+
+10.2 Internal interfaces
+------------------------
+
+All internal signals are in the ``clk`` domain and launched from flops. A
+bank controller registers the request that it selects, so the SRAM sees it
+one cycle after the requester launched it, and registers the SRAM's read
+data, so read data is available to the requester three cycles after the
+request. The interfaces between units are listed below.
+
++---------------------+--------------------------------------------------------+
+| Interface           | Signals                                                |
++=====================+========================================================+
+| mapper to grid      | ``buffer_request``; ``buffer_grant`` (one cycle) with  |
+|                     | ``buffer_id``; ``write_valid``, ``write_group[8:0]``   |
+|                     | (bins 4g to 4g + 3, so words 2g and 2g + 1),           |
+|                     | ``write_data[127:0]`` (bin 4g in bits 31:0);           |
+|                     | ``symbol_done`` with ``symbol_prbs[7:0]``              |
++---------------------+--------------------------------------------------------+
+| mapper to queue     | ``queue_push``, ``queue_ready``, entry of symbol[3:0], |
+|                     | kind (data, copy, guard), buffer id, release,          |
+|                     | long prefix, out_shift[4:0]                            |
++---------------------+--------------------------------------------------------+
+| grid to engine      | ``start_valid``, ``start_ready``, ``start_buffer``,    |
+|                     | ``start_prbs[7:0]``; ``done`` (one cycle) with         |
+|                     | ``done_buffer`` and ``done_exponent[4:0]``;            |
+|                     | ``engine_ending`` (idle, or at most 420 cycles before  |
+|                     | its last read)                                         |
++---------------------+--------------------------------------------------------+
+| engine to banks     | read side: buffer, and for each bank en, row[7:0];     |
+|                     | write side: buffer, and for each bank en, row[7:0],    |
+|                     | data[63:0]; read data of all eight banks               |
++---------------------+--------------------------------------------------------+
+| readout to grid     | queue ``valid``/``pop`` with the entry;                |
+|                     | ``buffer_ready[1:0]``, exponents; ``release`` with     |
+|                     | buffer id; bank read requests and read data            |
++---------------------+--------------------------------------------------------+
+| registers to core   | snapshot valid and fields; status and counters back   |
++---------------------+--------------------------------------------------------+
+
+10.3 Floorplan
+--------------
+
+The outline is a rectangle with height 1.4 times width and its long side to
+the west, sized for 48% utilization (standard cells and macros over the
+core). The SRAMs stand in two columns of four so that the engine lies
+between both buffers. Column A stands near the middle of the die mirrored
+(MY), pins facing east, and column B at the east edge (R0), pins facing
+west. The engine and the bank controllers fill the channel between the
+columns. The west region holds the intake, sequences, modulator and mapper in
+its north half beside the encoder pins, and the readout in its south half
+beside the front-end pins. The APB block sits in the north-west corner under
+its pins, and ``clk`` enters at the north edge above the channel. Every wide
+port is on the west edge in the committed pin order, the encoder ports in
+the north half and the front-end ports in the south half. APB, clocks,
+resets, scan and mode pins are on the north edge.
+
+The chip's M7 grid lands on VDD feed lines at x = 20i + 5 um and VSS feed
+lines at x = 20i + 15 um, with feed points every 20 um at y = 20j + 10 um.
+Each SRAM column is placed so that one VDD and one VSS feed line cross it.
+M7 straps run on every feed line. Straps take at most 20% of M7 tracks and
+10% of M6 tracks. Static IR drop is at most 3% on each rail, with 3 mW added
+to every SRAM.
