@@ -181,15 +181,23 @@ and never stop the block. The outcomes are listed below.
 |                                     | One descriptor error.                 |
 +-------------------------------------+---------------------------------------+
 | PSFCH entry out of range, or its    | The entry is not mapped. One          |
-| PRB not above the previous entry's  | descriptor error for each such entry. |
+| PRB not above the PRB of the last   | descriptor error for each such entry. |
+| mapped entry                        |                                       |
 +-------------------------------------+---------------------------------------+
-| ``bits_last`` before the slot's     | The slot's remaining data REs are     |
-| last expected beat                  | zero. One coded-bit error.            |
+| ``bits_last`` before the slot's     | The bits of that beat are used. Every |
+| last expected beat                  | later data RE of the slot, and an RE  |
+|                                     | whose bits run past the beat, is      |
+|                                     | zero. One coded-bit error.            |
 +-------------------------------------+---------------------------------------+
 | ``bits_last`` low on the slot's     | Following beats are discarded up to   |
 | last expected beat                  | and including the next ``bits_last``. |
 |                                     | One coded-bit error.                  |
 +-------------------------------------+---------------------------------------+
+
+The encoder sends at least one coded-bit beat, ending with ``bits_last``,
+for every slot, a malformed one too. A malformed slot counts as a slot sent.
+A PSFCH slot may have no entries, and its symbol 12 is then transformed as
+zeros.
 
 Back-pressure from the front end stalls the readout, then the transform and
 the mapper, then the intake. Nothing is lost. Starvation of coded bits stalls
@@ -349,12 +357,14 @@ base-4 digits of c, lowest first, in its other four digit positions, lowest
 first. The four words of a read cycle differ in one digit, so they lie in
 four banks.
 
-A pass takes 512 cycles. The next pass starts one read/write pair after the
-last read of the pass before, and the first pass of the next symbol reads the
-other buffer right after the last read of the current symbol. The read to
+A pass takes 512 cycles. The next pass starts one read/write pair (two
+cycles) of bubble after the pass before, so passes start 514 cycles apart.
+The first pass of the next symbol reads the other buffer right after the
+last read of the current symbol. The read to
 write latency of the loop is L = 15 cycles, odd so that every write falls in
 a write cycle. The first read of pass q + 1 that needs a write of pass q
-comes at least 115 cycles after that write.
+comes at least 115 cycles after that write (130 - L, between passes 1 and
+2), which the model's bank check confirms for every word.
 
 7.4 Block floating point
 ------------------------

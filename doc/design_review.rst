@@ -1,0 +1,92 @@
+.. ============================================================================
+.. design_review.rst  Review findings of the SLTX plan and their cover
+.. ============================================================================
+
+====================
+SLTX Design Review
+====================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who received only the requirements and the plan. A second reading of the
+plan and the requirements added the cases D1 to D4. Each row below gives the
+failing case, its severity, the fix now in the specification, and the test
+or run that covers it. Bench runs are named by their ``+test=`` argument.
+
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| ID   | Failing case                      | Severity | Fix                               | Cover                        |
++======+===================================+==========+===================================+==============================+
+| R1   | Slot n+1 is mapped while slot n's | serious  | Every buffer and queue entry      | ``twoslots``                 |
+|      | PSFCH tail is still queued; one   |          | carries its own context           |                              |
+|      | slot latch would send the tail    |          | (specification 7.1).              |                              |
+|      | with slot n+1's settings or       |          |                                   |                              |
+|      | deadlock on a missing buffer.     |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| R2   | Symbol 12 has no coded bits and a | serious  | Latency counts from the last beat | ``workload``, ``small``      |
+|      | small symbol's bits fit in the    |          | carrying the symbol's data; the   |                              |
+|      | skid buffer, so latency counted   |          | intake takes a symbol's data only |                              |
+|      | from early acceptance exceeds     |          | once it is mapped                 |                              |
+|      | 6,000 cycles.                     |          | (specification 3.3, 8.1).         |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| R3   | From a random start a closed      | serious  | Every gate enable is ORed with    | four-state run, gate-level   |
+|      | clock gate keeps the synchronous  |          | its domain's reset                | bench runs from random       |
+|      | reset from idle units.            |          | (specification 9).                | starts                       |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| R4   | Ready flops fall one edge late    | serious  | Ready outputs take their reset    | ``core_reset``               |
+|      | and the encoder continues         |          | from the synchronizer's first     |                              |
+|      | mid-slot after a core reset.      |          | stage; the encoder restarts at a  |                              |
+|      |                                   |          | slot start (specification 9.2).   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| R5   | Close APB writes, writes during a | serious  | Committed set and send register,  | ``apb``, ``reset_sweep``,    |
+|      | core reset, or writes across a    |          | four-phase handshake, snapshot    | ``apb_reset``                |
+|      | slot start tear the configuration |          | again after either reset          |                              |
+|      | or stall ``pready``.              |          | (specification 9.1, 9.2).         |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| R6   | 3,072 + 30 cycles a symbol misses | serious  | The next symbol's first pass      | ``workload``                 |
+|      | the 3,100-cycle goal.             |          | reads the other buffer at once;   | (``FIGURE symbol_cycles``)   |
+|      |                                   |          | one bubble pair per hand-over     |                              |
+|      |                                   |          | (specification 7.3).              |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| R7   | A column that one rail's feed     | serious  | Both rails' feed lines cross each | sign-off ``ir`` with         |
+|      | line misses drops up to 3.6%.     |          | column; M6 may be denser over the | ``power.sources``, strap     |
+|      |                                   |          | columns (specification 10.3).     | share script                 |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| R8   | An even loop latency puts writes  | minor    | L = 15.                           | engine assertions in every   |
+|      | in read cycles.                   |          |                                   | bench run                    |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| R9   | Odd N_PRB groups straddle banks.  | minor    | Groups realigned to four bins,    | ``qam`` (odd and even        |
+|      |                                   |          | edge bins written as zero         | N_PRB), model bank check     |
+|      |                                   |          | (specification 4.1).              |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| R10  | At widths 16 and 17 the first     | minor    | Stored magnitudes below 2^B; the  | model SQNR run,              |
+|      | pass overflows.                   |          | first pass takes m = 13           | ``headroom``                 |
+|      |                                   |          | (specification 7.4).              |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| R11  | After scan shift the handshake    | minor    | Both resets after ``test_mode``   | scan shift simulation        |
+|      | flops hold shift data.            |          | falls (specification 9.2).        |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| R12  | Symbol 1's own first sample comes | minor    | The AGC copy's first sample       | ``workload``                 |
+|      | 3,678 cycles after its last RE.   |          | counts (specification 8.1).       | (``FIGURE latency_cycles``)  |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| D1   | An encoder that sends the whole   | serious  | Entry beats are also taken while  | ``desc_first``               |
+|      | descriptor before the coded bits  |          | the mapper waits for coded bits   |                              |
+|      | deadlocks on the held PSFCH       |          | that are not offered              |                              |
+|      | entry beats.                      |          | (specification 3.3).              |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| D2   | A 45-degree twiddle on a sum of   | serious  | One more integer bit after the    | model headroom butterfly,    |
+|      | 4A(1+j) wraps, since the bound    |          | multiply, and shifts chosen for   | ``headroom``                 |
+|      | covered 4 but not 4 sqrt(2).      |          | a growth of 4 sqrt(2)             |                              |
+|      |                                   |          | (specification 7.4).              |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| D3   | A core reset or a queued commit   | serious  | A committed set copied at each    | ``apb``, ``reset_sweep``     |
+|      | sends registers written after the |          | commit and a send register loaded |                              |
+|      | last commit.                      |          | for every transfer                |                              |
+|      |                                   |          | (specification 9.1).              |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| D4   | In scan capture both domains run  | serious  | A capture-mode timing analysis    | capture-mode hold script     |
+|      | on ``clk``, and hold between them |          | (``test_mode`` 1, ``scan_en`` 0)  |                              |
+|      | is checked in neither mode.       |          | checks hold between the domains   |                              |
+|      |                                   |          | at SS and FF.                     |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+

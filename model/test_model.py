@@ -1,0 +1,191 @@
+# ============================================================================
+# test_model.py  Tests of the SLTX reference model
+# ============================================================================
+
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import bank_check
+import sltx_model as model
+
+# ============================================================================
+# Plain references
+# ============================================================================
+
+
+def gold_bitwise(c_init, length):
+    x1 = [1] + [0] * 30
+    x2 = [(c_init >> i) & 1 for i in range(31)]
+    for n in range(length + model.GOLD_NC):
+        x1.append((x1[n + 3] + x1[n]) % 2)
+        x2.append((x2[n + 3] + x2[n + 2] + x2[n + 1] + x2[n]) % 2)
+    return [(x1[n + model.GOLD_NC] + x2[n + model.GOLD_NC]) % 2 for n in range(length)]
+
+
+def qam_level(bits):
+    # TS 38.211 clause 5.1 amplitude on one axis, from b(i), b(i + 2), ...
+    s = [1 - 2 * b for b in bits]
+    if len(s) == 1:
+        return s[0]
+    if len(s) == 2:
+        return s[0] * (2 - s[1])
+    if len(s) == 3:
+        return s[0] * (4 - s[1] * (2 - s[2]))
+    return s[0] * (8 - s[1] * (4 - s[2] * (2 - s[3])))
+
+
+def half_away(value):
+    return int(math.copysign(math.floor(abs(value) + 0.5), value))
+
+
+def plain_symbol(header, config, symbol, bits):
+    """Subcarrier values of a data symbol, one RE at a time."""
+    first = header.subch_start * config.subch_size
+    last = first + header.subch_count * config.subch_size
+    pscch_seq = gold_bitwise(model.dmrs_c_init(header.slot, symbol, config.pscch_id), 6 * config.n_prb)
+    pssch_seq = gold_bitwise(model.dmrs_c_init(header.slot, symbol, header.pssch_id), 12 * config.n_prb)
+    values = []
+    position = 0
+    for k in range(12 * config.n_prb):
+        p, c = divmod(k, 12)
+        in_pscch = first <= p < first + header.pscch_width and symbol <= header.pscch_symbols
+        if not first <= p < last:
+            values.append((0, 0))
+        elif in_pscch and c in (1, 5, 9):
+            m = 3 * p + (c - 1) // 4
+            values.append(((1 - 2 * pscch_seq[2 * m]) * 2896, (1 - 2 * pscch_seq[2 * m + 1]) * 2896))
+        elif in_pscch:
+            b = bits[position:position + 2]
+            position += 2
+            values.append((half_away(qam_level(b[0::2]) * 4096 / math.sqrt(2)),
+                           half_away(qam_level(b[1::2]) * 4096 / math.sqrt(2))))
+        elif (header.dmrs_mask >> symbol) & 1 and c % 2 == 0:
+            m = 6 * p + c // 2
+            values.append(((1 - 2 * pssch_seq[2 * m]) * 2896, (1 - 2 * pssch_seq[2 * m + 1]) * 2896))
+        else:
+            qm = header.qm
+            b = bits[position:position + qm]
+            position += qm
+            energy = model.QAM_ENERGY[qm]
+            values.append((half_away(qam_level(b[0::2]) * 4096 / math.sqrt(energy)),
+                           half_away(qam_level(b[1::2]) * 4096 / math.sqrt(energy))))
+    assert position == len(bits)
+    return values
+
+
+def sqnr(real, imag, width):
+    reference = np.fft.ifft(real + 1j * imag) * model.FFT_SIZE
+    out_words, exponent = model.transform(model.pack_words(real, imag), 133, width)
+    out_real, out_imag = model.natural_order(out_words)
+    error = (out_real + 1j * out_imag) * 2.0 ** exponent - reference
+    return 10 * np.log10(np.sum(np.abs(reference) ** 2) / np.sum(np.abs(error) ** 2))
+
+# ============================================================================
+# Tests
+# ============================================================================
+
+
+def test_gold_jump_ahead_matches_definition():
+    rng = np.random.default_rng(11)
+    for c_init in [0, 1, (1 << 31) - 1, model.dmrs_c_init(19, 12, 0xFFFF)] + list(rng.integers(0, 1 << 31, 4)):
+        assert list(model.gold_sequence(int(c_init), 3200)) == gold_bitwise(int(c_init), 3200)
+
+
+def test_modulation_magnitudes():
+    expected = {
+        2: [2896],
+        4: [1295, 3886],
+        6: [632, 1896, 3160, 4424],
+        8: [314, 942, 1571, 2199, 2827, 3456, 4084, 4712],
+    }
+    for qm, magnitudes in expected.items():
+        levels = np.arange(1, 2 * len(magnitudes), 2)
+        assert list(model.axis_value(levels, qm)) == magnitudes
+        assert list(model.axis_value(-levels, qm)) == [-m for m in magnitudes]
+
+
+def test_mapping_matches_plain_rules():
+    rng = np.random.default_rng(12)
+    config = model.Config(51, 12, 0x3210, 5)
+    header = model.Header(slot=13, subch_start=1, subch_count=3, pscch_prbs=1, pscch_3sym=1,
+                          dmrs_mask=(1 << 2) | (1 << 5), mod_order=2, pssch_id=0xABCD)
+    for symbol in (1, 2, 3, 5, 9):
+        count = model.symbol_bit_count(header, config, symbol)
+        bits = [int(b) for b in rng.integers(0, 2, count)]
+        real, imag = model.map_data_symbol(header, config, symbol, np.array(bits), count)
+        assert list(zip(real.tolist(), imag.tolist())) == plain_symbol(header, config, symbol, bits)
+
+
+def test_psfch_sequence():
+    for group, shift, ack in [(0, 0, 0), (7, 3, 1), (29, 11, 1)]:
+        real, imag = model.psfch_values(group, shift, ack)
+        cyclic_shift = (shift + 6 * ack) % 12
+        for n in range(12):
+            value = 4096 * np.exp(1j * (np.pi * model.PSFCH_PHI[group][n] / 4 + 2 * np.pi * cyclic_shift * n / 12))
+            assert abs(real[n] - value.real) <= 0.5 and abs(imag[n] - value.imag) <= 0.5
+
+
+def test_transform_against_float_ifft():
+    rng = np.random.default_rng(13)
+    levels = np.arange(1, 16, 2)
+    k = 12 * 133
+    bins = (np.arange(k) - 6 * 133) % model.FFT_SIZE
+    real = np.zeros(model.FFT_SIZE, dtype=np.int64)
+    imag = np.zeros(model.FFT_SIZE, dtype=np.int64)
+    real[bins] = model.axis_value(rng.choice(levels, k) * rng.choice([-1, 1], k), 8)
+    imag[bins] = model.axis_value(rng.choice(levels, k) * rng.choice([-1, 1], k), 8)
+    bounds = {16: 48.0, 17: 54.0, 18: 60.0, 19: 60.0, 20: 60.0}
+    for width, bound in bounds.items():
+        assert sqnr(real, imag, width) > bound
+
+    tone_real = np.zeros(model.FFT_SIZE, dtype=np.int64)
+    tone_imag = np.zeros(model.FFT_SIZE, dtype=np.int64)
+    tone_real[5] = tone_imag[5] = model.MAX_MAGNITUDE
+    assert sqnr(tone_real, tone_imag, 18) > 65.0
+
+
+def test_transform_reads_unwritten_words_as_zero():
+    rng = np.random.default_rng(14)
+    words = [int(w) for w in rng.integers(0, 1 << 63, model.WORDS, dtype=np.int64)]
+    keep = set(model.written_words(11))
+    clean = [w if i in keep else 0 for i, w in enumerate(words)]
+    clean_real, clean_imag = model.unpack_words(clean)
+    clean_real = np.clip(clean_real, -model.MAX_MAGNITUDE, model.MAX_MAGNITUDE)
+    clean_imag = np.clip(clean_imag, -model.MAX_MAGNITUDE, model.MAX_MAGNITUDE)
+    clean = model.pack_words(clean_real, clean_imag)
+    dirty = [clean[i] if i in keep else words[i] for i in range(model.WORDS)]
+    assert model.transform(dirty, 11, 18) == model.transform(clean, 11, 18)
+
+
+def test_bank_check_passes_and_margin():
+    passed, margins = bank_check.run(model.bank, verbose=False)
+    assert passed
+    assert min(margins.values()) == 115
+
+
+def test_bank_check_fails_on_wrong_function():
+    for name in ("d0+d1", "d0"):
+        passed, _ = bank_check.run(bank_check.BANK_FUNCTIONS[name], verbose=False)
+        assert not passed
+
+
+def test_bank_check_fails_on_even_latency():
+    passed, _ = bank_check.run(model.bank, latency=16, verbose=False)
+    assert not passed
+
+
+if __name__ == "__main__":
+    failures = 0
+    for name, test in sorted(globals().items()):
+        if name.startswith("test_") and callable(test):
+            try:
+                test()
+                print(f"pass  {name}")
+            except AssertionError as error:
+                failures += 1
+                print(f"FAIL  {name} {error}")
+    sys.exit(1 if failures else 0)
