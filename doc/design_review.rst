@@ -24,7 +24,7 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
 |      | with slot n+1's settings or       |          |                                   |                              |
 |      | deadlock on a missing buffer.     |          |                                   |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
-| R2   | Symbol 12 has no coded bits and a | serious  | Latency counts from the last beat | ``workload``, ``small``      |
+| R2   | Symbol 12 has no coded bits and a | serious  | Latency counts from the last beat | ``workload``, ``slots``      |
 |      | small symbol's bits fit in the    |          | carrying the symbol's data; the   |                              |
 |      | skid buffer, so latency counted   |          | intake takes a symbol's data only |                              |
 |      | from early acceptance exceeds     |          | once it is mapped                 |                              |
@@ -34,13 +34,13 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
 |      | clock gate keeps the synchronous  |          | its domain's reset                | bench runs from random       |
 |      | reset from idle units.            |          | (specification 9).                | starts                       |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
-| R4   | Ready flops fall one edge late    | serious  | Ready outputs take their reset    | ``core_reset``               |
+| R4   | Ready flops fall one edge late    | serious  | Ready outputs take their reset    | ``resets``                   |
 |      | and the encoder continues         |          | from the synchronizer's first     |                              |
 |      | mid-slot after a core reset.      |          | stage; the encoder restarts at a  |                              |
 |      |                                   |          | slot start (specification 9.2).   |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
-| R5   | Close APB writes, writes during a | serious  | Committed set and send register,  | ``apb``, ``reset_sweep``,    |
-|      | core reset, or writes across a    |          | four-phase handshake, snapshot    | ``apb_reset``                |
+| R5   | Close APB writes, writes during a | serious  | Committed set and send register,  | ``registers``,               |
+|      | core reset, or writes across a    |          | four-phase handshake, snapshot    | ``reset_sweep``, ``resets``  |
 |      | slot start tear the configuration |          | again after either reset          |                              |
 |      | or stall ``pready``.              |          | (specification 9.1, 9.2).         |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
@@ -56,7 +56,7 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
 | R8   | An even loop latency puts writes  | minor    | L = 15.                           | engine assertions in every   |
 |      | in read cycles.                   |          |                                   | bench run                    |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
-| R9   | Odd N_PRB groups straddle banks.  | minor    | Groups realigned to four bins,    | ``qam`` (odd and even        |
+| R9   | Odd N_PRB groups straddle banks.  | minor    | Groups realigned to four bins,    | ``slots`` (odd and even      |
 |      |                                   |          | edge bins written as zero         | N_PRB), model bank check     |
 |      |                                   |          | (specification 4.1).              |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
@@ -70,7 +70,7 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
 | R12  | Symbol 1's own first sample comes | minor    | The AGC copy's first sample       | ``workload``                 |
 |      | 3,678 cycles after its last RE.   |          | counts (specification 8.1).       | (``FIGURE latency_cycles``)  |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
-| D1   | An encoder that sends the whole   | serious  | Entry beats are also taken while  | ``desc_first``               |
+| D1   | An encoder that sends the whole   | serious  | Entry beats are also taken while  | ``sequential``               |
 |      | descriptor before the coded bits  |          | the mapper waits for coded bits   |                              |
 |      | deadlocks on the held PSFCH       |          | that are not offered              |                              |
 |      | entry beats.                      |          | (specification 3.3).              |                              |
@@ -80,8 +80,8 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
 |      | covered 4 but not 4 sqrt(2).      |          | a growth of 4 sqrt(2)             |                              |
 |      |                                   |          | (specification 7.4).              |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
-| D3   | A core reset or a queued commit   | serious  | A committed set copied at each    | ``apb``, ``reset_sweep``     |
-|      | sends registers written after the |          | commit and a send register loaded |                              |
+| D3   | A core reset or a queued commit   | serious  | A committed set copied at each    | ``registers``,               |
+|      | sends registers written after the |          | commit and a send register loaded | ``reset_sweep``              |
 |      | last commit.                      |          | for every transfer                |                              |
 |      |                                   |          | (specification 9.1).              |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+

@@ -168,8 +168,12 @@ STATUS bit CORE_RESET reads 1 while the core's reset pin is asserted, through
 a synchronizer in the ``pclk`` domain. CORE_BUSY is 1 while a slot is in
 flight, and CONFIG_VALID is 1 once the core holds a snapshot. Both come with
 the latest status transfer. SLOT_COUNT and ERROR_COUNT show the core's
-counters from the latest status transfer. The counters wrap, and a core
-reset clears them.
+counters from the latest status transfer. A malformed slot counts as a
+slot sent. The counters wrap, and a core reset clears them.
+
+SEND_PENDING covers commits only. After an APB reset the defaults are the
+first transfer, and software that must know that they have reached the core
+writes COMMIT and waits for SEND_PENDING to fall.
 
 An IRQ_STATUS bit is set when a status transfer shows its counter changed,
 except for the first transfer after a core reset, which only loads the new

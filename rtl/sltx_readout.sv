@@ -1,0 +1,381 @@
+// ============================================================================
+// sltx_readout.sv  Cyclic prefix, copies, guards, scaling and output
+// ============================================================================
+
+module sltx_readout
+  import sltx_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         rst_early,
+
+  // Queue head
+  input  logic         entry_valid,
+  input  logic [3:0]   entry_symbol,
+  input  logic [1:0]   entry_kind,
+  input  logic         entry_buffer,
+  input  logic         entry_release,
+  input  logic         entry_long_prefix,
+  input  logic [4:0]   entry_out_shift,
+  output logic         entry_pop,
+
+  // Buffers
+  input  logic [1:0]   buffer_ready,
+  input  logic [9:0]   buffer_exponent,
+  output logic         release_valid,
+  output logic         release_buffer,
+
+  // Bank reads
+  output logic         read_valid,
+  output logic         read_buffer,
+  output logic [31:0]  read_row,
+  input  logic [511:0] bank_data,
+
+  // Front end
+  output logic         fe_valid,
+  input  logic         fe_ready,
+  output logic [127:0] fe_data,
+  output logic         fe_sop,
+  output logic [3:0]   fe_symbol,
+
+  // Status
+  output logic [15:0]  slot_count,
+  output logic         busy
+);
+
+  // A beat is in flight for four cycles (issue register, bank request, SRAM
+  // and capture) before it enters the FIFO. With the FIFO head and the
+  // output register busy, seven beats keep the output going every cycle.
+  localparam int PIPELINE_DEPTH = 4;
+  localparam int CAPACITY       = 7;
+  localparam int FIFO_DEPTH     = CAPACITY - 1;
+
+  // Beat information carried beside the bank reads
+  typedef struct packed {
+    logic       sop;
+    logic       last;
+    logic [3:0] symbol;
+    logic       zero;
+    logic       buffer;
+    logic [1:0] rotate;
+    logic       half;
+    logic [5:0] shift_right;
+  } beat_t;
+
+  // ==========================================================================
+  // Symbol sequencer
+  // ==========================================================================
+
+  logic       active;
+  logic [3:0] symbol;
+  logic       guard;
+  logic       buffer;
+  logic       release_at_end;
+  logic [9:0] beats_left;
+  logic [8:0] sample;
+  logic       first_beat;
+  logic [5:0] shift_right;
+  logic       shift_zero;
+
+  logic       head_ready;
+  logic       issue;
+  logic       last_beat;
+  logic       start;
+  logic [3:0] occupancy;
+
+  assign head_ready = entry_valid & ((entry_kind == KIND_GUARD) | buffer_ready[entry_buffer]);
+  assign last_beat  = beats_left == 10'd0;
+  assign issue      = active & (occupancy < 4'(CAPACITY));
+  assign start      = head_ready & (!active | (issue & last_beat));
+  assign entry_pop  = start;
+
+  // Samples are scaled by 2^d with d = E - OUT_SHIFT. Every sample is first
+  // placed 17 bits up and then shifted right by 17 - d, so that one shifter
+  // serves both signs of d. Below d = -16 every sample rounds to zero.
+  logic [4:0] start_exponent;
+  logic [5:0] start_right;
+
+  assign start_exponent = entry_buffer ? buffer_exponent[9:5] : buffer_exponent[4:0];
+  assign start_right    = 6'd17 + {1'b0, entry_out_shift} - {1'b0, start_exponent};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active        <= 1'b0;
+      release_valid <= 1'b0;
+    end
+    else begin
+      release_valid <= issue & last_beat & release_at_end & !guard;
+      if (start) begin
+        active <= 1'b1;
+      end
+      else if (issue & last_beat) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      symbol         <= entry_symbol;
+      guard          <= entry_kind == KIND_GUARD;
+      buffer         <= entry_buffer;
+      release_at_end <= entry_release;
+      beats_left     <= entry_long_prefix ? 10'd555 : 10'd547;
+      sample         <= entry_long_prefix ? 9'd468 : 9'd476;
+      first_beat     <= 1'b1;
+      shift_right    <= start_right;
+      shift_zero     <= start_right > 6'd32;
+    end
+    else if (issue) begin
+      beats_left <= beats_left - 10'd1;
+      sample     <= sample + 9'd1;
+      first_beat <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue & last_beat) begin
+      release_buffer <= buffer;
+    end
+  end
+
+  // ==========================================================================
+  // Bank reads
+  // ==========================================================================
+
+  // The four samples of a beat at k = 4m lie in words 256 i + (k >> 2 bits
+  // rearranged), one in each bank, at bank (s + i) mod 4 with s the digit
+  // sum of k1 to k4, in row {i, k1, k2, k3}.
+  logic [1:0] k1;
+  logic [1:0] k2;
+  logic [1:0] k3;
+  logic [1:0] k4;
+  logic [1:0] rotate;
+  beat_t      issue_beat;
+
+  assign k1     = sample[1:0];
+  assign k2     = sample[3:2];
+  assign k3     = sample[5:4];
+  assign k4     = sample[7:6];
+  assign rotate = k1 + k2 + k3 + k4;
+
+  assign issue_beat.sop          = first_beat;
+  assign issue_beat.last         = last_beat;
+  assign issue_beat.symbol       = symbol;
+  assign issue_beat.zero         = guard | shift_zero;
+  assign issue_beat.buffer       = buffer;
+  assign issue_beat.rotate       = rotate;
+  assign issue_beat.half         = sample[8];
+  assign issue_beat.shift_right  = shift_right;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end
+    else begin
+      read_valid <= issue & !guard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_buffer <= buffer;
+    for (int b = 0; b < 4; b++) begin
+      read_row[8*b +: 8] <= {2'(b[1:0] - rotate), k1, k2, k3};
+    end
+  end
+
+  // ==========================================================================
+  // Beat pipeline
+  // ==========================================================================
+
+  logic [PIPELINE_DEPTH-1:0] stage_valid;
+  beat_t                     stage_beat [PIPELINE_DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end
+    else begin
+      stage_valid <= {stage_valid[PIPELINE_DEPTH-2:0], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_beat[0] <= issue_beat;
+    for (int s = 1; s < PIPELINE_DEPTH; s++) begin
+      stage_beat[s] <= stage_beat[s-1];
+    end
+  end
+
+  // Sample select from the capture registers of the beat's buffer
+  beat_t        capture_beat;
+  logic [31:0]  half_word [4];
+  logic [127:0] select_data;
+
+  assign capture_beat = stage_beat[PIPELINE_DEPTH-1];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [63:0] word;
+      word         = capture_beat.buffer ? bank_data[64*(4+b) +: 64] : bank_data[64*b +: 64];
+      half_word[b] = capture_beat.half ? word[63:32] : word[31:0];
+    end
+    for (int i = 0; i < 4; i++) begin
+      select_data[32*i +: 32] = capture_beat.zero ? 32'd0 : half_word[2'(capture_beat.rotate + i[1:0])];
+    end
+  end
+
+  // ==========================================================================
+  // Output FIFO
+  // ==========================================================================
+
+  typedef struct packed {
+    logic         sop;
+    logic         last;
+    logic [3:0]   symbol;
+    logic [5:0]   shift_right;
+    logic [127:0] data;
+  } fifo_entry_t;
+
+  // The head is always entry 0, so that no read mux lies between the FIFO
+  // and the scaling. The entries move one place toward the head whenever
+  // the output register takes the head.
+  fifo_entry_t fifo [FIFO_DEPTH];
+  fifo_entry_t fifo_head;
+  fifo_entry_t fifo_input;
+  logic [2:0]  fifo_count;
+  logic [2:0]  write_slot;
+  logic        fifo_empty;
+  logic        fifo_write;
+  logic        fifo_read;
+  logic        output_load;
+
+  assign fifo_write  = stage_valid[PIPELINE_DEPTH-1];
+  assign fifo_empty  = fifo_count == 3'd0;
+  assign fifo_head   = fifo[0];
+  assign output_load = !fe_valid | fe_ready;
+  assign fifo_read   = output_load & !fifo_empty;
+  assign write_slot  = fifo_read ? fifo_count - 3'd1 : fifo_count;
+
+  assign fifo_input.sop         = capture_beat.sop;
+  assign fifo_input.last        = capture_beat.last;
+  assign fifo_input.symbol      = capture_beat.symbol;
+  assign fifo_input.shift_right = capture_beat.shift_right;
+  assign fifo_input.data        = select_data;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < FIFO_DEPTH - 1; j++) begin
+      if (fifo_write && write_slot == 3'(j)) begin
+        fifo[j] <= fifo_input;
+      end
+      else if (fifo_read) begin
+        fifo[j] <= fifo[j+1];
+      end
+    end
+    if (fifo_write && write_slot == 3'(FIFO_DEPTH - 1)) begin
+      fifo[FIFO_DEPTH-1] <= fifo_input;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_count <= 3'd0;
+    end
+    else begin
+      fifo_count <= fifo_count + {2'd0, fifo_write} - {2'd0, fifo_read};
+    end
+  end
+
+  // Credits
+  logic [2:0] in_flight;
+
+  always_comb begin
+    in_flight = 3'd0;
+    for (int s = 0; s < PIPELINE_DEPTH; s++) begin
+      in_flight = in_flight + {2'd0, stage_valid[s]};
+    end
+  end
+
+  assign occupancy = {1'b0, in_flight} + {1'b0, fifo_count} + {3'd0, fe_valid};
+
+  // ==========================================================================
+  // Scaling
+  // ==========================================================================
+
+  // A rounding bit comes only with d < 0, where the sum cannot overflow, and
+  // saturation only with d >= 0, where the rounding bit is zero.
+  logic [127:0] head_data;
+  logic [5:0]   head_shift;
+  logic [127:0] scaled_data;
+
+  assign head_data  = fifo_head.data;
+  assign head_shift = fifo_head.shift_right;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic signed [15:0] value;
+      logic signed [33:0] wide;
+      logic signed [32:0] whole;
+      value = head_data[16*c +: 16];
+      wide  = $signed({value, 18'd0}) >>> head_shift;
+      whole = wide[33:1];
+      if (whole > 33'sd32767) begin
+        scaled_data[16*c +: 16] = 16'h7FFF;
+      end
+      else if (whole < -33'sd32768) begin
+        scaled_data[16*c +: 16] = 16'h8000;
+      end
+      else begin
+        scaled_data[16*c +: 16] = whole[15:0] + {15'd0, wide[0]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output registers
+  // ==========================================================================
+
+  logic fe_last;
+
+  // fe_valid is cleared one synchronizer stage early, so that it is low in
+  // the first cycle of the core reset too.
+  always_ff @(posedge clk) begin
+    if (rst | rst_early) begin
+      fe_valid <= 1'b0;
+    end
+    else if (output_load) begin
+      fe_valid <= !fifo_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fe_data   <= 128'd0;
+      fe_sop    <= 1'b0;
+      fe_last   <= 1'b0;
+      fe_symbol <= 4'd0;
+    end
+    else if (fifo_read) begin
+      fe_data   <= scaled_data;
+      fe_sop    <= fifo_head.sop;
+      fe_last   <= fifo_head.last;
+      fe_symbol <= fifo_head.symbol;
+    end
+  end
+
+  // ==========================================================================
+  // Slot counter and activity
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_count <= 16'd0;
+    end
+    else if (fe_valid & fe_ready & fe_last & (fe_symbol == 4'd13)) begin
+      slot_count <= slot_count + 16'd1;
+    end
+  end
+
+  assign busy = active | (|stage_valid) | !fifo_empty | fe_valid;
+
+endmodule
