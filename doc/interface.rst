@@ -84,7 +84,9 @@ output comes straight from a flop, except the scan outputs in shift.
 
 A beat is transferred on a rising edge of ``clk`` at which both valid and
 ready are high. The sender keeps a beat and its valid stable until it is
-transferred. The block's ready outputs may fall without a transfer. The two
+transferred. The block's ready outputs may fall without a transfer. Descriptor beats
+are taken at most one in three cycles, so that each beat's ``desc_last`` is
+known before the next is taken. The two
 encoder channels are independent: the encoder offers the header of a slot
 without waiting for coded bits to be accepted, and the block completes a
 slot whether the encoder sends the whole descriptor before the coded bits or

@@ -147,9 +147,15 @@ the latency of section 8 counts from the data's arrival:
 - PSFCH entry beats are accepted once the mapper has started symbol 12. To
   avoid a deadlock with an encoder that offers coded bits only after its
   whole descriptor has been accepted, the entry beats are also accepted, into
-  a 16-entry store, in any cycle in which the mapper waits for a coded-bit
-  beat, ``bits_valid`` is low and an entry beat is offered. The latency of
-  symbol 12 then counts from that earlier acceptance.
+  a 16-entry store, when the mapper waits for a coded-bit beat,
+  ``bits_valid`` is low and an entry beat is offered. The condition is taken
+  from registered copies of the pins, so acceptance follows it by two
+  cycles. The latency of symbol 12 then counts from that earlier
+  acceptance.
+
+One exception is allowed. Because ``bits_ready`` is registered, one beat
+after an early ``bits_last`` can be accepted before the next slot's symbol 1
+has started. It is kept as the first beat of the next slot.
 
 The two channels are independent. The encoder must not hold back the header
 of a slot until coded bits are accepted, because the header is needed before
