@@ -178,8 +178,8 @@ first transfer, and software that must know that they have reached the core
 writes COMMIT and waits for SEND_PENDING to fall.
 
 An IRQ_STATUS bit is set when a status transfer shows its counter changed,
-except for the first transfer after a core reset, which only loads the new
-values. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
+except for the first transfer after a core reset or an APB reset, which
+only loads the new values. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
 
 3.2 Requests that meet
 ----------------------

@@ -669,8 +669,8 @@ module sltx #(
 
   logic readout_clk;
 
-  // The early reset stage opens the gate too, so that fe_valid is cleared at
-  // the edge that starts the core reset.
+  // The early reset stage opens the gate too, so that fe_valid is already
+  // low in the first cycle of the core reset.
   sltx_clock_gate u_gate_readout (
     .clk       (clk),
     .enable    (readout_busy | entry_valid | rst | rst_early),

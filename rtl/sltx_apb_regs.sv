@@ -84,11 +84,9 @@ module sltx_apb_regs
   // Configuration registers
   // ==========================================================================
 
-  snapshot_t  registers;
-  snapshot_t  committed;
-  logic       commit;
-  logic [2:0] irq_status;
-  logic [2:0] irq_enable;
+  snapshot_t registers;
+  snapshot_t committed;
+  logic      commit;
 
   assign commit = write_access & (index == REG_COMMIT) & pwdata[0];
 
@@ -310,7 +308,7 @@ module sltx_apb_regs
   end
 
   // While the core is in reset the mirror reads as reset, and the first
-  // transfer after it only loads the mirror.
+  // transfer after either reset only loads the mirror.
   assign slot_event = status_loaded & !core_reset_seen & !load_only & (status_hold.slots != mirror.slots);
   assign desc_event = status_loaded & !core_reset_seen & !load_only & (status_hold.desc_errors != mirror.desc_errors);
   assign bits_event = status_loaded & !core_reset_seen & !load_only & (status_hold.bits_errors != mirror.bits_errors);
@@ -318,7 +316,7 @@ module sltx_apb_regs
   always_ff @(posedge pclk) begin
     if (prst) begin
       mirror    <= '0;
-      load_only <= 1'b0;
+      load_only <= 1'b1;
     end
     else if (core_reset_seen) begin
       mirror    <= '0;
@@ -334,6 +332,8 @@ module sltx_apb_regs
   // Interrupt
   // ==========================================================================
 
+  logic [2:0] irq_status;
+  logic [2:0] irq_enable;
   logic [2:0] irq_clear;
   logic [2:0] irq_status_next;
   logic [2:0] irq_enable_next;

@@ -56,10 +56,9 @@ module sltx_bit_framer (
   logic [7:0]   alloc_prbs;
   logic [3:0]   symbol;
   logic         void_mode;
-  logic [1:0]   count_step;
-  logic [7:0]   popped;
+  logic [2:0]   count_step;
+  logic [7:0]   left;
   logic [7:0]   beats;
-  logic [7:0]   beats_less_one;
 
   // ==========================================================================
   // Beats of a symbol
@@ -71,9 +70,10 @@ module sltx_bit_framer (
   logic [10:0] pssch_six;
   logic [10:0] pssch_res;
   logic [10:0] res_count;
-  logic [4:0]  pscch_count;
+  logic [8:0]  pscch_bits;
   logic [13:0] res_bits;
-  logic [13:0] symbol_bits;
+  logic [13:0] product;
+  logic [8:0]  pscch_sum;
   logic [13:0] bit_count;
 
   assign pscch_here = (symbol <= 4'd2) | (symbol == 4'd3 & pscch_3sym);
@@ -91,15 +91,14 @@ module sltx_bit_framer (
     endcase
   end
 
-  assign symbol_bits = res_bits + {5'b0, pscch_count, 4'b0} + {8'b0, pscch_count, 1'b0};
-
-  // Three steps, one register each, free running on the held parameters
+  // Four steps, one register each, free running on the held parameters
   always_ff @(posedge clk) begin
     res_count      <= pssch_res;
-    pscch_count    <= pscch_prbs;
-    bit_count      <= symbol_bits;
+    pscch_bits     <= {pscch_prbs, 4'b0} + {3'b0, pscch_prbs, 1'b0};
+    product        <= res_bits;
+    pscch_sum      <= pscch_bits;
+    bit_count      <= product + {5'b0, pscch_sum};
     beats          <= 8'((bit_count + 14'd63) >> 6);
-    beats_less_one <= 8'(((bit_count + 14'd63) >> 6) - 14'd1);
   end
 
   // ==========================================================================
@@ -111,12 +110,12 @@ module sltx_bit_framer (
   logic beat_last;
   logic symbol_last;
   logic slot_last;
-  logic [8:0] committed;
+  logic [1:0] committed;
 
   assign match       = map_started & (map_symbol == symbol);
   assign take        = coded_valid & coded_take;
   assign beat_last   = !void_mode & buffer_data[64];
-  assign symbol_last = popped == beats_less_one;
+  assign symbol_last = left == 8'd1;
   assign slot_last   = symbol_last & (symbol == last_symbol);
   assign slot_take   = slot_valid & (state == FRAME_IDLE);
 
@@ -125,8 +124,8 @@ module sltx_bit_framer (
       state      <= FRAME_IDLE;
       symbol     <= 4'd1;
       void_mode  <= 1'b0;
-      count_step <= 2'd0;
-      popped     <= 8'd0;
+      count_step <= 3'd0;
+      left       <= 8'd0;
       error      <= 1'b0;
     end
     else begin
@@ -135,8 +134,7 @@ module sltx_bit_framer (
         FRAME_IDLE : begin
           symbol     <= 4'd1;
           void_mode  <= 1'b0;
-          popped     <= 8'd0;
-          count_step <= 2'd0;
+          count_step <= 3'd0;
           if (slot_valid && slot_malformed) begin
             state <= FRAME_DISCARD;
           end
@@ -146,15 +144,16 @@ module sltx_bit_framer (
         end
 
         FRAME_COUNT : begin
-          count_step <= count_step + 2'd1;
-          if (count_step == 2'd2) begin
+          count_step <= count_step + 3'd1;
+          left       <= beats;
+          if (count_step == 3'd4) begin
             state <= FRAME_RUN;
           end
         end
 
         FRAME_RUN : begin
           if (take) begin
-            popped <= popped + 8'd1;
+            left <= left - 8'd1;
             if (beat_last && !slot_last) begin
               error     <= 1'b1;
               void_mode <= 1'b1;
@@ -170,8 +169,7 @@ module sltx_bit_framer (
             end
             else if (symbol_last) begin
               symbol     <= symbol + 4'd1;
-              popped     <= 8'd0;
-              count_step <= 2'd0;
+              count_step <= 3'd0;
               state      <= FRAME_COUNT;
             end
           end
@@ -208,15 +206,15 @@ module sltx_bit_framer (
   assign coded_end   = symbol_last;
   assign buffer_pop  = (take & !void_mode) | ((state == FRAME_DISCARD) & buffer_valid);
 
-  // A beat may be accepted while the ones taken, held and possibly arriving
-  // now leave room in the symbol. A held bits_last stops acceptance, so
-  // at most one beat of the next slot enters behind an early bits_last.
-  assign committed = {1'b0, popped} + {7'b0, buffer_count} + {8'b0, buffer_ready};
+  // A beat may be accepted while the ones held and possibly arriving now
+  // leave room in the symbol. A held bits_last stops acceptance, so at most
+  // one beat of the next slot enters behind an early bits_last.
+  assign committed = buffer_count + {1'b0, buffer_ready};
 
   always_comb begin
     buffer_allow = 1'b0;
     if (state == FRAME_RUN) begin
-      buffer_allow = !void_mode & match & (committed < {1'b0, beats}) & !buffer_held_last;
+      buffer_allow = !void_mode & match & ({6'b0, committed} < left) & !buffer_held_last;
     end
     else if (state == FRAME_DISCARD) begin
       buffer_allow = !buffer_held_last;

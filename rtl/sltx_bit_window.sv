@@ -13,9 +13,11 @@ module sltx_bit_window (
   input  logic        coded_end,
   output logic        coded_take,
 
-  // Group about to issue
+  // Group about to issue, and the one loaded behind it
   input  logic        enable,
   input  logic [5:0]  need,
+  input  logic        next_load,
+  input  logic [5:0]  next_need,
   input  logic [17:0] lane_end,
   output logic        fits,
   input  logic        issue,
@@ -35,7 +37,39 @@ module sltx_bit_window (
   logic        spill;
 
   // Room and consumption
-  assign reach      = {1'b0, pointer} + {1'b0, need};
+  // reach holds pointer + need at all times. Its next value is picked from
+  // sums formed ahead of the issue, which keeps the adder off the path from
+  // issue back to the window registers.
+  logic [6:0] reach_issue;
+  logic [6:0] reach_load;
+  logic [6:0] reach_issue_load;
+  logic [6:0] reach_next;
+
+  assign reach_issue      = {1'b0, reach[5:0]} + {1'b0, need};
+  assign reach_load       = {1'b0, pointer} + {1'b0, next_need};
+  assign reach_issue_load = {1'b0, reach[5:0]} + {1'b0, next_need};
+
+  always_comb begin
+    case ({flush, issue, next_load})
+      3'b000  : reach_next = reach;
+      3'b001  : reach_next = reach_load;
+      3'b010  : reach_next = reach_issue;
+      3'b011  : reach_next = reach_issue_load;
+      3'b110  : reach_next = {1'b0, need};
+      3'b111  : reach_next = {1'b0, next_need};
+      default : reach_next = reach;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reach <= 7'd0;
+    end
+    else begin
+      reach <= reach_next;
+    end
+  end
+
   assign fits       = (need == 6'd0) | word_valid[1] | (word_valid[0] & (reach <= 7'd64));
   assign spill      = issue & word_valid[0] & reach[6];
   assign coded_take = coded_valid & enable & !word_valid[1] & !flush;
@@ -43,9 +77,8 @@ module sltx_bit_window (
   // Window
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      word_valid[0] <= 1'b0;
-      word_valid[1] <= 1'b0;
-      pointer       <= 6'd0;
+      word_valid <= 2'b00;
+      pointer    <= 6'd0;
     end
     else begin
       if (spill) begin
@@ -114,6 +147,7 @@ module sltx_bit_window (
 
   // Checks
   assert property (@(posedge clk) disable iff (rst) !issue || fits);
+  assert property (@(posedge clk) disable iff (rst) reach == {1'b0, pointer} + {1'b0, need});
   assert property (@(posedge clk) disable iff (rst) !(word_valid[1] && !word_valid[0]));
 
 endmodule

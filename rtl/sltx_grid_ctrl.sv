@@ -76,6 +76,8 @@ module sltx_grid_ctrl
   logic          grant;
   logic          start_take;
 
+  // Buffers are granted in turn and freed in the same order, so only the
+  // buffer next in turn can be free when the mapper asks.
   assign grant      = buffer_request & !buffer_grant & engine_ending & (state[next_grant] == BUFFER_FREE);
   assign start_take = start_valid & start_ready;
 
@@ -129,11 +131,19 @@ module sltx_grid_ctrl
 
   // Contexts
   always_ff @(posedge clk) begin
-    if (symbol_done) begin
-      prbs[mapping_buffer] <= symbol_prbs;
+    if (rst) begin
+      prbs[0]     <= 8'd0;
+      prbs[1]     <= 8'd0;
+      exponent[0] <= 5'd0;
+      exponent[1] <= 5'd0;
     end
-    if (done) begin
-      exponent[done_buffer] <= done_exponent;
+    else begin
+      if (symbol_done) begin
+        prbs[mapping_buffer] <= symbol_prbs;
+      end
+      if (done) begin
+        exponent[done_buffer] <= done_exponent;
+      end
     end
   end
 
@@ -153,15 +163,13 @@ module sltx_grid_ctrl
     if (rst) begin
       start_valid  <= 1'b0;
       start_buffer <= 1'b0;
+      start_prbs   <= 8'd0;
     end
     else begin
       start_valid  <= start_valid_next;
       start_buffer <= start_next;
+      start_prbs   <= start_prbs_next;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    start_prbs <= start_prbs_next;
   end
 
   // ==========================================================================

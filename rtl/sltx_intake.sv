@@ -85,7 +85,8 @@ module sltx_intake (
   logic [1:0]  bits_count;
   logic        bits_held_last;
 
-  sltx_skid_buffer #(.WIDTH(65)) u_desc_buffer (
+  // The descriptor is taken one beat at a time, so one entry is enough.
+  sltx_skid_buffer #(.WIDTH(65), .DEPTH(1)) u_desc_buffer (
     .clk       (clk),
     .rst       (rst),
     .rst_early (rst_early),
@@ -100,7 +101,7 @@ module sltx_intake (
     .held_flag ()
   );
 
-  sltx_skid_buffer #(.WIDTH(65)) u_bits_buffer (
+  sltx_skid_buffer #(.WIDTH(65), .DEPTH(2)) u_bits_buffer (
     .clk       (clk),
     .rst       (rst),
     .rst_early (rst_early),
@@ -131,23 +132,27 @@ module sltx_intake (
   typedef enum logic [2:0] {
     DESC_HEADER  = 3'd0,
     DESC_CHECK   = 3'd1,
-    DESC_DECIDE  = 3'd2,
-    DESC_ENTRIES = 3'd3,
-    DESC_DISCARD = 3'd4
+    DESC_PRODUCT = 3'd2,
+    DESC_DECIDE  = 3'd3,
+    DESC_ENTRIES = 3'd4,
+    DESC_ENTRY   = 3'd5,
+    DESC_DISCARD = 3'd6
   } desc_state_t;
 
   desc_state_t desc_state;
-  logic        header_push;
+  logic        header_load;
   logic [7:0]  snap_prbs;
   logic [6:0]  snap_subch;
   logic [15:0] snap_pscch_id;
   logic [4:0]  snap_out_shift;
 
-  // The slot keeps the snapshot of the edge that accepts its header.
-  assign header_push = desc_valid & desc_ready & (desc_state == DESC_HEADER);
+  // The slot keeps the snapshot of the edge that accepts its header. Ready
+  // is high for one cycle at a time, so the snapshot loads in every ready
+  // cycle and the last load is the one of the accepting edge.
+  assign header_load = desc_ready & (desc_state == DESC_HEADER);
 
   always_ff @(posedge clk) begin
-    if (header_push) begin
+    if (header_load) begin
       snap_prbs      <= config_prbs;
       snap_subch     <= config_subch_size;
       snap_pscch_id  <= config_pscch_id;
@@ -159,15 +164,12 @@ module sltx_intake (
   // Header check
   // ==========================================================================
 
+  // The header stays at the buffer head until it is decided.
   logic [56:0] header;
   logic        header_last;
 
-  always_ff @(posedge clk) begin
-    if (desc_state == DESC_HEADER && desc_head_valid) begin
-      header      <= desc_head[56:0];
-      header_last <= desc_head[64];
-    end
-  end
+  assign header      = desc_head[56:0];
+  assign header_last = desc_head[64];
 
   // Fields
   logic [4:0]  field_slot;
@@ -232,9 +234,19 @@ module sltx_intake (
                     | (field_psfch_count > 5'd16)
                     | (!field_psfch & (field_psfch_count != 5'd0));
 
+  // The products take two steps, split at bit 4 of SUBCH_SIZE.
+  logic [7:0]  first_low;
+  logic [3:0]  first_high;
+  logic [9:0]  end_low;
+  logic [8:0]  end_high;
+
   always_ff @(posedge clk) begin
-    alloc_first      <= 8'(field_subch_start * snap_subch);
-    alloc_end        <= subch_stop * snap_subch;
+    first_low        <= 8'(field_subch_start * snap_subch[3:0]);
+    first_high       <= 4'(field_subch_start * snap_subch[6:4]);
+    end_low          <= subch_stop * snap_subch[3:0];
+    end_high         <= subch_stop * snap_subch[6:4];
+    alloc_first      <= first_low + {first_high, 4'b0};
+    alloc_end        <= {3'b0, end_low} + {end_high, 4'b0};
     check_width      <= pscch_width;
     check_fields_bad <= fields_bad | config_bad;
   end
@@ -293,33 +305,37 @@ module sltx_intake (
   end
 
   assign desc_pop = desc_head_valid
-                  & ((desc_state == DESC_HEADER) | (desc_state == DESC_ENTRIES) | (desc_state == DESC_DISCARD));
+                  & ((desc_state == DESC_DECIDE) | (desc_state == DESC_ENTRY) | (desc_state == DESC_DISCARD));
 
-  // Entry checks
-  logic [7:0] low_prb;
-  logic [4:0] low_group;
-  logic [3:0] low_shift;
-  logic       low_ack;
-  logic [7:0] high_prb;
-  logic [4:0] high_group;
-  logic [3:0] high_shift;
-  logic       high_ack;
-  logic       has_high;
-  logic       low_ok;
-  logic       high_ok;
-  logic [7:0] reference_prb;
-  logic       reference_valid;
-  logic [3:0] low_cyclic;
-  logic [3:0] high_cyclic;
+  // Entry checks, on the beat at the buffer head
+  logic [64:0] entry_beat;
+  logic [7:0]  low_prb;
+  logic [4:0]  low_group;
+  logic [3:0]  low_shift;
+  logic        low_ack;
+  logic [7:0]  high_prb;
+  logic [4:0]  high_group;
+  logic [3:0]  high_shift;
+  logic        high_ack;
+  logic        has_high;
+  logic        low_ok;
+  logic        high_ok;
+  logic [7:0]  reference_prb;
+  logic        reference_valid;
+  logic [3:0]  low_cyclic;
+  logic [3:0]  high_cyclic;
+  logic        entries_end;
 
-  assign low_prb    = desc_head[7:0];
-  assign low_group  = desc_head[12:8];
-  assign low_shift  = desc_head[16:13];
-  assign low_ack    = desc_head[17];
-  assign high_prb   = desc_head[39:32];
-  assign high_group = desc_head[44:40];
-  assign high_shift = desc_head[48:45];
-  assign high_ack   = desc_head[49];
+  assign entry_beat = desc_head;
+
+  assign low_prb    = entry_beat[7:0];
+  assign low_group  = entry_beat[12:8];
+  assign low_shift  = entry_beat[16:13];
+  assign low_ack    = entry_beat[17];
+  assign high_prb   = entry_beat[39:32];
+  assign high_group = entry_beat[44:40];
+  assign high_shift = entry_beat[48:45];
+  assign high_ack   = entry_beat[49];
   assign has_high   = entries_left >= 5'd2;
 
   assign low_ok = (low_prb < snap_prbs) & (low_group <= 5'd29) & (low_shift <= 4'd11)
@@ -335,10 +351,29 @@ module sltx_intake (
   assign low_cyclic  = (low_ack ? ((low_shift >= 4'd6) ? low_shift - 4'd6 : low_shift + 4'd6) : low_shift);
   assign high_cyclic = (high_ack ? ((high_shift >= 4'd6) ? high_shift - 4'd6 : high_shift + 4'd6) : high_shift);
 
-  assign store_write_low  = (desc_state == DESC_ENTRIES) & desc_head_valid & low_ok;
-  assign store_write_high = (desc_state == DESC_ENTRIES) & desc_head_valid & high_ok;
-  assign store_low        = {low_cyclic, low_group, low_prb};
-  assign store_high       = {high_cyclic, high_group, high_prb};
+  assign entries_end = (beats_left == 4'd1) | entry_beat[64];
+
+  // Store writes, one cycle after the checks. The entries' end is marked in
+  // the same cycle, so the mapper never sees the end ahead of an entry.
+  logic store_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_write_low  <= 1'b0;
+      store_write_high <= 1'b0;
+      store_done       <= 1'b0;
+    end
+    else begin
+      store_write_low  <= (desc_state == DESC_ENTRY) & low_ok;
+      store_write_high <= (desc_state == DESC_ENTRY) & high_ok;
+      store_done       <= (desc_state == DESC_ENTRY) & entries_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_low  <= {low_cyclic, low_group, low_prb};
+    store_high <= {high_cyclic, high_group, high_prb};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -359,6 +394,9 @@ module sltx_intake (
       if (framer_take) begin
         bits_pending <= 1'b0;
       end
+      if (store_done) begin
+        psfch_done <= 1'b1;
+      end
 
       case (desc_state)
         DESC_HEADER : begin
@@ -369,6 +407,10 @@ module sltx_intake (
         end
 
         DESC_CHECK : begin
+          desc_state <= DESC_PRODUCT;
+        end
+
+        DESC_PRODUCT : begin
           desc_state <= DESC_DECIDE;
         end
 
@@ -410,32 +452,37 @@ module sltx_intake (
 
         DESC_ENTRIES : begin
           if (desc_head_valid) begin
-            entries_left <= entries_left - (has_high ? 5'd2 : 5'd1);
-            beats_left   <= beats_left - 4'd1;
-            if (high_ok) begin
-              previous_prb   <= high_prb;
-              previous_valid <= 1'b1;
-            end
-            else if (low_ok) begin
-              previous_prb   <= low_prb;
-              previous_valid <= 1'b1;
-            end
-            desc_errors <= {1'b0, !low_ok} + {1'b0, has_high & !high_ok};
-            if (beats_left == 4'd1) begin
-              psfch_done <= 1'b1;
-              if (!desc_head[64]) begin
-                desc_errors <= {1'b0, !low_ok} + {1'b0, has_high & !high_ok} + 2'd1;
-                desc_state  <= DESC_DISCARD;
-              end
-              else begin
-                desc_state <= DESC_HEADER;
-              end
-            end
-            else if (desc_head[64]) begin
+            desc_state <= DESC_ENTRY;
+          end
+        end
+
+        DESC_ENTRY : begin
+          entries_left <= entries_left - (has_high ? 5'd2 : 5'd1);
+          beats_left   <= beats_left - 4'd1;
+          if (high_ok) begin
+            previous_prb   <= high_prb;
+            previous_valid <= 1'b1;
+          end
+          else if (low_ok) begin
+            previous_prb   <= low_prb;
+            previous_valid <= 1'b1;
+          end
+          desc_errors <= {1'b0, !low_ok} + {1'b0, has_high & !high_ok};
+          if (beats_left == 4'd1) begin
+            if (!entry_beat[64]) begin
               desc_errors <= {1'b0, !low_ok} + {1'b0, has_high & !high_ok} + 2'd1;
-              psfch_done  <= 1'b1;
-              desc_state  <= DESC_HEADER;
+              desc_state  <= DESC_DISCARD;
             end
+            else begin
+              desc_state <= DESC_HEADER;
+            end
+          end
+          else if (entry_beat[64]) begin
+            desc_errors <= {1'b0, !low_ok} + {1'b0, has_high & !high_ok} + 2'd1;
+            desc_state  <= DESC_HEADER;
+          end
+          else begin
+            desc_state <= DESC_ENTRIES;
           end
         end
 

@@ -103,8 +103,13 @@ module sltx_mapper
   logic [8:0]  span_groups;
 
   // A symbol writes 3 N_PRB groups, one more when N_PRB is odd, centred on
-  // bin 0.
+  // bin 0. The first group is registered a cycle after the count, long
+  // before the first grant.
   assign span_groups = {slot_prbs, 1'b0} + {1'b0, slot_prbs} + {8'd0, slot_prbs[0]};
+
+  always_ff @(posedge clk) begin
+    first_group <= 9'd0 - {1'b0, groups[8:1]};
+  end
 
   always_ff @(posedge clk) begin
     if (slot_take) begin
@@ -113,7 +118,6 @@ module sltx_mapper
       prbs        <= slot_prbs;
       odd         <= slot_prbs[0];
       groups      <= span_groups;
-      first_group <= 9'd0 - {1'b0, span_groups[8:1]};
       alloc_first <= slot_alloc_first;
       alloc_end   <= slot_alloc_end;
       pscch_end   <= slot_pscch_end;
@@ -168,8 +172,8 @@ module sltx_mapper
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state          <= CONTROL_IDLE;
-      symbol         <= 4'd0;
+      state             <= CONTROL_IDLE;
+      symbol            <= 4'd0;
       setup_step        <= 4'd0;
       buffer_request    <= 1'b0;
       queue_push        <= 1'b0;
@@ -369,9 +373,22 @@ module sltx_mapper
   logic [7:0] high_prb;
   logic [3:0] high_index;
   logic       issue;
+  logic       walk_load;
   logic       group_load;
 
-  // Group stage, one group ahead of the issue
+  // Pre stage, two groups ahead of the issue, and group stage, one ahead.
+  // The pre stage keeps the RE-kind logic off the issue loop.
+  logic       pre_valid;
+  logic [8:0] pre_number;
+  logic       pre_last;
+  logic [2:0] pre_kind [4];
+  logic [4:0] pre_offset [4];
+  logic [5:0] pre_need;
+  logic [7:0] pre_high_prb;
+  logic       pre_split;
+  logic       pre_advance;
+  logic [3:0] pre_index [4];
+
   logic       group_valid;
   logic [8:0] group_number;
   logic       group_last;
@@ -384,12 +401,14 @@ module sltx_mapper
   logic       group_advance;
   logic [3:0] group_index [4];
 
-  assign group_load = walking & (remaining != 9'd0) & (!group_valid | issue);
+  assign group_load = pre_valid & (!group_valid | issue);
+  assign walk_load  = walking & (remaining != 9'd0) & (!pre_valid | group_load);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       walking     <= 1'b0;
       remaining   <= 9'd0;
+      pre_valid   <= 1'b0;
       group_valid <= 1'b0;
     end
     else begin
@@ -400,7 +419,7 @@ module sltx_mapper
         high_prb    <= 8'd0;
         high_index  <= odd ? 4'd1 : 4'd3;
       end
-      else if (group_load) begin
+      else if (walk_load) begin
         remaining   <= remaining - 9'd1;
         next_group  <= next_group + 9'd1;
         if (high_index >= 4'd8) begin
@@ -413,6 +432,12 @@ module sltx_mapper
       end
       if (issue && group_last) begin
         walking <= 1'b0;
+      end
+      if (walk_load) begin
+        pre_valid <= 1'b1;
+      end
+      else if (group_load) begin
+        pre_valid <= 1'b0;
       end
       if (group_load) begin
         group_valid <= 1'b1;
@@ -476,24 +501,48 @@ module sltx_mapper
   end
 
   always_ff @(posedge clk) begin
-    if (group_load) begin
-      group_number    <= next_group;
-      group_last      <= remaining == 9'd1;
-      group_offset[0] <= 5'd0;
-      group_offset[1] <= {1'b0, width[0]};
-      group_offset[2] <= {1'b0, width[0]} + {1'b0, width[1]};
-      group_offset[3] <= {1'b0, width[0]} + {1'b0, width[1]} + {1'b0, width[2]};
-      group_need      <= {2'b0, width[0]} + {2'b0, width[1]} + {2'b0, width[2]} + {2'b0, width[3]};
-      group_high_prb  <= high_prb;
-      group_low_prb   <= high_prb - 8'd1;
-      group_split     <= split;
-      group_advance   <= !odd & (high_index == 4'd11);
-      group_index[0]  <= low_index;
-      group_index[1]  <= low_index + 4'd1;
-      group_index[2]  <= split ? 4'd0 : low_index + 4'd2;
-      group_index[3]  <= split ? 4'd1 : low_index + 4'd3;
+    if (walk_load) begin
+      pre_number    <= next_group;
+      pre_last      <= remaining == 9'd1;
+      pre_offset[0] <= 5'd0;
+      pre_offset[1] <= {1'b0, width[0]};
+      pre_offset[2] <= {1'b0, width[0]} + {1'b0, width[1]};
+      pre_offset[3] <= {1'b0, width[0]} + {1'b0, width[1]} + {1'b0, width[2]};
+      pre_need      <= {2'b0, width[0]} + {2'b0, width[1]} + {2'b0, width[2]} + {2'b0, width[3]};
+      pre_high_prb  <= high_prb;
+      pre_split     <= split;
+      pre_advance   <= !odd & (high_index == 4'd11);
+      pre_index[0]  <= low_index;
+      pre_index[1]  <= low_index + 4'd1;
+      pre_index[2]  <= split ? 4'd0 : low_index + 4'd2;
+      pre_index[3]  <= split ? 4'd1 : low_index + 4'd3;
       for (int lane = 0; lane < 4; lane++) begin
-        group_kind[lane] <= kind[lane];
+        pre_kind[lane] <= kind[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_need <= 6'd0;
+    end
+    else if (group_load) begin
+      group_need <= pre_need;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_load) begin
+      group_number   <= pre_number;
+      group_last     <= pre_last;
+      group_high_prb <= pre_high_prb;
+      group_low_prb  <= pre_high_prb - 8'd1;
+      group_split    <= pre_split;
+      group_advance  <= pre_advance;
+      for (int lane = 0; lane < 4; lane++) begin
+        group_kind[lane]   <= pre_kind[lane];
+        group_offset[lane] <= pre_offset[lane];
+        group_index[lane]  <= pre_index[lane];
       end
     end
   end
@@ -522,6 +571,8 @@ module sltx_mapper
     .coded_take  (coded_take),
     .enable      (walking & !symbol_psfch),
     .need        (group_need),
+    .next_load   (group_load),
+    .next_need   (pre_need),
     .lane_end    (lane_end),
     .fits        (fits),
     .issue       (issue),
@@ -765,7 +816,7 @@ module sltx_mapper
   // State to the intake and the clock gate
   // ==========================================================================
 
-  assign drained = !walking & !group_valid & !stage1_valid & !stage2_valid & !write_valid & !symbol_done;
+  assign drained = !walking & !pre_valid & !group_valid & !stage1_valid & !stage2_valid & !write_valid & !symbol_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin

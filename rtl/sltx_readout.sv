@@ -143,9 +143,10 @@ module sltx_readout
   // Bank reads
   // ==========================================================================
 
-  // The four samples of a beat at k = 4m lie in words 256 i + (k >> 2 bits
-  // rearranged), one in each bank, at bank (s + i) mod 4 with s the digit
-  // sum of k1 to k4, in row {i, k1, k2, k3}.
+  // Sample k + i of a beat, with k a multiple of four, lies in word
+  // 256 i + 64 k1 + 16 k2 + 4 k3 + k4, half k5. That word is in bank
+  // (i + k1 + k2 + k3 + k4) mod 4 at row {i, k1, k2, k3}, so the four
+  // samples of a beat meet four banks.
   logic [1:0] k1;
   logic [1:0] k2;
   logic [1:0] k3;

@@ -1,9 +1,10 @@
 // ============================================================================
-// sltx_skid_buffer.sv  Two-beat input buffer with registered ready
+// sltx_skid_buffer.sv  Input skid buffer with registered ready
 // ============================================================================
 
 module sltx_skid_buffer #(
-  parameter int WIDTH = 65
+  parameter int WIDTH = 65,
+  parameter int DEPTH = 2
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -23,7 +24,7 @@ module sltx_skid_buffer #(
   output logic             held_flag
 );
 
-  logic [WIDTH-1:0] entry [2];
+  logic [WIDTH-1:0] entry [DEPTH];
   logic             write_index;
   logic             read_index;
   logic             push;
@@ -32,14 +33,14 @@ module sltx_skid_buffer #(
   assign push = in_valid & in_ready;
 
   // Storage
-  // The port pins reach the entries only through the write enable, so the
-  // input delay budget sees one flop and its enable.
+  // The entry under the write pointer is free whenever ready is high, so it
+  // loads the pins in every such cycle and in_valid stays off the enable of
+  // the wide register.
   always_ff @(posedge clk) begin
-    if (push && !write_index) begin
-      entry[0] <= in_data;
-    end
-    if (push && write_index) begin
-      entry[1] <= in_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (in_ready && write_index == i[0]) begin
+        entry[i] <= in_data;
+      end
     end
   end
 
@@ -51,10 +52,10 @@ module sltx_skid_buffer #(
       count       <= 2'd0;
     end
     else begin
-      if (push) begin
+      if (push && DEPTH == 2) begin
         write_index <= !write_index;
       end
-      if (out_pop) begin
+      if (out_pop && DEPTH == 2) begin
         read_index <= !read_index;
       end
       count <= count + {1'b0, push} - {1'b0, out_pop};
@@ -68,7 +69,7 @@ module sltx_skid_buffer #(
   assign committed = {1'b0, count} + {2'b0, in_ready} - {2'b0, out_pop};
 
   always_ff @(posedge clk) begin
-    in_ready <= !(rst | rst_early) & allow & (committed <= 3'd1);
+    in_ready <= !(rst | rst_early) & allow & (committed < 3'(DEPTH));
   end
 
   // Head and held flags
@@ -77,16 +78,15 @@ module sltx_skid_buffer #(
 
   always_comb begin
     held_flag = 1'b0;
-    if (count == 2'd2) begin
-      held_flag = entry[0][WIDTH-1] | entry[1][WIDTH-1];
-    end
-    else if (count == 2'd1) begin
-      held_flag = entry[read_index][WIDTH-1];
+    for (int i = 0; i < DEPTH; i++) begin
+      if (count == 2'd2 || (count == 2'd1 && read_index == i[0])) begin
+        held_flag = held_flag | entry[i][WIDTH-1];
+      end
     end
   end
 
   // Checks
   assert property (@(posedge clk) disable iff (rst) !out_pop || out_valid);
-  assert property (@(posedge clk) disable iff (rst) !push || count != 2'd2 || out_pop);
+  assert property (@(posedge clk) disable iff (rst) !in_ready || count < 2'(DEPTH));
 
 endmodule

@@ -181,7 +181,7 @@ module sltx_apb_regs_tb;
     end
   endtask
 
-  // Handshakes may complete in no cycle of a reset
+  // pready stays low in the APB reset
   always @(negedge pclk) begin
     if (apb_rst && pready) begin
       $display("BENCH FAIL pready high in APB reset");

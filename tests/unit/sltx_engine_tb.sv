@@ -235,8 +235,10 @@ module sltx_engine_tb;
       index         = read_index(offset);
       expect_ending = !((accept_cycle >= 0) && (cycle > accept_cycle) && (last_read - cycle > ENDING_CYCLES));
 
-      if ($isunknown({start_ready, done, done_buffer, done_exponent, busy, ending, read_buffer, read_enable,
-                      read_row, write_buffer, write_enable, write_row})) begin
+      // Icarus gets $isunknown wrong on vectors over 32 bits, so the check
+      // uses a reduction XOR, which is unknown when any bit is.
+      if ((^{start_ready, done, done_buffer, done_exponent, busy, ending, read_buffer, read_enable,
+             read_row, write_buffer, write_enable, write_row}) === 1'bx) begin
         $error("cycle %0d: control output unknown", cycle);
         errors++;
       end

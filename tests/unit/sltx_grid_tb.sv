@@ -134,7 +134,7 @@ module sltx_grid_tb;
     .busy              (grid_busy)
   );
 
-  // Banks on their own gated clocks; the engine never reads or writes here
+  // Banks on their own gated clocks, without engine requests
   for (genvar i = 0; i < 8; i++) begin : g_bank
     logic gated_clk;
 

@@ -15,6 +15,8 @@ module sltx_smoke_tb;
   logic rst_n;
   logic presetn;
   int   errors;
+  bit   abort;
+  bit   core_reset;
 
   always #0.452 clk = !clk;
 
@@ -172,8 +174,6 @@ module sltx_smoke_tb;
   // Front end monitor
   // ==========================================================================
 
-  bit abort;
-  bit core_reset;
   int beats_in_symbol;
   int symbols_seen;
   int expected_symbol;
