@@ -330,7 +330,7 @@ def wrap(text, width):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the SLTX slot test vectors.")
-    parser.add_argument("--width", type=int, default=18, help="SAMPLE_WIDTH of the engine (16 to 20)")
+    parser.add_argument("--width", type=int, default=16, help="SAMPLE_WIDTH of the engine (16 to 20)")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     args = parser.parse_args()
 

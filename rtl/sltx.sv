@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sltx #(
-  parameter int SAMPLE_WIDTH = 18
+  parameter int SAMPLE_WIDTH = 16
 ) (
   // Descriptor
   input  logic         desc_valid,

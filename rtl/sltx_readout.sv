@@ -368,15 +368,28 @@ module sltx_readout
   // Slot counter and activity
   // ==========================================================================
 
+  // The accepted last beat is registered before the increment, because
+  // fe_ready arrives late in the cycle and the counter's carry is long.
+  logic slot_sent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_sent <= 1'b0;
+    end
+    else begin
+      slot_sent <= fe_valid & fe_ready & fe_last & (fe_symbol == 4'd13);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_count <= 16'd0;
     end
-    else if (fe_valid & fe_ready & fe_last & (fe_symbol == 4'd13)) begin
+    else if (slot_sent) begin
       slot_count <= slot_count + 16'd1;
     end
   end
 
-  assign busy = active | (|stage_valid) | !fifo_empty | fe_valid;
+  assign busy = active | (|stage_valid) | !fifo_empty | fe_valid | slot_sent;
 
 endmodule

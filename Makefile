@@ -1,0 +1,166 @@
+# ============================================================================
+# Makefile  Build of the SLTX block
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+ROOT          := $(CURDIR)
+BUILD         := $(ROOT)/build
+PYTHON        ?= python3
+FLOW_HOME     ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: FORCE
+.DELETE_ON_ERROR:
+
+# ============================================================================
+# Physical flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+design_key     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["$(1)"]))')
+RTL           ?= $(call design_key,files)
+RTL_INCLUDE   ?= $(call design_key,inc)
+
+FLOW_DIR      ?= $(BUILD)/flow
+STAMPS        := $(FLOW_DIR)/stamps
+RESULTS       := $(FLOW_DIR)/results/asap7/sltx/base
+REPORTS       := $(FLOW_DIR)/reports/asap7/sltx/base
+LOGS          := $(FLOW_DIR)/logs/asap7/sltx/base
+OBJECTS       := $(FLOW_DIR)/objects/asap7/sltx/base
+KIT           := $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR  := $(BUILD)/platform/asap7_m7
+NUM_CORES     ?= 8
+
+# The platform's config.mk overwrites DONT_USE_CELLS, so the list is given
+# on make's command line. DFFHQx4 has no scan twin.
+DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_DIR) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	SLTX_ROOT=$(ROOT) \
+	SLTX_RTL="$(abspath $(RTL))" \
+	SLTX_INCLUDE="$(abspath $(RTL_INCLUDE))" \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage runs again when the content of its inputs changes, never on a
+# date. Each stamp holds the hash of its inputs and of the stamp before it,
+# and is rewritten only when that hash changes.
+define stamp
+$(STAMPS)/$(1).sha: $(3) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2) $(3); echo "$(4)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+PLATFORM_IN   := flow/derive_platform.py $(KIT)/lef/asap7_tech_1x_201209.lef \
+                 $(KIT)/openRoad/make_tracks.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules
+SYNTH_IN      := $(RTL) flow/config.mk flow/synth_wrappers.tcl constraints/sltx_func.sdc
+FLOORPLAN_IN  := flow/floorplan.py flow/pins.tcl flow/pin_order.csv flow/macros.tcl \
+                 flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl flow/scan_swap.tcl flow/setup.tcl flow/rc.tcl
+PLACE_IN      := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
+
+$(eval $(call stamp,platform,$(PLATFORM_IN),,))
+$(eval $(call stamp,synth,$(SYNTH_IN),$(STAMPS)/platform.sha,$(DONT_USE) $(NUM_CORES)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_IN),$(STAMPS)/synth.sha,))
+$(eval $(call stamp,place,$(PLACE_IN),$(STAMPS)/floorplan.sha,))
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+.PHONY: platform
+platform: $(PLATFORM_DIR)/.derived
+
+$(PLATFORM_DIR)/.derived: $(STAMPS)/platform.sha
+	$(PYTHON) flow/derive_platform.py $(KIT) $(PLATFORM_DIR)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha | $(PLATFORM_DIR)/.derived
+	@test -n "$(strip $(RTL))" || { echo "synth: design.json lists no RTL files"; exit 1; }
+	rm -f $(RESULTS)/1_* $(FLOW_DIR)/floorplan.mk
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	openroad -python -no_init -no_splash -exit flow/floorplan.py $(RESULTS)/1_synth.odb $(FLOW_DIR)/floorplan.mk
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# OpenSTA only warns when an SDC name matches nothing (STA-0349 to 0366,
+# 0138), and every stage reads the SDC, so the stage logs are searched.
+UNMATCHED     := \[WARNING STA-[0-9]{4}\] .*'.*' .*not found\.$$
+
+.PHONY: floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha | $(RESULTS)/1_synth.odb
+	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
+	$(ORFS) do-floorplan
+	@! grep -H -E "$(UNMATCHED)" $(LOGS)/2_*.log || { echo "floorplan: an SDC name matches nothing"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+.PHONY: place
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha | $(RESULTS)/2_floorplan.odb
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-place
+	@! grep -H -E "$(UNMATCHED)" $(LOGS)/3_*.log || { echo "place: an SDC name matches nothing"; exit 1; }
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(STAMPS) $(FLOW_DIR)/floorplan.mk
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+
+CHECK_FLOORPLAN = openroad -python -no_init -no_splash -exit scripts/check_floorplan.py \
+	--config flow/config.mk --outline $(FLOW_DIR)/floorplan.mk --wrappers $(OBJECTS)/wrappers.txt
+
+.PHONY: check-floorplan
+check-floorplan: $(RESULTS)/3_place.odb
+	$(CHECK_FLOORPLAN) --pin-order flow/pin_order.csv $(RESULTS)/3_place.odb
+
+# The check must find misses (exit 1) in a pin order whose west halves are
+# swapped; an unreadable input (exit 2) does not count.
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(RESULTS)/3_place.odb
+	@status=0; $(CHECK_FLOORPLAN) --pin-order tests/cases/floorplan_bad_pin_order.csv \
+		$(RESULTS)/3_place.odb || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check-floorplan-bad: exit $$status, where the wrong pin order must fail the check"; exit 1; fi; \
+	echo "check-floorplan-bad: the wrong pin order fails the check, as it must"
+
+# ----------------------------------------------------------------------------
+# Sign-off inputs
+# ----------------------------------------------------------------------------
+
+.PHONY: power-sources
+power-sources: $(RESULTS)/2_floorplan.odb
+	openroad -python -no_init -no_splash -exit flow/power_sources.py $(RESULTS)/2_floorplan.odb signoff/sltx.toml
+
+.PHONY: signoff-early
+signoff-early: $(RESULTS)/3_place.odb
+	signoff run signoff/sltx.toml -j $(NUM_CORES) --out $(BUILD)/signoff/sltx.early.place --early $(RESULTS)/3_place.odb
