@@ -164,3 +164,9 @@ power-sources: $(RESULTS)/2_floorplan.odb
 .PHONY: signoff-early
 signoff-early: $(RESULTS)/3_place.odb
 	signoff run signoff/sltx.toml -j $(NUM_CORES) --out $(BUILD)/signoff/sltx.early.place --early $(RESULTS)/3_place.odb
+
+# ============================================================================
+# Verification
+# ============================================================================
+
+include verify.mk

@@ -1,0 +1,77 @@
+# ============================================================================
+# verify.mk  Model, bench, own checks and continuous integration
+# ============================================================================
+
+CHECKS       := $(BUILD)/checks
+SIGNOFF_JOBS ?= 6
+
+# ----------------------------------------------------------------------------
+# Model and generated vectors
+# ----------------------------------------------------------------------------
+
+.PHONY: model-check
+model-check:
+	$(PYTHON) -m pytest -q model/test_model.py
+	$(PYTHON) model/bank_check.py
+	$(PYTHON) scripts/must_fail.py --expect '^BANK CHECK FAIL' -- $(PYTHON) model/bank_check.py --bank-function d0+d1
+	$(PYTHON) model/sqnr.py
+
+# The committed vectors must equal what the model writes now.
+.PHONY: cases-check
+cases-check:
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases > /dev/null
+	diff -r -q -x bad -x 'floorplan_*' $(BUILD)/cases tests/cases
+
+# ----------------------------------------------------------------------------
+# Bench, coverage and mutants
+# ----------------------------------------------------------------------------
+
+.PHONY: bench
+bench:
+	signoff run signoff/sltx.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+SCAN_DESIGN ?= $(RESULTS)/6_final.odb
+
+.PHONY: check-x check-scan check-scan-placed check-layers check-vt check-bad check-bad-scan
+check-x:
+	$(PYTHON) scripts/xcheck.py --build $(CHECKS)/xcheck
+
+check-scan:
+	$(PYTHON) scripts/scan_check.py $(SCAN_DESIGN) --build $(CHECKS)/scan
+
+check-scan-placed: $(RESULTS)/3_place.odb
+	$(PYTHON) scripts/scan_check.py $(RESULTS)/3_place.odb --build $(CHECKS)/scan_placed
+
+check-layers:
+	$(PYTHON) scripts/layer_check.py --gds $(RESULTS)/6_final.gds --lef $(BUILD)/handoff/sltx.lef
+
+check-vt:
+	$(PYTHON) scripts/vt_mix.py $(RESULTS)/6_final.odb --build $(CHECKS)/vt_mix
+
+check-bad:
+	$(PYTHON) scripts/must_fail.py --expect '^MISS unknown fe_valid' -- $(PYTHON) scripts/xcheck.py --build $(CHECKS)/xcheck_bad --drop-reset rtl/sltx_readout.sv:fe_valid
+	$(PYTHON) scripts/must_fail.py --expect '^MISS GDS m8_shape.gds: 1 shapes on M8' -- $(PYTHON) scripts/layer_check.py --gds tests/cases/bad/m8_shape.gds
+	$(PYTHON) scripts/must_fail.py --expect '^MISS LEF m8_shape.lef: 1 shapes of sltx M8' -- $(PYTHON) scripts/layer_check.py --lef tests/cases/bad/m8_shape.lef
+	$(PYTHON) scripts/must_fail.py --expect '^MISS SLVT share 40.00%' -- $(PYTHON) scripts/vt_mix.py tests/cases/bad/vt_over.v --build $(CHECKS)/vt_mix_bad
+
+check-bad-scan: $(RESULTS)/3_place.odb
+	$(PYTHON) scripts/must_fail.py --expect '^MISS chain 0: scan_out\[0\] repeats' -- $(PYTHON) scripts/scan_check.py $(RESULTS)/3_place.odb --cross --build $(CHECKS)/scan_bad
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The flow through placement and the function checks run side by side.
+.PHONY: ci ci-flow ci-function
+ci-function: model-check cases-check check-x check-bad bench
+
+ci-flow: place check-floorplan check-floorplan-bad signoff-early check-scan-placed check-bad-scan
+
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
+	@echo "ci: all stages passed"
