@@ -75,3 +75,20 @@ ci-flow: place check-floorplan check-floorplan-bad signoff-early check-scan-plac
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
 	@echo "ci: all stages passed"
+
+# ----------------------------------------------------------------------------
+# Hold between the domains in scan capture
+# ----------------------------------------------------------------------------
+
+CAPTURE_ODB  ?= $(RESULTS)/6_final.odb
+CAPTURE_SPEF ?= --spef-ss $(BUILD)/signoff/full/parasitics/SS.spef --spef-ff $(BUILD)/signoff/full/parasitics/FF.spef
+
+.PHONY: check-capture check-capture-placed check-bad-capture
+check-capture:
+	$(PYTHON) scripts/capture_hold.py $(CAPTURE_ODB) $(CAPTURE_SPEF) --build $(CHECKS)/capture
+
+check-capture-placed: $(RESULTS)/3_place.odb
+	$(PYTHON) scripts/capture_hold.py $(RESULTS)/3_place.odb --estimate --build $(CHECKS)/capture_placed
+
+check-bad-capture: $(RESULTS)/3_place.odb
+	$(PYTHON) scripts/must_fail.py --expect '^MISS capture_hold_apb_to_core' -- $(PYTHON) scripts/capture_hold.py $(RESULTS)/3_place.odb --estimate --extra-hold-ps 100 --build $(CHECKS)/capture_bad
