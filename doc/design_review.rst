@@ -85,7 +85,7 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
 |      | last commit.                      |          | for every transfer                |                              |
 |      |                                   |          | (specification 9.1).              |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
-| D4   | In scan capture both domains run  | serious  | A capture-mode timing analysis    | capture-mode hold script     |
+| D4   | In scan capture both domains run  | serious  | A capture-mode timing analysis    | scripts/capture_hold.py      |
 |      | on ``clk``, and hold between them |          | (``test_mode`` 1, ``scan_en`` 0)  |                              |
 |      | is checked in neither mode.       |          | checks hold between the domains   |                              |
 |      |                                   |          | at SS and FF.                     |                              |
