@@ -376,9 +376,10 @@ comes at least 115 cycles after that write (130 - L, between passes 1 and
 ------------------------
 
 Stored samples are 16-bit. The engine's internal width is ``SAMPLE_WIDTH``
-= W (16 to 20, set to 16 because that width brings the placed block nearest
-its planned size, as run 002 of the run records shows), with F = max(0, W - 18) fraction bits and a stored-magnitude
-bound B = min(W - 3, 15). Each pass works as follows:
+= W (16 to 20), with F = max(0, W - 18) fraction bits and a stored-magnitude
+bound B = min(W - 3, 15). The block is built with W = 16, the width that
+brings the placed block nearest its planned size (run 002 of the run
+records). Each pass works as follows:
 
 1. A stored value v enters as v x 2^F. The first pass reads words that the
    mapper did not write (section 4.1) as zero.
