@@ -68,6 +68,7 @@
     "seconds": 13,
     "plusargs": [
       "+test=workload",
+      "+test=pacing",
       "+test=slots",
       "+test=stalls +seed=1",
       "+test=starve +seed=2",

@@ -34,8 +34,8 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
 |      | clock gate keeps the synchronous  |          | its domain's reset                | bench runs from random       |
 |      | reset from idle units.            |          | (specification 9).                | starts                       |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
-| R4   | Ready flops fall one edge late    | serious  | Ready outputs take their reset    | ``resets``                   |
-|      | and the encoder continues         |          | from the synchronizer's first     |                              |
+| R4   | Ready flops fall one edge late    | serious  | Ready outputs take their reset    | ``resets`` (with a test-mode |
+|      | and the encoder continues         |          | from the synchronizer's first     | part for the reset bypass)   |
 |      | mid-slot after a core reset.      |          | stage; the encoder restarts at a  |                              |
 |      |                                   |          | slot start (specification 9.2).   |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
@@ -45,7 +45,8 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
 |      | or stall ``pready``.              |          | (specification 9.1, 9.2).         |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
 | R6   | 3,072 + 30 cycles a symbol misses | serious  | The next symbol's first pass      | ``workload``                 |
-|      | the 3,100-cycle goal.             |          | reads the other buffer at once;   | (``FIGURE symbol_cycles``)   |
+|      | the 3,100-cycle goal.             |          | reads the other buffer at once;   | (``FIGURE symbol_cycles``),  |
+|      |                                   |          |                                   | ``pacing``                   |
 |      |                                   |          | one bubble pair per hand-over     |                              |
 |      |                                   |          | (specification 7.3).              |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+

@@ -450,7 +450,9 @@ The symbol period is the spacing, in cycles, of the first output beats of
 consecutive transformed symbols of a slot, averaged over the slot, with the
 front end always ready and the encoder never stalling. It is 3,082 cycles
 (3,072 for the passes and 10 for the bubbles), against a goal of 3,100 and
-an air time of 39,456 cycles a symbol.
+an air time of 39,456 cycles a symbol. The goal also holds when the encoder
+offers a coded-bit beat only every other cycle, which is 32 bits a cycle,
+the modulator's full rate at 256QAM.
 
 9 Clocks, resets and modes
 ==========================
@@ -607,7 +609,7 @@ request. The interfaces between units are listed below.
 |                     | ``buffer_ready[1:0]``, exponents; ``release`` with     |
 |                     | buffer id; bank read requests and read data            |
 +---------------------+--------------------------------------------------------+
-| registers to core   | snapshot valid and fields; status and counters back   |
+| registers to core   | snapshot valid and fields; status and counters back    |
 +---------------------+--------------------------------------------------------+
 
 10.3 Floorplan

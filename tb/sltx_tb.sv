@@ -55,6 +55,7 @@ module sltx_tb;
   localparam int FIRST_SYMBOL_BEATS = 556;
   localparam int SYMBOL_BEATS       = 548;
   localparam int LATENCY_BOUND      = 3600;
+  localparam int PERIOD_GOAL        = 3100;
 
   // Inputs change this long after the edge that launches them. The core
   // and APB flops sit behind clock gates and the test clock mux, whose
@@ -191,12 +192,14 @@ module sltx_tb;
   int     ready_mode         = READY_ALWAYS;
   bit     encoder_random     = 1'b0;
   bit     encoder_sequential = 1'b0;
+  bit     encoder_paced      = 1'b0;
 
   // results
   int     error_count        = 0;
   int     failures_shown     = 0;
   int     mismatches         = 0;
   longint last_progress      = 0;
+  longint symbol_period      = -1;
 
   // traffic control
   bit     traffic_abort      = 1'b0;
@@ -1006,8 +1009,16 @@ module sltx_tb;
     last_progress        = cycle;
   endtask
 
+  // A paced encoder rests one cycle after every beat, so it offers 32 bits
+  // a cycle, the most that the modulator takes.
   task automatic offer_bits(input int position);
     if (encoder_random) bits_gap();
+    if (encoder_paced && position > 0) begin
+      #(HOLD_NS);
+      bits_valid = 1'b0;
+      @(posedge clk);
+      if (traffic_abort) return;
+    end
     #(HOLD_NS);
     if (traffic_abort) return;
     bits_valid = 1'b1;
@@ -1251,6 +1262,43 @@ module sltx_tb;
   end
 
   // ==========================================================================
+  // Coded bits ahead of a header
+  // ==========================================================================
+
+  // A slot's symbol 1 cannot start before its header is taken, so after the
+  // k-th bits_last at most one beat may be taken until the header of slot
+  // k + 1 has been.
+  int headers_taken = 0;
+  int lasts_taken   = 0;
+  int beats_ahead   = 0;
+  bit next_header   = 1'b1;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      headers_taken = 0;
+      lasts_taken   = 0;
+      beats_ahead   = 0;
+      next_header   = 1'b1;
+    end else begin
+      if (bits_valid === 1'b1 && bits_ready === 1'b1) begin
+        if (headers_taken <= lasts_taken && lasts_taken > 0) begin
+          beats_ahead++;
+          if (beats_ahead == 2)
+            fail($sformatf("a second coded-bit beat taken after bits_last %0d, before the next slot's header", lasts_taken));
+        end
+        if (bits_last === 1'b1) begin
+          lasts_taken++;
+          beats_ahead = 0;
+        end
+      end
+      if (desc_valid === 1'b1 && desc_ready === 1'b1) begin
+        if (next_header) headers_taken++;
+        next_header = desc_last === 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
 
@@ -1422,10 +1470,11 @@ module sltx_tb;
       slot_of_previous = slot_of_record;
       previous         = r;
     end
+    symbol_period = pairs > 0 ? (spacing + pairs / 2) / pairs : -1;
     if (print_latency) $display("FIGURE latency_cycles %0d", worst);
     if (print_period) begin
       if (pairs == 0) fail("no two transformed symbols of one slot for the symbol period");
-      else $display("FIGURE symbol_cycles %0d", (spacing + pairs / 2) / pairs);
+      else $display("FIGURE symbol_cycles %0d", symbol_period);
     end
   endtask
 
@@ -1463,6 +1512,28 @@ module sltx_tb;
     run_phase();
     finish_phase(1'b1, list);
     if (print_latency || print_period) report_figures(print_latency, print_period, check_bound);
+  endtask
+
+  // The full workload list of 16 PSFCH entries with its desc_last one beat
+  // late. The extra beat is discarded, and its high entry differs from the
+  // last real one in the HARQ bit, so an entry store that keeps any of it
+  // shows in symbol 12.
+  task automatic run_late_desc_last();
+    int last;
+    clear_stream();
+    append_case("workload");
+    if (desc_count != 9 || stream_desc[0][40:36] != 5'd16) begin
+      fail("the workload case no longer holds one header and eight entry beats");
+      return;
+    end
+    if (!stream_has_room(1, 0, 0, 0, 0)) return;
+    last                    = desc_count - 1;
+    stream_desc[last][64]   = 1'b0;
+    stream_desc[desc_count] = {4'h1, stream_desc[last][63:0] ^ (64'h1 << 49)};
+    desc_count++;
+    expect_desc_errors++;
+    run_phase();
+    finish_phase(1'b1, "16 entries with a late desc_last");
   endtask
 
   // The second header is taken once the mapper has finished the first
@@ -1602,6 +1673,90 @@ module sltx_tb;
     expect_read(ADDR_IRQ_ENABLE, 32'h0, "APB reset: IRQ_ENABLE");
     wait (!phase_running);
     finish_phase(1'b0, "slots across the APB reset");
+
+    test_mode_resets(default_case, default_slot);
+  endtask
+
+  // ==========================================================================
+  // Test: resets in test mode
+  // ==========================================================================
+
+  // In test mode both domains run on clk and each reset pin bypasses its
+  // synchronizer, so the registered outputs follow a pin at the first clk
+  // edge after it changes. The APB agent counts pclk edges, so no access is
+  // made in test mode.
+  task automatic after_clk_edge();
+    @(posedge clk);
+    #(HOLD_NS);
+  endtask
+
+  task automatic hold_clk_edges(input int count);
+    repeat (count) @(posedge clk);
+    #(HOLD_NS);
+  endtask
+
+  task automatic check_pready(input logic expected, input string what);
+    after_clk_edge();
+    if (pready !== expected) fail($sformatf("test mode: pready %0d at the first clk edge %s", pready, what));
+  endtask
+
+  task automatic test_mode_resets(input string slot_case, input int slot);
+    int waited;
+
+    // entry with both resets
+    after_clk_edge();
+    rst_n     = 1'b0;
+    presetn   = 1'b0;
+    test_mode = 1'b1;
+    hold_clk_edges(RESET_CLK_EDGES);
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    clear_core_counts();
+    check_pready(1'b1, "after presetn rises");
+
+    // APB reset alone
+    hold_clk_edges(8);
+    presetn = 1'b0;
+    check_pready(1'b0, "after presetn falls");
+    hold_clk_edges(RESET_CLK_EDGES);
+    presetn = 1'b1;
+    check_pready(1'b1, "after presetn rises");
+
+    // core reset in mid-symbol, under the default snapshot
+    clear_stream();
+    append_slot(slot_case, slot, 1'b0);
+    launch_phase();
+    wait (fe_done >= 600 || !phase_running);
+    if (fe_done < 600) begin
+      fail("test mode: traffic ended before the reset point");
+      return;
+    end
+    waited = 0;
+    do begin
+      after_clk_edge();
+      waited++;
+    end while (fe_valid !== 1'b1 && waited < 1000);
+    if (fe_valid !== 1'b1) fail("test mode: fe_valid never high before the core reset");
+    rst_n = 1'b0;
+    after_clk_edge();
+    if (desc_ready !== 1'b0 || bits_ready !== 1'b0 || fe_valid !== 1'b0)
+      fail($sformatf("test mode: desc_ready %0d, bits_ready %0d, fe_valid %0d at the first clk edge after rst_n falls",
+                     desc_ready, bits_ready, fe_valid));
+    stop_traffic();
+    note($sformatf("test mode: rst_n falls after %0d output beats", fe_done));
+    hold_clk_edges(RESET_CLK_EDGES);
+    clear_stream();
+    rst_n = 1'b1;
+    hold_clk_edges(8);
+
+    // leaving test mode takes both resets
+    test_mode = 1'b0;
+    pulse_reset(1'b1, 1'b1);
+    wait_config_valid("after test mode");
+    clear_stream();
+    append_slot(slot_case, slot, 1'b0);
+    run_phase();
+    finish_phase(1'b1, "slot after test mode");
   endtask
 
   // ==========================================================================
@@ -1732,6 +1887,24 @@ module sltx_tb;
       run_phase();
       finish_phase(1'b0, $sformatf("slot after the %s reset sweep", kind_name(kind)));
     end
+  endtask
+
+  // ==========================================================================
+  // Test: coded bits at the modulator's rate
+  // ==========================================================================
+
+  // The paced encoder still keeps the modulator at four 256QAM REs a cycle,
+  // so the transform, not the intake, must set the symbol period.
+  task automatic test_pacing();
+    encoder_paced = 1'b1;
+    start_run(1'b1);
+    run_cases(case_list != "" ? case_list : "workload", 1'b0, 1'b0, 1'b0);
+    report_figures(1'b0, 1'b0, 1'b0);
+    note($sformatf("symbol period %0d cycles with the paced encoder", symbol_period));
+    if (symbol_period < 0)
+      fail("paced encoder: no two transformed symbols of one slot for the symbol period");
+    else if (symbol_period > PERIOD_GOAL)
+      fail($sformatf("paced encoder: symbol period %0d cycles, above %0d", symbol_period, PERIOD_GOAL));
   endtask
 
   // ==========================================================================
@@ -1962,6 +2135,7 @@ module sltx_tb;
       "errors": begin
         start_run(1'b1);
         run_cases(case_list != "" ? case_list : "errors", 1'b0, 1'b0, 1'b0);
+        run_late_desc_last();
       end
       "twoslots": begin
         ready_mode = READY_SLOW;
@@ -1978,6 +2152,7 @@ module sltx_tb;
         start_run(1'b1);
         run_cases(case_list != "" ? case_list : headroom_case, 1'b0, 1'b0, 1'b0);
       end
+      "pacing":      test_pacing();
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
       "registers":   test_registers();
