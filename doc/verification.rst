@@ -1,0 +1,105 @@
+.. ============================================================================
+.. verification.rst  SLTX testbench, checks and known weaknesses
+.. ============================================================================
+
+========================
+SLTX Verification Notes
+========================
+
+1 Testbench
+===========
+
+The self-checking testbench ``tb/sltx_tb.sv`` was written from the SLTX
+Sidelink Transmit Chain Specification and the SLTX Interface Specification
+by an engineer who did not write the RTL. It compares every output beat with
+the reference model's vectors in ``tests/cases/``, which
+``model/gen_cases.py`` writes. The twelve runs are listed below.
+
++-----------------+-----------------------------------------------------------+
+| Run             | What it checks                                            |
++=================+===========================================================+
+| ``workload``    | PSFCH slot, 16 entries, 256QAM, 133 PRBs, front end always|
+|                 | ready; prints the symbol period and the latency           |
++-----------------+-----------------------------------------------------------+
+| ``slots``       | QPSK, 16QAM, 64QAM, N_PRB 51 and 50, smallest and largest |
+|                 | allocations, with and without PSFCH                       |
++-----------------+-----------------------------------------------------------+
+| ``stalls``      | random front-end back-pressure and encoder gaps           |
++-----------------+-----------------------------------------------------------+
+| ``starve``      | coded-bit starvation with the front end always ready      |
++-----------------+-----------------------------------------------------------+
+| ``pacing``      | an encoder that offers a coded-bit beat every other cycle |
++-----------------+-----------------------------------------------------------+
+| ``errors``      | every error case of the specification, then a good slot   |
++-----------------+-----------------------------------------------------------+
+| ``twoslots``    | two slots in flight under heavy back-pressure, with a     |
+|                 | commit between them                                       |
++-----------------+-----------------------------------------------------------+
+| ``resets``      | each reset alone in mid-traffic, an access in the first   |
+|                 | cycle after it, and the reset bypass in test mode         |
++-----------------+-----------------------------------------------------------+
+| ``reset_sweep`` | minimum-length resets, alone and together, started in     |
+|                 | each pclk cycle of a snapshot transfer                    |
++-----------------+-----------------------------------------------------------+
+| ``registers``   | reset values, access errors, commits and interrupts       |
++-----------------+-----------------------------------------------------------+
+| ``sequential``  | a whole descriptor sent before any coded bits             |
++-----------------+-----------------------------------------------------------+
+| ``headroom``    | the largest constellation values on every RE, bit-exact   |
++-----------------+-----------------------------------------------------------+
+
+The RTL also carries assertions on the transform schedule (reads and writes
+on their own cycle parity, no bank read and written in one cycle, no read of
+a word before the previous pass has written it) and on the intake and
+mapper. They stand for the proofs of the schedule, which the model's bank
+check also confirms for every word.
+
+2 Own checks
+============
+
+The checks that sign-off does not make are listed below. Each exits
+non-zero on a miss or when it cannot run, and each has a bad input on which
+it is run in ``make ci`` and must fail.
+
++----------------------------------+------------------------------------------+
+| Check                            | Bad input                                |
++==================================+==========================================+
+| ``model/bank_check.py``          | a wrong bank function                    |
++----------------------------------+------------------------------------------+
+| ``scripts/xcheck.py``, four-state| the readout's ``fe_valid`` reset removed |
+| Icarus run after both resets     |                                          |
++----------------------------------+------------------------------------------+
+| ``scripts/scan_check.py``, shift | two chains crossed                       |
+| through all six chains           |                                          |
++----------------------------------+------------------------------------------+
+| ``scripts/check_floorplan.py``   | the west pin halves swapped              |
++----------------------------------+------------------------------------------+
+| ``scripts/capture_hold.py``      | 100 ps more hold uncertainty             |
++----------------------------------+------------------------------------------+
+| ``scripts/layer_check.py``       | one M8 shape in a GDS and a LEF          |
++----------------------------------+------------------------------------------+
+| ``scripts/vt_mix.py``            | a netlist with 40% SLVT                  |
++----------------------------------+------------------------------------------+
+
+3 Known weaknesses
+==================
+
+The weaknesses found so far are listed below. None is hidden by a change of
+the design or of the mutant draw.
+
+- Three mutants survive because they change no output that the
+  specification defines. A lost test-mode reset bypass of the core reset
+  changes only ``fe_data`` and ``fe_symbol`` while ``fe_valid`` is low. The
+  readout select of bank 3 stuck at 1 never matters, because the readout
+  only requests that bank while it owns it. Loading ``pscch_3sym`` or
+  ``pscch_end`` when no header is taken changes registers that are read
+  only in symbols 1 to 3, after the next take.
+- The four-state Icarus run treats ``if (X)`` as false, so a missing reset
+  whose register only steers a branch can pass it. Removing the reset of
+  the skid buffer's count still passes.
+- The RTL assertions are disabled by the synchronized reset, which rises
+  only after two edges. From an all-ones start, an assertion of the bit
+  window fires in the first cycles, before reset acts. Sign-off's gate-level
+  runs carry no assertions and are not affected.
+- A clear of IRQ_STATUS in the same ``pclk`` cycle as a setting event is
+  checked only statistically from the pins.
