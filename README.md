@@ -9,7 +9,7 @@ AGC copies to the digital front end, four samples a cycle. It is one flat
 block, `sltx`, on ASAP7 cut to seven metals (M1 to M7), clocked at
 1,105.92 MHz (904 ps), with APB registers on their own 250 MHz clock.
 
-![Placed layout](runs/layout.png)
+![Placed layout: SRAM columns in grey, units coloured](runs/layout_placed.png)
 
 ## Targets and results
 
