@@ -71,11 +71,19 @@ SYNTH_IN      := $(RTL) flow/config.mk flow/synth_wrappers.tcl constraints/sltx_
 FLOORPLAN_IN  := flow/floorplan.py flow/pins.tcl flow/pin_order.csv flow/macros.tcl \
                  flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl flow/scan_swap.tcl flow/setup.tcl flow/rc.tcl
 PLACE_IN      := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
+CTS_IN        := flow/pre_cts.tcl flow/post_cts.tcl flow/tree_constraints.tcl flow/clock_report.tcl
+GRT_IN        := flow/pre_grt.tcl flow/post_grt.tcl
+ROUTE_IN      :=
+FINAL_IN      := flow/rename_trunk.tcl
 
 $(eval $(call stamp,platform,$(PLATFORM_IN),,))
-$(eval $(call stamp,synth,$(SYNTH_IN),$(STAMPS)/platform.sha,$(DONT_USE) $(NUM_CORES)))
+$(eval $(call stamp,synth,$(SYNTH_IN),$(STAMPS)/platform.sha,$(DONT_USE)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_IN),$(STAMPS)/synth.sha,))
 $(eval $(call stamp,place,$(PLACE_IN),$(STAMPS)/floorplan.sha,))
+$(eval $(call stamp,cts,$(CTS_IN),$(STAMPS)/place.sha,))
+$(eval $(call stamp,grt,$(GRT_IN),$(STAMPS)/cts.sha,))
+$(eval $(call stamp,route,$(ROUTE_IN),$(STAMPS)/grt.sha,))
+$(eval $(call stamp,final,$(FINAL_IN),$(STAMPS)/route.sha,))
 
 # ----------------------------------------------------------------------------
 # Platform
@@ -129,6 +137,49 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha | $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 	@! grep -H -E "$(UNMATCHED)" $(LOGS)/3_*.log || { echo "place: an SDC name matches nothing"; exit 1; }
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+.PHONY: cts
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-cts
+	@! grep -H -E "$(UNMATCHED)" $(LOGS)/4_*.log || { echo "cts: an SDC name matches nothing"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+.PHONY: grt
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha | $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-grt
+
+.PHONY: route
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ----------------------------------------------------------------------------
+# Final database, netlist, parasitics and GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: final
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sha | $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	ROUTE_ODB=$(RESULTS)/5_route.odb openroad -no_init -no_splash -exit flow/rename_trunk.tcl
+	$(ORFS) do-final
+	$(ORFS) do-gds
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(STAMPS) $(FLOW_DIR)/floorplan.mk
@@ -164,6 +215,55 @@ power-sources: $(RESULTS)/2_floorplan.odb
 .PHONY: signoff-early
 signoff-early: $(RESULTS)/3_place.odb
 	signoff run signoff/sltx.toml -j $(NUM_CORES) --out $(BUILD)/signoff/sltx.early.place --early $(RESULTS)/3_place.odb
+
+.PHONY: signoff-run
+signoff-run: $(RESULTS)/6_final.gds
+	signoff run signoff/sltx.toml -j $(NUM_CORES) -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/full
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+HANDOFF       := $(BUILD)/handoff
+VIEW_MODES    := func shift
+VIEW_CORNERS  := SS TT FF
+VIEW_LIBS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/sltx_$(mode)_$(corner).lib))
+VIEW_COPIES   := sltx.gds sltx.v sltx.spef sltx_func.sdc sltx_shift.sdc pin_order.csv
+
+.PHONY: handoff
+handoff: $(HANDOFF)/sltx.lef $(VIEW_LIBS) $(addprefix $(HANDOFF)/,$(VIEW_COPIES))
+
+$(HANDOFF)/sltx.lef: $(RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)/logs
+	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_OUT=$@ \
+		openroad -no_splash -exit flow/write_abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1
+
+# The timing views are written from the SDC without set_driving_cell, each
+# mode and corner in a session of its own.
+$(HANDOFF)/views/sltx_%.sdc: constraints/sltx_%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+define liberty_view
+$(HANDOFF)/sltx_$(1)_$(2).lib: $(RESULTS)/6_final.gds $(HANDOFF)/views/sltx_$(1).sdc flow/write_liberty.tcl
+	@mkdir -p $(HANDOFF)/logs
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(HANDOFF)/views/sltx_$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_OUT=$$@ \
+		openroad -no_splash -exit flow/write_liberty.tcl > $(HANDOFF)/logs/liberty_$(1)_$(2).log 2>&1
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
+
+$(HANDOFF)/sltx.%: $(RESULTS)/6_final.% | $(RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/sltx_%.sdc: constraints/sltx_%.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/pin_order.csv: flow/pin_order.csv
+	@mkdir -p $(HANDOFF)
+	cp $< $@
 
 # ============================================================================
 # Verification

@@ -107,9 +107,22 @@ set_input_delay  {*}$apb_clock -min 0    [get_ports presetn]
 
 # rst_n and presetn are asserted without regard to any clock and enter only
 # the reset synchronizers, so their wires are bounded to one core period
-# instead of a clock edge, and they carry no hold check.
-set_max_delay 904 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# instead of a clock edge, and they carry no hold check. The bound counts
+# from the launching edge, and the pins' 452 ps input delay already takes
+# the tree's mean arrival through its reference pin, so the period is given
+# on top of that delay.
+set_max_delay [expr {452 + 904}] -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# ----------------------------------------------------------------------------
+# Scan inputs into the APB domain
+# ----------------------------------------------------------------------------
+
+# Chain 0 starts in the APB domain, so its scan_in path is a crossing from
+# clk to pclk. Its input delay already holds the core tree's mean arrival
+# through the reference pin, so the bound gives the period on top of that
+# delay, as for the reset pins. The hold check stays with the crossings'.
+set_max_delay [expr {452 + 904}] -ignore_clock_latency -from $scan_inputs -to [get_clocks pclk]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk

@@ -93,6 +93,7 @@ export POST_DETAIL_PLACE_TCL = $(SLTX_ROOT)/flow/place_checks.tcl
 
 # Port budgets follow the built tree, so the SDC is read again after it and
 # timing is repaired there rather than inside the tree step.
+export PRE_CTS_TCL            = $(SLTX_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLTX_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
@@ -103,3 +104,11 @@ export HOLD_SLACK_MARGIN      = 10
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(SLTX_ROOT)/flow/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLTX_ROOT)/flow/post_grt.tcl
+
+# The ASAP7 technology LEF states no antenna rule and the kit has no diode
+# cell, so antenna repair has nothing to mend. Its check alone took over
+# eight minutes on the global routes.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

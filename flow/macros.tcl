@@ -81,11 +81,16 @@ set x_a [on_feed_grid [expr {$core_left + round(($x_b - $channel - $width - $cor
 # ----------------------------------------------------------------------------
 
 # Both columns sit flush with the core's north edge, so the spare height
-# leaves one strip of rows along the south edge.
+# leaves one strip of rows along the south edge. Stacked SRAMs stand one row
+# apart. The lowest pin (rd_out[0] on M4) lies 48 nm above the macro's edge,
+# and with abutted macros its wire breaks the M4 spacing to the obstruction
+# of the macro below.
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set gap $row_height
 set core_top [um [$core yMax]]
 set core_bottom [um [$core yMin]]
-set y_top [expr {$core_bottom + floor(($core_top - $core_bottom - 4 * $height) / $row_height) * $row_height + 4 * $height}]
+set stack [expr {4 * $height + 3 * $gap}]
+set y_top [expr {$core_bottom + floor(($core_top - $core_bottom - $stack) / $row_height) * $row_height + $stack}]
 
 foreach column [list $column_a $column_b] x [list $x_a $x_b] orient {MY R0} {
     set y $y_top
@@ -93,6 +98,7 @@ foreach column [list $column_a $column_b] x [list $x_a $x_b] orient {MY R0} {
         set y [expr {$y - $height}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
         $inst setPlacementStatus LOCKED
+        set y [expr {$y - $gap}]
     }
 }
 

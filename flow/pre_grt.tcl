@@ -1,0 +1,10 @@
+# ============================================================================
+# pre_grt.tcl  Routing layers and capacity for global routing
+# ============================================================================
+
+# Signals route on M2 to M7. The tree routes on M4 and above, in line with
+# the M5 figures that its wires were estimated with.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# A quarter of each layer's tracks is held back for the detailed router.
+set_global_routing_layer_adjustment M2-M7 0.25
