@@ -92,3 +92,15 @@ check-capture-placed: $(RESULTS)/3_place.odb
 
 check-bad-capture: $(RESULTS)/3_place.odb
 	$(PYTHON) scripts/must_fail.py --expect '^MISS capture_hold_apb_to_core' -- $(PYTHON) scripts/capture_hold.py $(RESULTS)/3_place.odb --estimate --extra-hold-ps 100 --build $(CHECKS)/capture_bad
+
+# ----------------------------------------------------------------------------
+# Whole sign-off with the own checks
+# ----------------------------------------------------------------------------
+
+# Every level is rebuilt from the RTL to GDS first; the capture check reads
+# the parasitics that the sign-off run extracts.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory check-x check-scan check-layers check-vt check-capture check-floorplan

@@ -9,40 +9,56 @@ AGC copies to the digital front end, four samples a cycle. It is one flat
 block, `sltx`, on ASAP7 cut to seven metals (M1 to M7), clocked at
 1,105.92 MHz (904 ps), with APB registers on their own 250 MHz clock.
 
-![Placed layout: SRAM columns in grey, units coloured](runs/layout_placed.png)
+![Routed layout: SRAM columns in grey, clock tree in red, units coloured](runs/layout_routed.png)
 
 ## Targets and results
 
-The figures below come from commit `COMMIT` unless a row names a run.
-Timing figures before routing use estimated wires and the SRAM's typical
-view, so they are estimates.
+The figures below come from commit `72d5e47`. Timing, power, IR and layout
+figures are from the first whole sign-off run (run 007 of the run records,
+on the routed database of run 006). They rest on the SRAM's typical view
+with a 10% derate, so the timing figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Symbol period, front end ready | at most 3,100 cycles | 3,082 | bench `workload`, `bench_symbol_cycles` |
-| Latency, last RE to first sample | at most 3,600 cycles | 3,495 | bench `workload`, `bench_latency_cycles` |
-| Core clock, SS 0.63 V 100 C, OCV | 904 ps, WNS >= 0 | -1.6 ps placed (estimate) | run 003 |
-| Hold, SS and FF | >= 0 | not measured after the tree | open |
-| Instances | about 50,000 | 53,331 placed without taps | run 003 |
-| Utilization at the start | 48% | 48.0% of the core (139.6 x 195.5 um die) | run 003 |
-| SLVT share | at most 32% | 12.0% placed | run 003 |
-| M7 / M6 strap share | at most 20% / 10% | 6.4% / 8.7% | flow/check_grid.tcl, run 001 |
-| Static IR drop per rail | at most 3% | not measured | open |
-| No shape on M8, M9, V7, V8 | none | no GDS yet | open |
-| Coverage, lines / branches | 90% | 98.0% / 96.6% | sign-off coverage, first bench |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants, first bench |
+| Symbol period, front end ready | at most 3,100 cycles | 3,082 | bench `workload` |
+| Latency, last RE to first sample | at most 3,600 cycles | 3,495 (3,523 over all runs) | bench `workload` |
+| Setup, SS 0.63 V 100 C, 5% OCV | 0 at 904 ps | -0.7 ps on 1 endpoint | run 007, open |
+| Hold, func at SS / TT / FF | 0 | +17.8 / +8.5 / -1.4 ps | run 007, open |
+| Hold, shift | 0 | -430 ps at SS | run 007, open |
+| Hold between domains in scan capture, SS / FF | 0 | +44.6 / +17.5 ps | `make check-capture` on run 006 |
+| Instances | about 50,000 | 53,331 placed without taps, 60,320 routed | runs 003 and 007 |
+| Utilization at the start | 48% | 48.0% (139.6 x 195.5 um die), 52.5% routed | runs 003 and 007 |
+| SLVT share | at most 32% | 11.6% | `make check-vt` on run 006 |
+| M7 / M6 strap share | at most 20% / 10% | 6.4% / 8.7% | `flow/check_grid.tcl` |
+| Static IR drop, VDD / VSS | at most 3% | 1.66% / 1.54% | run 007 |
+| No shape on M8, M9, V7, V8 | none | none in GDS and LEF | `make check-layers` on run 006 |
+| DRC / LVS | kit deck | pass / pass | run 007 |
+| Clock slew at register pins, TT | 60 ps | 48.2 ps | run 007 |
+| Power, workload at TT | | 70.4 mW (SRAMs 40.0 mW) | run 007 |
+| Coverage, lines / branches | 90% | 97.5% / 95.2% | run 007 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 007 |
+| Scan chains | six, balanced | 6 chains, lengths within one flop, shift passes | `make check-scan` on run 006 |
 
 ## Status
 
-Closed: the specification, the bit-exact model, the full RTL at
-`SAMPLE_WIDTH` 16, the self-checking bench (eleven runs, all passing), the
-constraints of both modes, and the flow through placement with the
-floorplan, power grid and scan chains. Placed timing is within the trial
-bound of -45 ps.
+The block is **not signed off**. The first whole sign-off run gives SIGNOFF
+FAIL. Its open items stand in `signoff/pending`, each with its figure:
 
-Open: the clock tree, routing, GDS, hand-off views and the whole sign-off
-run. The block is **not signed off**. The items still missing are listed in
-`signoff/pending`.
+- the reset synchronizers' first stages drive the early reset term of the
+  ready outputs, which the reset crossing scheme does not allow (an RTL
+  change: a third synchronizer stage),
+- six M4 spacing markers where stacked SRAMs abut (the floorplan now leaves
+  one row between them),
+- setup -0.7 ps at SS and hold -1.4 ps at FF in `func`, and hold -430 ps in
+  `shift` from a delay chain that the tree builder put ahead of the test
+  clock mux,
+- no run has been recorded in `runs/signoff.csv` yet.
+
+Closed: the specification, the bit-exact model, the full RTL at
+`SAMPLE_WIDTH` 16, the bench (twelve runs, all passing, on the RTL and on
+both netlists), equivalence, the floorplan, power grid and scan chains, IR
+drop, DRC and LVS. RTL freeze is not declared yet. The block is flat, so
+flat timing across a hierarchy does not apply.
 
 ## Tools
 
@@ -58,6 +74,9 @@ Verilator 5, Icarus Verilog 13, KLayout with its Python module, and Python
 | Command | Does |
 |---|---|
 | `make ci` | the test command of continuous integration: model checks, vectors, X check, bad-input runs, sign-off function checks, flow through placement, floorplan check, `signoff --early`, scan check |
+| `make final` | clock tree, global and detailed route, fill, final database and GDS |
+| `make signoff` | every stage from the RTL to GDS, the whole sign-off run, the hand-off views and the own checks |
+| `make handoff` | GDS, seven-metal LEF, Liberty per mode and corner, netlist, SPEF, SDC and pin order |
 | `make bench` | sign-off lock, design, bench, coverage and mutants |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases/` |
