@@ -12,26 +12,28 @@ timing with estimated or global-route wires unless the stage says
 otherwise. Cells leave out taps, fill and the eight SRAMs (5,618 um2). Run 007 is
 sign-off's own timing on extracted parasitics, at every corner and mode.
 
-+------+--------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
-| Run  | Stage reached            | WNS (SS) | TNS (SS)  | Hold WNS                          | Overflow   | DRC markers           | Cells            | Cell area    |
-+======+==========================+==========+===========+===================================+============+=======================+==================+==============+
-| 001  | placement, width 18      | -65.9 ps | -168.1 ps | -11.8 ps (before tree)            | not routed | not routed            | 56,358 with taps | not recorded |
-+------+--------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
-| 003  | placement, width 16      | -1.6 ps  | -1.6 ps   | -11.8 ps (before tree)            | not routed | not routed            | 53,323           | 7,517 um2    |
-+------+--------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
-| 004  | clock tree, pass 4       | -2.0 ps  | -4.0 ps   | +9.8 ps                           | not routed | not routed            | 60,225           | 8,208 um2    |
-+------+--------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
-| 005a | global route             | -5.1 ps  | -14.8 ps  | +10.0 ps                          | 0          | not routed            | not recorded     | not recorded |
-+------+--------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
-| 005b | global route             | -1.7 ps  | -13.7 ps  | +10.0 ps                          | 0          | not routed            | 60,320           | 8,218 um2    |
-+------+--------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
-| 006  | detailed route, final    | see 007  | see 007   | see 007                           | 0          | 6 router (M4 spacing) | 60,320           | 8,218 um2    |
-+------+--------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
-| 007  | sign-off of 006          | -0.7 ps  | -0.7 ps   | -1.4 ps func FF, -430 ps shift SS | 0          | 6 router, 0 deck      | 60,320           | 8,218 um2    |
-+------+--------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
-| 008  | placement with SRAM gaps | +16.1 ps | 0         | -11.7 ps (before tree)            | not routed | not routed            | 53,348           | not recorded |
-+------+--------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
-| 008  | clock tree               | -1.0 ps  | -5.9 ps   | +9.6 ps                           | not routed | not routed            | not recorded     | not recorded |
-+------+--------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
-| 008  | global route             | -12.8 ps | -300.1 ps | +9.9 ps                           | 0          | not routed            | not recorded     | not recorded |
-+------+--------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| Run  | Stage reached                    | WNS (SS) | TNS (SS)  | Hold WNS                          | Overflow   | DRC markers           | Cells            | Cell area    |
++======+==================================+==========+===========+===================================+============+=======================+==================+==============+
+| 001  | placement, width 18              | -65.9 ps | -168.1 ps | -11.8 ps (before tree)            | not routed | not routed            | 56,358 with taps | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 003  | placement, width 16              | -1.6 ps  | -1.6 ps   | -11.8 ps (before tree)            | not routed | not routed            | 53,323           | 7,517 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 004  | clock tree, pass 4               | -2.0 ps  | -4.0 ps   | +9.8 ps                           | not routed | not routed            | 60,225           | 8,208 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 005a | global route                     | -5.1 ps  | -14.8 ps  | +10.0 ps                          | 0          | not routed            | not recorded     | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 005b | global route                     | -1.7 ps  | -13.7 ps  | +10.0 ps                          | 0          | not routed            | 60,320           | 8,218 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 006  | detailed route, final            | see 007  | see 007   | see 007                           | 0          | 6 router (M4 spacing) | 60,320           | 8,218 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 007  | sign-off of 006                  | -0.7 ps  | -0.7 ps   | -1.4 ps func FF, -430 ps shift SS | 0          | 6 router, 0 deck      | 60,320           | 8,218 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 008  | placement with SRAM gaps         | +16.1 ps | 0         | -11.7 ps (before tree)            | not routed | not routed            | 53,348           | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 008  | clock tree                       | -1.0 ps  | -5.9 ps   | +9.6 ps                           | not routed | not routed            | not recorded     | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 008  | global route                     | -12.8 ps | -300.1 ps | +9.9 ps                           | 0          | not routed            | not recorded     | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 008  | sign-off (timing, layout, decks) | -7.4 ps  | -97.1 ps  | -5.5 ps func FF, -107 ps shift SS | 0          | 0 router              | not recorded     | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+

@@ -9,7 +9,7 @@ AGC copies to the digital front end, four samples a cycle. It is one flat
 block, `sltx`, on ASAP7 cut to seven metals (M1 to M7), clocked at
 1,105.92 MHz (904 ps), with APB registers on their own 250 MHz clock.
 
-![Routed layout: SRAM columns in grey, clock tree in red, units coloured](runs/layout_routed.png)
+![Routed layout of run 008: SRAM columns in grey, clock tree in red, units coloured](runs/layout_routed.png)
 
 ## Targets and results
 
@@ -47,11 +47,14 @@ FAIL. Its open items stand in `signoff/pending`, each with its figure:
 - the reset synchronizers' first stages drive the early reset term of the
   ready outputs, which the reset crossing scheme does not allow (an RTL
   change: a third synchronizer stage),
-- six M4 spacing markers where stacked SRAMs abut (the floorplan now leaves
-  one row between them),
+- six M4 spacing markers where stacked SRAMs abut (the committed floorplan
+  leaves one row between them, and run 008 routes with no marker),
 - setup -0.7 ps at SS and hold -1.4 ps at FF in `func`, and hold -430 ps in
   `shift` from a delay chain that the tree builder put ahead of the test
-  clock mux,
+  clock mux. Run 008, with the committed flow, takes the chain out and
+  overshoots (shift hold -107 ps, APB registers clocked 85 ps early), and
+  its `fe_ready` setup miss grew to -7.4 ps, so that path needs the RTL
+  change of registering the output store's shift select,
 - no run has been recorded in `runs/signoff.csv` yet.
 
 Closed: the specification, the bit-exact model, the full RTL at
