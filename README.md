@@ -13,9 +13,11 @@ block, `sltx`, on ASAP7 cut to seven metals (M1 to M7), clocked at
 
 ## Targets and results
 
-The figures below come from commit `72d5e47`. Timing, power, IR and layout
-figures are from the first whole sign-off run (run 007 of the run records,
-on the routed database of run 006). They rest on the SRAM's typical view
+Timing, power, IR and layout figures are from the first whole sign-off run
+(run 007 of the run records), on the routed database of run 006, which was
+built from the RTL of commit `72d5e47` and its flow without the SRAM gap
+that the commit added to the floorplan. Bench figures are from the same
+run. They rest on the SRAM's typical view
 with a 10% derate, so the timing figures are estimates.
 
 | Target | Limit | Measured | Source |
