@@ -35,9 +35,10 @@ or run that covers it. Bench runs are named by their ``+test=`` argument.
 |      | reset from idle units.            |          | (specification 9).                | starts                       |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
 | R4   | Ready flops fall one edge late    | serious  | Ready outputs take their reset    | ``resets`` (with a test-mode |
-|      | and the encoder continues         |          | from the synchronizer's first     | part for the reset bypass)   |
-|      | mid-slot after a core reset.      |          | stage; the encoder restarts at a  |                              |
-|      |                                   |          | slot start (specification 9.2).   |                              |
+|      | and the encoder continues         |          | from the synchronizer's second of | part for the reset bypass)   |
+|      | mid-slot after a core reset.      |          | three stages; the encoder         |                              |
+|      |                                   |          | restarts at a slot start          |                              |
+|      |                                   |          | (specification 9, 9.2).           |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
 | R5   | Close APB writes, writes during a | serious  | Committed set and send register,  | ``registers``,               |
 |      | core reset, or writes across a    |          | four-phase handshake, snapshot    | ``reset_sweep``, ``resets``  |

@@ -475,8 +475,11 @@ and a test clock mux clocks the APB domain from ``clk``. Scan runs in six
 chains balanced to within one flop.
 
 Every flop uses a synchronous reset or none, because ASAP7 scan flops have no
-asynchronous reset. Each reset pin enters its domain through a two-stage
-synchronizer. In test mode the synchronized reset is bypassed by the pin.
+asynchronous reset. Each reset pin enters its domain through a three-stage
+synchronizer. Its first stage drives only the second; the second gives an
+early reset term, one cycle ahead of the reset, to the ready outputs,
+``pready`` and the clock-gate enables; the third gives the reset. In test
+mode the synchronized reset is bypassed by the pin.
 Clock gates switch off the transform, the mapper, the readout and each bank
 controller when idle, and every gate enable is ORed with its domain's reset
 so that a reset reaches every flop from any start state.

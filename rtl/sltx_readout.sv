@@ -249,13 +249,16 @@ module sltx_readout
   logic        fifo_empty;
   logic        fifo_write;
   logic        fifo_read;
-  logic        output_load;
+  logic        skid_valid;
 
+  // The FIFO is read whenever the skid register is empty, so that fe_ready,
+  // which arrives late in the cycle, reaches only the output and skid
+  // registers and not the FIFO's entries (run 008: fe_ready through a
+  // buffer tree into about 900 flops missed setup by 7.4 ps).
   assign fifo_write  = stage_valid[PIPELINE_DEPTH-1];
   assign fifo_empty  = fifo_count == 3'd0;
   assign fifo_head   = fifo[0];
-  assign output_load = !fe_valid | fe_ready;
-  assign fifo_read   = output_load & !fifo_empty;
+  assign fifo_read   = !skid_valid & !fifo_empty;
   assign write_slot  = fifo_read ? fifo_count - 3'd1 : fifo_count;
 
   assign fifo_input.sop         = capture_beat.sop;
@@ -297,7 +300,7 @@ module sltx_readout
     end
   end
 
-  assign occupancy = {1'b0, in_flight} + {1'b0, fifo_count} + {3'd0, fe_valid};
+  assign occupancy = {1'b0, in_flight} + {1'b0, fifo_count} + {3'd0, fe_valid} + {3'd0, skid_valid};
 
   // ==========================================================================
   // Scaling
@@ -333,10 +336,52 @@ module sltx_readout
   end
 
   // ==========================================================================
-  // Output registers
+  // Output and skid registers
   // ==========================================================================
 
-  logic fe_last;
+  // A beat read from the FIFO goes to the output register when that is free
+  // in the same cycle, and to the skid register otherwise. The skid register
+  // loads every beat that is read, and skid_valid says whether it holds one
+  // that the output register has not taken. The output register takes the
+  // skid register's beat first. fe_ready selects only the output register's
+  // load and the two valid flags; no beat is lost or repeated, and with the
+  // front end always ready the skid register stays empty and the beats keep
+  // their cycles.
+  typedef struct packed {
+    logic         sop;
+    logic         last;
+    logic [3:0]   symbol;
+    logic [127:0] data;
+  } output_beat_t;
+
+  output_beat_t head_beat;
+  output_beat_t skid_beat;
+  output_beat_t next_beat;
+  logic         output_free;
+  logic         fe_last;
+
+  assign head_beat.sop    = fifo_head.sop;
+  assign head_beat.last   = fifo_head.last;
+  assign head_beat.symbol = fifo_head.symbol;
+  assign head_beat.data   = scaled_data;
+
+  assign next_beat   = skid_valid ? skid_beat : head_beat;
+  assign output_free = !fe_valid | fe_ready;
+
+  always_ff @(posedge clk) begin
+    if (fifo_read) begin
+      skid_beat <= head_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end
+    else begin
+      skid_valid <= (skid_valid | fifo_read) & !output_free;
+    end
+  end
 
   // fe_valid is cleared one synchronizer stage early, so that it is low in
   // the first cycle of the core reset too.
@@ -344,8 +389,8 @@ module sltx_readout
     if (rst | rst_early) begin
       fe_valid <= 1'b0;
     end
-    else if (output_load) begin
-      fe_valid <= !fifo_empty;
+    else if (output_free) begin
+      fe_valid <= skid_valid | !fifo_empty;
     end
   end
 
@@ -356,11 +401,11 @@ module sltx_readout
       fe_last   <= 1'b0;
       fe_symbol <= 4'd0;
     end
-    else if (fifo_read) begin
-      fe_data   <= scaled_data;
-      fe_sop    <= fifo_head.sop;
-      fe_last   <= fifo_head.last;
-      fe_symbol <= fifo_head.symbol;
+    else if (output_free && (skid_valid || fifo_read)) begin
+      fe_data   <= next_beat.data;
+      fe_sop    <= next_beat.sop;
+      fe_last   <= next_beat.last;
+      fe_symbol <= next_beat.symbol;
     end
   end
 
@@ -390,6 +435,6 @@ module sltx_readout
     end
   end
 
-  assign busy = active | (|stage_valid) | !fifo_empty | fe_valid | slot_sent;
+  assign busy = active | (|stage_valid) | !fifo_empty | fe_valid | skid_valid | slot_sent;
 
 endmodule

@@ -1,7 +1,12 @@
 // ============================================================================
-// sltx_reset_sync.sv  Two-stage reset synchronizer with test bypass
+// sltx_reset_sync.sv  Three-stage reset synchronizer with test bypass
 // ============================================================================
 
+// The first stage takes the asynchronous pin and drives only the second. The
+// second stage gives the early reset term, one cycle ahead of the reset, for
+// the ready outputs, pready and the clock-gate enables; the third gives the
+// reset. No logic reads the first stage, so a metastable value there has a
+// whole cycle to settle (run 007 found the early term on the first stage).
 module sltx_reset_sync (
   input  logic clk,
   input  logic reset_n,
@@ -10,12 +15,14 @@ module sltx_reset_sync (
   output logic rst
 );
 
+  logic stage_first_n;
   logic stage_early_n;
   logic stage_n;
 
   // Stages
   always_ff @(posedge clk) begin
-    stage_early_n <= reset_n;
+    stage_first_n <= reset_n;
+    stage_early_n <= stage_first_n;
     stage_n       <= stage_early_n;
   end
 

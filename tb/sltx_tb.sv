@@ -212,6 +212,9 @@ module sltx_tb;
   int     irq_high_cycles    = 0;
   bit     irq_watch          = 1'b0;
 
+  // Stages of each reset synchronizer (specification 9)
+  localparam int RESET_SYNC_STAGES = 3;
+
   // clock edges seen since each reset pin last changed
   int     core_low_edges     = 0;
   bit     core_quiet_failed  = 1'b0;
@@ -744,7 +747,7 @@ module sltx_tb;
     bit waits_allowed;
     forever begin
       wait (apb_request);
-      waits_allowed = apb_request_wait || apb_high_edges < 4;
+      waits_allowed = apb_request_wait || apb_high_edges < RESET_SYNC_STAGES + 2;
       #(HOLD_NS);
       psel    = 1'b1;
       penable = 1'b0;
@@ -1223,16 +1226,18 @@ module sltx_tb;
   // Reset checks
   // ==========================================================================
 
-  // The synchronized core reset is asserted from the second clk edge after
-  // the pin falls, so from then on, and at the first edge after the pin
-  // rises, no channel may transfer.
+  // Each reset pin enters its domain through a three-stage synchronizer
+  // whose second stage gives the early reset term (specification 9). The
+  // early term is thus asserted from the second clk edge after the pin falls
+  // and the registered outputs are low from the third edge on; from then
+  // on, and at the first edge after the pin rises, no channel may transfer.
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
-      if (core_low_edges >= 2) check_core_quiet("while rst_n is low");
+      if (core_low_edges >= RESET_SYNC_STAGES) check_core_quiet("while rst_n is low");
       core_low_edges = core_low_edges + 1;
     end else begin
-      if (core_low_edges >= 2) check_core_quiet("at the first clk edge after rst_n rises");
+      if (core_low_edges >= RESET_SYNC_STAGES) check_core_quiet("at the first clk edge after rst_n rises");
       core_low_edges    = 0;
       core_quiet_failed = 1'b0;
     end
@@ -1249,7 +1254,7 @@ module sltx_tb;
   always @(posedge pclk) begin
     if (presetn === 1'b0) begin
       apb_high_edges = 0;
-      if (apb_low_edges >= 2 && pready !== 1'b0 && !apb_quiet_failed) begin
+      if (apb_low_edges >= RESET_SYNC_STAGES && pready !== 1'b0 && !apb_quiet_failed) begin
         fail("pready high while the APB domain is in reset");
         apb_quiet_failed = 1'b1;
       end
