@@ -71,7 +71,8 @@ SYNTH_IN      := $(RTL) flow/config.mk flow/synth_wrappers.tcl constraints/sltx_
 FLOORPLAN_IN  := flow/floorplan.py flow/pins.tcl flow/pin_order.csv flow/macros.tcl \
                  flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl flow/scan_swap.tcl flow/setup.tcl flow/rc.tcl
 PLACE_IN      := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
-CTS_IN        := flow/pre_cts.tcl flow/post_cts.tcl flow/tree_constraints.tcl flow/clock_report.tcl
+CTS_IN        := flow/pre_cts.tcl flow/post_cts.tcl flow/tree_constraints.tcl flow/clock_report.tcl \
+                 flow/shift_hold.tcl constraints/sltx_shift.sdc
 GRT_IN        := flow/pre_grt.tcl flow/post_grt.tcl
 ROUTE_IN      :=
 FINAL_IN      := flow/rename_trunk.tcl
@@ -144,9 +145,13 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha | $(RESULTS)/2_floorplan.odb
 .PHONY: cts
 cts: $(RESULTS)/4_cts.odb
 
+# The tree step writes 4_1_cts.odb; a session of its own then repairs hold
+# in shift (flow/shift_hold.tcl) and writes 4_cts.odb.
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
-	$(ORFS) do-cts
+	$(ORFS) do-4_1_cts
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	@test -s $@ || { echo "cts: shift hold repair wrote no $@"; exit 1; }
 	@! grep -H -E "$(UNMATCHED)" $(LOGS)/4_*.log || { echo "cts: an SDC name matches nothing"; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -204,6 +209,22 @@ check-floorplan-bad: $(RESULTS)/3_place.odb
 	if [ $$status -ne 1 ]; then echo "check-floorplan-bad: exit $$status, where the wrong pin order must fail the check"; exit 1; fi; \
 	echo "check-floorplan-bad: the wrong pin order fails the check, as it must"
 
+# The outline check must miss when the synthesized area is not 48% of the
+# core (an outline file whose area is 10% too large).
+.PHONY: check-floorplan-bad-outline
+check-floorplan-bad-outline: $(RESULTS)/3_place.odb
+	$(PYTHON) scripts/must_fail.py --expect 'check_floorplan: outline: synthesized cells and macros fill' -- \
+		openroad -python -no_init -no_splash -exit scripts/check_floorplan.py \
+		--config flow/config.mk --outline tests/cases/floorplan_bad_outline.mk --wrappers $(OBJECTS)/wrappers.txt \
+		--pin-order flow/pin_order.csv $(RESULTS)/3_place.odb
+
+# The strap-share check of the floorplan stage (flow/check_grid.tcl) must
+# stop on a grid with dense M6 straps.
+.PHONY: check-bad-straps
+check-bad-straps: $(RESULTS)/2_floorplan.odb
+	STRAP_BAD_ODB=$(RESULTS)/2_floorplan.odb $(PYTHON) scripts/must_fail.py --expect 'FLW-0135.*grid: M6 straps take' -- \
+		openroad -no_init -no_splash -exit scripts/strap_bad.tcl
+
 # ----------------------------------------------------------------------------
 # Sign-off inputs
 # ----------------------------------------------------------------------------
@@ -216,9 +237,13 @@ power-sources: $(RESULTS)/2_floorplan.odb
 signoff-early: $(RESULTS)/3_place.odb
 	signoff run signoff/sltx.toml -j $(NUM_CORES) --out $(BUILD)/signoff/sltx.early.place --early $(RESULTS)/3_place.odb
 
+# make signoff-run SIGNOFF_RECORD=--record writes the run's figures to
+# runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 .PHONY: signoff-run
 signoff-run: $(RESULTS)/6_final.gds
-	signoff run signoff/sltx.toml -j $(NUM_CORES) -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/full
+	signoff run signoff/sltx.toml -j $(NUM_CORES) -D flow=$(FLOW_DIR) --out $(BUILD)/signoff/full $(SIGNOFF_RECORD)
 
 # ============================================================================
 # Hand-off views

@@ -72,7 +72,12 @@ it is run in ``make ci`` and must fail.
 | ``scripts/scan_check.py``, shift | two chains crossed                       |
 | through all six chains           |                                          |
 +----------------------------------+------------------------------------------+
-| ``scripts/check_floorplan.py``   | the west pin halves swapped              |
+| ``scripts/check_floorplan.py``   | the west pin halves swapped; an outline  |
+|                                  | file whose synthesized area is 10% above |
+|                                  | the outline's (utilization 52.8%)        |
++----------------------------------+------------------------------------------+
+| strap shares in                  | every M6 strap widened four times        |
+| ``flow/check_grid.tcl``          | (``scripts/strap_bad.tcl``)              |
 +----------------------------------+------------------------------------------+
 | ``scripts/capture_hold.py``      | 100 ps more hold uncertainty             |
 +----------------------------------+------------------------------------------+
@@ -98,7 +103,7 @@ the design or of the mutant draw.
   whose register only steers a branch can pass it. Removing the reset of
   the skid buffer's count still passes.
 - The RTL assertions are disabled by the synchronized reset, which rises
-  only after two edges. From an all-ones start, an assertion of the bit
+  only after three edges. From an all-ones start, an assertion of the bit
   window fires in the first cycles, before reset acts. Sign-off's gate-level
   runs carry no assertions and are not affected.
 - A clear of IRQ_STATUS in the same ``pclk`` cycle as a setting event is

@@ -96,7 +96,10 @@ export POST_DETAIL_PLACE_TCL = $(SLTX_ROOT)/flow/place_checks.tcl
 export PRE_CTS_TCL            = $(SLTX_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLTX_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+# Sign-off read func hold at FF 15 ps below the flow's figure in run 008
+# (+9.9 ps in the flow at global route, -5.5 ps at sign-off), so the flow
+# repairs hold to 25 ps.
+export HOLD_SLACK_MARGIN      = 25
 
 # ----------------------------------------------------------------------------
 # Routing

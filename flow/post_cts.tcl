@@ -52,9 +52,16 @@ proc driver_point {net} {
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
-# Each SRAM goes onto the leaf of its own bank's gated tree whose buffer
-# stands nearest its clock pin, so that it is clocked with the bank
-# controller's registers that launch its inputs and take its outputs.
+# Each SRAM is clocked from the leaf level of its own bank's gated tree, so
+# that it is clocked with the bank controller's registers that launch its
+# inputs and take its outputs. Run 008 hung the clock pin on the nearest
+# leaf net itself, and bank 4's pin, 20.6 um from that leaf's buffer, saw a
+# slew of 70.6 ps at TT against the limit of 60 ps. Each pin now gets a
+# leaf buffer of its own beside it, of the leaf buffer's kind and on the net
+# that feeds the nearest leaf buffer, so it stands at the same depth as the
+# registers' leaves and drives a short wire.
+set micron [$block getDbUnitsPerMicron]
+set sram_buffer_index 0
 dict for {name net_name} $::sram_clock_nets {
     set inst [$block findInst $name]
     set pin [$inst findITerm clk]
@@ -72,10 +79,40 @@ dict for {name net_name} $::sram_clock_nets {
     if {$best eq ""} {
         utl::error FLW 172 "cts: the tree of $net_name clocks no register for $name"
     }
-    $pin connect $best
-    utl::info FLW 173 [format "cts: %s/clk on %s, %.1f um from its buffer" $name [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set leaf_driver ""
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+    }
+    # Under a leaf buffer the new buffer joins its input net; a leaf that a
+    # clock gate drives directly feeds the new buffer itself.
+    if {$leaf_driver ne "" && [is_clock_buffer [$leaf_driver getMaster]]} {
+        set feed [[$leaf_driver findITerm A] getNet]
+        set master [$leaf_driver getMaster]
+    } else {
+        set feed $best
+        set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    }
+    set buffer [odb::dbInst_create $block $master "sram_clkbuf_$sram_buffer_index"]
+    set core [$block getCoreArea]
+    set bx [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set by [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block "sram_clkbuf_${sram_buffer_index}_net"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    incr sram_buffer_index
+    utl::info FLW 173 [format "cts: %s/clk on %s through %s beside it, %.1f um from the nearest leaf buffer" \
+        $name [$feed getName] [$buffer getName] [expr {$best_distance / double($micron)}]]
 }
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+
+source $::env(SLTX_ROOT)/flow/tree_constraints.tcl
 
 # ----------------------------------------------------------------------------
 # Test clock branch
@@ -83,9 +120,35 @@ dict for {name net_name} $::sram_clock_nets {
 
 # The tree builder balances the test clock mux's clk input like a gate with
 # a short branch and puts a chain of delay buffers ahead of it (26 in run
-# 006). In shift that clocks the APB registers about 380 ps after the core's
-# and broke hold at 312 endpoints. In func the input is off, so the chain is
-# taken out and the mux input joins the leaf net ahead of it.
+# 006), which clocked the APB registers about 380 ps after the core's in
+# shift and broke hold at 312 endpoints. Run 008 took the whole chain out
+# and clocked them 85 ps early. The chain is now cut where the clk arrival
+# at the mux input, plus the APB branch's own latency below the mux, comes
+# nearest the core's mean latency at SS, so that the two domains are
+# clocked alike in shift. In func the input is off.
+proc slow_corner_time {pin clock} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times $clock]} { return "" }
+    dict for {corner time} [dict get $times $clock] {
+        if {[string match -nocase *slow* $corner]} { return $time }
+    }
+    return ""
+}
+
+proc slow_mean {pins} {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+        dict for {corner time} $corners {
+            if {[string match -nocase *slow* $corner]} {
+                set sum [expr {$sum + $time}]
+                incr count
+            }
+        }
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
 foreach inst [$block getInsts] {
     if {![string match *clock_mux* [$inst getName]] || [is_clock_buffer [$inst getMaster]]} continue
     foreach input [$inst getITerms] {
@@ -102,22 +165,57 @@ foreach inst [$block getInsts] {
             set net [[$driver findITerm A] getNet]
         }
         if {![llength $chain]} continue
-        $input disconnect
-        $input connect $net
+
+        # Latencies at SS: the core's registers, the APB registers, and the
+        # pclk arrival at the mux's pclk input.
+        set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+        set core_mean [slow_mean [dict get $latencies clk]]
+        set apb_mean [slow_mean [dict get $latencies pclk]]
+        set mux_name [string map {\\ {}} [$inst getName]]
+        set pclk_in [slow_corner_time [get_pins $mux_name/B1] pclk]
+        if {$core_mean eq "" || $apb_mean eq "" || $pclk_in eq ""} {
+            utl::error FLW 176 "cts: no SS latency for the test clock branch of [$inst getName]"
+        }
+        set target [expr {$core_mean - ($apb_mean - $pclk_in)}]
+
+        # Candidates from the source net (no buffer kept) along the chain.
+        set source_net $net
+        set first [lindex $chain end]
+        set candidates [list [list $source_net [slow_corner_time [get_pins [string map {\\ {}} [$first getName]]/A] clk] {}]]
+        set kept {}
+        foreach buffer [lreverse $chain] {
+            lappend kept $buffer
+            set out [[$buffer findITerm Y] getNet]
+            lappend candidates [list $out [slow_corner_time [get_pins [string map {\\ {}} [$buffer getName]]/Y] clk] $kept]
+        }
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate cnet ctime ckept
+            if {$ctime eq ""} continue
+            set off [expr {abs($ctime - $target)}]
+            if {$best eq "" || $off < [lindex $best 0]} { set best [list $off $cnet $ckept $ctime] }
+        }
+        if {$best eq ""} {
+            utl::error FLW 177 "cts: no SS arrival along the test clock chain of [$inst getName]"
+        }
+        lassign $best off cut_net keep cut_time
+        set removed {}
         foreach buffer $chain {
+            if {$buffer ni $keep} { lappend removed $buffer }
+        }
+        $input disconnect
+        $input connect $cut_net
+        foreach buffer $removed {
             set output [[$buffer findITerm Y] getNet]
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $output
         }
-        utl::info FLW 175 "cts: [llength $chain] delay buffers taken off [$inst getName]/[[$input getMTerm] getName]"
+        utl::info FLW 175 [format "cts: test clock chain of %s/%s cut after %d of %d delay buffers, arrival %.1f ps against %.1f ps (core mean %.1f, APB branch below the mux %.1f)" \
+            [$inst getName] [[$input getMTerm] getName] [llength $keep] [llength $chain] \
+            [expr {$cut_time * 1e12}] [expr {$target * 1e12}] [expr {$core_mean * 1e12}] [expr {($apb_mean - $pclk_in) * 1e12}]]
     }
 }
-
-# ----------------------------------------------------------------------------
-# Constraints against the built tree
-# ----------------------------------------------------------------------------
-
-source $::env(SLTX_ROOT)/flow/tree_constraints.tcl
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Scan enable and test mode trees

@@ -1,0 +1,57 @@
+# ============================================================================
+# shift_hold.tcl  Hold repair in shift mode after the tree
+# ============================================================================
+
+# The flow times func alone, where test_mode and scan_en are 0. In shift
+# the scan inputs of the flops are live, and the APB registers are clocked
+# from clk through the test clock mux, so paths between the two domains and
+# along the chains have hold checks that func never sees (run 008: -107 ps
+# at SS on 87 endpoints at sign-off). This session reads the tree's database
+# with the shift constraints at SS and FF and repairs hold only; a setup
+# repair here would see the 10 ns shift period. The buffers that it adds sit
+# on shift paths (scan inputs, paths from the APB domain, reset pins), which
+# in func are off or bounded only by a whole clk period.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(SLTX_ROOT)/constraints/sltx_shift.sdc
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The SRAMs get the same hold margin as in func (flow/tree_constraints.tcl).
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
+set_clock_uncertainty -setup 27 $sram_clock_pins
+set_clock_uncertainty -hold  48 $sram_clock_pins
+
+estimate_parasitics -placement
+
+set report [file join $::env(REPORTS_DIR) 4_2_shift_hold.rpt]
+set file [open $report w]
+puts $file "shift hold before repair: worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+close $file
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set file [open $report a]
+puts $file "shift hold after repair: worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+close $file
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_checks -path_delay min -group_path_count 2 -format full_clock_expanded >> $report
+report_worst_slack -min
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
