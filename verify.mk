@@ -98,9 +98,14 @@ check-bad-capture: $(RESULTS)/3_place.odb
 # ----------------------------------------------------------------------------
 
 # Every level is rebuilt from the RTL to GDS first; the capture check reads
-# the parasitics that the sign-off run extracts.
+# the parasitics that the sign-off run extracts. The views and own checks run
+# even when the sign-off verdict fails, and the target then fails at the end.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory check-x check-scan check-layers check-vt check-capture check-floorplan
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	test -s $(RESULTS)/6_final.gds || exit 1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -k check-x check-scan check-layers check-vt check-capture check-floorplan || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; fi; \
+	exit $$status

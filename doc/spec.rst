@@ -638,3 +638,15 @@ Each SRAM column is placed so that one VDD and one VSS feed line cross it.
 M7 straps run on every feed line. Straps take at most 20% of M7 tracks and
 10% of M6 tracks. Static IR drop is at most 3% on each rail, with 3 mW added
 to every SRAM.
+
+10.4 RTL freeze
+---------------
+
+The RTL is frozen from commit ``c03a8f8`` on. Its synthesized netlist holds
+7,241.2 um2 of standard cells and 5,617.9 um2 of SRAM, and at 48%
+utilization of the core this gives a die of 140.184 um by 196.290 um, with
+the core 1.08 um inside it on every side (138.024 um by 194.130 um), height
+1.4 times width and the long side to the west. The flow draws this outline
+from the synthesized area. From the freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test, and brings a new outline
+with it.

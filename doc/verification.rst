@@ -92,13 +92,20 @@ it is run in ``make ci`` and must fail.
 The weaknesses found so far are listed below. None is hidden by a change of
 the design or of the mutant draw.
 
-- Three mutants survive because they change no output that the
-  specification defines. A lost test-mode reset bypass of the core reset
-  changes only ``fe_data`` and ``fe_symbol`` while ``fe_valid`` is low. The
-  readout select of bank 3 stuck at 1 never matters, because the readout
-  only requests that bank while it owns it. Loading ``pscch_3sym`` or
-  ``pscch_end`` when no header is taken changes registers that are read
-  only in symbols 1 to 3, after the next take.
+- Three mutants of sign-off's draw survive on the frozen RTL (function run
+  of this session: 28 of 30 and 19 of 20 caught). They change no output
+  that the specification defines, by the reading of the RTL given here.
+  The test-mode reset bypass lost in the logic of the transform's
+  block-exponent reset matters only while a reset pin toggles in test mode
+  faster than the three synchronizer stages. The readout select of bank 3
+  stuck at 1 never matters, because the readout only requests that bank
+  while it owns it. Loading the mapper's DMRS mask whenever no header is
+  taken, in place of at the take, copies the intake's slot fields, which
+  change only when the mapper is idle, in a malformed slot or past symbol
+  12 (its tail), after the last symbol whose DMRS bit it reads. Earlier
+  draws left other survivors of the same kinds (loading ``pscch_3sym`` or
+  ``pscch_end`` when no header is taken, the core reset's bypass seen only
+  in ``fe_data`` while ``fe_valid`` is low).
 - The four-state Icarus run treats ``if (X)`` as false, so a missing reset
   whose register only steers a branch can pass it. Removing the reset of
   the skid buffer's count still passes.

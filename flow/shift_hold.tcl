@@ -19,6 +19,18 @@ read_db $::env(RESULTS_DIR)/4_1_cts.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(SLTX_ROOT)/constraints/sltx_shift.sdc
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+# left every register behind a clock gate untimed here while sign-off times
+# them (run 010: -21.7 ps at SS from the readout into the APB chain, a path
+# that this session never saw). scan_en is therefore held at 1 on the scan
+# flops' SE pins alone, and the gates' SE pins stay free.
+unset_case_analysis [get_ports scan_en]
+set scan_enables {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    lappend scan_enables {*}[get_pins -of_objects $cell -filter "name == SE"]
+}
+set_case_analysis 1 $scan_enables
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
     source $::env(PLATFORM_DIR)/derate.tcl
 }
