@@ -37,3 +37,11 @@ sign-off's own timing on extracted parasitics, at every corner and mode.
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
 | 008  | sign-off (timing, layout, decks) | -7.4 ps  | -97.1 ps  | -5.5 ps func FF, -107 ps shift SS | 0          | 0 router              | not recorded     | not recorded |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 009  | placement, frozen RTL            | +33.9 ps | 0         | -11.9 ps (before tree)            | not routed | not routed            | not recorded     | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 009  | clock tree                       | +1.8 ps  | 0         | +22.4 func, +25.0 shift           | not routed | not routed            | not recorded     | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 009  | global route                     | +5.2 ps  | 0         | +24.8 ps                          | 0          | not routed            | not recorded     | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 010  | clean make signoff, sign-off     | +20.4 ps | 0         | +4.9 ps func FF, -21.7 shift SS   | 0          | 0 router, 0 deck      | 69,288           | 8,899 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
