@@ -56,3 +56,31 @@ The chip's M7 grid is expected on VDD lines at x = 20i + 5 um and VSS lines at
 x = 20i + 15 um from the block origin, with feed points every 20 um at
 y = 20j + 10 um. The block's IR-drop figure counts from those points, so the
 chip's own drop down to M7 adds to it.
+
+4 Outline and clocks
+====================
+
+The block's outline and clock figures at sign-off are listed below, from
+the signed-off layout (run 011 of the run records).
+
++------------------------------+-----------------------------------------------+
+| Item                         | Value                                         |
++==============================+===============================================+
+| Die                          | 140.184 um wide, 196.290 um tall              |
++------------------------------+-----------------------------------------------+
+| Core                         | 1.08 um inside the die on every side          |
++------------------------------+-----------------------------------------------+
+| ``clk`` insertion delay      | 396.4 ps at SS, mean over the registers       |
++------------------------------+-----------------------------------------------+
+| ``clk`` skew                 | 57.0 ps                                       |
++------------------------------+-----------------------------------------------+
+| Hold margin inside the block | +5.0 ps at FF, worst register pair            |
++------------------------------+-----------------------------------------------+
+
+The port delays of both modes count from the mean clock arrival of the
+block's registers, so the chip's tree must balance ``clk`` at the pin
+against the insertion delay above. The timing models are written one corner
+to a session from the constraints without a driving cell, so their arcs
+from the clock pin carry no driver delay. A top that times the block flat
+should allow a few picoseconds of hold inside it, since the margin above
+is thin.

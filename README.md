@@ -9,61 +9,59 @@ AGC copies to the digital front end, four samples a cycle. It is one flat
 block, `sltx`, on ASAP7 cut to seven metals (M1 to M7), clocked at
 1,105.92 MHz (904 ps), with APB registers on their own 250 MHz clock.
 
-![Routed layout of run 008: SRAM columns in grey, clock tree in red, units coloured](runs/layout_routed.png)
+![Routed layout of run 011: SRAMs in brown, registers of each unit highlighted in its own colour (intake, mapper and APB in the north-west, readout in the south-west, transform in the channel), clock wires shown](runs/layout_routed.png)
 
 ## Targets and results
 
-Timing, power, IR and layout figures are from the first whole sign-off run
-(run 007 of the run records), on the routed database of run 006, which was
-built from the RTL of commit `72d5e47` and its flow without the SRAM gap
-that the commit added to the floorplan. Bench figures are from the same
-run. They rest on the SRAM's typical view
-with a 10% derate, so the timing figures are estimates.
+Every figure below is from run 011 of the run records: one `make signoff`
+in a fresh clone of commit `f863fa8` with an empty build folder, which
+rebuilt every stage from synthesis to GDS, gave **SIGNOFF PASS** in both
+modes at SS, TT and FF, and passed the own checks. Paths that touch the
+SRAMs rest on the SRAM's typical view with a 10% derate, so their timing
+is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Symbol period, front end ready | at most 3,100 cycles | 3,082 | bench `workload` |
 | Latency, last RE to first sample | at most 3,600 cycles | 3,495 (3,523 over all runs) | bench `workload` |
-| Setup, SS 0.63 V 100 C, 5% OCV | 0 at 904 ps | -0.7 ps on 1 endpoint | run 007, open |
-| Hold, func at SS / TT / FF | 0 | +17.8 / +8.5 / -1.4 ps | run 007, open |
-| Hold, shift | 0 | -430 ps at SS | run 007, open |
-| Hold between domains in scan capture, SS / FF | 0 | +44.6 / +17.5 ps | `make check-capture` on run 006 |
-| Instances | about 50,000 | 53,331 placed without taps, 60,320 routed | runs 003 and 007 |
-| Utilization at the start | 48% | 48.0% (139.6 x 195.5 um die), 52.5% routed | runs 003 and 007 |
-| SLVT share | at most 32% | 11.6% | `make check-vt` on run 006 |
-| M7 / M6 strap share | at most 20% / 10% | 6.4% / 8.7% | `flow/check_grid.tcl` |
-| Static IR drop, VDD / VSS | at most 3% | 1.66% / 1.54% | run 007 |
-| No shape on M8, M9, V7, V8 | none | none in GDS and LEF | `make check-layers` on run 006 |
-| DRC / LVS | kit deck | pass / pass | run 007 |
-| Clock slew at register pins, TT | 60 ps | 48.2 ps | run 007 |
-| Power, workload at TT | | 70.4 mW (SRAMs 40.0 mW) | run 007 |
-| Coverage, lines / branches | 90% | 97.5% / 95.2% | run 007 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 007 |
-| Scan chains | six, balanced | 6 chains, lengths within one flop, shift passes | `make check-scan` on run 006 |
+| Setup, func at SS 0.63 V 100 C, 5% OCV | 0 at 904 ps | +19.8 ps | sign-off `slack` |
+| Hold, func at SS / TT / FF | 0 | +35.3 / +19.1 / +5.0 ps | sign-off `slack` |
+| Setup / hold, shift at 100 MHz, worst corner | 0 | +5,031 / +5.0 ps | sign-off `slack` |
+| Hold between domains in scan capture, SS / FF | 0 | +45.0 / +17.5 ps | `make check-capture` |
+| Instances | about 50,000 | 56,857 synthesized, 69,309 placed without taps and fill | sign-off `size`, `placement` |
+| Utilization at RTL freeze | 48% | 48.0% (140.184 x 196.290 um die), 54.6% routed | `make check-floorplan`, sign-off |
+| Outline | height 1.4 x width, long side west | 196.290 / 140.184 = 1.400 | `make check-floorplan` |
+| SLVT share | at most 32% | 8.64% | `make check-vt` |
+| M7 / M6 strap share | at most 20% / 10% | 6.5% / 8.9% | `flow/check_grid.tcl` |
+| Static IR drop, worst rail | at most 3% | 1.82% (12.8 mV) | sign-off `ir` |
+| No shape on M8, M9, V7, V8 | none | none in GDS and LEF | `make check-layers` |
+| DRC / LVS | kit deck | pass / pass | sign-off `drc`, `lvs` |
+| Clock slew | 60 ps | 45.1 ps | sign-off `clocks` |
+| Power, workload at TT | | 71.5 mW (SRAMs 40.0 mW) | sign-off `power` |
+| Coverage, lines / branches | 90% | 97.4% / 95.1% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Scan chains | six, balanced | 6 chains of 1,242 flops, shift passes | `make check-scan` |
 
 ## Status
 
-The block is **not signed off**. The first whole sign-off run gives SIGNOFF
-FAIL. Its open items stand in `signoff/pending`, each with its figure:
+The block is **signed off**: run 011 gave SIGNOFF PASS and every own
+check passed, and `signoff/pending` is empty. Its figures are recorded in
+`runs/signoff.csv`.
 
-- the reset synchronizers' first stages drive the early reset term of the
-  ready outputs, which the reset crossing scheme does not allow (an RTL
-  change: a third synchronizer stage),
-- six M4 spacing markers where stacked SRAMs abut (the committed floorplan
-  leaves one row between them, and run 008 routes with no marker),
-- setup -0.7 ps at SS and hold -1.4 ps at FF in `func`, and hold -430 ps in
-  `shift` from a delay chain that the tree builder put ahead of the test
-  clock mux. Run 008, with the committed flow, takes the chain out and
-  overshoots (shift hold -107 ps, APB registers clocked 85 ps early), and
-  its `fe_ready` setup miss grew to -7.4 ps, so that path needs the RTL
-  change of registering the output store's shift select,
-- no run has been recorded in `runs/signoff.csv` yet.
+The RTL is frozen from commit `c03a8f8` (specification, section 10.4).
+At 48% utilization the frozen netlist gives a die of 140.184 um by
+196.290 um, height 1.4 times width, long side to the west. From the
+freeze on, an RTL change needs a reason from a report, a review finding or
+a failing test.
 
-Closed: the specification, the bit-exact model, the full RTL at
-`SAMPLE_WIDTH` 16, the bench (twelve runs, all passing, on the RTL and on
-both netlists), equivalence, the floorplan, power grid and scan chains, IR
-drop, DRC and LVS. RTL freeze is not declared yet. The block is flat, so
-flat timing across a hierarchy does not apply.
+The block is flat, so flat timing across a hierarchy does not apply. The
+locked limits name only the `func` and `shift` modes, so scan capture
+(`test_mode` 1, `scan_en` 0) is timed by an own script,
+`scripts/capture_hold.py`, not by sign-off. The thinnest margin is hold at
+FF, +5.0 ps, on one path from the readout's slot counter into the status
+send register. Known weaknesses of the verification (surviving mutants
+and the limits of the four-state run) are listed in the verification
+notes, section 3.
 
 ## Tools
 
@@ -80,7 +78,7 @@ Verilator 5, Icarus Verilog 13, KLayout with its Python module, and Python
 |---|---|
 | `make ci` | the test command of continuous integration: model checks, vectors, X check, bad-input runs, sign-off function checks, flow through placement, floorplan check, `signoff --early`, scan check |
 | `make final` | clock tree, global and detailed route, fill, final database and GDS |
-| `make signoff` | every stage from the RTL to GDS, the whole sign-off run, the hand-off views and the own checks |
+| `make signoff` | every stage from the RTL to GDS, the whole sign-off run, the hand-off views and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
 | `make handoff` | GDS, seven-metal LEF, Liberty per mode and corner, netlist, SPEF, SDC and pin order |
 | `make bench` | sign-off lock, design, bench, coverage and mutants |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
