@@ -31,5 +31,5 @@ foreach unit {u_intake u_mapper u_engine u_readout u_apb_regs u_grid u_bank} {
 select -type Inst -name "clk*" -highlight 7
 
 set die [$block getDieArea]
-save_image -width 600 -area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+save_image -width 430 -area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
     [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] $::env(PICTURE_OUT)
