@@ -472,7 +472,16 @@ The clocks and modes are listed below.
 
 In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
 and a test clock mux clocks the APB domain from ``clk``. Scan runs in six
-chains balanced to within one flop.
+chains balanced to within one flop. Every flop except the reset
+synchronizers is in a chain, and every clock gate is transparent while
+``scan_en`` is 1. The chains are stitched by placed location, chain k from
+``scan_in[k]`` to ``scan_out[k]``, so their order is known only after
+placement and is read from the netlist. The scan flop has only an inverted
+output (QN), which drives the next flop's scan input, so each stage inverts
+the shifted bit. The register at position i of a chain (counted from 1 at
+``scan_in``) holds the bit that entered inverted when i is even, and with
+chains of 1,242 flops ``scan_out`` gives the bits in the polarity in which
+they entered.
 
 Every flop uses a synchronous reset or none, because ASAP7 scan flops have no
 asynchronous reset. Each reset pin enters its domain through a three-stage
