@@ -92,9 +92,9 @@ it is run in ``make ci`` and must fail.
 The weaknesses found so far are listed below. None is hidden by a change of
 the design or of the mutant draw.
 
-- Three mutants of sign-off's draw survive on the frozen RTL (function run
-  of this session: 28 of 30 and 19 of 20 caught). They change no output
-  that the specification defines, by the reading of the RTL given here.
+- Three mutants of sign-off's draw survive on the frozen RTL (runs 010 and
+  011: 28 of 30 and 19 of 20 caught). Reading the RTL shows no output that
+  the specification defines which they change, though this is not proved.
   The test-mode reset bypass lost in the logic of the transform's
   block-exponent reset matters only while a reset pin toggles in test mode
   faster than the three synchronizer stages. The readout select of bank 3
