@@ -10,7 +10,7 @@ Each run that decided something has its own record beside this table. Setup
 is at SS with 5% OCV in ``func``, hold at FF, both from the flow's own
 timing with estimated or global-route wires unless the stage says
 otherwise. Cells leave out taps, fill and the eight SRAMs (5,618 um2). The sign-off
-rows (007, 008, 010, 011) give sign-off's own timing on extracted
+rows (007, 008, 010, 011, 012) give sign-off's own timing on extracted
 parasitics, at every corner and mode.
 
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
@@ -47,4 +47,6 @@ parasitics, at every corner and mode.
 | 010  | clean make signoff, sign-off     | +20.4 ps | 0         | +4.9 ps func FF, -21.7 shift SS   | 0          | 0 router, 0 deck      | 69,288           | 8,899 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
 | 011  | clean make signoff, PASS         | +19.8 ps | 0         | +5.0 ps func and shift FF         | 0          | 0 router, 0 deck      | 69,309           | 8,901 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 012  | margin 40, sign-off FAIL (rtl)   | +2.0 ps  | 0         | +19.9 ps func and shift FF        | 0          | 0 router, 0 deck      | 79,165           | 9,620 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
