@@ -60,9 +60,9 @@ locked limits name only the `func` and `shift` modes, so scan capture
 `scripts/capture_hold.py`, not by sign-off. The thinnest margin is hold at
 FF, +5.0 ps, on one path from the readout's slot counter into the status
 send register. A flow hold margin of 40 ps (run 012) raised it to +19.9 ps
-but cost 18 ps of setup and 8% of cell area, and was not taken. Known weaknesses of the verification (surviving mutants
-and the limits of the four-state run) are listed in the verification
-notes, section 3.
+but cost 18 ps of setup and 8% of cell area, and was not taken. Known
+weaknesses of the verification (surviving mutants and the limits of the
+four-state run) are listed in the verification notes, section 3.
 
 ## Tools
 
