@@ -108,7 +108,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha | $(PLATFORM_DIR)/.derived
 	@test -n "$(strip $(RTL))" || { echo "synth: design.json lists no RTL files"; exit 1; }
 	rm -f $(RESULTS)/1_* $(FLOW_DIR)/floorplan.mk
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	openroad -python -no_init -no_splash -exit flow/floorplan.py $(RESULTS)/1_synth.odb $(FLOW_DIR)/floorplan.mk
+	openroad -python -no_init -no_splash -exit flow/floorplan.py $(RESULTS)/1_synth.odb flow/config.mk $(FLOW_DIR)/floorplan.mk
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -217,6 +217,15 @@ check-floorplan-bad-outline: $(RESULTS)/3_place.odb
 		openroad -python -no_init -no_splash -exit scripts/check_floorplan.py \
 		--config flow/config.mk --outline tests/cases/floorplan_bad_outline.mk --wrappers $(OBJECTS)/wrappers.txt \
 		--pin-order flow/pin_order.csv $(RESULTS)/3_place.odb
+
+# The outline check must miss on a placed design whose die is two sites
+# wider than the frozen one.
+.PHONY: check-floorplan-bad-die
+check-floorplan-bad-die: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/cases
+	openroad -python -no_init -no_splash -exit tests/cases/floorplan_bad_die.py $(RESULTS)/3_place.odb $(BUILD)/cases/floorplan_bad_die.odb
+	$(PYTHON) scripts/must_fail.py --expect 'check_floorplan: outline: die is .*not the frozen' -- \
+		$(CHECK_FLOORPLAN) --pin-order flow/pin_order.csv $(BUILD)/cases/floorplan_bad_die.odb
 
 # The strap-share check of the floorplan stage (flow/check_grid.tcl) must
 # stop on a grid with dense M6 straps.

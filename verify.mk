@@ -70,7 +70,7 @@ check-bad-scan: $(RESULTS)/3_place.odb
 .PHONY: ci ci-flow ci-function
 ci-function: model-check cases-check check-x check-bad bench
 
-ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline check-bad-straps signoff-early check-scan-placed check-bad-scan
+ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline check-floorplan-bad-die check-bad-straps signoff-early check-scan-placed check-bad-scan
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow

@@ -62,8 +62,11 @@ export SYNTH_MEMORY_MAX_BITS  = 16384
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline from the synthesized area, written by flow/floorplan.py
--include $(WORK_HOME)/floorplan.mk
+# Outline frozen with the RTL at 48% of the core for the synthesized cells
+# and the eight SRAMs. flow/floorplan.py reports the figure for each new
+# netlist, and scripts/check_floorplan.py holds the die to these values.
+export DIE_AREA              = 0 0 140.184 196.290
+export CORE_AREA             = 1.080 1.080 139.104 195.210
 
 export FOOTPRINT_TCL         = $(SLTX_ROOT)/flow/pins.tcl
 export SLTX_PIN_ORDER        = $(SLTX_ROOT)/flow/pin_order.csv

@@ -10,7 +10,10 @@ import sys
 import odb
 
 UTILIZATION      = 0.48
+UTILIZATION_TOL  = 0.005
 ASPECT           = 1.4
+FROZEN_DIE_UM    = (0.0, 0.0, 140.184, 196.290)
+FROZEN_CORE_UM   = (1.080, 1.080, 139.104, 195.210)
 NARROW_GAP_UM    = 14.0
 CHANNEL_UM       = (45.0, 55.0)
 STRAP_HALF_UM    = 0.272
@@ -80,9 +83,14 @@ def check_outline(check, block, synth_area, um):
     width = um(die.xMax() - die.xMin())
     height = um(die.yMax() - die.yMin())
     core_area = um(core.xMax() - core.xMin()) * um(core.yMax() - core.yMin())
+    for name, rect, frozen in (("die", die, FROZEN_DIE_UM), ("core", core, FROZEN_CORE_UM)):
+        drawn = (um(rect.xMin()), um(rect.yMin()), um(rect.xMax()), um(rect.yMax()))
+        check.expect(all(abs(a - b) < 0.0005 for a, b in zip(drawn, frozen)),
+                     "outline: %s is (%.3f %.3f %.3f %.3f), not the frozen (%.3f %.3f %.3f %.3f)"
+                     % ((name,) + drawn + frozen))
     check.expect(abs(height / width - ASPECT) < 0.01,
                  "outline: height/width is %.3f, not %.1f" % (height / width, ASPECT))
-    check.expect(abs(synth_area / core_area - UTILIZATION) < 0.005,
+    check.expect(abs(synth_area / core_area - UTILIZATION) < UTILIZATION_TOL,
                  "outline: synthesized cells and macros fill %.1f%% of the core, not %.0f%%"
                  % (100 * synth_area / core_area, 100 * UTILIZATION))
     placed = 0.0

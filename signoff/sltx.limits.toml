@@ -95,3 +95,14 @@ max    = 3100
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 3600
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+
+# Die of 140.184 x 196.290 um: height 1.4 x width, the frozen netlist and
+# the eight SRAMs at 48% of the core.
+[[goal]]
+figure = "die_area_um2"
+min    = 27510
+max    = 27520
