@@ -67,7 +67,7 @@ endef
 
 PLATFORM_IN   := flow/derive_platform.py $(KIT)/lef/asap7_tech_1x_201209.lef \
                  $(KIT)/openRoad/make_tracks.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules
-SYNTH_IN      := $(RTL) flow/config.mk flow/synth_wrappers.tcl constraints/sltx_func.sdc
+SYNTH_IN      := $(RTL) flow/config.mk flow/synth_wrappers.tcl flow/synth_canonical.tcl constraints/sltx_func.sdc
 FLOORPLAN_IN  := flow/floorplan.py flow/pins.tcl flow/pin_order.csv flow/macros.tcl \
                  flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl flow/scan_swap.tcl flow/setup.tcl flow/rc.tcl
 PLACE_IN      := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl

@@ -46,7 +46,7 @@ export LAYER_PARASITICS_FILE = $(SLTX_ROOT)/flow/rc.tcl
 
 # The RTL's concurrent assertions need the slang front end.
 export SYNTH_HDL_FRONTEND     = slang
-export SYNTH_CANONICALIZE_TCL = $(SLTX_ROOT)/flow/synth_wrappers.tcl
+export SYNTH_CANONICALIZE_TCL = $(SLTX_ROOT)/flow/synth_canonical.tcl
 
 # The stock adder map (FAx1, HAxp5) and ABC inside synth give slow
 # arithmetic at this clock; the flow's own ABC pass maps for delay.
@@ -54,8 +54,9 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 904
 
-# The twiddle ROM (512 x 29, three read ports) and the sequence tables are
-# constant tables that map to logic; no register array comes near this.
+# Register arrays are flops before synthesis starts (flow/synth_canonical.tcl).
+# The only memories left are the twiddle tables (six of 256 x 14 or 15
+# bits), which map to logic.
 export SYNTH_MEMORY_MAX_BITS  = 16384
 
 # ----------------------------------------------------------------------------
@@ -86,6 +87,11 @@ export MACRO_ROWS_HALO_Y     = 1
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.62
+
+# Slew is repaired to 15% inside the SDC's 320 ps. Run 014 left three pins
+# of a 51 um net at 345 ps in sign-off's extraction, whose vias the flow's
+# estimate leaves out.
+export SLEW_MARGIN           = 15
 export POST_GLOBAL_PLACE_TCL = $(SLTX_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(SLTX_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(SLTX_ROOT)/flow/place_checks.tcl
@@ -99,10 +105,14 @@ export POST_DETAIL_PLACE_TCL = $(SLTX_ROOT)/flow/place_checks.tcl
 export PRE_CTS_TCL            = $(SLTX_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLTX_ROOT)/flow/post_cts.tcl
-# Sign-off read func hold at FF 15 ps below the flow's figure in run 008
-# (+9.9 ps in the flow at global route, -5.5 ps at sign-off), so the flow
-# repairs hold to 25 ps.
-export HOLD_SLACK_MARGIN      = 25
+# With layer capacitance fitted to sign-off's extraction (flow/rc.tcl) and
+# the clock gates at their registers, the flow's slack at global route
+# follows sign-off's. In run 014 hold at FF of the 200 endpoints nearest to
+# failing read at most 8.3 ps lower at sign-off, and setup at SS 2 ps lower
+# on the worst endpoint. Each margin is the closure's aim (10 ps hold at FF,
+# 15 ps setup at SS) plus that gap, rounded up.
+export SETUP_SLACK_MARGIN     = 20
+export HOLD_SLACK_MARGIN      = 19
 
 # ----------------------------------------------------------------------------
 # Routing

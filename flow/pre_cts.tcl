@@ -128,6 +128,105 @@ foreach inst [$block getInsts] {
 utl::info FLW 171 "cts: [dict size $::sram_clock_nets] SRAM clock pins held off the tree"
 
 # ----------------------------------------------------------------------------
+# Clock gates at their registers
+# ----------------------------------------------------------------------------
+
+# Each RTL clock gate clocked up to 2,661 registers through a tree of its
+# own below an ICGx1, and the tree builder balanced the free registers
+# against those trees with a chain of 12 delay buffers. Run 011 put 396 ps
+# of insertion on that structure, and hold at FF, where gated and free
+# branches meet, came out 20 ps below the flow's estimate. Each gate is
+# now cloned once for every cluster of its registers and placed at the
+# cluster, so that gated and free registers hang at the same depth of one
+# tree.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set gate_cluster 24
+
+proc sink_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Halves a set of sinks across its longer side until each part is small.
+proc bisect {points size} {
+    if {[llength $points] <= $size} { return [list $points] }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 $half-1] $size] [bisect [lrange $sorted $half end] $size]]
+}
+
+set gate_count 0
+set clone_count 0
+foreach gate [$block getInsts] {
+    if {![string match ICGx* [[$gate getMaster] getName]]} continue
+    incr gate_count
+    set gate_name [$gate getName]
+    set gated [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} { lappend points [sink_point $iterm] }
+    }
+    set clusters [bisect $points $gate_cluster]
+
+    # The gate keeps the first cluster; every other cluster gets a clone.
+    $gate swapMaster $gate_master
+    set index 0
+    foreach cluster $clusters {
+        set xs [lmap point $cluster {lindex $point 1}]
+        set ys [lmap point $cluster {lindex $point 2}]
+        set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        if {$index == 0} {
+            put $gate $cx $cy
+        } else {
+            set clone [odb::dbInst_create $block $gate_master "${gate_name}_$index"]
+            foreach pin {CLK ENA SE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_$index"]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            foreach point $cluster {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            put $clone $cx $cy
+            incr clone_count
+        }
+        incr index
+    }
+}
+utl::info FLW 178 "cts: $gate_count clock gates cloned into [expr {$gate_count + $clone_count}], one for each cluster of up to $gate_cluster registers"
+
+# SRAM clock pins follow the gate clone nearest to them.
+dict for {name net_name} $::sram_clock_nets {
+    set inst [$block findInst $name]
+    set box [[$inst findITerm clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best $net_name
+    set best_distance ""
+    foreach net [$block getNets] {
+        set candidate [$net getName]
+        if {$candidate ne $net_name && ![string match "${net_name}_*" $candidate]} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set dbox [[$iterm getInst] getBBox]
+            set distance [expr {abs(([$dbox xMin] + [$dbox xMax]) / 2 - $x) + abs(([$dbox yMin] + [$dbox yMax]) / 2 - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+    }
+    dict set ::sram_clock_nets $name $best
+}
+
+# ----------------------------------------------------------------------------
 # Tree buffers
 # ----------------------------------------------------------------------------
 

@@ -37,11 +37,6 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The SRAMs get the same hold margin as in func (flow/tree_constraints.tcl).
-set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
-set_clock_uncertainty -setup 27 $sram_clock_pins
-set_clock_uncertainty -hold  48 $sram_clock_pins
-
 estimate_parasitics -placement
 
 set report [file join $::env(REPORTS_DIR) 4_2_shift_hold.rpt]
