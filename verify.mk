@@ -32,6 +32,25 @@ bench:
 	signoff run signoff/sltx.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
 # ----------------------------------------------------------------------------
+# Survivor proofs
+# ----------------------------------------------------------------------------
+
+FORMAL         ?= $(BUILD)/formal
+FORMAL_MUTANTS := $(FORMAL)/mutants
+
+# The mapper's DMRS-mask mutant is proved equivalent in two steps. The lemma
+# shows that the intake holds the mask while the mapper can read it, and the
+# proof assumes it and compares every mapper output with the mutant's.
+.PHONY: formal-dmrs
+formal-dmrs:
+	rm -rf $(FORMAL_MUTANTS)
+	$(PYTHON) tests/formal/mutate.py dmrs_mask --out $(FORMAL_MUTANTS)/dmrs_mask
+	$(PYTHON) tests/formal/mutate.py dmrs_mask_bad --out $(FORMAL_MUTANTS)/dmrs_mask_bad
+	SLTX_MUTANTS=$(FORMAL_MUTANTS) sby -f -d $(FORMAL)/dmrs_mask_lemma tests/formal/dmrs_mask.sby lemma
+	SLTX_MUTANTS=$(FORMAL_MUTANTS) sby -f -d $(FORMAL)/dmrs_mask_proof tests/formal/dmrs_mask.sby proof
+	SLTX_MUTANTS=$(FORMAL_MUTANTS) $(PYTHON) scripts/must_fail.py --expect 'DONE \(FAIL' -- sby -f -d $(FORMAL)/dmrs_mask_bad tests/formal/dmrs_mask.sby bad
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 

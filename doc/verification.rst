@@ -92,20 +92,54 @@ it is run in ``make ci`` and must fail.
 The weaknesses found so far are listed below. None is hidden by a change of
 the design or of the mutant draw.
 
-- Three mutants of sign-off's draw survive on the frozen RTL (runs 010 and
-  011: 28 of 30 and 19 of 20 caught). Reading the RTL shows no output that
-  the specification defines which they change, though this is not proved.
-  The test-mode reset bypass lost in the logic of the transform's
-  block-exponent reset matters only while a reset pin toggles in test mode
-  faster than the three synchronizer stages. The readout select of bank 3
-  stuck at 1 never matters, because the readout only requests that bank
-  while it owns it. Loading the mapper's DMRS mask whenever no header is
-  taken, in place of at the take, copies the intake's slot fields, which
-  change only when the mapper is idle, in a malformed slot or past symbol
-  12 (its tail), after the last symbol whose DMRS bit it reads. Earlier
-  draws left other survivors of the same kinds (loading ``pscch_3sym`` or
-  ``pscch_end`` when no header is taken, the core reset's bypass seen only
-  in ``fe_data`` while ``fe_valid`` is low).
+- Three mutants of sign-off's draw survive on the frozen RTL (runs 010 to
+  012: 28 of 30 and 19 of 20 caught). None of them changes an output that
+  the specification defines, so no testbench run can catch them. One is
+  now proved equivalent and two are not, as listed below.
+
+  +--------------------------------------+---------------------------------+
+  | Survivor                             | Reason                          |
+  +======================================+=================================+
+  | Mapper's DMRS mask loaded whenever   | Proved equivalent               |
+  | no header is taken, in place of at   | (``make formal-dmrs``)          |
+  | the take (``sltx_mapper.sv``, 115)   |                                 |
+  +--------------------------------------+---------------------------------+
+  | Readout select of bank controller 3  | Not proved, argued from the RTL |
+  | stuck at 1 (``sltx_bank_ctrl.sv``,   |                                 |
+  | 45)                                  |                                 |
+  +--------------------------------------+---------------------------------+
+  | Test-mode bypass lost in the reset   | Not proved, argued from the RTL |
+  | of the transform's block-exponent    |                                 |
+  | unit (``sltx_reset_sync.sv``, 31)    |                                 |
+  +--------------------------------------+---------------------------------+
+
+  The DMRS-mask proof (``tests/formal/dmrs_mask.sby``) takes two steps,
+  both from a start of zeros and with the mapper behind its clock gate. The
+  lemma takes the intake and the original mapper with every other input
+  free, and shows with abc pdr that the intake's mask equals the mapper's
+  copy whenever the mapper holds a well-formed slot at symbol 12 or below.
+  The equivalence proof takes the original mapper and a copy that
+  ``tests/formal/mutate.py`` writes from the RTL with the mutant applied,
+  gives both the same free inputs, assumes the lemma, and shows by
+  k-induction (smtbmc with Yices, depth 3) that every mapper output agrees
+  in every step. No sum in its cone is wider than 14 bits. With bit 1 of
+  the mask stuck at 0 in place of the mutant, the proof fails in its third
+  step. The target takes about 90 seconds and is not part of ``make ci``.
+
+  Read from the RTL, the readout requests a bank of buffer A only while it
+  owns that buffer, and bank controller 3 then behaves exactly as the
+  original. Under that condition an SBY run showed the controller and its
+  mutant driving the same SRAM pins and clock enable, but the condition
+  itself, run with abc pdr on the mapper, grid control and readout, had not
+  finished after 23 minutes, so neither run is kept and the mutant stays a
+  survivor. The lost bypass delays the block-exponent unit's reset by three
+  ``clk`` cycles in test mode. The unit writes its shift, gathered magnitude
+  and exponents during each symbol before it reads them, and the engine is
+  in reset or idle in the cycles in which the two resets differ. A
+  comparison of the two engines with abc pdr had not finished after 13
+  minutes. Earlier draws left other survivors of the same kinds (loading
+  ``pscch_3sym`` or ``pscch_end`` when no header is taken, the core reset's
+  bypass seen only in ``fe_data`` while ``fe_valid`` is low).
 - The four-state Icarus run treats ``if (X)`` as false, so a missing reset
   whose register only steers a branch can pass it. Removing the reset of
   the skid buffer's count still passes.

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# ============================================================================
+# mutate.py  Mutated copies of RTL modules for the survivor proofs
+# ============================================================================
+
+import argparse
+import pathlib
+import re
+import sys
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+# Each change is (file, exact text, replacement); the text must occur once.
+# The copy's module is renamed with the suffix _mutant.
+MUTANTS = {
+    # Mapper DMRS mask loaded whenever no header is taken
+    "dmrs_mask": [
+        ("sltx_mapper.sv",
+         "      dmrs_mask   <= slot_dmrs_mask;\n",
+         ""),
+        ("sltx_mapper.sv",
+         "  assign symbol_prbs = prbs;\n",
+         "  always_ff @(posedge clk) begin\n"
+         "    if (!slot_take) begin\n"
+         "      dmrs_mask <= slot_dmrs_mask;\n"
+         "    end\n"
+         "  end\n"
+         "\n"
+         "  assign symbol_prbs = prbs;\n"),
+    ],
+    # Bad input: DMRS mask bit 1 stuck at 0
+    "dmrs_mask_bad": [
+        ("sltx_mapper.sv",
+         "      dmrs_mask   <= slot_dmrs_mask;\n",
+         "      dmrs_mask   <= slot_dmrs_mask & ~14'h0002;\n"),
+    ],
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mutant", choices=sorted(MUTANTS))
+    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    texts = {}
+    for name, old, new in MUTANTS[args.mutant]:
+        text = texts.get(name)
+        if text is None:
+            text = (pathlib.Path(args.rtl) / name).read_text()
+        if text.count(old) != 1:
+            sys.exit(f"MISS {args.mutant}: {name} holds the changed text {text.count(old)} times")
+        texts[name] = text.replace(old, new)
+
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for name, text in texts.items():
+        module = name[:-3]
+        text, count = re.subn(rf"^module {module}\b", f"module {module}_mutant", text, flags=re.M)
+        if count != 1:
+            sys.exit(f"MISS {args.mutant}: module {module} not found in {name}")
+        target = out / f"{module}_mutant.sv"
+        target.write_text(text)
+        print(f"wrote {target}")
+
+
+if __name__ == "__main__":
+    main()
