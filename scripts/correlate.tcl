@@ -48,17 +48,18 @@ if {$::env(CORR_SESSION) eq "flow"} {
 # Design, constraints and parasitics
 # ----------------------------------------------------------------------------
 
+# Parasitics come before the SDC, whose port delays count from the mean
+# clock arrival at the moment it is read.
 read_db $::env(CORR_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(CORR_SDC)
 source $::env(SLTX_ROOT)/flow/rc.tcl
-set_propagated_clock [all_clocks]
-
 switch -glob -- $::env(CORR_PARASITICS) {
     placement { estimate_parasitics -placement }
     grt       { estimate_parasitics -global_routing }
     default   { read_spef $::env(CORR_PARASITICS) }
 }
+set ::clock_tree_built 1
+read_sdc $::env(CORR_SDC)
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Reports
