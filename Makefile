@@ -259,18 +259,50 @@ signoff-run: $(RESULTS)/6_final.gds
 # ============================================================================
 
 HANDOFF       := $(BUILD)/handoff
+VIEW_ODB      := $(RESULTS)/6_final.odb
 VIEW_MODES    := func shift
 VIEW_CORNERS  := SS TT FF
 VIEW_LIBS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/sltx_$(mode)_$(corner).lib))
-VIEW_COPIES   := sltx.gds sltx.v sltx.spef sltx_func.sdc sltx_shift.sdc pin_order.csv
+VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(HANDOFF)/sltx_$(mode).sdc)
+VIEW_FILES    := $(HANDOFF)/sltx.lef $(VIEW_LIBS) $(HANDOFF)/sltx_outputs.csv $(VIEW_SDCS) $(HANDOFF)/sltx.v \
+                 $(HANDOFF)/sltx.spef $(HANDOFF)/sltx.gds $(HANDOFF)/pin_order.csv
+VIEW_RCX      := $(KIT)/rcx_patterns.rules
+RELEASED      := views
 
 .PHONY: handoff
-handoff: $(HANDOFF)/sltx.lef $(VIEW_LIBS) $(addprefix $(HANDOFF)/,$(VIEW_COPIES))
+handoff: $(VIEW_FILES)
 
-$(HANDOFF)/sltx.lef: $(RESULTS)/6_final.gds
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+$(HANDOFF)/sltx.lef: $(RESULTS)/6_final.gds flow/write_abstract.tcl
 	@mkdir -p $(HANDOFF)/logs
-	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_OUT=$@ \
-		openroad -no_splash -exit flow/write_abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1
+	VIEW_ODB=$(VIEW_ODB) VIEW_OUT=$@ \
+		openroad -no_splash -no_init -exit flow/write_abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Netlist and parasitics
+# ----------------------------------------------------------------------------
+
+# The kit gives one set of extraction rules and sign-off times SS, TT and FF
+# with it, so one SPEF serves every corner.
+$(HANDOFF)/sltx.v $(HANDOFF)/sltx.spef &: $(RESULTS)/6_final.gds flow/write_extracted.tcl
+	@mkdir -p $(HANDOFF)/logs
+	VIEW_ODB=$(VIEW_ODB) VIEW_NETLIST=$(HANDOFF)/sltx.v VIEW_SPEF=$(HANDOFF)/sltx.spef VIEW_RCX_RULES=$(VIEW_RCX) \
+		openroad -no_splash -no_init -exit flow/write_extracted.tcl > $(HANDOFF)/logs/extracted.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+$(HANDOFF)/sltx_%.sdc: constraints/sltx_%.sdc $(HANDOFF)/sltx.spef flow/write_sdc.tcl flow/corner_libraries.tcl
+	VIEW_SDC=$< VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(HANDOFF)/sltx.spef PLATFORM_DIR=$(PLATFORM_DIR) VIEW_OUT=$@ \
+		openroad -no_splash -no_init -exit flow/write_sdc.tcl > $(HANDOFF)/logs/sdc_$*.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Timing models
+# ----------------------------------------------------------------------------
 
 # The timing views are written from the SDC without set_driving_cell, each
 # mode and corner in a session of its own.
@@ -279,25 +311,45 @@ $(HANDOFF)/views/sltx_%.sdc: constraints/sltx_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 define liberty_view
-$(HANDOFF)/sltx_$(1)_$(2).lib: $(RESULTS)/6_final.gds $(HANDOFF)/views/sltx_$(1).sdc flow/write_liberty.tcl
+$(HANDOFF)/sltx_$(1)_$(2).lib $(HANDOFF)/views/outputs_$(1)_$(2).csv &: $(HANDOFF)/sltx.spef $(HANDOFF)/views/sltx_$(1).sdc \
+		flow/write_liberty.tcl flow/corner_libraries.tcl
 	@mkdir -p $(HANDOFF)/logs
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(HANDOFF)/views/sltx_$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-		VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_OUT=$$@ \
+		VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(HANDOFF)/sltx.spef VIEW_OUT=$(HANDOFF)/sltx_$(1)_$(2).lib \
+		VIEW_OUTPUTS=$(HANDOFF)/views/outputs_$(1)_$(2).csv \
 		openroad -no_splash -exit flow/write_liberty.tcl > $(HANDOFF)/logs/liberty_$(1)_$(2).log 2>&1
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
 
-$(HANDOFF)/sltx.%: $(RESULTS)/6_final.% | $(RESULTS)/6_final.gds
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+# The earliest output change of every mode and corner, beside the latest,
+# for the top's hold checks at the block's outputs.
+VIEW_OUTPUT_PARTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/views/outputs_$(mode)_$(corner).csv))
 
-$(HANDOFF)/sltx_%.sdc: constraints/sltx_%.sdc
+$(HANDOFF)/sltx_outputs.csv: $(VIEW_OUTPUT_PARTS)
+	awk 'FNR > 1 || NR == 1' $^ > $@
+
+# ----------------------------------------------------------------------------
+# Layout and pin order
+# ----------------------------------------------------------------------------
+
+$(HANDOFF)/sltx.gds: $(RESULTS)/6_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
 $(HANDOFF)/pin_order.csv: flow/pin_order.csv
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Released views
+# ----------------------------------------------------------------------------
+
+# The abstract and the timing models are committed in views/, and sign-off
+# compares them with the ones just built. make release-views renews them.
+.PHONY: release-views
+release-views: $(HANDOFF)/sltx.lef $(VIEW_LIBS)
+	@mkdir -p $(RELEASED)
+	cp $^ $(RELEASED)/
 
 # ============================================================================
 # Verification

@@ -113,18 +113,44 @@ check-bad-capture: $(RESULTS)/3_place.odb
 	$(PYTHON) scripts/must_fail.py --expect '^MISS capture_hold_apb_to_core' -- $(PYTHON) scripts/capture_hold.py $(RESULTS)/3_place.odb --estimate --extra-hold-ps 100 --build $(CHECKS)/capture_bad
 
 # ----------------------------------------------------------------------------
+# Read-back of the hand-off views
+# ----------------------------------------------------------------------------
+
+CHECK_VIEWS = $(PYTHON) scripts/view_check.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	--liberty $(VIEW_LIBS) --netlist $(HANDOFF)/sltx.v --spef $(HANDOFF)/sltx.spef \
+	--pin-order $(HANDOFF)/pin_order.csv --outputs $(HANDOFF)/sltx_outputs.csv --platform $(PLATFORM_DIR)
+
+.PHONY: check-views check-views-bad
+check-views:
+	cmp flow/pin_order.csv $(HANDOFF)/pin_order.csv
+	$(CHECK_VIEWS) --lef $(HANDOFF)/sltx.lef \
+		--model func=$(HANDOFF)/sltx_func_SS.lib shift=$(HANDOFF)/sltx_shift_SS.lib \
+		--sdc func=$(HANDOFF)/sltx_func.sdc shift=$(HANDOFF)/sltx_shift.sdc --build $(CHECKS)/views
+
+# The read-back must miss irq in a copy of the abstract where it is renamed.
+check-views-bad:
+	@mkdir -p $(CHECKS)/views_bad
+	sed -f tests/cases/bad/views_renamed_pin.sed $(HANDOFF)/sltx.lef > $(CHECKS)/views_bad/sltx.lef
+	$(PYTHON) scripts/must_fail.py --expect '^MISS pin irq is missing from LEF' -- $(CHECK_VIEWS) \
+		--lef $(CHECKS)/views_bad/sltx.lef --model func=$(HANDOFF)/sltx_func_SS.lib \
+		--sdc func=$(HANDOFF)/sltx_func.sdc --build $(CHECKS)/views_bad
+
+# ----------------------------------------------------------------------------
 # Whole sign-off with the own checks
 # ----------------------------------------------------------------------------
 
-# Every level is rebuilt from the RTL to GDS first; the capture check reads
-# the parasitics that the sign-off run extracts. The views and own checks run
-# even when the sign-off verdict fails, and the target then fails at the end.
+# Every level is rebuilt from the RTL to GDS first, and the hand-off views
+# are written before sign-off, which compares the committed ones with them.
+# The capture check reads the parasitics that the sign-off run extracts.
+# The own checks run even when the sign-off verdict fails, and the target
+# then fails at the end.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	test -s $(RESULTS)/6_final.gds || exit 1; \
+	$(MAKE) --no-print-directory final || exit 1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory -k check-x check-scan check-layers check-vt check-capture check-floorplan || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k check-x check-scan check-layers check-vt check-capture check-floorplan \
+		check-views check-views-bad formal-dmrs || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; fi; \
 	exit $$status
