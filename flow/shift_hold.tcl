@@ -17,6 +17,13 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 
+# The port delays count from the mean clock arrival at the moment the SDC
+# is read, so the wires are estimated first. Read on a bare netlist, the
+# reference came out 18 ps off at FF, and sign-off found shift hold at the
+# APB data inputs 4 ps short after a repair to 19 ps (run 014).
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
 set ::clock_tree_built 1
 read_sdc $::env(SLTX_ROOT)/constraints/sltx_shift.sdc
 

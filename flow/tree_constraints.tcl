@@ -5,6 +5,10 @@
 # The port delays count from the tree's mean arrival, which exists only
 # after the tree is built, so the committed SDC is read again from here on.
 # ORFS has unset SDC_FILE by then, so the path comes under its own name.
+# The wires of the SRAM clock buffers and the cut test clock chain are
+# estimated before the SDC is read, since the port delays count from the
+# mean clock arrival at that moment.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SLTX_SDC)
 

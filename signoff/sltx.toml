@@ -52,6 +52,19 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop but the reset synchronizers' for its SDFH twin after floorplan and stitches six chains after global placement"
 
+# Register arrays become flops before synthesis, so every flop keeps its RTL
+# name; the bits below are then folded away as constants or copies.
+[[retimed]]
+registers = ["u_mapper.high_index[0]", "u_mapper.pre_index[0][0]", "u_mapper.pre_index[1][0]", "u_mapper.pre_index[1][2]",
+             "u_mapper.pre_index[2][0]", "u_mapper.pre_index[3][0]", "u_mapper.group_index[0][0]", "u_mapper.group_index[1][0]",
+             "u_mapper.group_index[2][0]", "u_mapper.group_index[3][0]", "u_mapper.stage1_sequence_index[0]",
+             "u_mapper.stage1_sequence_index[4]", "u_mapper.stage1_sequence_index[8]", "u_mapper.stage1_sequence_index[12]",
+             "u_intake.u_bit_framer.last_symbol[3]",
+             "u_engine.u_cmul_1.stage1_real[0]", "u_engine.u_cmul_1.stage1_real[1]", "u_engine.u_cmul_1.stage1_imag[0]", "u_engine.u_cmul_1.stage1_imag[1]",
+             "u_engine.u_cmul_2.stage1_real[0]", "u_engine.u_cmul_2.stage1_real[1]", "u_engine.u_cmul_2.stage1_imag[0]", "u_engine.u_cmul_2.stage1_imag[1]",
+             "u_engine.u_cmul_3.stage1_real[0]", "u_engine.u_cmul_3.stage1_real[1]", "u_engine.u_cmul_3.stage1_imag[0]", "u_engine.u_cmul_3.stage1_imag[1]"]
+reason = "synthesis removes these bits as constant once loaded or equal to another flop: high_index is loaded odd and steps by 4 or 8, so bit 0 of it and of the lane indices taken from it never changes, and last_symbol is loaded with 9 or 12"
+
 # ----------------------------------------------------------------------------
 # Netlist structure
 # ----------------------------------------------------------------------------
@@ -246,3 +259,16 @@ sources.VSS = [
 ]
 # End of generated feed points
 
+# ----------------------------------------------------------------------------
+# Released views
+# ----------------------------------------------------------------------------
+
+# make release-views renews the committed abstract and timing models, which
+# must equal the ones that make handoff has just built.
+[[rebuilt]]
+committed = "views/sltx.lef"
+built     = "build/handoff/sltx.lef"
+
+[[rebuilt]]
+committed = "views/sltx_*.lib"
+built     = "build/handoff/sltx_*.lib"
