@@ -50,6 +50,34 @@ formal-dmrs:
 	SLTX_MUTANTS=$(FORMAL_MUTANTS) sby -f -d $(FORMAL)/dmrs_mask_proof tests/formal/dmrs_mask.sby proof
 	SLTX_MUTANTS=$(FORMAL_MUTANTS) $(PYTHON) scripts/must_fail.py --expect 'DONE \(FAIL' -- sby -f -d $(FORMAL)/dmrs_mask_bad tests/formal/dmrs_mask.sby bad
 
+# The bank-select mutant of bank controller 3 is proved equivalent in two
+# steps. The lemma shows that the readout requests a buffer only while it
+# owns it, and the proof assumes it and compares the SRAM pins.
+BANK_MUTANTS := $(FORMAL)/bank_mutants
+
+.PHONY: formal-bank
+formal-bank:
+	rm -rf $(BANK_MUTANTS)
+	$(PYTHON) tests/formal/mutate.py bank_select --out $(BANK_MUTANTS)/bank_select
+	$(PYTHON) tests/formal/mutate.py bank_select_bad --out $(BANK_MUTANTS)/bank_select_bad
+	$(PYTHON) tests/formal/mutate.py early_ready --keep-name --out $(BANK_MUTANTS)/early_ready
+	SLTX_MUTANTS=$(BANK_MUTANTS) sby -f -d $(FORMAL)/bank_select_lemma tests/formal/bank_select.sby lemma
+	SLTX_MUTANTS=$(BANK_MUTANTS) $(PYTHON) scripts/must_fail.py --expect 'DONE \(FAIL' -- sby -f -d $(FORMAL)/bank_select_lemma_bad tests/formal/bank_select.sby lemma_bad
+	SLTX_MUTANTS=$(BANK_MUTANTS) sby -f -d $(FORMAL)/bank_select_proof tests/formal/bank_select.sby proof
+	SLTX_MUTANTS=$(BANK_MUTANTS) $(PYTHON) scripts/must_fail.py --expect 'DONE \(FAIL' -- sby -f -d $(FORMAL)/bank_select_bad tests/formal/bank_select.sby bad
+
+# The block-exponent reset mutant is proved equivalent on the engine outputs
+# that the unit drives, with every core reset at its minimum length.
+BFP_MUTANTS := $(FORMAL)/bfp_mutants
+
+.PHONY: formal-bfp
+formal-bfp:
+	rm -rf $(BFP_MUTANTS)
+	$(PYTHON) tests/formal/mutate.py bfp_reset --out $(BFP_MUTANTS)/bfp_reset
+	$(PYTHON) tests/formal/mutate.py bfp_reset_bad --out $(BFP_MUTANTS)/bfp_reset_bad
+	SLTX_MUTANTS=$(BFP_MUTANTS) sby -f -d $(FORMAL)/bfp_reset_proof tests/formal/bfp_reset.sby proof
+	SLTX_MUTANTS=$(BFP_MUTANTS) $(PYTHON) scripts/must_fail.py --expect 'DONE \(FAIL' -- sby -f -d $(FORMAL)/bfp_reset_bad tests/formal/bfp_reset.sby bad
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
@@ -150,7 +178,7 @@ signoff:
 	$(MAKE) --no-print-directory final || exit 1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k check-x check-scan check-layers check-vt check-capture check-floorplan \
-		check-views check-views-bad formal-dmrs || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target check-x check-scan check-layers check-vt check-capture \
+		check-floorplan check-views check-views-bad formal-dmrs formal-bank formal-bfp || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; fi; \
 	exit $$status

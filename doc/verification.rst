@@ -94,8 +94,9 @@ the design or of the mutant draw.
 
 - Three mutants of sign-off's draw survive on the frozen RTL (runs 010 to
   012: 28 of 30 and 19 of 20 caught). None of them changes an output that
-  the specification defines, so no testbench run can catch them. One is
-  now proved equivalent and two are not, as listed below.
+  the specification defines, so no testbench run can catch them. Each is
+  proved equivalent by SBY, as listed below. The proofs are not part of
+  ``make ci``.
 
   +--------------------------------------+---------------------------------+
   | Survivor                             | Reason                          |
@@ -104,13 +105,13 @@ the design or of the mutant draw.
   | no header is taken, in place of at   | (``make formal-dmrs``)          |
   | the take (``sltx_mapper.sv``, 115)   |                                 |
   +--------------------------------------+---------------------------------+
-  | Readout select of bank controller 3  | Not proved, argued from the RTL |
-  | stuck at 1 (``sltx_bank_ctrl.sv``,   |                                 |
+  | Readout select of bank controller 3  | Proved equivalent               |
+  | stuck at 1 (``sltx_bank_ctrl.sv``,   | (``make formal-bank``)          |
   | 45)                                  |                                 |
   +--------------------------------------+---------------------------------+
-  | Test-mode bypass lost in the reset   | Not proved, argued from the RTL |
-  | of the transform's block-exponent    |                                 |
-  | unit (``sltx_reset_sync.sv``, 31)    |                                 |
+  | Test-mode bypass lost in the reset   | Proved equivalent with every    |
+  | of the transform's block-exponent    | core reset at its minimum       |
+  | unit (``sltx_reset_sync.sv``, 31)    | length (``make formal-bfp``)    |
   +--------------------------------------+---------------------------------+
 
   The DMRS-mask proof (``tests/formal/dmrs_mask.sby``) takes two steps,
@@ -124,20 +125,65 @@ the design or of the mutant draw.
   k-induction (smtbmc with Yices, depth 3) that every mapper output agrees
   in every step. No sum in its cone is wider than 14 bits. With bit 1 of
   the mask stuck at 0 in place of the mutant, the proof fails in its third
-  step. The target takes about 90 seconds and is not part of ``make ci``.
+  step. The target takes about 90 seconds.
 
-  Read from the RTL, the readout requests a bank of buffer A only while it
-  owns that buffer, and bank controller 3 then behaves exactly as the
-  original. Under that condition an SBY run showed the controller and its
-  mutant driving the same SRAM pins and clock enable, but the condition
-  itself, run with abc pdr on the mapper, grid control and readout, had not
-  finished after 23 minutes, so neither run is kept and the mutant stays a
-  survivor. The lost bypass delays the block-exponent unit's reset by three
-  ``clk`` cycles in test mode. The unit writes its shift, gathered magnitude
-  and exponents during each symbol before it reads them, and the engine is
-  in reset or idle in the cycles in which the two resets differ. A
-  comparison of the two engines with abc pdr had not finished after 13
-  minutes. Earlier draws left other survivors of the same kinds (loading
+  The bank-select proof (``tests/formal/bank_select.sby``) also takes two
+  steps. Both start from a free state with the reset asserted in the first
+  cycle, and every unit stands behind its clock gate as in the top level.
+  The lemma takes the mapper, grid control and readout, leaves the intake
+  side, the engine handshake, the front end and the resets free, and shows
+  by k-induction (smtbmc with Yices, depth 8) that whenever the readout
+  requests the banks of a buffer, the grid's owner of that buffer is the
+  readout. The engine's ``done`` may be free because a done of any buffer
+  at any time only hands that buffer to the readout. The induction rests
+  on strengthening assertions: the owners and ready flags follow the buffer
+  states, the readout reads only a transformed buffer with no release
+  pending, and every buffer has at most one release entry among the
+  mapper's pending push, the queue and the readout, after every other
+  entry of that buffer. The equivalence proof takes bank controller 3 and
+  the mutated copy with the same free inputs, assumes the lemma, and shows
+  by k-induction (depth 4) that the clock enable, the SRAM enable and write
+  and, while they are used, the row and data agree in every step. Two bad
+  inputs must fail. With the select stuck at 0 the equivalence fails in its
+  second step. With a grid controller that marks a buffer ready for the
+  readout as soon as it is mapped, a bounded run of the lemma's goal alone,
+  without the strengthening assertions, fails at step 55 (27 ``clk``
+  cycles). The target takes about 13 minutes, nearly all of it in
+  that bounded run.
+
+  The lost bypass resets the block-exponent unit from the synchronized
+  reset, three ``clk`` cycles after the rest of the engine in test mode.
+  The only specified use of ``rst_n`` in test mode is a reset of at least
+  16 cycles, and after the third cycle of such a reset both resets act
+  together, so the difference is confined to the start of a reset, when the
+  engine is idle. Outside the specification, a scan capture with ``rst_n``
+  pulsed for fewer than three cycles would clear the unit only in the
+  original. The block-exponent proof (``tests/formal/bfp_reset.sby``)
+  compares the unit on the core reset with a copy on the mutant's reset,
+  which ``mutate.py`` adds to the synchronizer as a second output. One
+  transform sequencer drives both behind the engine clock gate, and the
+  multiplier products are a free input. This is sound because the
+  sequencer, the crossbars, the butterfly and the multipliers never read
+  the unit, so both engines hold the same values there. The start state,
+  ``test_mode``, ``scan_en`` and the start handshake are free, and every
+  ``rst_n`` pulse, the first included, is held low for 16 ``clk`` cycles,
+  the minimum length that section 9.2 of the specification sets. The proof
+  compares the engine outputs that the unit drives: the exponent while
+  ``done`` is high and each write lane while its enable is high. It passes
+  by k-induction (smtbmc with Yices, depth 16), with strengthening
+  assertions on the synchronizer's history, on the sequencer's read tags
+  after a reset and on the samples and half-words on their way to the
+  banks. No sum in its cone is wider than 16 bits. With the bypass stuck at
+  1 in place of the mutant, so that the unit is reset from the pin three
+  cycles before the engine in functional mode, a bounded run fails at step
+  55 (28 ``clk`` cycles), where the copy is cleared while the sequencer
+  gathers. It fails on a strengthening assertion and not on an output,
+  because the first wrong write comes only in the second pass, about 550
+  cycles in. A bounded run toward that depth with abc bmc3 was stopped at
+  step 67 of about 1,100 after 80 seconds, each step slower than the one
+  before. The target takes about three minutes.
+
+  Earlier draws left other survivors of the same kinds (loading
   ``pscch_3sym`` or ``pscch_end`` when no header is taken, the core reset's
   bypass seen only in ``fe_data`` while ``fe_valid`` is low).
 - The four-state Icarus run treats ``if (X)`` as false, so a missing reset

@@ -36,6 +36,48 @@ MUTANTS = {
          "      dmrs_mask   <= slot_dmrs_mask;\n",
          "      dmrs_mask   <= slot_dmrs_mask & ~14'h0002;\n"),
     ],
+    # Core reset with a second output for the block-exponent unit, whose
+    # test bypass is stuck at 0
+    "bfp_reset": [
+        ("sltx_reset_sync.sv",
+         "  output logic rst\n",
+         "  output logic rst,\n"
+         "  output logic bfp_rst\n"),
+        ("sltx_reset_sync.sv",
+         "  assign rst       = test_mode ? !reset_n : !stage_n;\n",
+         "  assign rst       = test_mode ? !reset_n : !stage_n;\n"
+         "  assign bfp_rst   = 1'b0 ? !reset_n : !stage_n;\n"),
+    ],
+    # Bank controller's readout select stuck at 1
+    "bank_select": [
+        ("sltx_bank_ctrl.sv",
+         "  assign select_readout = owner == OWNER_READOUT;\n",
+         "  assign select_readout = 1'b1;\n"),
+    ],
+    # Bad input: the same select stuck at 0
+    "bank_select_bad": [
+        ("sltx_bank_ctrl.sv",
+         "  assign select_readout = owner == OWNER_READOUT;\n",
+         "  assign select_readout = 1'b0;\n"),
+    ],
+    # Bad input for the ownership lemma: a buffer is ready for the readout
+    # as soon as it is mapped
+    "early_ready": [
+        ("sltx_grid_ctrl.sv",
+         "      buffer_ready <= {state_next[1] == BUFFER_TRANSFORMED, state_next[0] == BUFFER_TRANSFORMED};\n",
+         "      buffer_ready <= {state_next[1] >= BUFFER_MAPPED, state_next[0] >= BUFFER_MAPPED};\n"),
+    ],
+    # Bad input: the same bypass stuck at 1
+    "bfp_reset_bad": [
+        ("sltx_reset_sync.sv",
+         "  output logic rst\n",
+         "  output logic rst,\n"
+         "  output logic bfp_rst\n"),
+        ("sltx_reset_sync.sv",
+         "  assign rst       = test_mode ? !reset_n : !stage_n;\n",
+         "  assign rst       = test_mode ? !reset_n : !stage_n;\n"
+         "  assign bfp_rst   = 1'b1 ? !reset_n : !stage_n;\n"),
+    ],
 }
 
 
@@ -44,6 +86,8 @@ def main():
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--keep-name", action="store_true",
+                        help="keep the module name, for a copy read in place of the original")
     args = parser.parse_args()
 
     texts = {}
@@ -59,6 +103,11 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     for name, text in texts.items():
         module = name[:-3]
+        if args.keep_name:
+            target = out / name
+            target.write_text(text)
+            print(f"wrote {target}")
+            continue
         text, count = re.subn(rf"^module {module}\b", f"module {module}_mutant", text, flags=re.M)
         if count != 1:
             sys.exit(f"MISS {args.mutant}: module {module} not found in {name}")
