@@ -6,81 +6,294 @@
 SLTX Integration Notes
 =======================
 
-1 Hand-off views
-================
+1 Design
+========
 
-The block is delivered as one hard macro named ``sltx`` with the views listed
-below, all built by ``make handoff`` from this repository.
+SLTX is delivered as one hard macro, ``sltx``, on ASAP7 with the metal stack
+cut to M1 to M7. The macro is 140.184 um wide and 196.290 um tall, and every
+signal pin lies on its west or north edge. The core clock ``clk`` has a
+period of 904 ps, and the APB clock ``pclk`` a period of 4 ns, asynchronous
+to ``clk``. The ports are given in the SLTX Interface Specification, section
+1, and the function in the SLTX Sidelink Transmit Chain Specification.
 
-+----------------------+-----------------------------------------------------+
-| View                 | Content                                             |
-+======================+=====================================================+
-| GDS                  | layout on M1 to M7, no shape on M8, M9, V7 or V8    |
-+----------------------+-----------------------------------------------------+
-| LEF                  | seven-metal abstract with pins and obstructions     |
-+----------------------+-----------------------------------------------------+
-| Liberty              | timing models for ``func`` and ``shift``            |
-+----------------------+-----------------------------------------------------+
-| Verilog              | extracted gate-level netlist                        |
-+----------------------+-----------------------------------------------------+
-| SPEF                 | parasitics of the final layout                      |
-+----------------------+-----------------------------------------------------+
-| SDC                  | constraints of both modes                           |
-+----------------------+-----------------------------------------------------+
-| Pin order            | ``flow/pin_order.csv``                              |
-+----------------------+-----------------------------------------------------+
+Every figure below names the run of the run records that it comes from.
+Figures that rest on the SRAM's typical view are estimates (section 8).
 
-2 Connection rules
-==================
+2 Views
+=======
 
-The encoder abuts the west edge's north half, and its pins must follow the
-committed pin order. The front end connects to the south half across a
-channel. The rules that the neighbours must keep are listed below.
+``make handoff`` writes the views into ``build/handoff`` from the final
+database of the flow. They are listed below.
 
-- The encoder offers each slot's descriptor header without waiting for coded
-  bits to be accepted. The block completes a slot whether the whole
++-----------------+------------------------------+---------------------------------------------+
+| View            | Files                        | How it is made                              |
++=================+==============================+=============================================+
+| Layout          | ``sltx.gds``                 | final GDS of the flow, M1 to M7, no shape   |
+|                 |                              | on M8, M9, V7 or V8                         |
++-----------------+------------------------------+---------------------------------------------+
+| Abstract        | ``sltx.lef``                 | OpenROAD ``write_abstract_lef``, with the   |
+|                 |                              | obstructions cut to M1 to M7 and M7 left    |
+|                 |                              | open over the VDD and VSS pins              |
++-----------------+------------------------------+---------------------------------------------+
+| Timing models   | ``sltx_func_SS.lib`` to      | OpenSTA ``write_timing_model``, one mode    |
+|                 | ``sltx_shift_FF.lib``        | and corner a session, from the SDC without  |
+|                 |                              | ``set_driving_cell``; port arcs measured    |
+|                 |                              | again with the SDC's derates in force       |
++-----------------+------------------------------+---------------------------------------------+
+| Output times    | ``sltx_outputs.csv``         | earliest and latest change of every output  |
+|                 |                              | in each mode and corner, from the same      |
+|                 |                              | sessions as the timing models               |
++-----------------+------------------------------+---------------------------------------------+
+| Netlist         | ``sltx.v``                   | written from the final database without     |
+|                 |                              | the physical-only cells                     |
++-----------------+------------------------------+---------------------------------------------+
+| Parasitics      | ``sltx.spef``                | OpenROAD extraction with the kit's rules    |
++-----------------+------------------------------+---------------------------------------------+
+| Constraints     | ``sltx_func.sdc``,           | the design's constraints with each clock    |
+|                 | ``sltx_shift.sdc``           | reference resolved to a register clock pin  |
+|                 |                              | of the final database                       |
++-----------------+------------------------------+---------------------------------------------+
+| Pin order       | ``pin_order.csv``            | the committed ``flow/pin_order.csv``        |
++-----------------+------------------------------+---------------------------------------------+
+
+The kit gives one set of extraction rules, and sign-off times SS, TT and FF
+with it, so one SPEF serves every corner. The constraints of the design
+take their clock reference from a helper of the sign-off installation. The
+hand-off copies name the register clock pin nearest the mean clock arrival
+at SS, TT and FF instead, so that they stand alone with the netlist and
+SPEF. The abstract and the six timing models are also committed in
+``views/``, and sign-off shows that they equal the views just built.
+
+The operating conditions of the timing models are those of the kit's
+libraries, as listed below.
+
++--------+------------------------+---------+-------------+
+| Corner | Operating conditions   | Voltage | Temperature |
++========+========================+=========+=============+
+| SS     | ``PVT_0P63V_100C``     | 0.63 V  | 100 C       |
++--------+------------------------+---------+-------------+
+| TT     | ``PVT_0P7V_25C``       | 0.70 V  | 25 C        |
++--------+------------------------+---------+-------------+
+| FF     | ``PVT_0P77V_0C``       | 0.77 V  | 0 C         |
++--------+------------------------+---------+-------------+
+
+2.1 Read-back
+-------------
+
+``make check-views`` reads the views as an integration team would. The
+abstract and the SS timing models are read into OpenROAD in a small top
+that instantiates the block, and the pin names, directions and bus widths
+are compared across the abstract, every timing model, the netlist and the
+pin order. Every pin must lie on its listed edge in the listed order, and
+the VDD and VSS pins must cover every feed point. The SS models' setup,
+hold and clock-to-output arcs, and the output times at SS, are compared
+with the block's own port timing on the netlist and SPEF within 5 ps or 1%
+of the figure. That port timing is taken as the views define it, from the
+stand-alone constraints with the driving cell taken off every input. The TT and FF models are
+compared by their pins only.
+
+3 Placement
+===========
+
+3.1 Orientation and outline
+---------------------------
+
+The macro is placed in R0 only, because the pin order is fixed against the
+encoder on the west. The west pins are on M4 and the north pins on M5, each
+at the outline. The abstract obstructs M1 to M7 over the whole outline
+except for a 1.08 um strip along the east edge and a 1.06 um strip along the
+south edge, where the block's own rows end. M7 is open over the VDD and VSS
+pins. The block needs no halo of its own on the east and south edges, since
+its rows already stop short of the outline there. On the west and north
+edges, the chip must keep its routing to the pins free. Note that no DRC
+run of a top that holds the abstract has been made.
+
+3.2 Neighbours
+--------------
+
+The encoder abuts the west edge's north half, and its pins meet the
+block's in the committed pin order. The front end is connected to the west
+edge's south half across a routing channel. APB, clocks, resets, scan and
+mode pins are on the north edge. The rules that the neighbours must keep
+are listed below.
+
+- The encoder offers each slot's descriptor header without waiting for
+  coded bits to be accepted. The block completes a slot whether the whole
   descriptor comes before the coded bits or the two are interleaved.
 - The encoder shares ``rst_n`` with the block, or restarts both channels at
   a slot start after a core reset. Beats that the block had not accepted are
   lost with the reset.
-- Both resets are applied after ``test_mode`` falls.
-- ``pclk`` and ``clk`` both run during either reset, for the minimum lengths
-  given in the SLTX Interface Specification, section 2.
 - The front end applies the upconversion phase term. The block's output is
   the baseband symbol with its cyclic prefix, scaled by OUT_SHIFT.
 
-3 Power
+4 Power
 =======
 
-The chip's M7 grid is expected on VDD lines at x = 20i + 5 um and VSS lines at
-x = 20i + 15 um from the block origin, with feed points every 20 um at
-y = 20j + 10 um. The block's IR-drop figure counts from those points, so the
-chip's own drop down to M7 adds to it.
+VDD and VSS are pins on M7, each a strap 0.544 um wide along the full height
+of the core. The VDD pins lie at x = 20i + 5 um and the VSS pins at
+x = 20i + 15 um from the block origin, seven of each, where the chip's M7
+grid lands. The chip connects to them at the feed points every 20 um along
+the straps, at y = 20j + 10 um. The block's figures are listed below.
 
-4 Outline and clocks
-====================
++-----------------------------------------+-------------------------------+---------+
+| Figure                                  | Value                         | Run     |
++=========================================+===============================+=========+
+| Static IR drop, worst rail, from the    | 1.69% (11.8 mV)               | run 015 |
+| feed points, TT                         |                               |         |
++-----------------------------------------+-------------------------------+---------+
+| Power, sustained workload, TT           | 75.4 mW, of which SRAMs       | run 015 |
+|                                         | 40.0 mW                       |         |
++-----------------------------------------+-------------------------------+---------+
 
-The block's outline and clock figures at sign-off are listed below, from
-the signed-off layout (run 011 of the run records).
+The block's drop counts from the feed points, so the chip's own drop down
+to its M7 grid adds to it. The two together must stay within the chip's
+allowance for the block's supply.
 
-+------------------------------+-----------------------------------------------+
-| Item                         | Value                                         |
-+==============================+===============================================+
-| Die                          | 140.184 um wide, 196.290 um tall              |
-+------------------------------+-----------------------------------------------+
-| Core                         | 1.08 um inside the die on every side          |
-+------------------------------+-----------------------------------------------+
-| ``clk`` insertion delay      | 396.4 ps at SS, mean over the registers       |
-+------------------------------+-----------------------------------------------+
-| ``clk`` skew                 | 57.0 ps                                       |
-+------------------------------+-----------------------------------------------+
-| Hold margin inside the block | +5.0 ps at FF, worst register pair            |
-+------------------------------+-----------------------------------------------+
+5 Clocks
+========
 
-The port delays of both modes count from the mean clock arrival of the
-block's registers, so the chip's tree must balance ``clk`` at the pin
-against the insertion delay above. The timing models are written one corner
-to a session from the constraints without a driving cell, so their arcs
-from the clock pin carry no driver delay. A top that times the block flat
-should allow a few picoseconds of hold inside it, since the margin above
-is thin.
+5.1 Insertion delay
+-------------------
+
+``clk`` enters at the north edge and reaches the registers through a
+buffered tree and the clock gates, which the flow clones once for every
+cluster of at most 24 registers (320 gates). ``pclk`` has a tree of its
+own. The mean insertion delay to the registers at each corner, as sign-off
+measures it, is listed below. The chip's tree must balance the ``clk`` pin
+against this delay.
+
++---------------+----------+----------+----------+---------+
+| Clock, mode   | SS       | TT       | FF       | Run     |
++===============+==========+==========+==========+=========+
+| ``clk``,      | 309.3 ps | 234.7 ps | 192.9 ps | run 015 |
+| ``func``      |          |          |          |         |
++---------------+----------+----------+----------+---------+
+| ``clk``,      | 310.7 ps | 235.7 ps | 193.8 ps | run 015 |
+| ``shift``     |          |          |          |         |
++---------------+----------+----------+----------+---------+
+| ``pclk``,     | 130.3 ps | 94.0 ps  | 73.2 ps  | run 015 |
+| ``func``      |          |          |          |         |
++---------------+----------+----------+----------+---------+
+
+The skew of ``clk`` over the registers is 74.2 ps, and the port
+registers lie within 40.4 ps of the mean (run 015). Sign-off drives every
+input through a BUFx2 cell, so these delays count from that cell's input.
+The timing models are written without that driver, so their arcs count
+from an ideal edge at each pin. At SS the drivers add 15.7 ps (``clk``)
+and 23.0 ps (``pclk``) to the latest output change (``make check-views``
+in run 015). The top's own drivers take their place.
+
+5.2 Port budgets
+----------------
+
+The input and output delays of every port count from the mean clock
+arrival at the block's registers. They are listed below with the driver
+and load that the constraints assume.
+
++--------------------------+---------+----------------+----------------+---------+
+| Ports                    | Clock   | Input delay    | Output delay   | Load    |
++==========================+=========+================+================+=========+
+| ``desc_*``, ``bits_*``   | ``clk`` | 0 to 407 ps    | 0 to 407 ps    | 3 fF    |
++--------------------------+---------+----------------+----------------+---------+
+| ``fe_*``                 | ``clk`` | 0 to 452 ps    | 0 to 452 ps    | 10 fF   |
++--------------------------+---------+----------------+----------------+---------+
+| ``scan_in``,             | ``clk`` | 0 to 452 ps    | 0 to 452 ps    | 5 fF    |
+| ``scan_out``, ``rst_n``  |         |                |                |         |
++--------------------------+---------+----------------+----------------+---------+
+| APB                      | ``pclk``| 0 to 1,600 ps  | 0 to 1,600 ps  | 5 fF    |
++--------------------------+---------+----------------+----------------+---------+
+| ``presetn``              | ``pclk``| 0 to 452 ps    |                |         |
++--------------------------+---------+----------------+----------------+---------+
+| Every port in ``shift``  | ``clk`` | 0 to 4,000 ps  | 0 to 4,000 ps  | 5 fF    |
++--------------------------+---------+----------------+----------------+---------+
+
+Every input drives a register or its enable directly, and every output
+comes from a register, except the scan outputs in ``shift``. ``rst_n`` and
+``presetn`` are bounded to one core period beyond their input delay and
+carry no hold check, because they enter only the reset synchronizers.
+
+5.3 Early output change
+-----------------------
+
+A timing model holds one clock-to-output table for each output, and it is
+the latest change. The earliest change comes up to 84.4 ps sooner at SS
+(run 015), so a hold check at the block's outputs that uses the
+model alone is optimistic. The earliest and latest change of every output
+in each mode and corner, at the load that the constraints set, are given
+in ``sltx_outputs.csv``. The top should check hold at the block's outputs
+against the earliest figure.
+
+6 Resets
+========
+
+``rst_n`` and ``presetn`` are asynchronous and active low, and each enters
+its own domain through a synchronizer. Their minimum lengths are listed
+below, from the SLTX Interface Specification, section 2.
+
++-------------+--------------------------------------------------------------+
+| Reset       | Minimum length                                               |
++=============+==============================================================+
+| ``rst_n``   | 16 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer |
++-------------+--------------------------------------------------------------+
+| ``presetn`` | 4 ``pclk`` cycles and 16 ``clk`` cycles, whichever is longer |
++-------------+--------------------------------------------------------------+
+
+Both clocks must run during either reset. After ``test_mode`` falls, both
+resets must be applied, because the flops of the clock-crossing handshakes
+hold shift data. No port accepts a beat while the logic behind it is in
+reset.
+
+7 Test
+======
+
+The block has full scan with clock gating. The test pins and their values
+in each mode are listed below.
+
++---------------+-------------+-------------+-----------------------------------+
+| Mode          | test_mode   | scan_en     | Clocks                            |
++===============+=============+=============+===================================+
+| Function      | 0           | 0           | ``clk`` 904 ps, ``pclk`` 4 ns     |
++---------------+-------------+-------------+-----------------------------------+
+| Scan shift    | 1           | 1           | ``clk`` 10 ns (100 MHz), which    |
+|               |             |             | also clocks the APB domain        |
++---------------+-------------+-------------+-----------------------------------+
+| Scan capture  | 1           | 0           | ``clk`` only, as in shift         |
++---------------+-------------+-------------+-----------------------------------+
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 5. Chain 0
+starts in the APB domain. Every flop except the reset synchronizers' is in
+a chain, and in test mode the reset pins bypass the synchronizers. Each
+stage inverts the shifted bit, and with an even chain length ``scan_out``
+gives the bits in the polarity in which they entered. The chains and the
+test figures are listed below.
+
++---------------------------------------------+---------------------------+---------+
+| Figure                                      | Value                     | Run     |
++=============================================+===========================+=========+
+| Chain length                                | 1,219 flops in chains 0   | run 015 |
+|                                             | and 1, 1,218 in chains 2  |         |
+|                                             | to 5                      |         |
++---------------------------------------------+---------------------------+---------+
+| Shift, setup / hold slack, worst corner     | +4,968 ps / +13.2 ps      | run 015 |
++---------------------------------------------+---------------------------+---------+
+| Capture, hold slack between the domains,    | +45.4 ps / +17.8 ps       | run 015 |
+| SS / FF                                     |                           |         |
++---------------------------------------------+---------------------------+---------+
+
+The order of the flops in each chain is set by placement and is read from
+the netlist. Scan capture is not a mode of sign-off. Its hold between the
+domains is timed by ``make check-capture``.
+
+8 Estimates
+===========
+
+The SRAM is the kit's ``fakeram_256x64``, which has only a typical timing
+view. Paths that start or end at an SRAM are timed on that view with a 10%
+derate at every corner, so their slack is an estimate. No port path passes
+through an SRAM, so the timing models' port arcs do not rest on it. The IR
+drop takes each SRAM's Liberty power with 3 mW added, which is also an
+estimate.
+
+The timing models at TT and FF have not been compared with the block's own
+port timing, and no top that holds the abstract has been routed or checked
+for DRC.

@@ -655,7 +655,80 @@ The RTL is frozen from commit ``c03a8f8`` on. Its synthesized netlist holds
 7,241.2 um2 of standard cells and 5,617.9 um2 of SRAM, and at 48%
 utilization of the core this gives a die of 140.184 um by 196.290 um, with
 the core 1.08 um inside it on every side (138.024 um by 194.130 um), height
-1.4 times width and the long side to the west. The flow draws this outline
-from the synthesized area. From the freeze on, an RTL change needs a reason
-from a report, a review finding or a failing test, and brings a new outline
-with it.
+1.4 times width and the long side to the west. The die and core are
+committed in the flow's settings, and the floorplan check fails on any
+other outline. With register arrays mapped to flops before synthesis
+(run 015) the same RTL synthesizes to 7,214.5 um2, 47.9% of the core,
+within the check's tolerance of half a point. From the freeze on, an RTL
+change needs a reason from a report, a review finding or a failing test.
+
+10.5 Size
+---------
+
+The requirements estimate the block at about 50,000 instances. At
+``SAMPLE_WIDTH`` 16, the lowest accepted width, the frozen RTL synthesizes
+to 56,533 standard cells and the eight SRAMs (run 015), so the planned size
+is 56,533 cells. The estimate was low, and no logic is added or removed to
+meet it.
+
+The cells of each unit are listed below. They come from a synthesis that
+keeps each instance of the top level as a module (``scripts/unit_cells.py``),
+which counts 6% more cells than the flat netlist because logic is neither
+shared nor folded across the unit boundaries. The flops of the flat netlist
+are 64 fewer for the same reason.
+
++----------------------+-------------------------+--------+-------+--------+
+| Unit                 | Instances               | Cells  | Flops | Share  |
++======================+=========================+========+=======+========+
+| Transform            | ``u_engine``            | 28,494 | 2,640 | 47.5%  |
++----------------------+-------------------------+--------+-------+--------+
+| Readout              | ``u_readout``           | 10,314 | 1,250 | 17.2%  |
++----------------------+-------------------------+--------+-------+--------+
+| Resource mapper,     | ``u_mapper``            | 8,452  | 953   | 14.1%  |
+| sequences, modulator |                         |        |       |        |
++----------------------+-------------------------+--------+-------+--------+
+| Intake               | ``u_intake``            | 5,530  | 888   | 9.2%   |
++----------------------+-------------------------+--------+-------+--------+
+| Bank controllers     | ``u_bank0`` to          | 3,888  | 1,112 | 6.5%   |
+|                      | ``u_bank7``             |        |       |        |
++----------------------+-------------------------+--------+-------+--------+
+| Grid control         | ``u_grid``              | 1,615  | 176   | 2.7%   |
++----------------------+-------------------------+--------+-------+--------+
+| APB registers        | ``u_apb_regs``          | 1,613  | 355   | 2.7%   |
++----------------------+-------------------------+--------+-------+--------+
+| Clock gates, reset   | ``u_gate_*``,           | 63     | 6     | 0.1%   |
+| synchronizers, clock | ``u_*_reset_sync``,     |        |       |        |
+| mux, top level       | ``u_apb_clock_mux``     |        |       |        |
++----------------------+-------------------------+--------+-------+--------+
+| Sum of the units     |                         | 59,969 | 7,380 | 100%   |
++----------------------+-------------------------+--------+-------+--------+
+| Flat netlist         |                         | 56,533 | 7,316 |        |
++----------------------+-------------------------+--------+-------+--------+
+
+The engine holds nearly half of the cells, and its three complex
+multipliers about half of the engine, which is why the sample width moves
+the size most (run 002).
+
+The placed block of run 015 holds 64,391 cells without taps, fill, decap
+and the SRAMs, 13.9% above the synthesized count. Its make-up is listed
+below. The flow removes the buffers that synthesis left before it places,
+so fewer synthesized cells remain than were synthesized.
+
++-----------------------------------------+--------+------------------+
+| Cells                                   | Count  | Share of placed  |
++=========================================+========+==================+
+| From synthesis                          | 51,605 | 80.1%            |
++-----------------------------------------+--------+------------------+
+| Hold repair                             | 8,545  | 13.3%            |
++-----------------------------------------+--------+------------------+
+| Setup, slew and load repair             | 2,040  | 3.2%             |
++-----------------------------------------+--------+------------------+
+| Clock tree buffers and clock gate       | 1,858  | 2.9%             |
+| clones                                  |        |                  |
++-----------------------------------------+--------+------------------+
+| Port and scan-enable buffers            | 343    | 0.5%             |
++-----------------------------------------+--------+------------------+
+
+Run 011, before the clock gates were cloned and the flow's estimates were
+fitted to sign-off's extraction, placed 69,309 cells, of which 13,730 were
+hold buffers.

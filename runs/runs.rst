@@ -10,7 +10,7 @@ Each run that decided something has its own record beside this table. Setup
 is at SS with 5% OCV in ``func``, hold at FF, both from the flow's own
 timing with estimated or global-route wires unless the stage says
 otherwise. Cells leave out taps, fill and the eight SRAMs (5,618 um2). The sign-off
-rows (007, 008, 010, 011, 012) give sign-off's own timing on extracted
+rows (007, 008, 010, 011, 012, 014, 015) give sign-off's own timing on extracted
 parasitics, at every corner and mode.
 
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
@@ -49,4 +49,22 @@ parasitics, at every corner and mode.
 | 011  | clean make signoff, PASS         | +19.8 ps | 0         | +5.0 ps func and shift FF         | 0          | 0 router, 0 deck      | 69,309           | 8,901 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
 | 012  | margin 40, sign-off FAIL (rtl)   | +2.0 ps  | 0         | +19.9 ps func and shift FF        | 0          | 0 router, 0 deck      | 79,165           | 9,620 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 013  | run 011 timed again, no build    | +19.8 ps | 0         | +5.0 ps func FF                   | 0          | not run               | 69,309           | 8,901 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 014a | global route, run 011 placement  | +0.6 ps  | 0         | +10.0 ps                          | 0          | not routed            | 60,575           | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 014a | sign-off timing only             | -5.6 ps  | -5.6 ps   | +4.6 ps func and shift FF         | 0          | not run               | not recorded     | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 014b | global route, setup margin 15    | +21.0 ps | 0         | +10.0 ps                          | 0          | not routed            | 60,582           | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 014c | global route, from synthesis     | +15.8 ps | 0         | +10.0 ps                          | 0          | not routed            | 60,011           | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 014c | sign-off timing only             | +23.3 ps | 0         | +4.9 ps func and shift FF         | 0          | not run               | not recorded     | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 014d | global route, margins 20 / 19    | +24.6 ps | 0         | +19.0 ps                          | 0          | not routed            | 64,384           | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 014d | whole sign-off, FAIL (slack)     | +21.1 ps | 0         | +13.1 func FF, -4.1 shift FF      | 0          | 0 router, 0 deck      | not recorded     | 8,682 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 015  | release 1.0, --release PASS      | +23.2 ps | 0         | +13.2 ps func and shift FF        | 0          | 0 router, 0 deck      | 64,391           | 8,683 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
