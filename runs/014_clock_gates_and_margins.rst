@@ -122,6 +122,17 @@ Trial d met both aims in func (setup +21.1 ps, hold +13.1 ps at FF) with
 
     fail hold/shift/FF: -0.004061 ns (at least 0), pwdata[7] to u_apb_regs.registers[35]$_SDFFE_PP1P_/D; 5 of 15538 endpoints miss, by 0.007345 ns in all
 
+The worst path of each check in each mode at SS and FF of trial d was::
+
+    func  SS setup    +21.1 ps  u_mapper.write_group[3]/QN -> u_gate_bank4.u_icg/ENA
+    func  SS hold     +36.0 ps  u_engine.sum_delay[18]/QN -> u_engine.sum_delay[50]/D
+    func  FF setup   +200.1 ps  fe_ready -> u_readout.fe_data[106]/D
+    func  FF hold     +13.1 ps  u_bank2.sram_data[28]/QN -> u_bank2.u_sram.u_macro/wd_in[28]
+    shift SS setup  +4999.6 ps  rst_n -> u_gate_engine.u_icg_17/ENA
+    shift SS hold     +28.5 ps  pwdata[7] -> u_apb_regs.registers[35]/D
+    shift FF setup  +5376.4 ps  rst_n -> u_gate_engine.u_icg_17/ENA
+    shift FF hold      -4.1 ps  pwdata[7] -> u_apb_regs.registers[35]/D
+
 In shift the APB registers are clocked from ``clk`` through the test clock
 mux, 59 ps after the mean at FF, and their data inputs count from the mean.
 The flow's shift session read the SDC before it had estimated any wire, so

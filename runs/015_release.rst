@@ -91,6 +91,18 @@ The closure's aims and the main figures against run 011 are listed below.
 |                                      |                  | 4 x 1,218        |
 +--------------------------------------+------------------+------------------+
 
+The worst path of each check in each mode at SS and FF, from sign-off's
+endpoint lists, was::
+
+    func  SS setup    +23.2 ps  u_engine.u_ctrl.tags[33]/QN -> u_engine.u_read_crossbar.held[55]/D
+    func  SS hold     +35.2 ps  u_engine.sum_delay[18]/QN -> u_engine.sum_delay[50]/D
+    func  FF setup   +201.7 ps  fe_ready -> u_readout.fe_data[106]/D
+    func  FF hold     +13.2 ps  u_bank2.sram_data[28]/QN -> u_bank2.u_sram.u_macro/wd_in[28]
+    shift SS setup  +4968.5 ps  rst_n -> u_gate_engine.u_icg_17/ENA
+    shift SS hold     +35.2 ps  u_engine.sum_delay[18]/QN -> u_engine.sum_delay[50]/D
+    shift FF setup  +5357.3 ps  rst_n -> u_gate_engine.u_icg_17/ENA
+    shift FF hold     +13.2 ps  u_bank2.sram_data[28]/QN -> u_bank2.u_sram.u_macro/wd_in[28]
+
 Every aim of the closure is met: hold at FF is at least +10 ps, setup at
 SS at least +15 ps, and the block has 4,918 fewer placed cells than in run
 011. The clock gate clones and the buffers below them raised clock power

@@ -103,7 +103,8 @@ Open and known weaknesses:
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog 13, KLayout with its Python module, and Python
+Verilator 5, Icarus Verilog 13, SBY with Yices and ABC for the survivor
+proofs, KLayout with its Python module, and Python
 3.11 with NumPy and pytest. The ASAP7 kit is read in place from
 `$FLOW_HOME/platforms/asap7`, and its seven-metal variant is derived into
 `build/` at build time.
