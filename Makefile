@@ -269,6 +269,12 @@ VIEW_FILES    := $(HANDOFF)/sltx.lef $(VIEW_LIBS) $(HANDOFF)/sltx_outputs.csv $(
 VIEW_RCX      := $(KIT)/rcx_patterns.rules
 RELEASED      := views
 
+# Every hand-off session runs on a fixed thread count, so that sign-off can
+# write the six timing models side by side (HANDOFF_JOBS x VIEW_THREADS).
+VIEW_THREADS  ?= 2
+HANDOFF_JOBS  ?= 6
+VIEW_OPENROAD := openroad -threads $(VIEW_THREADS) -no_splash
+
 .PHONY: handoff
 handoff: $(VIEW_FILES)
 
@@ -279,7 +285,7 @@ handoff: $(VIEW_FILES)
 $(HANDOFF)/sltx.lef: $(RESULTS)/6_final.gds flow/write_abstract.tcl
 	@mkdir -p $(HANDOFF)/logs
 	VIEW_ODB=$(VIEW_ODB) VIEW_OUT=$@ \
-		openroad -no_splash -no_init -exit flow/write_abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1
+		$(VIEW_OPENROAD) -no_init -exit flow/write_abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Netlist and parasitics
@@ -290,7 +296,7 @@ $(HANDOFF)/sltx.lef: $(RESULTS)/6_final.gds flow/write_abstract.tcl
 $(HANDOFF)/sltx.v $(HANDOFF)/sltx.spef &: $(RESULTS)/6_final.gds flow/write_extracted.tcl
 	@mkdir -p $(HANDOFF)/logs
 	VIEW_ODB=$(VIEW_ODB) VIEW_NETLIST=$(HANDOFF)/sltx.v VIEW_SPEF=$(HANDOFF)/sltx.spef VIEW_RCX_RULES=$(VIEW_RCX) \
-		openroad -no_splash -no_init -exit flow/write_extracted.tcl > $(HANDOFF)/logs/extracted.log 2>&1
+		$(VIEW_OPENROAD) -no_init -exit flow/write_extracted.tcl > $(HANDOFF)/logs/extracted.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -298,7 +304,7 @@ $(HANDOFF)/sltx.v $(HANDOFF)/sltx.spef &: $(RESULTS)/6_final.gds flow/write_extr
 
 $(HANDOFF)/sltx_%.sdc: constraints/sltx_%.sdc $(HANDOFF)/sltx.spef flow/write_sdc.tcl flow/corner_libraries.tcl
 	VIEW_SDC=$< VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(HANDOFF)/sltx.spef PLATFORM_DIR=$(PLATFORM_DIR) VIEW_OUT=$@ \
-		openroad -no_splash -no_init -exit flow/write_sdc.tcl > $(HANDOFF)/logs/sdc_$*.log 2>&1
+		$(VIEW_OPENROAD) -no_init -exit flow/write_sdc.tcl > $(HANDOFF)/logs/sdc_$*.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Timing models
@@ -317,7 +323,7 @@ $(HANDOFF)/sltx_$(1)_$(2).lib $(HANDOFF)/views/outputs_$(1)_$(2).csv &: $(HANDOF
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(HANDOFF)/views/sltx_$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 		VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(HANDOFF)/sltx.spef VIEW_OUT=$(HANDOFF)/sltx_$(1)_$(2).lib \
 		VIEW_OUTPUTS=$(HANDOFF)/views/outputs_$(1)_$(2).csv \
-		openroad -no_splash -exit flow/write_liberty.tcl > $(HANDOFF)/logs/liberty_$(1)_$(2).log 2>&1
+		$(VIEW_OPENROAD) -exit flow/write_liberty.tcl > $(HANDOFF)/logs/liberty_$(1)_$(2).log 2>&1
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
 

@@ -144,15 +144,18 @@ check-bad-capture: $(RESULTS)/3_place.odb
 # Read-back of the hand-off views
 # ----------------------------------------------------------------------------
 
+# Every model is timed in a session of its own corner, three sessions at
+# once.
 CHECK_VIEWS = $(PYTHON) scripts/view_check.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	--liberty $(VIEW_LIBS) --netlist $(HANDOFF)/sltx.v --spef $(HANDOFF)/sltx.spef \
-	--pin-order $(HANDOFF)/pin_order.csv --outputs $(HANDOFF)/sltx_outputs.csv --platform $(PLATFORM_DIR)
+	--pin-order $(HANDOFF)/pin_order.csv --outputs $(HANDOFF)/sltx_outputs.csv --platform $(PLATFORM_DIR) \
+	--jobs 3 --threads $(VIEW_THREADS)
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner)=$(HANDOFF)/sltx_$(mode)_$(corner).lib))
 
-.PHONY: check-views check-views-bad
+.PHONY: check-views check-views-bad check-views-bad-arc
 check-views:
 	cmp flow/pin_order.csv $(HANDOFF)/pin_order.csv
-	$(CHECK_VIEWS) --lef $(HANDOFF)/sltx.lef \
-		--model func=$(HANDOFF)/sltx_func_SS.lib shift=$(HANDOFF)/sltx_shift_SS.lib \
+	$(CHECK_VIEWS) --lef $(HANDOFF)/sltx.lef --model $(VIEW_MODELS) \
 		--sdc func=$(HANDOFF)/sltx_func.sdc shift=$(HANDOFF)/sltx_shift.sdc --build $(CHECKS)/views
 
 # The read-back must miss irq in a copy of the abstract where it is renamed.
@@ -160,8 +163,17 @@ check-views-bad:
 	@mkdir -p $(CHECKS)/views_bad
 	sed -f tests/cases/bad/views_renamed_pin.sed $(HANDOFF)/sltx.lef > $(CHECKS)/views_bad/sltx.lef
 	$(PYTHON) scripts/must_fail.py --expect '^MISS pin irq is missing from LEF' -- $(CHECK_VIEWS) \
-		--lef $(CHECKS)/views_bad/sltx.lef --model func=$(HANDOFF)/sltx_func_SS.lib \
+		--lef $(CHECKS)/views_bad/sltx.lef --model func:SS=$(HANDOFF)/sltx_func_SS.lib \
 		--sdc func=$(HANDOFF)/sltx_func.sdc --build $(CHECKS)/views_bad
+
+# The read-back must miss scan_out[2] in a copy of the FF shift model whose
+# clock-to-output tables are 20 ps late.
+check-views-bad-arc:
+	@mkdir -p $(CHECKS)/views_bad_arc
+	$(PYTHON) tests/cases/bad/views_shifted_arc.py $(HANDOFF)/sltx_shift_FF.lib $(CHECKS)/views_bad_arc/sltx_shift_FF.lib
+	$(PYTHON) scripts/must_fail.py --expect '^MISS shift FF: clock to output \(late\) differs on 1 ports .*worst scan_out\[2\]' -- \
+		$(CHECK_VIEWS) --lef $(HANDOFF)/sltx.lef --model shift:FF=$(CHECKS)/views_bad_arc/sltx_shift_FF.lib \
+		--sdc shift=$(HANDOFF)/sltx_shift.sdc --build $(CHECKS)/views_bad_arc
 
 # ----------------------------------------------------------------------------
 # Whole sign-off with the own checks
@@ -176,9 +188,9 @@ check-views-bad:
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final || exit 1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target check-x check-scan check-layers check-vt check-capture \
-		check-floorplan check-views check-views-bad formal-dmrs formal-bank formal-bfp || status=1; \
+		check-floorplan check-views check-views-bad check-views-bad-arc formal-dmrs formal-bank formal-bfp || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; fi; \
 	exit $$status

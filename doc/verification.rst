@@ -86,6 +86,18 @@ it is run in ``make ci`` and must fail.
 | ``scripts/vt_mix.py``            | a netlist with 40% SLVT                  |
 +----------------------------------+------------------------------------------+
 
+The read-back of the hand-off views (``scripts/view_check.py``) needs the
+final database, so it runs in ``make signoff`` and not in ``make ci``. Each
+of the six timing models is read into OpenROAD, and its setup, hold and
+clock-to-output arcs are compared with the block's own port timing from the
+extracted netlist and SPEF, with the mode's constraints and the model's
+corner, within the tolerance given in SLTX Integration Notes, section 2.1.
+Every mode and corner is timed in a session of its own, three at a time.
+The check must miss ``irq`` in a copy of the abstract where it is renamed
+(``make check-views-bad``), and ``scan_out[2]`` in a copy of the FF shift
+model whose clock-to-output tables are 20 ps late
+(``make check-views-bad-arc``).
+
 3 Known weaknesses
 ==================
 

@@ -7,6 +7,7 @@ import argparse
 import csv
 import re
 from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from checklib import ROOT, CannotRun, finish, main_guard, need_file, run
@@ -14,8 +15,9 @@ from checklib import ROOT, CannotRun, finish, main_guard, need_file, run
 # The model's clock-to-output tables are read by linear interpolation
 # between load points a factor of two apart, where the block's delay is not
 # linear in the load. The tolerance covers that, and stays below the
-# 11.5 ps or more that a BUFx2 driver on the clock port adds to every
-# output at SS, so a model written with a clock driver is caught.
+# 5.7 ps (FF) to 11.5 ps (SS) or more that a BUFx2 driver on the clock
+# port adds to every output, so a model written with a clock driver is
+# caught at each corner.
 TOLERANCE_PS = 5.0
 TOLERANCE_SHARE = 0.01
 FEED_PITCH_UM = 20.0
@@ -278,7 +280,7 @@ def spread(values):
     return f"{min(values):+.1f} to {max(values):+.1f} ps"
 
 
-def compare_timing(mode, block_rows, model_rows, tolerance, misses, notes):
+def compare_timing(label, block_rows, model_rows, tolerance, misses, notes):
     labels = {("input", "max"): "latest input arrival (setup arc)",
               ("input", "min"): "earliest input arrival (hold arc)",
               ("output", "max"): "clock to output (late)"}
@@ -295,7 +297,7 @@ def compare_timing(mode, block_rows, model_rows, tolerance, misses, notes):
             skipped.append(f"{name} {side}")
             continue
         if key not in model:
-            misses.append(f"{mode}: {name} has a {side} path in the block and none in the model")
+            misses.append(f"{label}: {name} has a {side} path in the block and none in the model")
             continue
         difference = model[key][1] - value
         # A Liberty file holds one clock-to-output table, which a top reads
@@ -310,60 +312,69 @@ def compare_timing(mode, block_rows, model_rows, tolerance, misses, notes):
         if abs(difference) > max(tolerance, TOLERANCE_SHARE * abs(value)):
             wrong[(kind, side)].append((difference, name, model[key][1], value))
     for key in sorted(set(model) - set(block)):
-        misses.append(f"{mode}: {key[0]} has a {key[1]} arc in the model and no path in the block")
+        misses.append(f"{label}: {key[0]} has a {key[1]} arc in the model and no path in the block")
     for (kind, side), found in sorted(wrong.items()):
         found.sort(key=lambda item: -abs(item[0]))
         difference, name, model_value, value = found[0]
-        misses.append(f"{mode}: {labels[(kind, side)]} differs on {len(found)} ports by "
+        misses.append(f"{label}: {labels[(kind, side)]} differs on {len(found)} ports by "
                       f"{spread([item[0] for item in found])}, "
                       f"worst {name}: {model_value:.1f} ps by the Liberty, {value:.1f} ps in the block")
     if compared == 0:
-        raise CannotRun(f"{mode}: no port timing to compare")
-    notes.append(f"{mode}: {compared} port figures compared at SS, largest difference {worst[0]:+.1f} ps ({worst[1]})")
+        raise CannotRun(f"{label}: no port timing to compare")
+    notes.append(f"{label}: {compared} port figures compared, largest difference {worst[0]:+.1f} ps ({worst[1]})")
     if early:
         difference, name = max(early)
-        notes.append(f"{mode}: the earliest output change in the block comes up to {difference:.1f} ps before "
+        notes.append(f"{label}: the earliest output change in the block comes up to {difference:.1f} ps before "
                      f"the Liberty's clock to output ({name}), so a top's hold check at the outputs takes "
                      f"the output table's earliest figure")
     if skipped:
-        notes.append(f"{mode}: {len(skipped)} figures bounded by set_max_delay or set_min_delay left out "
+        notes.append(f"{label}: {len(skipped)} figures bounded by set_max_delay or set_min_delay left out "
                      f"({', '.join(skipped[:4])}{', ...' if len(skipped) > 4 else ''})")
 
 
-def report_drive(mode, drive, block_rows, notes):
+def report_drive(label, drive, block_rows, notes):
     """What the driving cell that sign-off puts on every input adds to the port timing."""
     if not drive:
-        notes.append(f"{mode}: the SDC puts no driving cell on the inputs")
+        notes.append(f"{label}: the SDC puts no driving cell on the inputs")
         return
     view = port_figures(block_rows)
     driven = port_figures(block_rows, "driven_")
     if not driven:
-        raise CannotRun(f"{mode}: the block session gave no port timing with the driving cell")
+        raise CannotRun(f"{label}: the block session gave no port timing with the driving cell")
     shares = defaultdict(lambda: defaultdict(list))
     for key, (kind, value, clock, bounded) in view.items():
         if key in driven and not bounded:
             shares[clock][(kind, key[1])].append(driven[key][1] - value)
     cell = re.search(r"-lib_cell\s+(\S+)", drive)
     for clock, share in sorted(shares.items()):
-        notes.append(f"{mode}: sign-off's {cell.group(1) if cell else 'driving cell'} on every input adds, on {clock}, "
+        notes.append(f"{label}: sign-off's {cell.group(1) if cell else 'driving cell'} on every input adds, on {clock}, "
                      f"{spread(share[('output', 'max')])} to the latest and {spread(share[('output', 'min')])} "
                      f"to the earliest output change, {spread(share[('input', 'max')])} to the latest and "
                      f"{spread(share[('input', 'min')])} to the earliest input arrival; the views leave "
                      f"this driver to the top")
 
 
-def compare_outputs(mode, block_rows, table, corners, tolerance, misses, notes):
-    """The output table's SS rows against the block, and every corner present."""
-    block = port_figures(block_rows)
-    outputs = sorted({name for (name, side), (kind, *_rest) in block.items() if kind == "output"})
-    rows = {(row["corner"], row["port"]): row for row in table if row["mode"] == mode}
+def block_outputs(block_rows):
+    return sorted({name for (name, side), (kind, *_rest) in port_figures(block_rows).items() if kind == "output"})
+
+
+def table_corners(mode, block_rows, table, corners, misses):
+    """Every corner of the output table holds every output of the mode."""
+    outputs = block_outputs(block_rows)
+    rows = {(row["corner"], row["port"]) for row in table if row["mode"] == mode}
     for corner in corners:
         missing = [name for name in outputs if (corner, name) not in rows]
         if missing:
             misses.append(f"{mode}: the output table lacks {len(missing)} ports at {corner} ({', '.join(missing[:4])})")
+
+
+def compare_outputs(label, mode, corner, block_rows, table, tolerance, misses, notes):
+    """The output table's rows of one mode and corner against the block."""
+    block = port_figures(block_rows)
+    rows = {row["port"]: row for row in table if row["mode"] == mode and row["corner"] == corner}
     differences = []
-    for name in outputs:
-        row = rows.get(("SS", name))
+    for name in block_outputs(block_rows):
+        row = rows.get(name)
         if row is None:
             continue
         for side, column in (("min", "earliest_ps"), ("max", "latest_ps")):
@@ -373,11 +384,11 @@ def compare_outputs(mode, block_rows, table, corners, tolerance, misses, notes):
             difference = float(row[column]) - value
             differences.append(difference)
             if abs(difference) > max(tolerance, TOLERANCE_SHARE * abs(value)):
-                misses.append(f"{mode}: the output table gives {name} {column[:-3]} {row[column]} ps at SS, "
+                misses.append(f"{label}: the output table gives {name} {column[:-3]} {row[column]} ps, "
                               f"the block {value:.1f} ps")
     if not differences:
-        raise CannotRun(f"{mode}: the output table holds no SS figure to compare")
-    notes.append(f"{mode}: output table at SS against the block, {len(differences)} figures, "
+        raise CannotRun(f"{label}: the output table holds no figure to compare")
+    notes.append(f"{label}: output table against the block, {len(differences)} figures, "
                  f"differences {spread(differences)}")
 
 
@@ -385,13 +396,24 @@ def compare_outputs(mode, block_rows, table, corners, tolerance, misses, notes):
 # Main
 # ============================================================================
 
+def read_models(entries):
+    models = []
+    for entry in entries:
+        key, _, path = entry.partition("=")
+        mode, _, corner = key.partition(":")
+        if not (mode and corner and path):
+            raise CannotRun(f"cannot read the model '{entry}', expected MODE:CORNER=LIBERTY")
+        models.append((mode, corner, str(Path(path).resolve())))
+    return models
+
+
 def check(arguments):
     # The sessions run from the project's root, so every path is made absolute.
     for key in ("lef", "tech_lef", "netlist", "spef", "pin_order", "outputs", "platform", "build"):
         setattr(arguments, key, str(Path(getattr(arguments, key)).resolve()))
     arguments.liberty = [str(Path(path).resolve()) for path in arguments.liberty]
-    arguments.model = [f"{mode}={Path(path).resolve()}" for mode, path in (pair.split("=", 1) for pair in arguments.model)]
-    arguments.sdc = [f"{mode}={Path(path).resolve()}" for mode, path in (pair.split("=", 1) for pair in arguments.sdc)]
+    models = read_models(arguments.model)
+    sdcs = {mode: str(Path(path).resolve()) for mode, path in (pair.split("=", 1) for pair in arguments.sdc)}
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
     order = read_pin_order(arguments.pin_order)
@@ -399,8 +421,8 @@ def check(arguments):
     liberties = {Path(path).name: liberty_ports(path) for path in arguments.liberty}
     misses = []
     notes = [f"tolerance on port timing: {TOLERANCE_PS:g} ps or {TOLERANCE_SHARE:.0%} of the figure, the larger",
-             "block reference: extracted netlist and SPEF at SS with the stand-alone SDC, its driving cell "
-             "taken off every input as for the views"]
+             "block reference: extracted netlist and SPEF at each model's corner with the stand-alone SDC, "
+             "its driving cell taken off every input as for the views"]
     with open(need_file(arguments.outputs, "output table"), newline="") as handle:
         table = list(csv.DictReader(handle))
     if not table or set(table[0]) != {"mode", "corner", "port", "earliest_ps", "latest_ps"}:
@@ -409,20 +431,38 @@ def check(arguments):
     top = build / "view_top.v"
     write_top(netlist, top)
 
-    lef = None
-    for mode, model_liberty in (pair.split("=", 1) for pair in arguments.model):
-        sdc = build / f"{mode}_block.sdc"
-        drive = block_constraints(dict(pair.split("=", 1) for pair in arguments.sdc)[mode], sdc)
-        block_rows = session(["sta", "-no_init", "-no_splash", "-exit"], "block", build / f"{mode}_block.tsv",
-                             build / f"{mode}_block.log", arguments.timeout,
-                             platform=arguments.platform, netlist=arguments.netlist, spef=arguments.spef,
-                             sdc=sdc, mode=mode, environment=build / f"{mode}_environment.sdc", drive=drive)
-        model_constraints(build / f"{mode}_environment.sdc", block_rows, build / f"{mode}_model.sdc")
-        model_rows = session(["openroad", "-no_init", "-no_splash", "-exit"], "model", build / f"{mode}_model.tsv",
-                             build / f"{mode}_model.log", arguments.timeout,
-                             platform=arguments.platform, tech_lef=arguments.tech_lef, lef=arguments.lef,
-                             liberty=model_liberty, top=top, sdc=build / f"{mode}_model.sdc")
+    drives = {}
+    for mode in dict.fromkeys(mode for mode, _corner, _liberty in models):
+        if mode not in sdcs:
+            raise CannotRun(f"no stand-alone SDC given for {mode}")
+        drives[mode] = block_constraints(sdcs[mode], build / f"{mode}_block.sdc")
 
+    # Sessions by mode and corner
+    # Every session loads one corner alone, since OpenSTA mixes the delays of
+    # the corners when several are loaded.
+    def time_model(mode, corner, liberty):
+        name = f"{mode}_{corner}"
+        threads = ["-threads", str(arguments.threads)]
+        block_rows = session(["sta", "-no_init", "-no_splash", *threads, "-exit"], "block",
+                             build / f"{name}_block.tsv", build / f"{name}_block.log", arguments.timeout,
+                             platform=arguments.platform, corner=corner, netlist=arguments.netlist,
+                             spef=arguments.spef, sdc=build / f"{mode}_block.sdc", mode=mode,
+                             environment=build / f"{name}_environment.sdc", drive=drives[mode])
+        model_constraints(build / f"{name}_environment.sdc", block_rows, build / f"{name}_model.sdc")
+        model_rows = session(["openroad", "-no_init", "-no_splash", *threads, "-exit"], "model",
+                             build / f"{name}_model.tsv", build / f"{name}_model.log", arguments.timeout,
+                             platform=arguments.platform, corner=corner, tech_lef=arguments.tech_lef,
+                             lef=arguments.lef, liberty=liberty, top=top, sdc=build / f"{name}_model.sdc")
+        return block_rows, model_rows
+
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = [pool.submit(time_model, *model) for model in models]
+    timed = [future.result() for future in futures]
+
+    lef = None
+    covered = set()
+    for (mode, corner, model_liberty), (block_rows, model_rows) in zip(models, timed):
+        label = f"{mode} {corner}"
         if lef is None:
             size = next((float(row[1]), float(row[2])) for row in model_rows if row[0] == "size")
             lef = {}
@@ -436,9 +476,12 @@ def check(arguments):
         read_back = {row[1]: ("supply" if row[2] in ("power", "ground") else row[2], row[3])
                      for row in model_rows if row[0] == "liberty"}
         liberties[f"{Path(model_liberty).name} as read"] = read_back
-        compare_timing(mode, block_rows, model_rows, TOLERANCE_PS, misses, notes)
-        compare_outputs(mode, block_rows, table, arguments.corners, TOLERANCE_PS, misses, notes)
-        report_drive(mode, drive, block_rows, notes)
+        compare_timing(label, block_rows, model_rows, TOLERANCE_PS, misses, notes)
+        if mode not in covered:
+            table_corners(mode, block_rows, table, arguments.corners, misses)
+            covered.add(mode)
+        compare_outputs(label, mode, corner, block_rows, table, TOLERANCE_PS, misses, notes)
+        report_drive(label, drives[mode], block_rows, notes)
 
     supplies = sorted(name for name, value in lef.items() if value[0] == "supply")
     for label, view in liberties.items():
@@ -455,15 +498,17 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="every Liberty view, for its pins")
-    parser.add_argument("--model", nargs="+", required=True, help="MODE=LIBERTY, the SS view that is timed")
+    parser.add_argument("--model", nargs="+", required=True, help="MODE:CORNER=LIBERTY, each view that is timed")
     parser.add_argument("--sdc", nargs="+", required=True, help="MODE=SDC, the stand-alone constraints")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--outputs", required=True, help="earliest and latest output change by mode and corner")
-    parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"], help="corners of the output table")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--build", required=True)
+    parser.add_argument("--jobs", type=int, default=3, help="sessions at once")
+    parser.add_argument("--threads", type=int, default=2, help="threads of each session")
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
     main_guard("VIEWS", lambda: check(arguments))

@@ -63,11 +63,11 @@ proc port_timing {{prefix ""}} {
 source [file join [file dirname [info script]] .. flow corner_libraries.tcl]
 
 # ============================================================================
-# Block: extracted netlist, SPEF and stand-alone SDC at SS
+# Block: extracted netlist, SPEF and stand-alone SDC at one corner
 # ============================================================================
 
 if {$::env(VIEW_STEP) eq "block"} {
-    foreach file [corner_libraries $::env(VIEW_PLATFORM) SS] {
+    foreach file [corner_libraries $::env(VIEW_PLATFORM) $::env(VIEW_CORNER)] {
         read_liberty $file
     }
     read_verilog $::env(VIEW_NETLIST)
@@ -111,7 +111,7 @@ if {$::env(VIEW_STEP) eq "block"} {
 if {$::env(VIEW_STEP) eq "model"} {
     read_lef $::env(VIEW_TECH_LEF)
     read_lef $::env(VIEW_LEF)
-    foreach file [corner_libraries $::env(VIEW_PLATFORM) SS] {
+    foreach file [corner_libraries $::env(VIEW_PLATFORM) $::env(VIEW_CORNER)] {
         if {[string match *INVBUF_RVT* $file]} { read_liberty $file }
     }
     read_liberty $::env(VIEW_LIBERTY)
