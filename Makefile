@@ -38,7 +38,13 @@ PLATFORM_DIR  := $(BUILD)/platform/asap7_m7
 NUM_CORES     ?= 8
 
 # The platform's config.mk overwrites DONT_USE_CELLS, so the list is given
-# on make's command line. DFFHQx4 has no scan twin.
+# on make's command line. It keeps the platform's own entries: the weak
+# fractional drives (*xp*, *x1p*), which are slow at this clock and hurt the
+# slew limits; the scan flops (SDF*), which flow/scan_swap.tcl puts in; and
+# the clock gates (ICG*), which come from the RTL's wrappers and are cloned
+# and sized by flow/pre_cts.tcl. DFFHQx4 has no scan twin. The kit's RVT
+# delay cells (HB1xp67 to HB4xp67) are freed for hold repair alone by
+# flow/hold_repair.tcl, so no other repair uses them as buffers.
 DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -70,10 +76,11 @@ PLATFORM_IN   := flow/derive_platform.py $(KIT)/lef/asap7_tech_1x_201209.lef \
 SYNTH_IN      := $(RTL) flow/config.mk flow/synth_wrappers.tcl flow/synth_canonical.tcl constraints/sltx_func.sdc
 FLOORPLAN_IN  := flow/floorplan.py flow/pins.tcl flow/pin_order.csv flow/macros.tcl \
                  flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl flow/scan_swap.tcl flow/setup.tcl flow/rc.tcl
-PLACE_IN      := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
+PLACE_IN      := flow/scan_stitch.tcl flow/scan_ends.tcl flow/place_repair.tcl flow/place_checks.tcl
 CTS_IN        := flow/pre_cts.tcl flow/post_cts.tcl flow/tree_constraints.tcl flow/clock_report.tcl \
+                 flow/scan_restitch.tcl flow/scan_ends.tcl flow/hold_repair.tcl \
                  flow/shift_hold.tcl constraints/sltx_shift.sdc
-GRT_IN        := flow/pre_grt.tcl flow/post_grt.tcl
+GRT_IN        := flow/pre_grt.tcl flow/post_grt.tcl flow/hold_repair.tcl
 ROUTE_IN      :=
 FINAL_IN      := flow/rename_trunk.tcl
 

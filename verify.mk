@@ -91,6 +91,23 @@ check-x:
 check-scan:
 	$(PYTHON) scripts/scan_check.py $(SCAN_DESIGN) --build $(CHECKS)/scan
 
+# The chains are stitched again by clock leaf after the tree, so the routed
+# design's chains are held to the floorplan check's chain rules too, and a
+# copy with one scan input moved to another chain must fail them.
+CHECK_CHAINS = openroad -python -no_init -no_splash -exit scripts/check_floorplan.py --chains-only \
+	--config flow/config.mk --outline $(FLOW_DIR)/floorplan.mk --wrappers $(OBJECTS)/wrappers.txt \
+	--pin-order flow/pin_order.csv
+
+.PHONY: check-chains check-chains-bad
+check-chains:
+	$(CHECK_CHAINS) $(SCAN_DESIGN)
+
+check-chains-bad:
+	@mkdir -p $(CHECKS)/chains_bad
+	openroad -python -no_init -no_splash -exit tests/cases/chain_bad.py $(SCAN_DESIGN) $(CHECKS)/chains_bad/chain_bad.odb
+	$(PYTHON) scripts/must_fail.py --expect 'check_floorplan: scan: chain 2 does not reach scan_out\[2\]' -- \
+		$(CHECK_CHAINS) $(CHECKS)/chains_bad/chain_bad.odb
+
 check-scan-placed: $(RESULTS)/3_place.odb
 	$(PYTHON) scripts/scan_check.py $(RESULTS)/3_place.odb --build $(CHECKS)/scan_placed
 
@@ -191,6 +208,6 @@ signoff:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target check-x check-scan check-layers check-vt check-capture \
-		check-floorplan check-views check-views-bad check-views-bad-arc formal-dmrs formal-bank formal-bfp || status=1; \
+		check-floorplan check-chains check-chains-bad check-views check-views-bad check-views-bad-arc formal-dmrs formal-bank formal-bfp || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; fi; \
 	exit $$status

@@ -114,6 +114,13 @@ export POST_CTS_TCL           = $(SLTX_ROOT)/flow/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 19
 
+# Shift paths from a flop to the next on the same clock leaf have both clock
+# pins on one net. Over the 200 such paths nearest to failing at sign-off in
+# run 015, the flow read hold at FF at most 3.4 ps above sign-off (mean
+# 0.3 ps), so their margin is the aim of 10 ps plus that gap, rounded up
+# (flow/hold_repair.tcl).
+export SCAN_HOLD_SLACK_MARGIN = 14
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl  SRAM clocks, constraints against the tree, repair
+# post_cts.tcl  Scan order, constraints against the tree, repair
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -16,97 +16,11 @@ proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Nets below net, through the tree's buffers, that clock registers.
-proc leaf_nets {net} {
-    set leaves {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending current]
-        set clocks_register 0
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[is_register $master]} {
-                set clocks_register 1
-            } elseif {[is_clock_buffer $master]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
-            }
-        }
-        if {$clocks_register} { lappend leaves $current }
-    }
-    return $leaves
-}
-
-proc driver_point {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [centre [[$iterm getInst] getBBox]] }
-    }
-    return {}
-}
-
 # ----------------------------------------------------------------------------
-# SRAM clock pins onto the register tree
+# Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 
-# Each SRAM is clocked from the leaf level of its own bank's gated tree, so
-# that it is clocked with the bank controller's registers that launch its
-# inputs and take its outputs. Run 008 hung the clock pin on the nearest
-# leaf net itself, and bank 4's pin, 20.6 um from that leaf's buffer, saw a
-# slew of 70.6 ps at TT against the limit of 60 ps. Each pin now gets a
-# leaf buffer of its own beside it, of the leaf buffer's kind and on the net
-# that feeds the nearest leaf buffer, so it stands at the same depth as the
-# registers' leaves and drives a short wire.
-set micron [$block getDbUnitsPerMicron]
-set sram_buffer_index 0
-dict for {name net_name} $::sram_clock_nets {
-    set inst [$block findInst $name]
-    set pin [$inst findITerm clk]
-    lassign [centre [$pin getBBox]] x y
-    set best ""
-    set best_distance 0
-    foreach leaf [leaf_nets [$block findNet $net_name]] {
-        lassign [driver_point $leaf] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        utl::error FLW 172 "cts: the tree of $net_name clocks no register for $name"
-    }
-    set leaf_driver ""
-    foreach iterm [$best getITerms] {
-        if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
-    }
-    # Under a leaf buffer the new buffer joins its input net; a leaf that a
-    # clock gate drives directly feeds the new buffer itself.
-    if {$leaf_driver ne "" && [is_clock_buffer [$leaf_driver getMaster]]} {
-        set feed [[$leaf_driver findITerm A] getNet]
-        set master [$leaf_driver getMaster]
-    } else {
-        set feed $best
-        set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-    }
-    set buffer [odb::dbInst_create $block $master "sram_clkbuf_$sram_buffer_index"]
-    set core [$block getCoreArea]
-    set bx [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set by [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $buffer setLocation $bx $by
-    $buffer setPlacementStatus PLACED
-    set sram_net [odb::dbNet_create $block "sram_clkbuf_${sram_buffer_index}_net"]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $sram_net
-    $pin connect $sram_net
-    incr sram_buffer_index
-    utl::info FLW 173 [format "cts: %s/clk on %s through %s beside it, %.1f um from the nearest leaf buffer" \
-        $name [$feed getName] [$buffer getName] [expr {$best_distance / double($micron)}]]
-}
+source $::env(SLTX_ROOT)/flow/scan_restitch.tcl
 
 # ----------------------------------------------------------------------------
 # Constraints against the built tree
@@ -188,6 +102,20 @@ foreach inst [$block getInsts] {
             set out [[$buffer findITerm Y] getNet]
             lappend candidates [list $out [slow_corner_time [get_pins [string map {\\ {}} [$buffer getName]]/Y] clk] $kept]
         }
+
+        # Run 015 found even the source net 41 ps late, so the nets above
+        # it, up the tree's buffers to the trunk, are candidates too.
+        set up $source_net
+        while {1} {
+            set driver ""
+            foreach iterm [$up getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![is_clock_buffer [$driver getMaster]]} break
+            set up [[$driver findITerm A] getNet]
+            lappend candidates [list $up [slow_corner_time [get_pins [string map {\\ {}} [$driver getName]]/A] clk] {}]
+        }
+
         set best ""
         foreach candidate $candidates {
             lassign $candidate cnet ctime ckept
@@ -232,7 +160,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Repair at SS and FF
 # ----------------------------------------------------------------------------
 
-repair_timing_helper
+source $::env(SLTX_ROOT)/flow/hold_repair.tcl
+repair_timing_helper -setup
+sltx_repair_hold $::env(HOLD_SLACK_MARGIN) $::env(SCAN_HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 # post_grt.tcl  Timing on the global routes
 # ============================================================================
 
+if {[llength $::scan_flops]} { unset_disable_timing -from CLK -to SI $::scan_flops }
 estimate_parasitics -global_routing
 
 set report [file join $::env(REPORTS_DIR) 5_1_grt_timing.rpt]

@@ -1,5 +1,5 @@
 # ============================================================================
-# pre_cts.tcl  Clock trunk, reset entry and SRAM clock pins
+# pre_cts.tcl  Clock trunk, reset entry and clock gate clones
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -107,128 +107,135 @@ foreach name {rst_n presetn} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
-# ----------------------------------------------------------------------------
-
-# The tree builder gives macros a tree of their own, which clocks them well
-# ahead of the registers beside them. The SRAM clock pins are taken off
-# their nets here, and flow/post_cts.tcl hangs each on a leaf of its bank's
-# register tree.
-set ::sram_clock_nets {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    if {$net eq "NULL"} {
-        utl::error FLW 170 "cts: [$inst getName]/clk is on no net"
-    }
-    dict set ::sram_clock_nets [$inst getName] [$net getName]
-    $pin disconnect
-}
-utl::info FLW 171 "cts: [dict size $::sram_clock_nets] SRAM clock pins held off the tree"
-
-# ----------------------------------------------------------------------------
 # Clock gates at their registers
 # ----------------------------------------------------------------------------
 
-# Each RTL clock gate clocked up to 2,661 registers through a tree of its
-# own below an ICGx1, and the tree builder balanced the free registers
-# against those trees with a chain of 12 delay buffers. Run 011 put 396 ps
-# of insertion on that structure, and hold at FF, where gated and free
-# branches meet, came out 20 ps below the flow's estimate. Each gate is
-# now cloned once for every cluster of its registers and placed at the
-# cluster, so that gated and free registers hang at the same depth of one
-# tree.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
-set gate_cluster 24
+# Each RTL clock gate is cloned for every cluster of its registers and
+# placed at the cluster, so that gated and free registers hang at the same
+# depth of one tree. Run 015 cloned every 24 registers into an ICGx4 and the
+# tree builder then put three BUFx12f below each clone (960 in all, 6.6 mW
+# of internal power). A clone now drives its registers itself: a gate's
+# registers are halved until the estimated load of a part is within what an
+# ICGx5 drives in 44 ps at SS, and each clone is the smallest gate that
+# drives its part within that time (Liberty tables at 20 ps input slew, with
+# a clock-pin slew at TT of at most 45 ps). The tree builder leaves the
+# clones' nets alone and builds the tree above them.
+set ::gate_sizes {ICGx2_ASAP7_75t_L 10.5 ICGx3_ASAP7_75t_L 14.0 ICGx4_ASAP7_75t_L 16.75 ICGx5_ASAP7_75t_L 18.5}
+set ::gate_limit 18.5
+set ::register_pin_ff 0.49
+set ::clock_wire_ff_um 0.14
+
+# An SRAM clock pin takes 25 fF, so each SRAM gets a clone of its bank's
+# gate of its own beside the pin. An ICGx8DC drives it in 33 ps at SS, which
+# clocks the SRAM about 10 ps ahead of its bank's registers and leaves that
+# much more hold at its inputs, whose hold was the thinnest in run 015.
+set sram_gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
 
 proc sink_point {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Halves a set of sinks across its longer side until each part is small.
-proc bisect {points size} {
-    if {[llength $points] <= $size} { return [list $points] }
+# Register pins and a Steiner estimate of the wire from the bounding box.
+proc cluster_load {points} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($micron)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+    set count [llength $points]
+    set wire [expr {0.75 * sqrt($count * $width * $height) + 0.5 * ($width + $height)}]
+    return [expr {$count * $::register_pin_ff + $wire * $::clock_wire_ff_um}]
+}
+
+# Halves a set of sinks across its longer side until each part is light.
+proc bisect {points limit} {
+    if {[llength $points] <= 1 || [cluster_load $points] <= $limit} { return [list $points] }
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
     set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [bisect [lrange $sorted 0 $half-1] $size] [bisect [lrange $sorted $half end] $size]]
+    return [concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]]
 }
 
+proc gate_for_load {load} {
+    foreach {master limit} $::gate_sizes {
+        if {$load <= $limit} { return $master }
+    }
+    return [lindex $::gate_sizes end-1]
+}
+
+proc clone_gate {gate name master x y sinks} {
+    set block [ord::get_db_block]
+    set clone [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    put $clone $x $y
+    return $net
+}
+
+set ::clone_nets {}
 set gate_count 0
-set clone_count 0
+set sram_clones 0
+set masters {}
 foreach gate [$block getInsts] {
     if {![string match ICGx* [[$gate getMaster] getName]]} continue
     incr gate_count
     set gate_name [$gate getName]
     set gated [[$gate findITerm GCLK] getNet]
     set points {}
+    set sram_pins {}
     foreach iterm [$gated getITerms] {
-        if {![$iterm isOutputSignal]} { lappend points [sink_point $iterm] }
+        if {[$iterm isOutputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend sram_pins $iterm
+        } else {
+            lappend points [sink_point $iterm]
+        }
     }
-    set clusters [bisect $points $gate_cluster]
+
+    foreach pin $sram_pins {
+        set box [$pin getBBox]
+        set name "${gate_name}_sram[incr sram_clones]"
+        lappend ::clone_nets [clone_gate $gate $name [$sram_gate_master getName] \
+            [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [list $pin]]
+    }
 
     # The gate keeps the first cluster; every other cluster gets a clone.
-    $gate swapMaster $gate_master
     set index 0
-    foreach cluster $clusters {
+    foreach cluster [bisect $points $::gate_limit] {
+        set master [gate_for_load [cluster_load $cluster]]
+        dict incr masters $master
         set xs [lmap point $cluster {lindex $point 1}]
         set ys [lmap point $cluster {lindex $point 2}]
         set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
         set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
         if {$index == 0} {
+            $gate swapMaster [$db findMaster $master]
             put $gate $cx $cy
+            lappend ::clone_nets $gated
         } else {
-            set clone [odb::dbInst_create $block $gate_master "${gate_name}_$index"]
-            foreach pin {CLK ENA SE} {
-                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $block "[$gated getName]_$index"]
-            $net setSigType CLOCK
-            [$clone findITerm GCLK] connect $net
-            foreach point $cluster {
-                set iterm [lindex $point 0]
-                $iterm disconnect
-                $iterm connect $net
-            }
-            put $clone $cx $cy
-            incr clone_count
+            lappend ::clone_nets [clone_gate $gate "${gate_name}_$index" $master $cx $cy \
+                [lmap point $cluster {lindex $point 0}]]
         }
         incr index
     }
 }
-utl::info FLW 178 "cts: $gate_count clock gates cloned into [expr {$gate_count + $clone_count}], one for each cluster of up to $gate_cluster registers"
-
-# SRAM clock pins follow the gate clone nearest to them.
-dict for {name net_name} $::sram_clock_nets {
-    set inst [$block findInst $name]
-    set box [[$inst findITerm clk] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best $net_name
-    set best_distance ""
-    foreach net [$block getNets] {
-        set candidate [$net getName]
-        if {$candidate ne $net_name && ![string match "${net_name}_*" $candidate]} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set dbox [[$iterm getInst] getBBox]
-            set distance [expr {abs(([$dbox xMin] + [$dbox xMax]) / 2 - $x) + abs(([$dbox yMin] + [$dbox yMax]) / 2 - $y)}]
-            if {$best_distance eq "" || $distance < $best_distance} {
-                set best $candidate
-                set best_distance $distance
-            }
-        }
-    }
-    dict set ::sram_clock_nets $name $best
-}
+utl::info FLW 178 "cts: $gate_count clock gates cloned into [llength $::clone_nets] ($sram_clones beside the SRAMs), sized [dict get $masters]"
 
 # ----------------------------------------------------------------------------
 # Tree buffers
 # ----------------------------------------------------------------------------
 
-# One strong buffer on every level keeps the branches alike.
-set_cts_config -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
+# One strong buffer on every level keeps the branches alike. The clones'
+# nets get no tree of their own.
+set_cts_config -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -skip_nets [lmap net $::clone_nets {$net getName}]

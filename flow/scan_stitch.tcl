@@ -45,55 +45,7 @@ proc new_net {name} {
     return $net
 }
 
-# ----------------------------------------------------------------------------
-# Clock domains of the chain ends
-# ----------------------------------------------------------------------------
-
-# A chain must not end on the first stage of a synchronizer: the first flop
-# of an sltx_sync_bit, or any flop whose D is fed from a register of the
-# other clock.
-set synchronizers {}
-set file [open $::env(OBJECTS_DIR)/wrappers.txt r]
-while {[gets $file line] >= 0} {
-    lassign $line wrapper path
-    if {$wrapper eq "sltx_sync_bit"} { lappend synchronizers $path }
-}
-close $file
-
-set domain {}
-foreach clock [all_clocks] {
-    foreach cell [all_registers -clock $clock -cells] {
-        dict set domain [get_full_name $cell] [get_name $clock]
-    }
-}
-
-proc driver_name {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { return [string map {\\ {}} [[$other getInst] getName]] }
-    }
-    return ""
-}
-
-proc first_stage {inst domain synchronizers} {
-    set name [string map {\\ {}} [$inst getName]]
-    foreach path $synchronizers {
-        if {[string first "$path." $name] == 0} {
-            return [expr {[string first "$path." [driver_name [$inst findITerm D]]] != 0}]
-        }
-    }
-    if {![dict exists $domain $name]} { return 0 }
-    set own [dict get $domain $name]
-    foreach start [get_fanin -to [sta::find_pin $name/D] -startpoints_only -flat] {
-        set pin [get_full_name $start]
-        set slash [string last / $pin]
-        if {$slash < 0} continue
-        set source [string range $pin 0 $slash-1]
-        if {[dict exists $domain $source] && [dict get $domain $source] ne $own} { return 1 }
-    }
-    return 0
-}
+source $::env(SLTX_ROOT)/flow/scan_ends.tcl
 
 # ----------------------------------------------------------------------------
 # Order the flops
@@ -129,12 +81,12 @@ for {set k 0} {$k < $chains} {incr k} {
     # Move a synchronizer's first stage off the chain's end.
     set last [expr {[llength $ordered] - 1}]
     for {set back $last} {$back > 0} {incr back -1} {
-        if {![first_stage [lindex $ordered $last] $domain $synchronizers]} break
+        if {![first_stage [lindex $ordered $last]]} break
         set swap [lindex $ordered $back-1]
         lset ordered $back-1 [lindex $ordered $last]
         lset ordered $last $swap
     }
-    if {[first_stage [lindex $ordered $last] $domain $synchronizers]} {
+    if {[first_stage [lindex $ordered $last]]} {
         utl::error FLW 151 "scan stitch: every flop of chain $k is a synchronizer's first stage"
     }
     dict set order $k $ordered

@@ -17,6 +17,33 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 
+# Buffers that served only the scan inputs before the chains were stitched
+# again by leaf (flow/scan_restitch.tcl) drive nothing now. They are removed
+# here, ahead of any timing: removed in the tree step's session, which had
+# timed the design, they crashed its next repair. The tree's dummy loads
+# sit on clock nets and stay.
+set block [ord::get_db_block]
+set removed 0
+while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        if {$input ne "NULL" && [$input getSigType] eq "CLOCK"} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        lappend idle $inst
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+    }
+}
+utl::info FLW 184 "shift hold: $removed idle buffers removed"
+
 # The port delays count from the mean clock arrival at the moment the SDC
 # is read, so the wires are estimated first. Read on a bare netlist, the
 # reference came out 18 ps off at FF, and sign-off found shift hold at the
@@ -52,7 +79,8 @@ puts $file "shift hold before repair: worst [format %.1f [expr {[sta::worst_slac
 close $file
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source $::env(SLTX_ROOT)/flow/hold_repair.tcl
+sltx_repair_hold $::env(HOLD_SLACK_MARGIN) $::env(SCAN_HOLD_SLACK_MARGIN)
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -274,21 +274,43 @@ def driver_of(net):
     return None
 
 
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith(("BUF", "HB"))
+
+
 def through_buffers(net, forward):
     # Follow single buffers from a port to its flop, or back
     while net is not None:
         if forward:
             loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-            if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
+            if len(loads) == 1 and is_buffer(loads[0].getInst()):
                 net = loads[0].getInst().findITerm("Y").getNet()
                 continue
             return net
         driver = driver_of(net)
-        if driver is not None and driver.getInst().getMaster().getName().startswith("BUF"):
+        if driver is not None and is_buffer(driver.getInst()):
             net = driver.getInst().findITerm("A").getNet()
             continue
         return net
     return None
+
+
+def scan_inputs(net):
+    # Scan inputs on a net or behind the buffers and delay cells that it feeds
+    found = []
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            if iterm.getMTerm().getName() == "SI":
+                found.append(iterm)
+            elif is_buffer(iterm.getInst()):
+                output = iterm.getInst().findITerm("Y").getNet()
+                if output is not None:
+                    pending.append(output)
+    return found
 
 
 def clock_roots(inst):
@@ -349,7 +371,7 @@ def check_chains(check, block, wrappers):
         while net is not None and length <= len(scan):
             if net == end and last is not None:
                 break
-            loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
+            loads = scan_inputs(net)
             if len(loads) != 1:
                 break
             last = loads[0].getInst()
@@ -394,6 +416,8 @@ def main():
     parser.add_argument("--outline", required=True)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--wrappers", required=True)
+    parser.add_argument("--chains-only", action="store_true",
+                        help="check the scan chains alone, as on the routed design")
     args = parser.parse_args()
 
     try:
@@ -415,6 +439,10 @@ def main():
     dbu = lambda value: int(round(value * micron))
 
     check = Check()
+    if args.chains_only:
+        check_chains(check, block, wrappers)
+        report(check)
+        return
     check_outline(check, block, synth_area, um)
     check_pins(check, block, order, um)
     srams = check_macros(check, block, um, dbu)
@@ -423,7 +451,10 @@ def main():
     check_feed_straps(check, block, um)
     check_chains(check, block, wrappers)
     check_layers(check, block, settings)
+    report(check)
 
+
+def report(check):
     for miss in check.misses:
         print("check_floorplan: %s" % miss, file=sys.stderr)
     if check.misses:
