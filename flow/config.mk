@@ -107,17 +107,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLTX_ROOT)/flow/post_cts.tcl
 # With layer capacitance fitted to sign-off's extraction (flow/rc.tcl) and
 # the clock gates at their registers, the flow's slack at global route
-# follows sign-off's. In run 014 hold at FF of the 200 endpoints nearest to
-# failing read at most 8.3 ps lower at sign-off, and setup at SS 2 ps lower
-# on the worst endpoint. Each margin is the closure's aim (10 ps hold at FF,
-# 15 ps setup at SS) plus that gap, rounded up.
-export SETUP_SLACK_MARGIN     = 20
+# follows sign-off's. Each margin is the closure's aim (15 ps setup at SS,
+# 10 ps hold at FF) plus the largest shortfall measured on routed runs of
+# the current flow, that is how far sign-off's worst slack of the class
+# landed below the flow's margin, rounded up. Setup: 5.1 ps (run 016e),
+# 0.6 ps (016b). Hold, paths other than the shift paths below: 8.2 ps
+# (016e), 3.7 ps (016b), 8.3 ps per path over the 200 worst in run 014.
+export SETUP_SLACK_MARGIN     = 21
 export HOLD_SLACK_MARGIN      = 19
 
 # Shift paths from a flop to the next on the same clock leaf have both clock
-# pins on one net. Over the 200 such paths nearest to failing at sign-off in
-# run 015, the flow read hold at FF at most 3.4 ps above sign-off (mean
-# 0.3 ps), so their margin is the aim of 10 ps plus that gap, rounded up
+# pins on one net, so the error of the flow's clock estimate largely cancels.
+# Sign-off's worst such path landed 2.0 ps below their margin in runs 016b
+# and 016e; over the 200 worst, the estimate after the tree read up to
+# 6.7 ps above sign-off on single paths (mean 0.7 ps). Their margin is the
+# aim plus that shortfall plus 2 ps, and the rest keeps the main margin
 # (flow/hold_repair.tcl).
 export SCAN_HOLD_SLACK_MARGIN = 14
 

@@ -13,10 +13,10 @@
 # that the path needs. RVT has the least leakage and the most delay.
 
 # Shift paths between two flops on one clock leaf are repaired to their own
-# margin. Both clock pins sit on one net, so the flow's estimate of the
-# clock arrival cancels, and on run 015 the flow read these paths at most
-# 3.4 ps above sign-off over the 200 worst (mean 0.3 ps), against 11.7 ps
-# on the paths that the main margin covers.
+# margin (SCAN_HOLD_SLACK_MARGIN). Both clock pins sit on one net, so the
+# error of the flow's clock estimate largely cancels, and the gap to
+# sign-off measured on these paths is smaller than the one that the main
+# margin covers (flow/config.mk).
 proc sltx_same_leaf_scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -116,12 +116,14 @@ foreach name {rst_n presetn} {
 # tree builder then put three BUFx12f below each clone (960 in all, 6.6 mW
 # of internal power). A clone now drives its registers itself: a gate's
 # registers are halved until the estimated load of a part is within what an
-# ICGx5 drives in 44 ps at SS, and each clone is the smallest gate that
-# drives its part within that time (Liberty tables at 20 ps input slew, with
-# a clock-pin slew at TT of at most 45 ps). The tree builder leaves the
-# clones' nets alone and builds the tree above them.
-set ::gate_sizes {ICGx2_ASAP7_75t_L 10.5 ICGx3_ASAP7_75t_L 14.0 ICGx4_ASAP7_75t_L 16.75 ICGx5_ASAP7_75t_L 18.5}
-set ::gate_limit 18.5
+# ICGx5 drives, and each clone is the smallest gate that drives its part in
+# 40 ps at SS with a slew of 30 ps at TT (Liberty tables at 20 ps input
+# slew). The wire's resistance adds to the slew at the far registers: with
+# limits set for 45 ps at the gate, an ICGx5 part of 17.6 fF read 55 ps at
+# sign-off (run 016b) against the limit of 60 ps. The tree builder
+# leaves the clones' nets alone and builds the tree above them.
+set ::gate_sizes {ICGx2_ASAP7_75t_L 7.25 ICGx3_ASAP7_75t_L 10.5 ICGx4_ASAP7_75t_L 13.75 ICGx5_ASAP7_75t_L 14.75}
+set ::gate_limit 14.75
 set ::register_pin_ff 0.49
 set ::clock_wire_ff_um 0.14
 

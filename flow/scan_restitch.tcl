@@ -57,6 +57,32 @@ proc nearest_tour {items start} {
     return $tour
 }
 
+# Inside a leaf the chain runs from the flops farthest from the leaf's
+# driver to the nearest, in bands of 4 um with a nearest-neighbour tour in
+# each band. The far flops are clocked last, so a shift path then never
+# runs against the wire delay of its own leaf net, which the flow's estimate
+# reads smaller than sign-off's extraction: in run 016b the flow read shift
+# paths within a leaf up to 5.4 ps above sign-off.
+proc leaf_order {flops here} {
+    set block [ord::get_db_block]
+    set inst [lindex $flops 0 0]
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    if {$driver eq ""} { return [nearest_tour $flops $here] }
+    set origin [inst_point $driver]
+    set band [expr {4 * [$block getDbUnitsPerMicron]}]
+    set bands {}
+    foreach flop $flops {
+        dict lappend bands [expr {[distance $origin [lrange $flop 1 2]] / $band}] $flop
+    }
+    set ordered {}
+    foreach key [lsort -integer -decreasing [dict keys $bands]] {
+        set tour [nearest_tour [dict get $bands $key] $here]
+        set here [lrange [lindex $tour end] 1 2]
+        lappend ordered {*}$tour
+    }
+    return $ordered
+}
+
 # ----------------------------------------------------------------------------
 # Flops by clock leaf
 # ----------------------------------------------------------------------------
@@ -161,7 +187,7 @@ for {set k 0} {$k < $chains} {incr k} {
 
     set ordered {}
     foreach item $tour {
-        set flops [nearest_tour [lindex $item 0] $here]
+        set flops [leaf_order [lindex $item 0] $here]
         set here [lrange [lindex $flops end] 1 2]
         lappend ordered {*}[lmap flop $flops {lindex $flop 0}]
     }
@@ -185,6 +211,28 @@ for {set k 0} {$k < $chains} {incr k} {
 # Stitch
 # ----------------------------------------------------------------------------
 
+# Where placement buffered a flop's output, the next scan input takes the
+# buffered copy nearest to it, whose buffer adds the delay that the shift
+# path would otherwise get from a hold cell.
+proc scan_source {net target} {
+    set best $net
+    set best_distance [distance [inst_point [net_driver $net]] $target]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+        set d [distance [inst_point $inst] $target]
+        if {$best eq $net || $d < $best_distance} {
+            set best $output
+            set best_distance $d
+        }
+    }
+    return $best
+}
+
+set buffered 0
 dict for {k ordered} $order {
     set previous [[[$block findInst "scan_in_buffer_$k"] findITerm Y] getNet]
     set hops_across 0
@@ -192,6 +240,11 @@ dict for {k ordered} $order {
     foreach inst $ordered {
         set si [$inst findITerm SI]
         $si disconnect
+        if {$previous_leaf ne ""} {
+            set source [scan_source $previous [inst_point $inst]]
+            if {$source ne $previous} { incr buffered }
+            set previous $source
+        }
         $si connect $previous
         set previous [[$inst findITerm QN] getNet]
         set leaf [[$inst findITerm CLK] getNet]
@@ -204,4 +257,4 @@ dict for {k ordered} $order {
     utl::info FLW 182 "scan restitch: chain $k holds [llength $ordered] flops, $hops_across shift paths between leaves"
 }
 
-utl::info FLW 183 "scan restitch: [dict size $leaves] clock leaves, $crossings leaf changes over $chains chains"
+utl::info FLW 183 "scan restitch: [dict size $leaves] clock leaves, $crossings leaf changes over $chains chains, $buffered scan inputs on a buffered output"
