@@ -9,8 +9,9 @@
 # PLATFORM_DIR   derived platform, for the corner's libraries
 #
 # For every hold cell type (instances named hold1, hold2 ...): the count,
-# the mean and largest cell delay, the largest output slew, and the worst
-# setup slack of a path through a cell of that type.
+# how many are timed in the mode, the mean and largest cell delay and the
+# largest output slew of those, and the worst setup slack of a path through
+# a cell of that type.
 
 source [file join [file dirname [info script]] .. flow corner_libraries.tcl]
 foreach file [corner_libraries $::env(PLATFORM_DIR) $::env(DELAY_CORNER)] {
@@ -28,13 +29,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+proc late_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+    if {$path eq "NULL"} { return "" }
+    return [expr {[$path arrival] * 1e12}]
+}
+
 dict for {master names} $cells {
     set sum 0.0
     set largest 0.0
     set slew 0.0
+    set timed 0
     foreach name $names {
-        set arrival_in [get_property [get_pins $name/A] arrival_max_rise]
-        set arrival_out [get_property [get_pins $name/Y] arrival_max_rise]
+        set arrival_in [late_arrival [get_pins $name/A]]
+        set arrival_out [late_arrival [get_pins $name/Y]]
+        if {$arrival_in eq "" || $arrival_out eq ""} continue
+        incr timed
         set delay [expr {$arrival_out - $arrival_in}]
         set sum [expr {$sum + $delay}]
         set largest [expr {max($largest, $delay)}]
@@ -44,6 +54,10 @@ dict for {master names} $cells {
     set worst [sta::worst_slack_cmd max]
     set path [find_timing_paths -through $through -path_delay max -group_path_count 1]
     if {[llength $path]} { set worst [get_property [lindex $path 0] slack] }
-    puts [format "delay cells %s %-22s count %5d  delay mean %5.1f max %5.1f ps  slew max %5.1f ps  setup through %+7.1f ps" \
-        $::env(DELAY_CORNER) $master [llength $names] [expr {$sum / [llength $names]}] $largest $slew $worst]
+    if {!$timed} {
+        puts [format "delay cells %s %-22s count %5d timed     0  (none timed in this mode)" $::env(DELAY_CORNER) $master [llength $names]]
+        continue
+    }
+    puts [format "delay cells %s %-22s count %5d timed %5d  delay mean %5.1f max %5.1f ps  slew max %5.1f ps  setup through %+7.1f ps" \
+        $::env(DELAY_CORNER) $master [llength $names] $timed [expr {$sum / $timed}] $largest $slew $worst]
 }
