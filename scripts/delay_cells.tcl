@@ -22,6 +22,9 @@ read_spef $::env(DELAY_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(DELAY_SDC)
 
+# Arrivals exist only once the timer has searched.
+sta::worst_slack_cmd max
+
 set cells {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
