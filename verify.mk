@@ -108,6 +108,18 @@ check-chains-bad:
 	$(PYTHON) scripts/must_fail.py --expect 'check_floorplan: scan: chain 2 does not reach scan_out\[2\]' -- \
 		$(CHECK_CHAINS) $(CHECKS)/chains_bad/chain_bad.odb
 
+# Hold buffers of the routed design against release 1.1's target
+# (specification, section 10.6); the check must miss against a limit of 10.
+HOLD_LIMIT ?= 2700
+
+.PHONY: check-hold-cells check-hold-cells-bad
+check-hold-cells:
+	HOLD_ODB=$(SCAN_DESIGN) HOLD_LIMIT=$(HOLD_LIMIT) openroad -no_init -no_splash -exit scripts/hold_classes.tcl
+
+check-hold-cells-bad:
+	HOLD_ODB=$(SCAN_DESIGN) HOLD_LIMIT=10 $(PYTHON) scripts/must_fail.py --expect '^MISS hold buffers' -- \
+		openroad -no_init -no_splash -exit scripts/hold_classes.tcl
+
 check-scan-placed: $(RESULTS)/3_place.odb
 	$(PYTHON) scripts/scan_check.py $(RESULTS)/3_place.odb --build $(CHECKS)/scan_placed
 
@@ -208,6 +220,6 @@ signoff:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target check-x check-scan check-layers check-vt check-capture \
-		check-floorplan check-chains check-chains-bad check-views check-views-bad check-views-bad-arc formal-dmrs formal-bank formal-bfp || status=1; \
+		check-floorplan check-chains check-chains-bad check-hold-cells check-hold-cells-bad check-views check-views-bad check-views-bad-arc formal-dmrs formal-bank formal-bfp || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; fi; \
 	exit $$status

@@ -3,6 +3,8 @@
 # ============================================================================
 
 # HOLD_ODB          database to read
+# HOLD_LIMIT        largest total allowed (optional); above it the script
+#                   prints a MISS line and exits 1
 # HOLD_SHOW_OTHER   set to name the first ten buffers that reach no class
 #
 # The resizer names its hold buffers hold1, hold2 and so on. Each is followed
@@ -78,4 +80,12 @@ dict for {class count} $classes {
 puts [format "hold class  %-28s %6d" total $total]
 dict for {cell count} $cells {
     puts [format "hold cell   %-28s %6d" $cell $count]
+}
+
+if {[info exists ::env(HOLD_LIMIT)] && $::env(HOLD_LIMIT) ne ""} {
+    if {$total > $::env(HOLD_LIMIT)} {
+        puts "MISS hold buffers: $total, more than $::env(HOLD_LIMIT)"
+        exit 1
+    }
+    puts "PASS hold buffers: $total, at most $::env(HOLD_LIMIT)"
 }
