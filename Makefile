@@ -82,7 +82,7 @@ CTS_IN        := flow/pre_cts.tcl flow/post_cts.tcl flow/tree_constraints.tcl fl
                  flow/shift_hold.tcl constraints/sltx_shift.sdc
 GRT_IN        := flow/pre_grt.tcl flow/post_grt.tcl flow/hold_repair.tcl
 ROUTE_IN      :=
-FINAL_IN      := flow/rename_trunk.tcl
+FINAL_IN      := flow/rename_trunk.tcl flow/eco_timing.tcl
 
 $(eval $(call stamp,platform,$(PLATFORM_IN),,))
 $(eval $(call stamp,synth,$(SYNTH_IN),$(STAMPS)/platform.sha,$(DONT_USE)))
@@ -176,8 +176,9 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha | $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/5_1_grt.odb
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_4_* $(RESULTS)/5_route.* $(RESULTS)/6_*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb
 
 # ----------------------------------------------------------------------------
 # Final database, netlist, parasitics and GDS
@@ -186,9 +187,16 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/5_1_grt.odb
 .PHONY: final
 final: $(RESULTS)/6_final.gds
 
+# The final stage starts from the routed database as the route stage left
+# it, renames the trunk nets, and swaps threshold flavours where the flow's
+# own extraction reads a path short of the closure's aims
+# (flow/eco_timing.tcl); both edit 5_route.odb in place.
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha | $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/6_*
+	test -f $(RESULTS)/5_4_routed.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb
+	cp $(RESULTS)/5_4_routed.odb $(RESULTS)/5_route.odb
 	ROUTE_ODB=$(RESULTS)/5_route.odb openroad -no_init -no_splash -exit flow/rename_trunk.tcl
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_timing
 	$(ORFS) do-final
 	$(ORFS) do-gds
 
