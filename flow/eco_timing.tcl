@@ -126,4 +126,24 @@ close $file
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 
-write_db $route_odb
+# ----------------------------------------------------------------------------
+# Swaps onto the routed database
+# ----------------------------------------------------------------------------
+
+# The extraction reorders the nets' wires in this session's database, and a
+# database written from it lost seven M2 shapes in the GDS (run 017, LVS).
+# The swaps are therefore made on a fresh copy of the routed database,
+# which is written in its place.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $route_odb
+set routed_block [[$routed getChip] getBlock]
+set changed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set copy [$routed_block findInst [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {[[$copy getMaster] getName] eq $master} continue
+    $copy swapMaster [$routed findMaster $master]
+    incr changed
+}
+odb::write_db $routed $route_odb
+utl::info FLW 191 "eco: $changed cells swapped in the routed database"
