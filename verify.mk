@@ -104,7 +104,7 @@ check-chains:
 
 check-chains-bad:
 	@mkdir -p $(CHECKS)/chains_bad
-	openroad -python -no_init -no_splash -exit tests/cases/chain_bad.py $(SCAN_DESIGN) $(CHECKS)/chains_bad/chain_bad.odb
+	openroad -python -no_init -no_splash -exit tests/cases/bad/chain_bad.py $(SCAN_DESIGN) $(CHECKS)/chains_bad/chain_bad.odb
 	$(PYTHON) scripts/must_fail.py --expect 'check_floorplan: scan: chain 2 does not reach scan_out\[2\]' -- \
 		$(CHECK_CHAINS) $(CHECKS)/chains_bad/chain_bad.odb
 
