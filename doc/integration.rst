@@ -81,16 +81,16 @@ libraries, as listed below.
 -------------
 
 ``make check-views`` reads the views as an integration team would. The
-abstract and the SS timing models are read into OpenROAD in a small top
-that instantiates the block, and the pin names, directions and bus widths
-are compared across the abstract, every timing model, the netlist and the
-pin order. Every pin must lie on its listed edge in the listed order, and
-the VDD and VSS pins must cover every feed point. The SS models' setup,
-hold and clock-to-output arcs, and the output times at SS, are compared
-with the block's own port timing on the netlist and SPEF within 5 ps or 1%
-of the figure. That port timing is taken as the views define it, from the
-stand-alone constraints with the driving cell taken off every input. The TT and FF models are
-compared by their pins only.
+abstract and each timing model are read into OpenROAD in a small top that
+instantiates the block, and the pin names, directions and bus widths are
+compared across the abstract, every timing model, the netlist and the pin
+order. Every pin must lie on its listed edge in the listed order, and the
+VDD and VSS pins must cover every feed point. The setup, hold and
+clock-to-output arcs of all six models, and the output times, are compared
+with the block's own port timing on the netlist and SPEF at the model's
+own corner and mode, within 5 ps or 1% of the figure, in one session per
+corner. That port timing is taken as the views define it, from the
+stand-alone constraints with the driving cell taken off every input.
 
 3 Placement
 ===========
@@ -138,11 +138,11 @@ the straps, at y = 20j + 10 um. The block's figures are listed below.
 +-----------------------------------------+-------------------------------+---------+
 | Figure                                  | Value                         | Run     |
 +=========================================+===============================+=========+
-| Static IR drop, worst rail, from the    | 1.69% (11.8 mV)               | run 015 |
+| Static IR drop, worst rail, from the    | 1.64% (11.5 mV)               | run 017 |
 | feed points, TT                         |                               |         |
 +-----------------------------------------+-------------------------------+---------+
-| Power, sustained workload, TT           | 75.4 mW, of which SRAMs       | run 015 |
-|                                         | 40.0 mW                       |         |
+| Power, sustained workload, TT           | 68.7 mW, of which SRAMs       | run 017 |
+|                                         | 39.9 mW and clock 6.5 mW      |         |
 +-----------------------------------------+-------------------------------+---------+
 
 The block's drop counts from the feed points, so the chip's own drop down
@@ -157,7 +157,9 @@ allowance for the block's supply.
 
 ``clk`` enters at the north edge and reaches the registers through a
 buffered tree and the clock gates, which the flow clones once for every
-cluster of at most 24 registers (320 gates). ``pclk`` has a tree of its
+cluster of registers that one gate drives within 40 ps at SS, each clone
+sized to its load and driving its registers directly, and once beside
+each SRAM. ``pclk`` has a tree of its
 own. The mean insertion delay to the registers at each corner, as sign-off
 measures it, is listed below. The chip's tree must balance the ``clk`` pin
 against this delay.
@@ -165,23 +167,23 @@ against this delay.
 +---------------+----------+----------+----------+---------+
 | Clock, mode   | SS       | TT       | FF       | Run     |
 +===============+==========+==========+==========+=========+
-| ``clk``,      | 309.3 ps | 234.7 ps | 192.9 ps | run 015 |
+| ``clk``,      | 278.3 ps | 210.4 ps | 173.0 ps | run 017 |
 | ``func``      |          |          |          |         |
 +---------------+----------+----------+----------+---------+
-| ``clk``,      | 310.7 ps | 235.7 ps | 193.8 ps | run 015 |
+| ``clk``,      | 278.0 ps | 210.2 ps | 172.7 ps | run 017 |
 | ``shift``     |          |          |          |         |
 +---------------+----------+----------+----------+---------+
-| ``pclk``,     | 130.3 ps | 94.0 ps  | 73.2 ps  | run 015 |
+| ``pclk``,     | 140.8 ps | 100.7 ps | 77.7 ps  | run 017 |
 | ``func``      |          |          |          |         |
 +---------------+----------+----------+----------+---------+
 
-The skew of ``clk`` over the registers is 74.2 ps, and the port
-registers lie within 40.4 ps of the mean (run 015). Sign-off drives every
+The skew of ``clk`` over the registers is 49.6 ps, and the port
+registers lie within 25.1 ps of the mean (run 017). Sign-off drives every
 input through a BUFx2 cell, so these delays count from that cell's input.
 The timing models are written without that driver, so their arcs count
 from an ideal edge at each pin. At SS the drivers add 15.7 ps (``clk``)
-and 23.0 ps (``pclk``) to the latest output change (``make check-views``
-in run 015). The top's own drivers take their place.
+and 31.8 ps (``pclk``) to the latest output change (``make check-views``
+in run 017). The top's own drivers take their place.
 
 5.2 Port budgets
 ----------------
@@ -216,8 +218,8 @@ carry no hold check, because they enter only the reset synchronizers.
 -----------------------
 
 A timing model holds one clock-to-output table for each output, and it is
-the latest change. The earliest change comes up to 84.4 ps sooner at SS
-(run 015), so a hold check at the block's outputs that uses the
+the latest change. The earliest change comes up to 87.0 ps sooner at SS
+(run 017), so a hold check at the block's outputs that uses the
 model alone is optimistic. The earliest and latest change of every output
 in each mode and corner, at the load that the constraints set, are given
 in ``sltx_outputs.csv``. The top should check hold at the block's outputs
@@ -270,18 +272,16 @@ test figures are listed below.
 +---------------------------------------------+---------------------------+---------+
 | Figure                                      | Value                     | Run     |
 +=============================================+===========================+=========+
-| Chain length                                | 1,219 flops in chains 0   | run 015 |
-|                                             | and 1, 1,218 in chains 2  |         |
-|                                             | to 5                      |         |
+| Chain length                                | 1,224 flops in each chain | run 017 |
 +---------------------------------------------+---------------------------+---------+
-| Shift, setup / hold slack, worst corner     | +4,968 ps / +13.2 ps      | run 015 |
+| Shift, setup / hold slack, worst corner     | +4,998 ps / +12.0 ps      | run 017 |
 +---------------------------------------------+---------------------------+---------+
-| Capture, hold slack between the domains,    | +45.4 ps / +17.8 ps       | run 015 |
+| Capture, hold slack between the domains,    | +68.5 ps / +30.6 ps       | run 017 |
 | SS / FF                                     |                           |         |
 +---------------------------------------------+---------------------------+---------+
 
-The order of the flops in each chain is set by placement and is read from
-the netlist. Scan capture is not a mode of sign-off. Its hold between the
+The order of the flops in each chain is set after the clock tree is built,
+by clock leaf and placement, and is read from the netlist. Scan capture is not a mode of sign-off. Its hold between the
 domains is timed by ``make check-capture``.
 
 8 Estimates
@@ -294,6 +294,4 @@ through an SRAM, so the timing models' port arcs do not rest on it. The IR
 drop takes each SRAM's Liberty power with 3 mW added, which is also an
 estimate.
 
-The timing models at TT and FF have not been compared with the block's own
-port timing, and no top that holds the abstract has been routed or checked
-for DRC.
+No top that holds the abstract has been routed or checked for DRC.

@@ -474,14 +474,19 @@ In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
 and a test clock mux clocks the APB domain from ``clk``. Scan runs in six
 chains balanced to within one flop. Every flop except the reset
 synchronizers is in a chain, and every clock gate is transparent while
-``scan_en`` is 1. The chains are stitched by placed location, chain k from
-``scan_in[k]`` to ``scan_out[k]``, so their order is known only after
-placement and is read from the netlist. The scan flop has only an inverted
-output (QN), which drives the next flop's scan input, so each stage inverts
-the shifted bit. The register at position i of a chain (counted from 1 at
-``scan_in``) holds the bit that entered inverted when i is even, and with
-chains of 1,242 flops ``scan_out`` gives the bits in the polarity in which
-they entered.
+``scan_en`` is 1. The chains run from ``scan_in[k]`` to ``scan_out[k]``.
+They are stitched by placed location after placement and stitched again
+once the clock tree is built: clock leaves (a clock gate clone or a leaf
+buffer and the flops that it clocks) are dealt to the chains from west to
+east, with the APB domain's leaves first in chain 0, and each chain passes
+through a leaf from its flops farthest from the leaf's driver to the
+nearest. The order is therefore known only after the tree is built and is
+read from the netlist. The scan flop has only an inverted output (QN),
+which drives the next flop's scan input directly or through a buffer of
+that output, so each stage inverts the shifted bit. The register at
+position i of a chain (counted from 1 at ``scan_in``) holds the bit that
+entered inverted when i is even, and with chains of an even length
+``scan_out`` gives the bits in the polarity in which they entered.
 
 Every flop uses a synchronous reset or none, because ASAP7 scan flops have no
 asynchronous reset. Each reset pin enters its domain through a three-stage
@@ -659,7 +664,9 @@ the core 1.08 um inside it on every side (138.024 um by 194.130 um), height
 committed in the flow's settings, and the floorplan check fails on any
 other outline. With register arrays mapped to flops before synthesis
 (run 015) the same RTL synthesizes to 7,214.5 um2, 47.9% of the core,
-within the check's tolerance of half a point. From the freeze on, an RTL
+and with two constant-loaded register bits kept for the equivalence proof
+(run 017) to 7,287.4 um2, 48.2%, both within the check's tolerance of half
+a point. From the freeze on, an RTL
 change needs a reason from a report, a review finding or a failing test.
 
 10.5 Size
@@ -667,8 +674,9 @@ change needs a reason from a report, a review finding or a failing test.
 
 The requirements estimate the block at about 50,000 instances. At
 ``SAMPLE_WIDTH`` 16, the lowest accepted width, the frozen RTL synthesizes
-to 56,533 standard cells and the eight SRAMs (run 015), so the planned size
-is 56,533 cells. The estimate was low, and no logic is added or removed to
+to 56,533 standard cells and the eight SRAMs (run 015), and to 57,294 with
+the two register bits that release 1.1 keeps (run 017), so the planned size
+is 57,294 cells. The estimate was low, and no logic is added or removed to
 meet it.
 
 The cells of each unit are listed below. They come from a synthesis that
@@ -709,26 +717,74 @@ The engine holds nearly half of the cells, and its three complex
 multipliers about half of the engine, which is why the sample width moves
 the size most (run 002).
 
-The placed block of run 015 holds 64,391 cells without taps, fill, decap
-and the SRAMs, 13.9% above the synthesized count. Its make-up is listed
-below. The flow removes the buffers that synthesis left before it places,
-so fewer synthesized cells remain than were synthesized.
+The unit table comes from run 015's synthesis. The placed block of run 015
+held 64,391 cells without taps, fill, decap and the SRAMs, 13.9% above the
+synthesized count, and that of run 017 (release 1.1) holds 57,042, 0.4%
+below it. Their make-up is listed below. The flow removes the buffers that
+synthesis left before it places, so fewer synthesized cells remain than
+were synthesized.
 
-+-----------------------------------------+--------+------------------+
-| Cells                                   | Count  | Share of placed  |
-+=========================================+========+==================+
-| From synthesis                          | 51,605 | 80.1%            |
-+-----------------------------------------+--------+------------------+
-| Hold repair                             | 8,545  | 13.3%            |
-+-----------------------------------------+--------+------------------+
-| Setup, slew and load repair             | 2,040  | 3.2%             |
-+-----------------------------------------+--------+------------------+
-| Clock tree buffers and clock gate       | 1,858  | 2.9%             |
-| clones                                  |        |                  |
-+-----------------------------------------+--------+------------------+
-| Port and scan-enable buffers            | 343    | 0.5%             |
-+-----------------------------------------+--------+------------------+
++-----------------------------------------+-----------------+-----------------+
+| Cells                                   | Run 015         | Run 017         |
++=========================================+=================+=================+
+| From synthesis                          | 51,605 (80.1%)  | 52,261 (91.6%)  |
++-----------------------------------------+-----------------+-----------------+
+| Hold repair                             | 8,545 (13.3%)   | 1,544 (2.7%)    |
++-----------------------------------------+-----------------+-----------------+
+| Setup, slew and load repair             | 2,040 (3.2%)    | 2,065 (3.6%)    |
++-----------------------------------------+-----------------+-----------------+
+| Clock tree buffers and clock gate       | 1,858 (2.9%)    | 828 (1.5%)      |
+| clones                                  |                 |                 |
++-----------------------------------------+-----------------+-----------------+
+| Port and scan-enable buffers            | 343 (0.5%)      | 344 (0.6%)      |
++-----------------------------------------+-----------------+-----------------+
 
 Run 011, before the clock gates were cloned and the flow's estimates were
 fitted to sign-off's extraction, placed 69,309 cells, of which 13,730 were
 hold buffers.
+
+10.6 Power and area targets
+---------------------------
+
+Release 1.1 keeps the frozen RTL, the outline and the closure's aims of
+release 1.0, and recovers the power and area that its clock gate clones
+and hold repair had taken. Its targets are listed below with their reasons.
+Sign-off measures the placed cells, the power, the clock power and the
+clock skew, and the sign-off configuration holds these four as goals. The
+hold buffers are counted by ``make check-hold-cells``.
+
++----------------------------+---------------+---------------------------------------------+
+| Figure                     | Target        | Reason                                      |
++============================+===============+=============================================+
+| Placed cells without taps  | at most       | release 1.0's 56,533 synthesized cells and  |
+| and fill                   | 58,500        | 3.5% for repair, tree and gate clones       |
++----------------------------+---------------+---------------------------------------------+
+| Hold buffers, all classes  | at most 2,700 | scan paths within one clock leaf and        |
+|                            |               | delay cells sized to the path leave about   |
+|                            |               | a third of release 1.0's count              |
++----------------------------+---------------+---------------------------------------------+
+| Power at TT on the         | at most       | the figure before the gate clones (run 011) |
+| workload                   | 71.5 mW       |                                             |
++----------------------------+---------------+---------------------------------------------+
+| Clock power at TT          | at most       | the tree without buffers below the clones   |
+|                            | 9.0 mW        |                                             |
++----------------------------+---------------+---------------------------------------------+
+| Setup, func at SS          | at least      | the closure's aim                           |
+|                            | +15 ps        |                                             |
++----------------------------+---------------+---------------------------------------------+
+| Hold, func and shift at FF | at least      | the closure's aim                           |
+|                            | +10 ps        |                                             |
++----------------------------+---------------+---------------------------------------------+
+| Clock skew (sign-off)      | at most       | no worse than release 1.0                   |
+|                            | 74.2 ps       |                                             |
++----------------------------+---------------+---------------------------------------------+
+| Clock insertion at SS      | at most       | no worse than release 1.0                   |
+|                            | 309 ps        |                                             |
++----------------------------+---------------+---------------------------------------------+
+
+Each of the flow's margins is the aim plus the gap measured between the
+flow and sign-off on routed runs of the current flow. Scan paths between
+two flops on one clock leaf have a margin of their own (14 ps against
+19 ps), because both clock pins sit on one net and the gap measured on
+them is smaller. A threshold-voltage ECO on the routed design brings the
+paths that the flow's estimate reads too kindly to the aims.

@@ -98,6 +98,17 @@ The check must miss ``irq`` in a copy of the abstract where it is renamed
 model whose clock-to-output tables are 20 ps late
 (``make check-views-bad-arc``).
 
+Two more checks read the routed design and run in ``make signoff``. The
+chains are stitched again after the clock tree, so ``make check-chains``
+holds the routed design to the floorplan check's chain rules (six chains
+within one flop of each other, every scan flop on a chain, none ending on a
+synchronizer's first stage), following the buffers and delay cells between
+flops; it must miss a copy whose chain 2 takes its first scan input from
+chain 3 (``make check-chains-bad``). ``make check-hold-cells`` counts the
+hold buffers by the pin that each protects and fails above release 1.1's
+target of 2,700 (specification, section 10.6); it must miss against a limit
+of 10 (``make check-hold-cells-bad``).
+
 3 Known weaknesses
 ==================
 
@@ -207,3 +218,17 @@ the design or of the mutant draw.
   runs carry no assertions and are not affected.
 - A clear of IRQ_STATUS in the same ``pclk`` cycle as a setting event is
   checked only statistically from the pins.
+- Sign-off's ``rtl`` check proves every register of the netlist, but only
+  because synthesis keeps two register bits that load a constant and have
+  no reset (bit 0 of the mapper's ``high_index`` and bit 3 of the framer's
+  ``last_symbol``). ``flow/synth_canonical.tcl`` gives them an init value
+  opposite to the constant, which keeps Yosys from folding them and the 13
+  index bits taken from them, at a cost of 761 synthesized cells. The init
+  value says nothing about the silicon, whose start value is unknown, and
+  the layout database carries none. Without it, 151 of 23,476 compare
+  points rested on random cycles (run 015).
+- The flow's global-route estimate read some clock branches up to 20 ps
+  late against sign-off's extraction once the gate clones drove their
+  registers. Setup and hold on such paths are brought to their aims only by
+  the threshold-voltage ECO after routing (``flow/eco_timing.tcl``), which
+  times the flow's own extraction, not sign-off's.

@@ -216,11 +216,28 @@ through one is within 360 ps of failing setup (180 ps for the BUFx2). Their slew
 the SDC's 320 ps. The delay cells are RVT: trial e's Vt mix was 11,245
 LVT, 39,384 RVT and 6,450 SLVT instances, SLVT 11.30% (``make check-vt``).
 
+Trial f at sign-off and the ECO
+===============================
+
+Trial f was routed and timed by sign-off (timing, power, clocks and
+placement). It failed setup, and hold at FF fell below its aim::
+
+    func  SS setup      -1.5 ps  u_engine.u_ctrl.tags[159] -> u_engine.u_write_crossbar.write_data[17]
+    func  FF hold       +7.9 ps  u_readout.stage_beat[2][10] -> u_readout.stage_beat[3][10]
+
+The flow had read that hold path at +28.2 ps at global route: it put the
+launching clock 21 ps and the capturing clock 13 ps later than sign-off at
+FF, and the launching register's output 5 ps slower. Its clock power was
+6.5 mW, its skew 49.9 ps and its clock slew 44.4 ps, so the smaller clone
+loads had brought the slew down from trial b's 55.4 ps. The
+threshold-voltage ECO (``flow/eco_timing.tcl``) was written against these
+paths and tried on trial f's routed database (trial f-eco): on the flow's
+own extraction it found setup at -6.4 ps and hold at +8.3 ps, and swapped
+nine cells towards SLVT and two towards RVT. Sign-off then read setup
++27.4 ps and hold +12.3 ps at FF.
+
 Not done
 ========
 
-Trials b and e were not correlated at FF for the main hold class on the
-global route of trial e. Trial f was routed after the release build had
-started; its sign-off figures are in the release record. An ECO on the
-routed database to lift setup paths that the flow reads optimistically was
-not tried.
+The main hold class was not correlated on trial e's global route. The
+estimate after global routing was not fitted again to the new tree.

@@ -10,7 +10,7 @@ Each run that decided something has its own record beside this table. Setup
 is at SS with 5% OCV in ``func``, hold at FF, both from the flow's own
 timing with estimated or global-route wires unless the stage says
 otherwise. Cells leave out taps, fill and the eight SRAMs (5,618 um2). The sign-off
-rows (007, 008, 010, 011, 012, 014, 015) give sign-off's own timing on extracted
+rows (007, 008, 010, 011, 012, 014, 015, 016, 017) give sign-off's own timing on extracted
 parasitics, at every corner and mode.
 
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
@@ -67,4 +67,32 @@ parasitics, at every corner and mode.
 | 014d | whole sign-off, FAIL (slack)     | +21.1 ps | 0         | +13.1 func FF, -4.1 shift FF      | 0          | 0 router, 0 deck      | not recorded     | 8,682 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
 | 015  | release 1.0, --release PASS      | +23.2 ps | 0         | +13.2 ps func and shift FF        | 0          | 0 router, 0 deck      | 64,391           | 8,683 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 016a | global route, run 015 placement  | +26.1 ps | 0         | +19.0 ps                          | 0          | not routed            | 58,743           | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 016b | global route, shift margin 14    | +26.2 ps | 0         | +13.2 ps                          | 0          | not routed            | 56,399           | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 016b | sign-off timing, power, clocks   | +19.4 ps | 0         | +12.0 ps func and shift FF        | 0          | not run               | 56,399           | 7,950 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 016c | clock tree, clones in 25 um      | not run  | not run   | not run                           | not routed | not routed            | 56,090           | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 016e | global route, from synthesis     | +22.8 ps | 0         | +12.9 ps                          | 0          | not routed            | not recorded     | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 016e | whole sign-off (rebuilt, record) | +14.9 ps | 0         | +10.8 ps func and shift FF        | 0          | 0 router, 0 deck      | 57,079           | 8,025 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 016d | global route, clone loads, 16 ps | +20.8 ps | 0         | +14.0 ps                          | 0          | not routed            | 58,674           | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 016f | global route, far to near        | +21.3 ps | 0         | +12.0 ps                          | 0          | not routed            | 58,626           | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 016f | sign-off timing, power, clocks   | -1.5 ps  | -1.5 ps   | +7.9 ps func and shift FF         | 0          | not run               | 58,626           | 8,132 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 016f | ECO, sign-off timing             | +27.4 ps | 0         | +12.3 ps func and shift FF        | 0          | not run               | 58,626           | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 016g | global route, buffered scan taps | +21.2 ps | 0         | +12.0 ps                          | 0          | not routed            | 58,486           | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 017  | global route, release build      | +21.8 ps | 0         | +12.0 ps                          | 0          | not routed            | not recorded     | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 017  | first record, FAIL (patches)     | +28.6 ps | 0         | +12.0 ps func and shift FF        | 0          | 15,300 router, deck   | 57,042           | 8,039 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 017  | release 1.1, --release PASS      | +28.6 ps | 0         | +12.0 ps func and shift FF        | 0          | 0 router, 0 deck      | 57,042           | 8,039 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
