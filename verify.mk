@@ -22,6 +22,9 @@ cases-check:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases > /dev/null
 	diff -r -q -x bad -x 'floorplan_*' $(BUILD)/cases tests/cases
+	rm -rf $(BUILD)/cases_psfch && mkdir -p $(BUILD)/cases_psfch
+	$(PYTHON) model/gen_cases.py --eco1 --out $(BUILD)/cases_psfch > /dev/null
+	diff -r -q $(BUILD)/cases_psfch eco/cases
 
 # ----------------------------------------------------------------------------
 # Bench, coverage and mutants
@@ -77,6 +80,18 @@ formal-bfp:
 	$(PYTHON) tests/formal/mutate.py bfp_reset_bad --out $(BFP_MUTANTS)/bfp_reset_bad
 	SLTX_MUTANTS=$(BFP_MUTANTS) sby -f -d $(FORMAL)/bfp_reset_proof tests/formal/bfp_reset.sby proof
 	SLTX_MUTANTS=$(BFP_MUTANTS) $(PYTHON) scripts/must_fail.py --expect 'DONE \(FAIL' -- sby -f -d $(FORMAL)/bfp_reset_bad tests/formal/bfp_reset.sby bad
+
+# The twiddle product's trimmed first stage against its release 1.2 form,
+# and a copy that adds the wrong carry row, which the proof must reject.
+CMUL_PROOF = yosys -q -l $(FORMAL)/$(1).log -p "read_slang tests/formal/cmul_reference.sv $(2) --top cmul_reference --top sltx_cmul; script tests/formal/cmul_trim.ys"
+
+.PHONY: formal-cmul
+formal-cmul:
+	@mkdir -p $(FORMAL)
+	$(call CMUL_PROOF,cmul_trim,rtl/sltx_cmul.sv)
+	sed 's/rows\[ROW-2 +: 12\]/rows[ROW-1 +: 12]/' rtl/sltx_cmul.sv > $(FORMAL)/cmul_bad.sv
+	! cmp -s rtl/sltx_cmul.sv $(FORMAL)/cmul_bad.sv
+	$(PYTHON) scripts/must_fail.py --expect 'proof did fail' -- $(call CMUL_PROOF,cmul_trim_bad,$(FORMAL)/cmul_bad.sv)
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -142,17 +157,14 @@ check-bad-scan: $(RESULTS)/3_place.odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The flow through placement, the function checks and those of ECO 1 run
-# side by side.
-.PHONY: ci ci-flow ci-function ci-eco
-ci-function: model-check cases-check check-x check-bad bench
+# The flow through placement and the function checks run side by side.
+.PHONY: ci ci-flow ci-function
+ci-function: model-check cases-check check-x check-bad check-abstract-bad bench
 
 ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline check-floorplan-bad-die check-bad-straps signoff-early check-scan-placed check-bad-scan
 
-ci-eco: eco-bench eco-cases-check eco-signoff-early
-
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-flow ci-eco
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
 	@echo "ci: all stages passed"
 
 # ----------------------------------------------------------------------------
@@ -208,12 +220,29 @@ check-views-bad-arc:
 		--sdc shift=$(HANDOFF)/sltx_shift.sdc --build $(CHECKS)/views_bad_arc
 
 # ----------------------------------------------------------------------------
+# Abstract against release 1.1
+# ----------------------------------------------------------------------------
+
+ABSTRACT_REFERENCE := tests/reference/sltx_release_1_1.lef
+
+.PHONY: check-abstract check-abstract-bad
+check-abstract:
+	$(PYTHON) scripts/abstract_compare.py $(HANDOFF)/sltx.lef --reference $(ABSTRACT_REFERENCE) --build $(CHECKS)/abstract
+
+# A copy of the reference with bits_data[0] one M4 track north must miss
+# that pin's shape.
+check-abstract-bad:
+	@mkdir -p $(CHECKS)/abstract_bad
+	$(PYTHON) tests/cases/bad/abstract_moved_pin.py $(ABSTRACT_REFERENCE) $(CHECKS)/abstract_bad/sltx.lef
+	$(PYTHON) scripts/must_fail.py --expect '^MISS signal shapes: pin bits_data\[0\] has M4 \(0\.000 143\.856 0\.168 143\.880\) where the reference has M4 \(0\.000 143\.808 0\.168 143\.832\)' -- \
+		$(PYTHON) scripts/abstract_compare.py $(CHECKS)/abstract_bad/sltx.lef --reference $(ABSTRACT_REFERENCE) --build $(CHECKS)/abstract_bad
+
+# ----------------------------------------------------------------------------
 # Whole sign-off with the own checks
 # ----------------------------------------------------------------------------
 
 # Every level is rebuilt from the RTL to GDS first, and the hand-off views
 # are written before sign-off, which compares the committed ones with them.
-# Release 1.1 comes first, then ECO 1 on its final database.
 # The capture check reads the parasitics that the sign-off run extracts.
 # The own checks run even when the sign-off verdict fails, and the target
 # then fails at the end.
@@ -224,10 +253,6 @@ signoff:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target check-x check-scan check-layers check-vt check-capture \
-		check-floorplan check-chains check-chains-bad check-hold-cells check-hold-cells-bad check-views check-views-bad check-views-bad-arc formal-dmrs formal-bank formal-bfp || status=1; \
-	$(MAKE) --no-print-directory eco-final eco-synth || exit 1; \
-	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) eco-handoff || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target eco-checks eco-cells eco-cases-check || status=1; \
+		check-floorplan check-chains check-chains-bad check-hold-cells check-hold-cells-bad check-views check-views-bad check-views-bad-arc check-abstract formal-dmrs formal-bank formal-bfp formal-cmul || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; fi; \
 	exit $$status

@@ -17,20 +17,6 @@ memory_collect
 memory_map
 
 # ----------------------------------------------------------------------------
-# Bits constant once loaded
-# ----------------------------------------------------------------------------
-
-# Bit 0 of the walker's high_index (always loaded odd) and bit 3 of the
-# framer's last_symbol (loaded with 9 or 12) have no reset. Yosys takes such
-# a register's undefined start value as the constant that it loads and
-# removes it, with the lane index bits derived from it, so these RTL
-# registers lose their partners in the netlist and sign-off's rtl proof
-# stays incomplete. An init value opposite to the loaded constant keeps
-# them. The layout database carries no init value.
-setattr -set init 4'bxxx0 {*$sltx.u_mapper/w:high_index}
-setattr -set init 4'b0xxx {*$sltx.u_intake.u_bit_framer/w:last_symbol}
-
-# ----------------------------------------------------------------------------
 # Units for the cell count
 # ----------------------------------------------------------------------------
 

@@ -437,15 +437,27 @@ class Config:
     subch_size: int = 10
     pscch_id: int = 0
     out_shift: int = 5
+    psfch_shift: int | None = None
 
     def valid(self):
         return 1 <= self.n_prb <= 133 and self.subch_size in SUBCH_SIZES
+
+    # A set without PSFCH_SHIFT is one of release 1.1, whose PSFCH symbols
+    # take OUT_SHIFT, and it writes OUTPUT with bits 12:8 clear.
+    @property
+    def psfch_out_shift(self):
+        return self.out_shift if self.psfch_shift is None else self.psfch_shift
+
+    def output_word(self):
+        if self.psfch_shift is None:
+            return self.out_shift
+        return (self.psfch_shift << 8) | self.out_shift
 
     def writes(self):
         return [
             (ADDR_CARRIER, (self.subch_size << 8) | self.n_prb),
             (ADDR_PSCCH_ID, self.pscch_id),
-            (ADDR_OUTPUT, self.out_shift),
+            (ADDR_OUTPUT, self.output_word()),
             (ADDR_COMMIT, 1),
         ]
 
@@ -454,11 +466,12 @@ class Registers:
     def __init__(self):
         self.carrier = 0x00000A85
         self.pscch_id = 0
-        self.output = 5
+        self.output = 0x00000505
         self.committed = self.current()
 
     def current(self):
-        return Config(self.carrier & 0xFF, (self.carrier >> 8) & 0x7F, self.pscch_id & 0xFFFF, self.output & 0x1F)
+        return Config(self.carrier & 0xFF, (self.carrier >> 8) & 0x7F, self.pscch_id & 0xFFFF,
+                      self.output & 0x1F, (self.output >> 8) & 0x1F)
 
     def write(self, address, data):
         if address == ADDR_CARRIER:
@@ -466,7 +479,7 @@ class Registers:
         elif address == ADDR_PSCCH_ID:
             self.pscch_id = data & 0xFFFF
         elif address == ADDR_OUTPUT:
-            self.output = data & 0x1F
+            self.output = data & 0x1F1F
         elif address == ADDR_COMMIT and data & 1:
             self.committed = self.current()
 
@@ -937,7 +950,8 @@ def run_slots(cfg_writes, desc_beats, bits_beats, width=18):
             source = sources.get(symbol, symbol)
             if source in outputs:
                 real, imag, exponent = outputs[source]
-                samples = (scale_samples(real, exponent, config.out_shift), scale_samples(imag, exponent, config.out_shift))
+                shift = config.psfch_out_shift if header.psfch and source == 12 else config.out_shift
+                samples = (scale_samples(real, exponent, shift), scale_samples(imag, exponent, shift))
                 result.fe.extend(symbol_beats(symbol, symbol_prefix(symbol), samples))
             else:
                 result.fe.extend(symbol_beats(symbol, symbol_prefix(symbol)))

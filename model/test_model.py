@@ -10,6 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import bank_check
+import gen_cases
 import sltx_model as model
 
 # ============================================================================
@@ -176,6 +177,115 @@ def test_bank_check_fails_on_wrong_function():
 def test_bank_check_fails_on_even_latency():
     passed, _ = bank_check.run(model.bank, latency=16, verbose=False)
     assert not passed
+
+
+# ============================================================================
+# PSFCH output shift
+# ============================================================================
+
+
+def release_11_cases():
+    # The release 1.1 vectors, from the project root or above this folder.
+    places = [os.getcwd()]
+    folder = os.path.dirname(os.path.abspath(__file__))
+    while os.path.dirname(folder) != folder:
+        places.append(folder)
+        folder = os.path.dirname(folder)
+    for place in places:
+        path = os.path.join(place, "tests", "cases")
+        if os.path.exists(os.path.join(path, "workload.fe.hex")):
+            return path
+    raise AssertionError("release 1.1 vectors (tests/cases) not found")
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if not line.startswith("//")]
+
+
+def psfch_slot_writes(psfch_shift, out_shift=5):
+    return [(0, address, data) for address, data in model.Config(133, 10, 0x0F3C, out_shift, psfch_shift).writes()]
+
+
+def symbol_range(record, symbol):
+    first = record.first_beat + model.symbol_first_beat(symbol)
+    return range(first, first + (model.BEATS_LONG if symbol == 0 else model.BEATS_SHORT))
+
+
+def test_equal_shifts_give_release_11_output():
+    folder = release_11_cases()
+    for build in (gen_cases.case_workload, gen_cases.case_qam, gen_cases.case_errors):
+        case = build()
+        writes = case.replayed_writes()
+        assert all((data >> 8) & 0x1F == data & 0x1F for _, address, data in writes if address == model.ADDR_OUTPUT)
+        result = model.run_slots(writes, case.desc, case.bits, 16)
+        expected = read_hex(os.path.join(folder, f"{case.name}.fe.hex"))
+        seen = [(sop << 132) | (symbol << 128) | data for sop, symbol, data in result.fe]
+        assert seen == expected, case.name
+
+
+def test_psfch_shift_scales_symbols_11_and_12_only():
+    case = gen_cases.case_psfch_commit()
+    desc, bits = case.desc[:9], case.bits[:len(case.bits) // 2]
+    equal = model.run_slots(psfch_slot_writes(5), desc, bits, 16)
+    real, imag, exponent = psfch_stored(equal.slots[0].config, case, 16)
+    for psfch_shift in (0, 2, 9, 31):
+        result = model.run_slots(psfch_slot_writes(psfch_shift), desc, bits, 16)
+        record = result.slots[0]
+        assert record.config.psfch_shift == psfch_shift and record.exponents[12] == exponent
+        for symbol in range(model.SYMBOLS):
+            beats = symbol_range(record, symbol)
+            if symbol in (11, 12):
+                samples = (model.scale_samples(real, exponent, psfch_shift), model.scale_samples(imag, exponent, psfch_shift))
+                assert result.fe[beats.start:beats.stop] == model.symbol_beats(symbol, model.CP_SHORT, samples)
+            else:
+                assert result.fe[beats.start:beats.stop] == equal.fe[beats.start:beats.stop], symbol
+
+
+def psfch_stored(config, case, width):
+    header = model.decode_header(case.desc[0][1])
+    entries = []
+    for _, beat in case.desc[1:9]:
+        entries += [model.decode_entry(beat), model.decode_entry(beat >> 32)]
+    real, imag = model.map_psfch_symbol(config, entries[:header.psfch_count])
+    return model._transform_symbol(config, real, imag, width)
+
+
+def test_slot_without_psfch_ignores_psfch_shift():
+    case = gen_cases.case_psfch_shift()
+    header_index = max(i for i, (last, data) in enumerate(case.desc) if i == 0 or case.desc[i - 1][0])
+    header = model.decode_header(case.desc[header_index][1])
+    assert not header.psfch
+    first_bit = len(case.bits) - sum(model.symbol_beat_count(header, model.Config(133, 10, 0x0ABC, 5), l)
+                                     for l in range(1, 13))
+    desc, bits = case.desc[header_index:], case.bits[first_bit:]
+    outputs = []
+    for psfch_shift in (None, 0, 5, 17, 31):
+        writes = [(0, a, d) for a, d in model.Config(133, 10, 0x0ABC, 5, psfch_shift).writes()]
+        outputs.append(model.run_slots(writes, desc, bits, 16).fe)
+    assert all(fe == outputs[0] for fe in outputs[1:])
+
+
+def test_output_register_fields():
+    registers = model.Registers()
+    assert registers.output == 0x505
+    assert (registers.committed.out_shift, registers.committed.psfch_shift) == (5, 5)
+    registers.write(model.ADDR_OUTPUT, 0xFFFFFFFF)
+    assert registers.output == 0x1F1F
+    registers.write(model.ADDR_OUTPUT, 0x0000001F)
+    assert registers.output == 0x1F
+    assert registers.committed.psfch_shift == 5
+    registers.write(model.ADDR_COMMIT, 1)
+    assert (registers.committed.out_shift, registers.committed.psfch_shift) == (31, 0)
+    registers.write(model.ADDR_OUTPUT, 0x00000C03)
+    registers.write(model.ADDR_COMMIT, 1)
+    assert (registers.committed.out_shift, registers.committed.psfch_shift) == (3, 12)
+
+
+def test_scaling_clamp_and_rounding():
+    values = np.array([1, 2, 3, -1, -2, -3, 2048, -2049, 6, -6])
+    assert model.scale_samples(values, 6, 2).tolist() == [16, 32, 48, -16, -32, -48, 32767, -32768, 96, -96]
+    assert model.scale_samples(values, 6, 8).tolist() == [0, 1, 1, 0, 0, -1, 512, -512, 2, -1]
 
 
 if __name__ == "__main__":

@@ -94,6 +94,7 @@ module sltx #(
   logic [6:0]   config_subch_size;
   logic [15:0]  config_pscch_id;
   logic [4:0]   config_out_shift;
+  logic [4:0]   config_psfch_out_shift;
   logic [15:0]  desc_error_count;
   logic [15:0]  bits_error_count;
   logic [15:0]  slot_count;
@@ -116,6 +117,7 @@ module sltx #(
   logic [15:0]  slot_pssch_id;
   logic [15:0]  slot_pscch_id;
   logic [4:0]   slot_out_shift;
+  logic [4:0]   slot_psfch_out_shift;
   logic         coded_valid;
   logic         coded_take;
   logic [63:0]  coded_data;
@@ -228,6 +230,7 @@ module sltx #(
     .config_subch_size (config_subch_size),
     .config_pscch_id   (config_pscch_id),
     .config_out_shift  (config_out_shift),
+    .config_psfch_out_shift (config_psfch_out_shift),
     .slot_count        (slot_count),
     .desc_error_count  (desc_error_count),
     .bits_error_count  (bits_error_count),
@@ -255,6 +258,7 @@ module sltx #(
     .config_subch_size (config_subch_size),
     .config_pscch_id   (config_pscch_id),
     .config_out_shift  (config_out_shift),
+    .config_psfch_out_shift (config_psfch_out_shift),
     .desc_error_count  (desc_error_count),
     .bits_error_count  (bits_error_count),
     .slot_open         (slot_open),
@@ -273,6 +277,7 @@ module sltx #(
     .slot_pssch_id     (slot_pssch_id),
     .slot_pscch_id     (slot_pscch_id),
     .slot_out_shift    (slot_out_shift),
+    .slot_psfch_out_shift (slot_psfch_out_shift),
     .coded_valid       (coded_valid),
     .coded_take        (coded_take),
     .coded_data        (coded_data),
@@ -322,6 +327,7 @@ module sltx #(
     .slot_pssch_id     (slot_pssch_id),
     .slot_pscch_id     (slot_pscch_id),
     .slot_out_shift    (slot_out_shift),
+    .slot_psfch_out_shift (slot_psfch_out_shift),
     .coded_valid       (coded_valid),
     .coded_take        (coded_take),
     .coded_data        (coded_data),

@@ -28,6 +28,7 @@ module sltx_apb_regs
   output logic [6:0]  config_subch_size,
   output logic [15:0] config_pscch_id,
   output logic [4:0]  config_out_shift,
+  output logic [4:0]  config_psfch_out_shift,
   input  logic [15:0] slot_count,
   input  logic [15:0] desc_error_count,
   input  logic [15:0] bits_error_count,
@@ -36,6 +37,7 @@ module sltx_apb_regs
 
   // Configuration snapshot
   typedef struct packed {
+    logic [4:0]  psfch_out_shift;
     logic [7:0]  prbs;
     logic [6:0]  subch_size;
     logic [15:0] pscch_id;
@@ -51,7 +53,7 @@ module sltx_apb_regs
     logic [15:0] slots;
   } status_t;
 
-  localparam snapshot_t DEFAULT_SNAPSHOT = {DEFAULT_PRBS, DEFAULT_SUBCH, DEFAULT_PSCCH_ID, DEFAULT_SHIFT};
+  localparam snapshot_t DEFAULT_SNAPSHOT = {DEFAULT_PSFCH_SHIFT, DEFAULT_PRBS, DEFAULT_SUBCH, DEFAULT_PSCCH_ID, DEFAULT_SHIFT};
 
   // ==========================================================================
   // APB access
@@ -104,7 +106,8 @@ module sltx_apb_regs
         registers.pscch_id <= pwdata[15:0];
       end
       if (write_access & (index == REG_OUTPUT)) begin
-        registers.out_shift <= pwdata[4:0];
+        registers.out_shift       <= pwdata[4:0];
+        registers.psfch_out_shift <= pwdata[12:8];
       end
       if (commit) begin
         committed <= registers;
@@ -220,6 +223,7 @@ module sltx_apb_regs
       config_subch_size <= config_send.subch_size;
       config_pscch_id   <= config_send.pscch_id;
       config_out_shift  <= config_send.out_shift;
+      config_psfch_out_shift <= config_send.psfch_out_shift;
     end
   end
 
@@ -367,7 +371,7 @@ module sltx_apb_regs
       REG_ID:          read_value = BLOCK_ID;
       REG_CARRIER:     read_value = {17'd0, registers.subch_size, registers.prbs};
       REG_PSCCH_ID:    read_value = {16'd0, registers.pscch_id};
-      REG_OUTPUT:      read_value = {27'd0, registers.out_shift};
+      REG_OUTPUT:      read_value = {19'd0, registers.psfch_out_shift, 3'd0, registers.out_shift};
       REG_COMMIT:      read_value = {31'd0, commit_queued | commit_in_flight};
       REG_STATUS:      read_value = {29'd0, mirror.config_valid, mirror.busy, core_reset_seen};
       REG_IRQ_STATUS:  read_value = {29'd0, irq_status};

@@ -52,6 +52,7 @@ module sltx_bit_framer (
   logic [4:0]   pscch_width;
   logic         pscch_3sym;
   logic [13:0]  dmrs_mask;
+  logic         psfch_slot;
   logic [3:0]   last_symbol;
   logic [7:0]   alloc_prbs;
   logic [3:0]   symbol;
@@ -116,6 +117,7 @@ module sltx_bit_framer (
   assign take        = coded_valid & coded_take;
   assign beat_last   = !void_mode & buffer_data[64];
   assign symbol_last = left == 8'd1;
+  assign last_symbol = psfch_slot ? 4'd9 : 4'd12;
   assign slot_last   = symbol_last & (symbol == last_symbol);
   assign slot_take   = slot_valid & (state == FRAME_IDLE);
 
@@ -191,7 +193,7 @@ module sltx_bit_framer (
       pscch_width <= slot_pscch_width;
       pscch_3sym  <= slot_pscch_3sym;
       dmrs_mask   <= slot_dmrs_mask;
-      last_symbol <= slot_psfch ? 4'd9 : 4'd12;
+      psfch_slot  <= slot_psfch;
       alloc_prbs  <= slot_alloc_prbs;
     end
   end

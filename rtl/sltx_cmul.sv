@@ -156,22 +156,29 @@ module sltx_cmul #(
     reduce = csa(level5[0 +: ROW], level5[ROW +: ROW], level5[2*ROW +: ROW]);
   endfunction
 
-  logic [2*ROW-1:0] stage1_real;
-  logic [2*ROW-1:0] stage1_imag;
+  // The carry row's bits 1:0 are always 0, so the sum row's bits 1:0 can
+  // never carry into bit 14. Neither pair is held.
+  function automatic logic [2*ROW-5:0] trim(input logic [2*ROW-1:0] rows);
+    trim = {rows[2*ROW-1:ROW+2], rows[ROW-1:2]};
+  endfunction
+
+  logic [2*ROW-5:0] stage1_real;
+  logic [2*ROW-5:0] stage1_imag;
 
   always_ff @(posedge clk) begin
-    stage1_real <= reduce(rows_real);
-    stage1_imag <= reduce(rows_imag);
+    stage1_real <= trim(reduce(rows_real));
+    stage1_imag <= trim(reduce(rows_imag));
   end
 
   // --------------------------------------------------------------------------
   // Stage 2: carry out of the rounded-off bits
   // --------------------------------------------------------------------------
 
-  function automatic logic [2*W+2:0] split(input logic [2*ROW-1:0] rows);
-    logic [14:0] low_sum;
-    low_sum = {1'b0, rows[13:0]} + {1'b0, rows[ROW +: 14]};
-    split   = {low_sum[14], rows[2*ROW-1:ROW+14], rows[ROW-1:14]};
+  // Rows as held in stage 1: sum bits 2 and up, then carry bits 2 and up
+  function automatic logic [2*W+2:0] split(input logic [2*ROW-5:0] rows);
+    logic [12:0] low_sum;
+    low_sum = {1'b0, rows[11:0]} + {1'b0, rows[ROW-2 +: 12]};
+    split   = {low_sum[12], rows[2*ROW-5:ROW+10], rows[ROW-3:12]};
   endfunction
 
   logic [2*W+2:0] stage2_real;

@@ -23,6 +23,7 @@ module sltx_intake (
   input  logic [6:0]  config_subch_size,
   input  logic [15:0] config_pscch_id,
   input  logic [4:0]  config_out_shift,
+  input  logic [4:0]  config_psfch_out_shift,
 
   // Status
   output logic [15:0] desc_error_count,
@@ -45,6 +46,7 @@ module sltx_intake (
   output logic [15:0] slot_pssch_id,
   output logic [15:0] slot_pscch_id,
   output logic [4:0]  slot_out_shift,
+  output logic [4:0]  slot_psfch_out_shift,
 
   // Coded-bit beats to the mapper
   output logic        coded_valid,
@@ -145,6 +147,7 @@ module sltx_intake (
   logic [6:0]  snap_subch;
   logic [15:0] snap_pscch_id;
   logic [4:0]  snap_out_shift;
+  logic [4:0]  snap_psfch_out_shift;
 
   // The slot keeps the snapshot of the edge that accepts its header. Ready
   // is high for one cycle at a time, so the snapshot loads in every ready
@@ -157,6 +160,7 @@ module sltx_intake (
       snap_subch     <= config_subch_size;
       snap_pscch_id  <= config_pscch_id;
       snap_out_shift <= config_out_shift;
+      snap_psfch_out_shift <= config_psfch_out_shift;
     end
   end
 
@@ -511,6 +515,7 @@ module sltx_intake (
       slot_pssch_id    <= field_pssch_id;
       slot_pscch_id    <= snap_pscch_id;
       slot_out_shift   <= snap_out_shift;
+      slot_psfch_out_shift <= snap_psfch_out_shift;
       slot_width       <= check_width;
       slot_alloc_prbs  <= alloc_prbs;
     end

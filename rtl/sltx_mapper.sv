@@ -24,6 +24,7 @@ module sltx_mapper
   input  logic [15:0]  slot_pssch_id,
   input  logic [15:0]  slot_pscch_id,
   input  logic [4:0]   slot_out_shift,
+  input  logic [4:0]   slot_psfch_out_shift,
 
   // Coded-bit beats from the intake
   input  logic         coded_valid,
@@ -100,6 +101,7 @@ module sltx_mapper
   logic [15:0] pssch_id;
   logic [15:0] pscch_id;
   logic [4:0]  out_shift;
+  logic [4:0]  psfch_out_shift;
   logic [8:0]  span_groups;
 
   // A symbol writes 3 N_PRB groups, one more when N_PRB is odd, centred on
@@ -128,6 +130,7 @@ module sltx_mapper
       pssch_id    <= slot_pssch_id;
       pscch_id    <= slot_pscch_id;
       out_shift   <= slot_out_shift;
+      psfch_out_shift <= slot_psfch_out_shift;
     end
   end
 
@@ -161,6 +164,7 @@ module sltx_mapper
   logic           symbol_pscch;
   logic           symbol_dmrs;
   logic           symbol_psfch;
+  logic [4:0]     symbol_shift;
   logic [8:0]     multiplier;
   logic [13:0]    pscch_product;
   logic [13:0]    pssch_product;
@@ -169,6 +173,9 @@ module sltx_mapper
   assign walk_start   = (state == CONTROL_REQUEST) & buffer_grant;
   assign gold_load    = (state == CONTROL_SETUP) & (setup_step == 4'd10);
   assign gold_nudge   = (state == CONTROL_SETUP) & (setup_step == 4'd11);
+
+  // In a PSFCH slot, symbol 12 and its AGC copy take the PSFCH output shift.
+  assign symbol_shift = (psfch_slot && symbol == 4'd12) ? psfch_out_shift : out_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -206,7 +213,7 @@ module sltx_mapper
             queue_buffer      <= 1'b0;
             queue_release     <= 1'b0;
             queue_long_prefix <= symbol == 4'd0;
-            queue_out_shift   <= out_shift;
+            queue_out_shift   <= symbol_shift;
           end
           else if (queue_ready) begin
             queue_push <= 1'b0;
@@ -241,7 +248,7 @@ module sltx_mapper
             queue_buffer      <= 1'b0;
             queue_release     <= 1'b0;
             queue_long_prefix <= 1'b0;
-            queue_out_shift   <= out_shift;
+            queue_out_shift   <= symbol_shift;
           end
           else if (queue_ready) begin
             queue_push <= 1'b0;
@@ -284,7 +291,7 @@ module sltx_mapper
             queue_buffer      <= granted_buffer;
             queue_release     <= 1'b0;
             queue_long_prefix <= symbol == 4'd1;
-            queue_out_shift   <= out_shift;
+            queue_out_shift   <= symbol_shift;
           end
           else if (queue_ready) begin
             queue_push <= 1'b0;
@@ -300,7 +307,7 @@ module sltx_mapper
             queue_buffer      <= granted_buffer;
             queue_release     <= 1'b1;
             queue_long_prefix <= 1'b0;
-            queue_out_shift   <= out_shift;
+            queue_out_shift   <= symbol_shift;
           end
           else if (queue_ready) begin
             queue_push <= 1'b0;
@@ -372,6 +379,7 @@ module sltx_mapper
   logic [8:0] next_group;
   logic [7:0] high_prb;
   logic [3:0] high_index;
+  logic [2:0] high_pair;
   logic       issue;
   logic       walk_load;
   logic       group_load;
@@ -404,6 +412,10 @@ module sltx_mapper
   assign group_load = pre_valid & (!group_valid | issue);
   assign walk_load  = walking & (remaining != 9'd0) & (!pre_valid | group_load);
 
+  // The high lane's index is always odd (1, 5, 9 or 3, 7, 11), so only its
+  // upper bits are held.
+  assign high_index = {high_pair, 1'b1};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       walking     <= 1'b0;
@@ -417,17 +429,17 @@ module sltx_mapper
         remaining   <= groups;
         next_group  <= first_group;
         high_prb    <= 8'd0;
-        high_index  <= odd ? 4'd1 : 4'd3;
+        high_pair   <= odd ? 3'd0 : 3'd1;
       end
       else if (walk_load) begin
         remaining   <= remaining - 9'd1;
         next_group  <= next_group + 9'd1;
         if (high_index >= 4'd8) begin
-          high_index <= high_index - 4'd8;
+          high_pair  <= high_pair - 3'd4;
           high_prb   <= high_prb + 8'd1;
         end
         else begin
-          high_index <= high_index + 4'd4;
+          high_pair  <= high_pair + 3'd2;
         end
       end
       if (issue && group_last) begin

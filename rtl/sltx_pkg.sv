@@ -52,5 +52,6 @@ package sltx_pkg;
   localparam logic [6:0]  DEFAULT_SUBCH    = 7'd10;
   localparam logic [15:0] DEFAULT_PSCCH_ID = 16'd0;
   localparam logic [4:0]  DEFAULT_SHIFT    = 5'd5;
+  localparam logic [4:0]  DEFAULT_PSFCH_SHIFT = 5'd5;
 
 endpackage
