@@ -76,7 +76,7 @@ PLATFORM_IN   := flow/derive_platform.py $(KIT)/lef/asap7_tech_1x_201209.lef \
 SYNTH_IN      := $(RTL) flow/config.mk flow/synth_wrappers.tcl flow/synth_canonical.tcl constraints/sltx_func.sdc
 FLOORPLAN_IN  := flow/floorplan.py flow/pins.tcl flow/pin_order.csv flow/macros.tcl \
                  flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl flow/scan_swap.tcl flow/setup.tcl flow/rc.tcl
-PLACE_IN      := flow/scan_stitch.tcl flow/scan_ends.tcl flow/place_repair.tcl flow/place_checks.tcl
+PLACE_IN      := flow/post_gpl.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_ends.tcl flow/place_repair.tcl flow/place_checks.tcl
 CTS_IN        := flow/pre_cts.tcl flow/post_cts.tcl flow/tree_constraints.tcl flow/clock_report.tcl \
                  flow/scan_restitch.tcl flow/scan_ends.tcl flow/hold_repair.tcl \
                  flow/shift_hold.tcl constraints/sltx_shift.sdc
@@ -377,4 +377,3 @@ release-views: $(HANDOFF)/sltx.lef $(VIEW_LIBS)
 # ============================================================================
 
 include verify.mk
-include eco.mk

@@ -416,7 +416,7 @@ same number of beats of zeros.
 Each sample v of a symbol with exponent E is scaled by d = E - S: by
 sat16(v x 2^d) for d >= 0 and by sat16((v + 2^(-d - 1)) >> -d) for d < 0,
 where sat16 clamps to -32768 to 32767. S is OUT_SHIFT for every symbol of
-release 1.1. From release 1.2 (ECO 1), S is PSFCH_SHIFT for the PSFCH
+release 1.1. From release 1.2 on, S is PSFCH_SHIFT for the PSFCH
 symbol (12) and its AGC copy (11) in a slot with PSFCH, and OUT_SHIFT for
 every other symbol and for every symbol of a slot without PSFCH. A PSFCH
 symbol holds one PRB per entry, so at the data symbols' shift its samples
@@ -480,8 +480,9 @@ The clocks and modes are listed below.
 
 In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
 and a test clock mux clocks the APB domain from ``clk``. Scan runs in six
-chains balanced to within one flop. Every flop except the reset
-synchronizers is in a chain, and every clock gate is transparent while
+chains balanced to within one flop. Every functional flop except the reset
+synchronizers is in a chain. The spare flops (section 10.8) are not, because
+their clock pins are tied. Every clock gate is transparent while
 ``scan_en`` is 1. The chains run from ``scan_in[k]`` to ``scan_out[k]``.
 They are stitched by placed location after placement and stitched again
 once the clock tree is built: clock leaves (a clock gate clone or a leaf
@@ -667,17 +668,28 @@ to every SRAM.
 10.4 RTL freeze
 ---------------
 
-The RTL is frozen from commit ``c03a8f8`` on. Its synthesized netlist holds
-7,241.2 um2 of standard cells and 5,617.9 um2 of SRAM, and at 48%
-utilization of the core this gives a die of 140.184 um by 196.290 um, with
-the core 1.08 um inside it on every side (138.024 um by 194.130 um), height
-1.4 times width and the long side to the west. The die and core are
-committed in the flow's settings, and the floorplan check fails on any
-other outline. With register arrays mapped to flops before synthesis
-(run 015) the same RTL synthesizes to 7,214.5 um2, 47.9% of the core,
-and with two constant-loaded register bits kept for the equivalence proof
-(run 017) to 7,287.4 um2, 48.2%, both within the check's tolerance of half
-a point. From the freeze on, an RTL
+The RTL of release 1.0 was frozen at commit ``c03a8f8``. Release 2.0 freezes
+it again at commit ``8d7002c``, which takes PSFCH_SHIFT into the RTL
+and holds only the bits of three registers that can change. The walker's
+``high_index`` is always odd, so the mapper holds bits 3 to 1
+(``high_pair``). The framer's ``last_symbol`` is 9 or 12, so the framer
+holds a flag of the slot's PSFCH (``psfch_slot``). The sum and carry rows of
+each twiddle product's first stage lose bits 1 and 0, which can never carry
+into bit 14 (a bounded proof of the multiplier against its earlier form,
+``make formal-cmul``). Synthesis therefore removes no register that the RTL
+holds, and no init value or keep attribute is set for the equivalence proof.
+
+The outline stays that of release 1.0, so that the die, pins, pin order and
+feed points of every release are the same and the integrator's floorplan
+does not change. The RTL of release 1.0 synthesized to 7,241.2 um2 of
+standard cells and 5,617.9 um2 of SRAM, and at 48% utilization of the core
+this gave a die of 140.184 um by 196.290 um, with the core 1.08 um inside it
+on every side (138.024 um by 194.130 um), height 1.4 times width and the
+long side to the west. The die and core are committed in the flow's
+settings, and the floorplan check fails on any other outline. The RTL of
+release 2.0 synthesizes to 7,226.8 um2, 47.9% of the core, within the
+check's tolerance of half a point. The spare cells (section 10.8) are placed
+after synthesis and are not in that share. From the freeze on, an RTL
 change needs a reason from a report, a review finding or a failing test.
 
 10.5 Size
@@ -689,6 +701,22 @@ to 56,533 standard cells and the eight SRAMs (run 015), and to 57,294 with
 the two register bits that release 1.1 keeps (run 017), so the planned size
 is 57,294 cells. The estimate was low, and no logic is added or removed to
 meet it.
+
+The synthesized cells of the two RTL versions that closed the constant bits
+differently are listed below. Both hold PSFCH_SHIFT.
+
++--------------------------------------------------+---------+-----------+
+| RTL and synthesis                                | Cells   | Area, um2 |
++==================================================+=========+===========+
+| Release 1.2 RTL, two register bits kept by an    | 57,284  | 12,790.3  |
+| init value (run 018)                             |         |           |
++--------------------------------------------------+---------+-----------+
+| Release 2.0 RTL, constant bits removed in the    | 56,663  | 12,730.6  |
+| RTL (run 019)                                    |         |           |
++--------------------------------------------------+---------+-----------+
+
+The area includes the SRAMs (5,617.9 um2). Release 2.0 saves 621 cells and
+59.7 um2.
 
 The cells of each unit are listed below. They come from a synthesis that
 keeps each instance of the top level as a module (``scripts/unit_cells.py``),
@@ -754,31 +782,37 @@ Run 011, before the clock gates were cloned and the flow's estimates were
 fitted to sign-off's extraction, placed 69,309 cells, of which 13,730 were
 hold buffers.
 
-10.6 Power and area targets
+10.6 Targets of release 2.0
 ---------------------------
 
-Release 1.1 keeps the frozen RTL, the outline and the closure's aims of
-release 1.0, and recovers the power and area that its clock gate clones
-and hold repair had taken. Its targets are listed below with their reasons.
-Sign-off measures the placed cells, the power, the clock power and the
-clock skew, and the sign-off configuration holds these four as goals. The
-hold buffers are counted by ``make check-hold-cells``.
+Release 2.0 is the next base. It keeps the outline, pins and closure aims of
+release 1.1 and the function of release 1.2, and it adds the spare cells of
+section 10.8. Its targets are listed below with their reasons. Sign-off
+measures the placed cells, the power, the clock power, the clock skew, the
+setup and hold slacks, the insertion delay and the clock slew, and the
+sign-off configuration holds these as goals. The own checks count the hold
+buffers (``make check-hold-cells``), judge the spares (``make check-spares``)
+and compare the abstract with release 1.1's (``make check-abstract``).
 
 +----------------------------+---------------+---------------------------------------------+
 | Figure                     | Target        | Reason                                      |
 +============================+===============+=============================================+
-| Placed cells without taps  | at most       | release 1.0's 56,533 synthesized cells and  |
-| and fill                   | 58,500        | 3.5% for repair, tree and gate clones       |
+| Function                   | release 1.2's | the locked bench and every vector pass      |
+|                            |               | unchanged                                   |
 +----------------------------+---------------+---------------------------------------------+
-| Hold buffers, all classes  | at most 2,700 | scan paths within one clock leaf and        |
-|                            |               | delay cells sized to the path leave about   |
-|                            |               | a third of release 1.0's count              |
+| ``rtl``                    | every         | no init value or keep attribute set for the |
+|                            | register      | proof                                       |
 +----------------------------+---------------+---------------------------------------------+
-| Power at TT on the         | at most       | the figure before the gate clones (run 011) |
-| workload                   | 71.5 mW       |                                             |
+| Placed cells without taps  | at most       | release 1.1's target, which the 621 cells   |
+| and fill, spares and ties  | 58,500        | saved in synthesis make room for with the   |
+| included                   |               | 1,360 spares and ties                       |
 +----------------------------+---------------+---------------------------------------------+
-| Clock power at TT          | at most       | the tree without buffers below the clones   |
-|                            | 9.0 mW        |                                             |
+| Spare cells                | 1,156 and 204 | the plan of section 10.8: 1.5% to 2% of the |
+|                            | ties, within  | placed cells, 11.8% flops                   |
+|                            | 21 um (west   |                                             |
+|                            | 12 um)        |                                             |
++----------------------------+---------------+---------------------------------------------+
+| Hold buffers, all classes  | at most 2,700 | release 1.1's target                        |
 +----------------------------+---------------+---------------------------------------------+
 | Setup, func at SS          | at least      | the closure's aim                           |
 |                            | +15 ps        |                                             |
@@ -786,12 +820,39 @@ hold buffers are counted by ``make check-hold-cells``.
 | Hold, func and shift at FF | at least      | the closure's aim                           |
 |                            | +10 ps        |                                             |
 +----------------------------+---------------+---------------------------------------------+
+| Power at TT on the         | at most       | release 1.1's target                        |
+| workload                   | 71.5 mW       |                                             |
++----------------------------+---------------+---------------------------------------------+
+| Clock power at TT          | at most       | release 1.1's target                        |
+|                            | 9.0 mW        |                                             |
++----------------------------+---------------+---------------------------------------------+
 | Clock skew (sign-off)      | at most       | no worse than release 1.0                   |
 |                            | 74.2 ps       |                                             |
 +----------------------------+---------------+---------------------------------------------+
 | Clock insertion at SS      | at most       | no worse than release 1.0                   |
 |                            | 309 ps        |                                             |
 +----------------------------+---------------+---------------------------------------------+
+| Clock slew                 | at most 60 ps | the limit of release 1.1                    |
++----------------------------+---------------+---------------------------------------------+
+| IR drop, strap shares,     | as release    | 3%; 20% of M7 and 10% of M6 tracks; 32%     |
+| SLVT share, layers, DRC,   | 1.1           | SLVT; no shape on M8, M9, V7 or V8; pass    |
+| LVS                        |               |                                             |
++----------------------------+---------------+---------------------------------------------+
+| Die, pins, pin order, feed | equal to      | the integrator's floorplan stays            |
+| points                     | release 1.1's |                                             |
++----------------------------+---------------+---------------------------------------------+
+| CI                         | green, within | the requirements' aim                       |
+|                            | 20 minutes    |                                             |
++----------------------------+---------------+---------------------------------------------+
+
+The placed-cell budget is derived from release 1.1's make-up (section 10.5)
+as follows. Synthesis gives 621 fewer cells than release 1.2's RTL with the
+init values, and ECO 1 placed 148 cells on release 1.1. Release 1.1 placed
+57,042 cells, so about 56,570 cells without spares are expected, and the
+1,156 spares and 204 ties bring the block to about 57,930, which leaves
+about 570 cells for hold and repair to vary. Taps, fill and decap are not
+counted, and tie cells are counted with the spares in the placed cells but
+apart from them in the spare share.
 
 Each of the flow's margins is the aim plus the gap measured between the
 flow and sign-off on routed runs of the current flow. Scan paths between
@@ -800,71 +861,110 @@ two flops on one clock leaf have a margin of their own (14 ps against
 them is smaller. A threshold-voltage ECO on the routed design brings the
 paths that the flow's estimate reads too kindly to the aims.
 
-10.7 ECO 1
-----------
+10.7 PSFCH_SHIFT in release 1.2
+-------------------------------
 
-Release 1.2 adds PSFCH_SHIFT (section 8 and the interface document) as an
-ECO on release 1.1's routed database. The frozen RTL, scripts and database
-of release 1.1 stay as they are and are rebuilt first; the RTL, model and
-bench changes are patches in ``eco/``, and the ECO stages in ``eco.mk``
-change the routed database. The new registers are the field in the APB
-register set, the committed set, the send register, the core's copy, the
-intake's header snapshot, the slot fields and the mapper's slot copy, five
-bits each. Each is a scan flop on the clock net of its OUT_SHIFT twin, so
-no clock gate is added. The mapper selects the queue entry's shift, and
-the read data of OUTPUT gains bits 12:8.
+Release 1.2 (commit ``75a5dc3``) added PSFCH_SHIFT as ECO 1 on release
+1.1's routed database: 35 new registers (the field, the committed set, the
+send register, the core's copy, the intake's header snapshot, the slot
+fields and the mapper's slot copy, five bits each), 148 placed cells and
+383 rerouted nets, signed off in run 018. From release 2.0 the same function
+is part of the RTL. Its registers keep the names that ECO 1 gave them, and
+the vectors of ECO 1 stay in ``eco/cases``, where the bench reads them. The
+ECO's stage scripts stay in ``eco/`` as a library for later ECOs, as do the
+correlation script and the ECO-cell picture (``scripts/correlate.tcl``,
+``scripts/eco_picture.tcl``).
 
-The size of the change is counted on the patched RTL's synthesis by the
-project's own script (``make eco-cells``, ``scripts/eco_cells.py``). ABC
-maps the whole block again for any change, so cells are not compared one
-by one. The count is the cells that serve only the new registers, 118 of
-them (35 registers), plus the growth of the logic that serves only the
-registers whose function changed (``queue_out_shift`` and ``prdata``),
-which is -10 cells, counted as none.
+10.8 Spare cells
+----------------
 
-The targets of ECO 1 are listed below with their reasons. Sign-off
-measures all but the hold buffers, and the ECO's sign-off configuration
-holds them as goals; the hold buffers are counted by
-``make eco-check-hold-cells``.
+Release 2.0 carries spare cells, so that a later fix can be made in metal
+only (sign-off's frozen keep ``base_layers``: the same cells in the same
+places). The cell types follow what a fix in this block needs. ECO 1's 148
+cells were 35 scan flops, 34 inverters, 30 AOI22, 6 AOI221, 5 AO21, 4
+AO221, 4 AND4, 3 AND5, 3 AND3, 2 OR4, 2 OR3, 2 NOR3, 2 AO22, one AND2 and
+15 delay cells for hold. Each flop needed about one inverter (the scan flop
+has only QN) and one AOI22 as its load multiplexer. A metal-only change can
+add no cell, so the groups hold delay cells and a buffer as well.
 
-+----------------------------+---------------+---------------------------------------------+
-| Figure                     | Target        | Reason                                      |
-+============================+===============+=============================================+
-| Start cells moved or       | none          | an ECO keeps the released placement; the    |
-| removed, fill aside        |               | filler cells make room for the new cells    |
-+----------------------------+---------------+---------------------------------------------+
-| Cells added                | at most 236   | twice the 118 cells of the changed logic as |
-|                            |               | synthesized, for hand-written gates and     |
-|                            |               | delay cells                                 |
-+----------------------------+---------------+---------------------------------------------+
-| Nets rerouted              | at most 1,138 | 2% of the start's 56,904 signal nets        |
-+----------------------------+---------------+---------------------------------------------+
-| Setup, func at SS          | at least      | the closure's aim                           |
-|                            | +15 ps        |                                             |
-+----------------------------+---------------+---------------------------------------------+
-| Hold, func and shift at FF | at least      | the closure's aim                           |
-|                            | +10 ps        |                                             |
-+----------------------------+---------------+---------------------------------------------+
-| Placed cells without taps  | at most       | release 1.1's target                        |
-| and fill                   | 58,500        |                                             |
-+----------------------------+---------------+---------------------------------------------+
-| Hold buffers, all classes  | at most 2,700 | release 1.1's target                        |
-+----------------------------+---------------+---------------------------------------------+
-| Power at TT on the         | at most       | release 1.1's target                        |
-| workload                   | 71.5 mW       |                                             |
-+----------------------------+---------------+---------------------------------------------+
-| Clock power at TT          | at most       | release 1.1's target                        |
-|                            | 9.0 mW        |                                             |
-+----------------------------+---------------+---------------------------------------------+
-| Clock skew (sign-off)      | at most       | release 1.1's target                        |
-|                            | 74.2 ps       |                                             |
-+----------------------------+---------------+---------------------------------------------+
-| Clock insertion at SS      | at most       | release 1.1's target                        |
-|                            | 309 ps        |                                             |
-+----------------------------+---------------+---------------------------------------------+
+A group holds the cells below, in two adjacent rows. The wider cells cover
+the narrower functions by tying an input: an AND4 or AND5 serves as AND3, an
+OR4 as OR3, an AOI221 as AOI22 or AOI21. The drives are those of ECO 1
+(x1, and the kit's RVT delay cells), never the weak fractional ones, and the
+flops are LVT like every other flop.
 
-IR drop, strap shares, the SLVT share, clock slew, layers, DRC and LVS are
-held to release 1.1's limits. The ECO repairs timing on the flow's own
-extraction to +16 ps setup and +12 ps hold, the aims plus the largest
-amount by which that extraction read kinder than sign-off's on release
-1.1's routed database (run 018).
++----------------------------+-------+----------------------------------------+
+| Cell                       | Count | Use                                    |
++============================+=======+========================================+
+| SDFHx1 (LVT)               | 2     | register; its own scan mux             |
++----------------------------+-------+----------------------------------------+
+| INVx1                      | 3     | the register's output polarity, logic  |
++----------------------------+-------+----------------------------------------+
+| AOI22x1                    | 2     | load multiplexer of a register         |
++----------------------------+-------+----------------------------------------+
+| AOI221x1, AO21x1, AO221x1  | 1     | each; select and enable terms          |
++----------------------------+-------+----------------------------------------+
+| AND4x1, AND5x1, OR4x1,     | 1     | each; address and state decodes        |
+| NOR3x1                     |       |                                        |
++----------------------------+-------+----------------------------------------+
+| BUFx2                      | 1     | a long ECO wire                        |
++----------------------------+-------+----------------------------------------+
+| HB1xp67, HB2xp67           | 1     | each; hold on a new short path         |
++----------------------------+-------+----------------------------------------+
+| TIELOx1                    | 2     | tie of every spare input of the group  |
++----------------------------+-------+----------------------------------------+
+| TIEHIx1                    | 1     | output open; a freed input that must   |
+|                            |       | be high                                |
++----------------------------+-------+----------------------------------------+
+
+A group is 17 spares (2 flops, 11.8%) and 3 ties. Every spare input is on
+one of the two tie nets of its group, and every spare output is open, so
+that a fix frees an input or takes an output by cutting and adding wires.
+The groups stand on a lattice over each standard-cell region, spaced evenly
+at most the region's pitch apart in x and y, each at the nearest free spot
+of two rows. The west region, between the core's west edge and SRAM column
+A, holds the control units (the intake, the mapper, the APB registers and
+the readout's control), where every cell of ECO 1 landed, and gets a pitch
+of 16 um. The channel between the columns and the strips under each column
+get 30 um. This gives the counts below, which a trial on release 1.1's
+placement confirmed (the largest distance from a cell to the nearest spare
+of each type, centre to centre, was 11.2 um in the west region and
+19.3 um elsewhere).
+
++--------------------------+-----------+--------+--------------------------+
+| Region                   | Pitch     | Groups | Largest distance to a    |
+|                          |           |        | spare of each type       |
++==========================+===========+========+==========================+
+| West (control units)     | 16 um     | 52     | at most 12 um            |
++--------------------------+-----------+--------+--------------------------+
+| Channel                  | 30 um     | 14     | at most 21 um            |
++--------------------------+-----------+--------+--------------------------+
+| Under SRAM columns A, B  | 30 um     | 1 each | at most 21 um            |
++--------------------------+-----------+--------+--------------------------+
+| Block                    |           | 68     | 1,156 spares, 136 flops, |
+|                          |           |        | 204 ties                 |
++--------------------------+-----------+--------+--------------------------+
+
+The groups are placed after global placement, once the chains are stitched,
+and are FIRM from then on. Gates, ties and tie nets are ``dont_touch``, so
+no repair, tree, hold pass, threshold-voltage ECO or fill sizes, buffers,
+moves or removes them. The flops are not ``dont_touch``, because the tree
+builder stops on such a flop, but their clock, data, scan-input and
+scan-enable pins are tied low, so they are in no timing path and no step
+touches them. Each spare is named ``spare_gNN_TYPE_K`` and each tie net
+``spare_gNN_loK``. The spare list of the hand-off gives the instance,
+master, place and tie nets of each.
+
+The spare flops are not in the scan chains. A flop in a chain needs a clock,
+which adds a sink to the tree and a shift path to hold repair, and would
+shift a constant. In a metal-only change, a spare flop takes its clock from
+the leaf net of the clock gate clone or leaf buffer that clocks the register
+that it joins (for the APB domain, a pclk leaf), its scan enable from the
+nearest scan-enable buffer net, and its place in a chain by a cut of the
+nearest chain link of that leaf: the predecessor's QN (or buffered copy)
+drives the spare's SI and the spare's QN the successor's SI. That chain
+grows by one flop, and where chains then differ by two, the change moves
+one flop at a chain end to the shortest chain. The chain's length changes
+parity, so its ``scan_out`` polarity inverts, and the scan patterns are
+written again. Hold on the new short paths is mended with the group's delay
+cells.

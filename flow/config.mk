@@ -92,7 +92,7 @@ export PLACE_DENSITY         = 0.62
 # of a 51 um net at 345 ps in sign-off's extraction, whose vias the flow's
 # estimate leaves out.
 export SLEW_MARGIN           = 15
-export POST_GLOBAL_PLACE_TCL = $(SLTX_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLTX_ROOT)/flow/post_gpl.tcl
 export PRE_DETAIL_PLACE_TCL  = $(SLTX_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(SLTX_ROOT)/flow/place_checks.tcl
 

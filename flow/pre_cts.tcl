@@ -49,7 +49,7 @@ lassign [pin_centre $clk_port] pin_x pin_y
 set sum_y 0.0
 set sinks 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         set box [$inst getBBox]
         set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
         incr sinks

@@ -104,6 +104,7 @@ set leaves {}
 set count 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set leaf [[$inst findITerm CLK] getNet]
     dict lappend leaves [$leaf getName] [list $inst {*}[inst_point $inst]]
     incr count

@@ -81,7 +81,7 @@ if {$::env(VIEW_STEP) eq "block"} {
     if {$::env(VIEW_MODE) eq "shift"} {
         unset_case_analysis [get_ports scan_en]
         set scan_enables {}
-        foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+        foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF* && name !~ spare_*"] {
             lappend scan_enables {*}[get_pins -of_objects $cell -filter "name == SE"]
         }
         set_case_analysis 1 $scan_enables
