@@ -110,17 +110,21 @@ set regions [list \
 # Legal spots
 # ----------------------------------------------------------------------------
 
-set obstacles {}
+set ::spare_obstacles {}
 foreach inst [$block getInsts] {
     if {![$inst isFixed]} continue
     set box [$inst getBBox]
-    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend ::spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
-    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend ::spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+
+# The flow sources this file inside a procedure, so what the procedures
+# below read is kept in global variables.
+set ::spare_geometry [list $row_height $site_width $row_widths $c_x0 $c_y0]
 
 proc overlaps {x0 y0 x1 y1 boxes} {
     foreach box $boxes {
@@ -146,7 +150,7 @@ proc snap {value origin step} {
 # Lower-left corner of a free two-row spot nearest to (x, y), searched
 # outward by site and by row.
 proc find_spot {x y} {
-    global row_height site_width row_widths obstacles c_x0 c_y0
+    lassign $::spare_geometry row_height site_width row_widths c_x0 c_y0
     set width [expr {max([lindex $row_widths 0], [lindex $row_widths 1])}]
     set x [snap [expr {$x - $width / 2}] $c_x0 $site_width]
     set y [snap [expr {$y - $row_height}] $c_y0 $row_height]
@@ -160,7 +164,7 @@ proc find_spot {x y} {
                     set row_y [expr {$bottom + $index * $row_height}]
                     set right [expr {$left + [lindex $row_widths $index]}]
                     if {[row_at $left $right $row_y] eq "NULL"
-                        || [overlaps $left $row_y $right [expr {$row_y + $row_height}] $obstacles]} {
+                        || [overlaps $left $row_y $right [expr {$row_y + $row_height}] $::spare_obstacles]} {
                         set ok 0
                         break
                     }
@@ -243,7 +247,7 @@ foreach region $regions {
             foreach net $tie_nets { $net setDoNotTouch 1 }
 
             # Nothing else may land on the group
-            lappend obstacles [list $left $bottom [expr {$left + max([lindex $row_widths 0], [lindex $row_widths 1])}] \
+            lappend ::spare_obstacles [list $left $bottom [expr {$left + max([lindex $row_widths 0], [lindex $row_widths 1])}] \
                 [expr {$bottom + 2 * $row_height}]]
             incr group
         }
