@@ -280,7 +280,7 @@ VIEW_CORNERS  := SS TT FF
 VIEW_LIBS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/sltx_$(mode)_$(corner).lib))
 VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(HANDOFF)/sltx_$(mode).sdc)
 VIEW_FILES    := $(HANDOFF)/sltx.lef $(VIEW_LIBS) $(HANDOFF)/sltx_outputs.csv $(VIEW_SDCS) $(HANDOFF)/sltx.v \
-                 $(HANDOFF)/sltx.spef $(HANDOFF)/sltx.gds $(HANDOFF)/pin_order.csv
+                 $(HANDOFF)/sltx.spef $(HANDOFF)/sltx.gds $(HANDOFF)/pin_order.csv $(HANDOFF)/sltx_spares.csv
 VIEW_RCX      := $(KIT)/rcx_patterns.rules
 RELEASED      := views
 
@@ -357,6 +357,10 @@ $(HANDOFF)/sltx.gds: $(RESULTS)/6_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
+$(HANDOFF)/sltx_spares.csv: $(RESULTS)/6_final.gds scripts/spare_list.py
+	@mkdir -p $(HANDOFF)
+	openroad -python -no_init -no_splash -exit scripts/spare_list.py $(VIEW_ODB) $@
+
 $(HANDOFF)/pin_order.csv: flow/pin_order.csv
 	@mkdir -p $(HANDOFF)
 	cp $< $@
@@ -365,10 +369,12 @@ $(HANDOFF)/pin_order.csv: flow/pin_order.csv
 # Released views
 # ----------------------------------------------------------------------------
 
-# The abstract and the timing models are committed in views/, and sign-off
-# compares them with the ones just built. make release-views renews them.
+# The abstract, the timing models, the constraints and the spare list are
+# committed in views/, and sign-off compares them with the ones just built.
+# The GDS, netlist and SPEF are built, never committed. make release-views
+# renews the committed ones.
 .PHONY: release-views
-release-views: $(HANDOFF)/sltx.lef $(VIEW_LIBS)
+release-views: $(HANDOFF)/sltx.lef $(VIEW_LIBS) $(VIEW_SDCS) $(HANDOFF)/sltx_spares.csv
 	@mkdir -p $(RELEASED)
 	cp $^ $(RELEASED)/
 

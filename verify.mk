@@ -161,7 +161,7 @@ check-bad-scan: $(RESULTS)/3_place.odb
 .PHONY: ci ci-flow ci-function
 ci-function: model-check cases-check check-x check-bad check-abstract-bad bench
 
-ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline check-floorplan-bad-die check-bad-straps signoff-early check-scan-placed check-bad-scan
+ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline check-floorplan-bad-die check-bad-straps signoff-early check-scan-placed check-bad-scan check-spares-placed check-spares-bad
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
@@ -220,6 +220,40 @@ check-views-bad-arc:
 		--sdc shift=$(HANDOFF)/sltx_shift.sdc --build $(CHECKS)/views_bad_arc
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+SPARE_DESIGN  ?= $(RESULTS)/6_final.odb
+SPARE_CHECK    = $(PYTHON) scripts/spare_check.py --record $(RESULTS)/spares.csv
+SPARES_BAD    := $(CHECKS)/spares_bad/spares_bad.odb
+SPARE_PICTURE ?= runs/spares.png
+
+.PHONY: check-spares check-spares-placed check-spares-bad spare-picture
+check-spares:
+	$(SPARE_CHECK) $(SPARE_DESIGN) --build $(CHECKS)/spares
+
+# The share is judged on the routed design, once the tree and hold buffers
+# are in.
+check-spares-placed: $(RESULTS)/3_place.odb
+	$(SPARE_CHECK) $(RESULTS)/3_place.odb --skip-share --build $(CHECKS)/spares_placed
+
+# A copy with one spare moved by a site, one spare input on a logic net and
+# one spare output loaded must miss all three.
+check-spares-bad: $(RESULTS)/3_place.odb
+	@mkdir -p $(CHECKS)/spares_bad
+	openroad -python -no_init -no_splash -exit tests/cases/bad/spares_bad.py $(RESULTS)/3_place.odb $(SPARES_BAD)
+	$(PYTHON) scripts/must_fail.py --expect '^MISS placement: spare_g03_inv_0 is at' -- \
+		$(SPARE_CHECK) $(SPARES_BAD) --skip-share --build $(CHECKS)/spares_bad/moved
+	$(PYTHON) scripts/must_fail.py --expect '^MISS inputs: spare_g04_and4_0/A is on net' -- \
+		$(SPARE_CHECK) $(SPARES_BAD) --skip-share --build $(CHECKS)/spares_bad/input
+	$(PYTHON) scripts/must_fail.py --expect '^MISS outputs: spare_g05_inv_1/Y drives' -- \
+		$(SPARE_CHECK) $(SPARES_BAD) --skip-share --build $(CHECKS)/spares_bad/output
+
+spare-picture: $(RESULTS)/6_final.gds
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_OUT=$(SPARE_PICTURE) QT_QPA_PLATFORM=offscreen \
+		openroad -threads 4 -gui -no_init -no_splash -exit scripts/spare_picture.tcl
+
+# ----------------------------------------------------------------------------
 # Abstract against release 1.1
 # ----------------------------------------------------------------------------
 
@@ -253,6 +287,6 @@ signoff:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target check-x check-scan check-layers check-vt check-capture \
-		check-floorplan check-chains check-chains-bad check-hold-cells check-hold-cells-bad check-views check-views-bad check-views-bad-arc check-abstract formal-dmrs formal-bank formal-bfp formal-cmul || status=1; \
+		check-floorplan check-chains check-chains-bad check-hold-cells check-hold-cells-bad check-views check-views-bad check-views-bad-arc check-abstract check-spares formal-dmrs formal-bank formal-bfp formal-cmul || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; fi; \
 	exit $$status

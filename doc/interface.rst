@@ -162,11 +162,18 @@ PSFCH_SHIFT: OUTPUT resets to 0x00000005 there and bits 12:8 read 0.
 
 OUT_SHIFT and PSFCH_SHIFT set the output scaling of the specification,
 section 8. PSFCH_SHIFT applies to the PSFCH symbol (12) and its AGC copy
-(11) in a slot with PSFCH, and OUT_SHIFT to every other symbol. Note that a
-write of OUTPUT sets both fields, so software written for release 1.1,
-which writes OUTPUT with bits 12:8 clear, sets PSFCH_SHIFT to 0 on release
-1.2. It must write PSFCH_SHIFT too, equal to OUT_SHIFT to keep release
-1.1's output.
+(11) in a slot with PSFCH, and OUT_SHIFT to every other symbol. It is part
+of the block from release 1.2 on, as an ECO in release 1.2 and in the RTL
+from release 2.0, with the same layout, reset value and behaviour in both.
+
+Note that a write of OUTPUT sets both fields, so software written for
+release 1.1 changes the PSFCH scaling in one of two ways on release 1.2 or
+2.0. A plain write with bits 12:8 clear sets PSFCH_SHIFT to 0, so the PSFCH
+symbol and its copy are scaled up by 2^OUT_SHIFT against release 1.1 and
+clamp. A read-modify-write keeps PSFCH_SHIFT at its reset value of 5, so
+for any other OUT_SHIFT the PSFCH symbol and its copy differ from release
+1.1 by 2^(OUT_SHIFT - 5). Software must write PSFCH_SHIFT too, equal to
+OUT_SHIFT to keep release 1.1's output.
 
 3.1 Register behaviour
 ----------------------

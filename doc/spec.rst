@@ -805,10 +805,10 @@ and compare the abstract with release 1.1's (``make check-abstract``).
 +----------------------------+---------------+---------------------------------------------+
 | Placed cells without taps  | at most       | release 1.1's target, which the 621 cells   |
 | and fill, spares and ties  | 58,500        | saved in synthesis make room for with the   |
-| included                   |               | 1,360 spares and ties                       |
+| included                   |               | 1,292 spares and ties                       |
 +----------------------------+---------------+---------------------------------------------+
-| Spare cells                | 1,156 and 204 | the plan of section 10.8: 1.5% to 2% of the |
-|                            | ties, within  | placed cells, 11.8% flops                   |
+| Spare cells                | 1,088 and 204 | the plan of section 10.8: 1.5% to 2% of the |
+|                            | ties, within  | placed cells, 12.5% flops                   |
 |                            | 21 um (west   |                                             |
 |                            | 12 um)        |                                             |
 +----------------------------+---------------+---------------------------------------------+
@@ -849,8 +849,8 @@ The placed-cell budget is derived from release 1.1's make-up (section 10.5)
 as follows. Synthesis gives 621 fewer cells than release 1.2's RTL with the
 init values, and ECO 1 placed 148 cells on release 1.1. Release 1.1 placed
 57,042 cells, so about 56,570 cells without spares are expected, and the
-1,156 spares and 204 ties bring the block to about 57,930, which leaves
-about 570 cells for hold and repair to vary. Taps, fill and decap are not
+1,088 spares and 204 ties bring the block to about 57,860, which leaves
+about 640 cells for hold and repair to vary. Taps, fill and decap are not
 counted, and tie cells are counted with the spares in the placed cells but
 apart from them in the spare share.
 
@@ -898,7 +898,7 @@ flops are LVT like every other flop.
 +============================+=======+========================================+
 | SDFHx1 (LVT)               | 2     | register; its own scan mux             |
 +----------------------------+-------+----------------------------------------+
-| INVx1                      | 3     | the register's output polarity, logic  |
+| INVx1                      | 2     | the register's output polarity, logic  |
 +----------------------------+-------+----------------------------------------+
 | AOI22x1                    | 2     | load multiplexer of a register         |
 +----------------------------+-------+----------------------------------------+
@@ -917,7 +917,7 @@ flops are LVT like every other flop.
 |                            |       | be high                                |
 +----------------------------+-------+----------------------------------------+
 
-A group is 17 spares (2 flops, 11.8%) and 3 ties. Every spare input is on
+A group is 16 spares (2 flops, 12.5%) and 3 ties. Every spare input is on
 one of the two tie nets of its group, and every spare output is open, so
 that a fix frees an input or takes an output by cutting and adding wires.
 The groups stand on a lattice over each standard-cell region, spaced evenly
@@ -941,7 +941,7 @@ of each type, centre to centre, was 11.2 um in the west region and
 +--------------------------+-----------+--------+--------------------------+
 | Under SRAM columns A, B  | 30 um     | 1 each | at most 21 um            |
 +--------------------------+-----------+--------+--------------------------+
-| Block                    |           | 68     | 1,156 spares, 136 flops, |
+| Block                    |           | 68     | 1,088 spares, 136 flops, |
 |                          |           |        | 204 ties                 |
 +--------------------------+-----------+--------+--------------------------+
 

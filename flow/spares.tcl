@@ -32,7 +32,6 @@ set group_cells {
     flop_1   SDFHx1_ASAP7_75t_L
     inv_0    INVx1_ASAP7_75t_R
     inv_1    INVx1_ASAP7_75t_R
-    inv_2    INVx1_ASAP7_75t_R
     aoi22_0  AOI22x1_ASAP7_75t_R
     aoi22_1  AOI22x1_ASAP7_75t_R
     aoi221_0 AOI221x1_ASAP7_75t_R
@@ -185,6 +184,7 @@ puts $list_file "instance,master,group,region,x_um,y_um,orient"
 
 set group 0
 set spare_count 0
+set untouchable {}
 foreach region $regions {
     lassign $region region_name box pitch
     lassign $box x0 y0 x1 y1
@@ -235,7 +235,7 @@ foreach region $regions {
                         $iterm connect [lindex $tie_nets [string index $name end]]
                     }
                 }
-                if {![string match flop_* $name]} { $inst setDoNotTouch 1 }
+                if {![string match flop_* $name]} { lappend untouchable $inst }
 
                 puts $list_file [format "%s,%s,%d,%s,%.3f,%.3f,%s" [$inst getName] $master_name $group \
                     $region_name [expr {$x / double($micron)}] [expr {$row_y / double($micron)}] [$inst getOrient]]
@@ -244,7 +244,7 @@ foreach region $regions {
                 incr index
             }
 
-            foreach net $tie_nets { $net setDoNotTouch 1 }
+            lappend untouchable {*}$tie_nets
 
             # Nothing else may land on the group
             lappend ::spare_obstacles [list $left $bottom [expr {$left + max([lindex $row_widths 0], [lindex $row_widths 1])}] \
@@ -255,5 +255,7 @@ foreach region $regions {
 }
 close $list_file
 
+# Supply pins first, since global_connect skips a dont_touch instance
 global_connect
+foreach object $untouchable { $object setDoNotTouch 1 }
 utl::info FLW 173 "spares: $group groups, $spare_count spare cells and [expr {$group * 3}] ties"

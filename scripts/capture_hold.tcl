@@ -82,6 +82,11 @@ set apb_registers {}
 set core_registers {}
 foreach register [all_registers -cells] {
   set inst [sta::sta_to_db_inst $register]
+
+  # Spare flops have their clock pin on a tie net and belong to no domain.
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set clock_iterm [$inst findITerm CLK]
   if {$clock_iterm eq "NULL"} {
     set clock_iterm [$inst findITerm clk]

@@ -345,10 +345,12 @@ def first_stage(inst, flops, synchronizers):
 
 
 def check_chains(check, block, wrappers):
+    # Spare flops (spare_*) are in no chain by design, so they are left out
+    # of the flops that the chains must hold.
     flops = {}
     for inst in block.getInsts():
         name = inst.getMaster().getName()
-        if re.match(r"(SDF|DFF|ASYNC_DFF)", name):
+        if re.match(r"(SDF|DFF|ASYNC_DFF)", name) and not inst.getName().startswith("spare_"):
             flops[inst.getName()] = inst
     synchronizers = wrappers.get("sltx_reset_sync", [])
     check.expect(bool(synchronizers), "scan: the wrapper list names no reset synchronizer")

@@ -303,7 +303,14 @@ def load(source, top_name, build, timeout):
 
 def examine(source, arguments, build, notes):
     top, models, chains = load(source, arguments.top, build, arguments.timeout)
-    scan_flops = [instance for instance in top.instances if SCAN_FLOP.match(instance.cell)]
+
+    # Spare flops (spare_*) stay out of the chains, with every input on a tie
+    # net, so they are not counted as scan flops.
+    scan_flops = [instance for instance in top.instances
+                  if SCAN_FLOP.match(instance.cell) and not instance.name.startswith("spare_")]
+    spares = sum(1 for instance in top.instances if SCAN_FLOP.match(instance.cell)) - len(scan_flops)
+    if spares:
+        notes.append(f"{spares} spare flops left out of the chains")
     if not scan_flops:
         raise CannotRun(f"{source} holds no scan flops")
 

@@ -36,6 +36,7 @@ def count_odb(path):
     block = db.getChip().getBlock()
     counts = Counter()
     excluded = Counter()
+    spares = Counter()
     for inst in block.getInsts():
         master = inst.getMaster()
         name = master.getName()
@@ -43,7 +44,9 @@ def count_odb(path):
             excluded[PHYSICAL.match(name).group(1) if PHYSICAL.match(name) else master.getType()] += 1
             continue
         counts[flavor(name)] += 1
-    print("COUNTS " + json.dumps({"counts": counts, "excluded": excluded}))
+        if inst.getName().startswith("spare_"):
+            spares[flavor(name)] += 1
+    print("COUNTS " + json.dumps({"counts": counts, "excluded": excluded, "spares": spares}))
 
 
 def count_netlist(path, top):
@@ -55,6 +58,7 @@ def count_netlist(path, top):
         raise ValueError(f"{path} has no module {top}")
     counts = Counter()
     excluded = Counter()
+    spares = Counter()
     for instance in modules[top].instances:
         if instance.cell in modules:
             raise ValueError(f"{path} is hierarchical ({instance.name} is a {instance.cell})")
@@ -63,7 +67,9 @@ def count_netlist(path, top):
             excluded[physical.group(1)] += 1
         else:
             counts[flavor(instance.cell)] += 1
-    return counts, excluded
+            if instance.name.startswith("spare_"):
+                spares[flavor(instance.cell)] += 1
+    return counts, excluded, spares
 
 
 # ============================================================================
@@ -82,10 +88,10 @@ def check(arguments):
         if code != 0 or len(lines) != 1:
             raise CannotRun(f"OpenROAD could not count {path}, see {log}")
         data = json.loads(lines[0][7:])
-        counts, excluded = Counter(data["counts"]), Counter(data["excluded"])
+        counts, excluded, spares = Counter(data["counts"]), Counter(data["excluded"]), Counter(data["spares"])
     else:
         try:
-            counts, excluded = count_netlist(path, arguments.top)
+            counts, excluded, spares = count_netlist(path, arguments.top)
         except ValueError as error:
             raise CannotRun(str(error))
 
@@ -99,6 +105,13 @@ def check(arguments):
         + " (fill, decap and tap cells are not counted; macros are)",
         f"SLVT share {share:.2f}% against at most {arguments.max_percent:g}%",
     ]
+
+    # Spare cells and their ties are instances and count in the share, but
+    # they are no SLVT, so the share of the logic alone is given beside it.
+    logic = total - sum(spares.values())
+    if spares and logic:
+        notes.append(f"{sum(spares.values())} spare cells and ties counted above; SLVT share without them "
+                     f"{100.0 * (counts['SLVT'] - spares['SLVT']) / logic:.2f}%")
     print(f"FIGURE slvt_percent {share:.2f}")
     misses = []
     if share > arguments.max_percent:

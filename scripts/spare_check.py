@@ -1,0 +1,529 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_check.py  Spare-cell groups of a placed or routed database
+# ============================================================================
+
+import argparse
+import csv
+import json
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+SCRIPT = Path(__file__).resolve()
+NAME = re.compile(r"^spare_g(\d+)_([a-z0-9]+_\d+)$")
+TAP = re.compile(r"^(TAPCELL|ENDCAP)")
+FILL = re.compile(r"^(FILLER|DECAP)")
+TIE = re.compile(r"^TIE(HI|LO)")
+FIXED = ("FIRM", "LOCKED")
+REGIONS = ("west", "channel", "south_a", "south_b")
+RECORD_COLUMNS = ["instance", "master", "group", "region", "x_um", "y_um", "orient"]
+SHOWN = 8
+
+# Group content
+TIELO = "TIELOx1_ASAP7_75t_R"
+TIEHI = "TIEHIx1_ASAP7_75t_R"
+FLOP = "SDFHx1_ASAP7_75t_L"
+GROUP = {
+    "tielo_0":  TIELO,
+    "tielo_1":  TIELO,
+    "tiehi_0":  TIEHI,
+    "flop_0":   FLOP,
+    "flop_1":   FLOP,
+    "inv_0":    "INVx1_ASAP7_75t_R",
+    "inv_1":    "INVx1_ASAP7_75t_R",
+    "aoi22_0":  "AOI22x1_ASAP7_75t_R",
+    "aoi22_1":  "AOI22x1_ASAP7_75t_R",
+    "aoi221_0": "AOI221x1_ASAP7_75t_R",
+    "ao21_0":   "AO21x1_ASAP7_75t_R",
+    "ao221_0":  "AO221x1_ASAP7_75t_R",
+    "and4_0":   "AND4x1_ASAP7_75t_R",
+    "and5_0":   "AND5x1_ASAP7_75t_R",
+    "or4_0":    "OR4x1_ASAP7_75t_R",
+    "nor3_0":   "NOR3x1_ASAP7_75t_R",
+    "buf_0":    "BUFx2_ASAP7_75t_R",
+    "delay_0":  "HB1xp67_ASAP7_75t_R",
+    "delay_1":  "HB2xp67_ASAP7_75t_R",
+}
+SPARE_TYPES = sorted({master for master in GROUP.values() if master not in (TIELO, TIEHI)})
+
+
+def is_tie(role):
+    return role.startswith("tie")
+
+
+# ============================================================================
+# Database read-out
+# ============================================================================
+
+def dump_odb(path, out):
+    """Runs inside OpenROAD's Python and writes what the check needs as JSON."""
+    import odb
+
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, str(path)) is None or db.getChip() is None:
+        print(f"DUMP-ERROR cannot read {path}")
+        sys.exit(2)
+    block = db.getChip().getBlock()
+
+    macros = []
+    cells = []
+    unplaced = []
+    spares = {}
+    kinds = Counter()
+    placed = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = inst.getName()
+        cell = master.getName()
+        kind = master.getType()
+        box = inst.getBBox()
+        if master.isBlock():
+            macros.append([name, box.xMin(), box.yMin(), box.xMax(), box.yMax()])
+            kinds["macros"] += 1
+            continue
+        if kind == "CORE_WELLTAP" or kind.startswith("ENDCAP") or TAP.match(cell):
+            kinds["taps"] += 1
+            continue
+        if kind == "CORE_SPACER" or FILL.match(cell):
+            kinds["fill and decap"] += 1
+            continue
+        placed += 1
+        if name.startswith("spare_"):
+            pins = []
+            supplies = []
+            for iterm in inst.getITerms():
+                mterm = iterm.getMTerm()
+                net = iterm.getNet()
+                if mterm.getSigType() in ("POWER", "GROUND"):
+                    supplies.append([mterm.getName(), mterm.getSigType(), net.getSigType() if net else None])
+                    continue
+                pins.append([mterm.getName(), mterm.getIoType(), net.getName() if net else None])
+            location = inst.getLocation()
+            spares[name] = {"master": cell, "x": location[0], "y": location[1], "orient": inst.getOrient(),
+                            "status": inst.getPlacementStatus(), "dont_touch": bool(inst.isDoNotTouch()),
+                            "box": [box.xMin(), box.yMin(), box.xMax(), box.yMax()], "pins": pins,
+                            "supplies": supplies}
+            kinds["spares and spare ties"] += 1
+            continue
+        if kind in ("CORE_TIEHIGH", "CORE_TIELOW") or TIE.match(cell):
+            kinds["other ties"] += 1
+            continue
+        if not inst.isPlaced():
+            unplaced.append(name)
+        kinds["standard cells"] += 1
+        cells.append([name, (box.xMin() + box.xMax()) / 2.0, (box.yMin() + box.yMax()) / 2.0])
+
+    # Every net that a spare or tie pin is on, with all of its pins
+    nets = {}
+    for spare in spares.values():
+        for _, _, net_name in spare["pins"]:
+            if net_name is None or net_name in nets:
+                continue
+            net = block.findNet(net_name)
+            pins = []
+            for iterm in net.getITerms():
+                mterm = iterm.getMTerm()
+                if mterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                pins.append([iterm.getInst().getName(), mterm.getName(), mterm.getIoType()])
+            nets[net_name] = {"dont_touch": bool(net.isDoNotTouch()), "pins": pins,
+                              "ports": [bterm.getName() for bterm in net.getBTerms()]}
+
+    data = {"dbu": block.getDbUnitsPerMicron(), "macros": macros, "cells": cells, "unplaced": unplaced,
+            "spares": spares, "nets": nets, "kinds": kinds, "placed": placed}
+    Path(out).write_text(json.dumps(data))
+    print("DUMP-DONE")
+
+
+# ============================================================================
+# Record
+# ============================================================================
+
+def read_record(path, misses):
+    """Rows of the placement record by instance; faulty rows become misses."""
+    rows = {}
+    with open(path, newline="") as text:
+        reader = csv.reader(text)
+        header = next(reader, None)
+        if header != RECORD_COLUMNS:
+            misses.append(f"record: header is {header}, expected {','.join(RECORD_COLUMNS)}")
+            return rows
+        for number, fields in enumerate(reader, start=2):
+            if len(fields) != len(RECORD_COLUMNS):
+                misses.append(f"record: line {number} has {len(fields)} fields, expected {len(RECORD_COLUMNS)}")
+                continue
+            row = dict(zip(RECORD_COLUMNS, fields))
+            found = NAME.match(row["instance"])
+            try:
+                row["group"] = int(row["group"])
+                row["x_um"] = float(row["x_um"])
+                row["y_um"] = float(row["y_um"])
+            except ValueError:
+                misses.append(f"record: line {number} has a group or location that is no number")
+                continue
+            if not found or int(found.group(1)) != row["group"]:
+                misses.append(f"record: line {number} names {row['instance']}, which is no member of group {row['group']}")
+                continue
+            if row["region"] not in REGIONS:
+                misses.append(f"record: line {number} has the unknown region {row['region']}")
+                continue
+            if row["instance"] in rows:
+                misses.append(f"record: {row['instance']} is listed twice")
+                continue
+            rows[row["instance"]] = row
+    if not rows and not misses:
+        misses.append(f"record: {path} lists no spare")
+    return rows
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+class Report:
+    def __init__(self):
+        self.lines = []
+        self.misses = 0
+
+    def note(self, text):
+        self.lines.append(f"note: {text}")
+
+    def result(self, problems, passed, limit=SHOWN):
+        """A PASS line, or one MISS line per problem up to a limit."""
+        if not problems:
+            self.lines.append(f"PASS {passed}")
+            return
+        self.misses += len(problems)
+        for problem in problems[:limit]:
+            self.lines.append(f"MISS {problem}")
+        if len(problems) > limit:
+            self.lines.append(f"MISS {len(problems) - limit} more like the above")
+
+    def figure(self, name, value):
+        self.lines.append(f"FIGURE {name} {value}")
+
+
+def check_members(report, spares, groups):
+    problems = []
+    wrong = []
+    members = defaultdict(dict)
+    for name in sorted(spares):
+        found = NAME.match(name)
+        if not found or found.group(2) not in GROUP:
+            problems.append(f"members: {name} is not a member of any group")
+            continue
+        members[int(found.group(1))][found.group(2)] = name
+        if spares[name]["master"] != GROUP[found.group(2)]:
+            wrong.append(f"masters: {name} is a {spares[name]['master']}, the group takes a {GROUP[found.group(2)]}")
+    for group in range(groups):
+        missing = sorted(set(GROUP) - set(members.get(group, {})))
+        if missing:
+            problems.append(f"members: group {group:02d} lacks {', '.join(missing)}")
+    extra = sorted(group for group in members if group >= groups)
+    if extra:
+        problems.append(f"members: groups {', '.join(f'{group:02d}' for group in extra)} are beyond the planned {groups}")
+    report.result(problems, f"members: {groups} groups, each with the planned {len(GROUP)} cells")
+    report.result(wrong, "masters: every spare and tie is of the master that its place in the group takes")
+
+
+def check_counts(report, spares, placed, arguments):
+    per_group = Counter(master for master in GROUP.values())
+    masters = Counter(spare["master"] for spare in spares.values())
+    for master in SPARE_TYPES + [TIELO, TIEHI]:
+        planned = per_group[master] * arguments.groups
+        report.result([f"count {master}: {masters[master]}, planned {planned}"] if masters[master] != planned else [],
+                      f"count {master}: {masters[master]}, as planned")
+    other = sorted(set(masters) - set(per_group))
+    report.result([f"count: {masters[master]} spare_* cells of {master}, which no group holds" for master in other],
+                  "count: no spare of another master")
+
+    cells = sum(count for master, count in masters.items() if master not in (TIELO, TIEHI))
+    ties = masters[TIELO] + masters[TIEHI]
+    flops = masters[FLOP]
+    share = 100.0 * cells / placed if placed else 0.0
+    flop_share = 100.0 * flops / cells if cells else 0.0
+    report.figure("spare_cells", cells)
+    report.figure("spare_flops", flops)
+    report.figure("spare_ties", ties)
+    report.figure("spare_share_percent", f"{share:.2f}")
+    report.figure("spare_flop_share_percent", f"{flop_share:.1f}")
+    if arguments.skip_share:
+        report.note(f"share: {cells} spares are {share:.2f}% of {placed} placed cells, not judged on this design")
+    else:
+        report.result([f"share: {cells} spares are {share:.2f}% of {placed} placed cells, outside "
+                       f"{arguments.min_share:g}% to {arguments.max_share:g}%"]
+                      if not arguments.min_share <= share <= arguments.max_share else [],
+                      f"share: {cells} spares are {share:.2f}% of {placed} placed cells "
+                      f"({arguments.min_share:g}% to {arguments.max_share:g}%)")
+    report.result([f"flop share: {flops} flops are {flop_share:.1f}% of {cells} spares, "
+                   f"below {arguments.min_flop_share:g}%"] if flop_share < arguments.min_flop_share else [],
+                  f"flop share: {flops} flops are {flop_share:.1f}% of {cells} spares "
+                  f"(at least {arguments.min_flop_share:g}%)")
+
+
+def check_distances(report, data, um, arguments):
+    """Farthest standard cell from the nearest spare of each type."""
+    import numpy
+
+    if not data["cells"]:
+        raise ValueError("the database holds no standard cells")
+    if not data["macros"]:
+        raise ValueError("the database holds no SRAM, so the west region is unknown")
+    west_edge = min(macro[1] for macro in data["macros"])
+    names = [cell[0] for cell in data["cells"]]
+    centres = numpy.array([[cell[1], cell[2]] for cell in data["cells"]]) / um
+    west = centres[:, 0] < west_edge / um
+    report.note(f"{len(names)} standard cells measured, {int(west.sum())} of them in the west region "
+                f"(centre west of x = {west_edge / um:.3f} um)")
+    report.note("distances are straight lines between cell centres")
+
+    worst_block = 0.0
+    worst_west = 0.0
+    for master in SPARE_TYPES:
+        spares = sorted(name for name, spare in data["spares"].items() if spare["master"] == master)
+        if not spares:
+            report.result([f"distance {master}: no spare of this type"], "")
+            continue
+        points = numpy.array([[(data["spares"][name]["box"][0] + data["spares"][name]["box"][2]) / 2.0,
+                               (data["spares"][name]["box"][1] + data["spares"][name]["box"][3]) / 2.0]
+                              for name in spares]) / um
+        nearest = numpy.full(len(names), numpy.inf)
+        for point in points:
+            nearest = numpy.minimum(nearest, numpy.hypot(centres[:, 0] - point[0], centres[:, 1] - point[1]))
+        for scope, mask, limit in (("block", numpy.ones(len(names), bool), arguments.max_distance),
+                                   ("west", west, arguments.max_west_distance)):
+            if not mask.any():
+                report.result([f"distance {master}: no standard cell in the {scope} region"], "")
+                continue
+            index = int(numpy.flatnonzero(mask)[numpy.argmax(nearest[mask])])
+            distance = float(nearest[index])
+            where = f"{names[index]} at ({centres[index, 0]:.3f}, {centres[index, 1]:.3f}) um"
+            label = "whole block" if scope == "block" else "west region"
+            report.result([f"distance {master}, {label}: {distance:.2f} um from {where}, more than {limit:g} um"]
+                          if distance > limit else [],
+                          f"distance {master}, {label}: at most {distance:.2f} um, from {where} "
+                          f"(limit {limit:g} um)")
+            if scope == "block":
+                worst_block = max(worst_block, distance)
+            else:
+                worst_west = max(worst_west, distance)
+    report.figure("spare_distance_um", f"{worst_block:.2f}")
+    report.figure("spare_west_distance_um", f"{worst_west:.2f}")
+
+
+def tie_of(group, net, nets):
+    """Name of the group's tie cell that drives a net, or a description of the fault."""
+    if net is None:
+        return None, "is on no net"
+    entry = nets[net]
+    drivers = [(inst, pin) for inst, pin, direction in entry["pins"] if direction != "INPUT"]
+    if entry["ports"]:
+        return None, f"is on net {net}, which reaches the port {entry['ports'][0]}"
+    if len(drivers) != 1:
+        return None, f"is on net {net}, which has {len(drivers)} drivers"
+    inst = drivers[0][0]
+    found = NAME.match(inst)
+    if not found or int(found.group(1)) != group or not is_tie(found.group(2)):
+        return None, f"is on net {net}, driven by {inst}/{drivers[0][1]}, which is no tie cell of group {group:02d}"
+    return inst, None
+
+
+def check_connections(report, data):
+    spares = data["spares"]
+    nets = data["nets"]
+    inputs = []
+    outputs = []
+    ties = []
+    input_count = 0
+    output_count = 0
+    for name in sorted(spares):
+        found = NAME.match(name)
+        if not found or found.group(2) not in GROUP:
+            continue
+        group, role = int(found.group(1)), found.group(2)
+        for pin, direction, net in spares[name]["pins"]:
+            entry = nets.get(net, {"pins": [], "ports": []})
+            others = [f"{inst}/{other}" for inst, other, _ in entry["pins"] if (inst, other) != (name, pin)]
+            others += [f"port {port}" for port in entry["ports"]]
+
+            if is_tie(role):
+                if direction == "INPUT":
+                    continue
+                if role.startswith("tiehi"):
+                    if others:
+                        ties.append(f"ties: {name}/{pin} drives {len(others)} pins ({', '.join(others[:3])}), "
+                                    f"where it must be unloaded")
+                    continue
+                for inst, other, other_direction in entry["pins"]:
+                    if (inst, other) == (name, pin):
+                        continue
+                    member = NAME.match(inst)
+                    if (not member or int(member.group(1)) != group or is_tie(member.group(2))
+                            or other_direction != "INPUT"):
+                        ties.append(f"ties: {name}/{pin} drives {inst}/{other}, which is no spare input of "
+                                    f"group {group:02d}")
+                for port in entry["ports"]:
+                    ties.append(f"ties: {name}/{pin} reaches the port {port}")
+                continue
+
+            if direction == "INPUT":
+                input_count += 1
+                _, fault = tie_of(group, net, nets)
+                if fault:
+                    inputs.append(f"inputs: {name}/{pin} {fault}")
+            else:
+                output_count += 1
+                if others:
+                    outputs.append(f"outputs: {name}/{pin} drives {len(others)} pins on net {net} "
+                                   f"({', '.join(others[:3])})")
+    report.result(inputs, f"inputs: {input_count} spare inputs, each on a tie net of its own group")
+    report.result(outputs, f"outputs: {output_count} spare outputs, each unloaded")
+    report.result(ties, "ties: every tie-low output loads only spare inputs of its group, every tie-high output is open")
+
+
+def check_placement(report, spares, record, um):
+    problems = []
+    for name in sorted(record):
+        row = record[name]
+        spare = spares.get(name)
+        if spare is None:
+            problems.append(f"placement: {name} of the record is not in the database")
+            continue
+        x, y = round(row["x_um"] * um), round(row["y_um"] * um)
+        if spare["master"] != row["master"]:
+            problems.append(f"placement: {name} is a {spare['master']}, the record has {row['master']}")
+        if (spare["x"], spare["y"]) != (x, y) or spare["orient"] != row["orient"]:
+            problems.append(f"placement: {name} is at ({spare['x'] / um:.3f}, {spare['y'] / um:.3f}) um "
+                            f"{spare['orient']}, the record has ({row['x_um']:.3f}, {row['y_um']:.3f}) um {row['orient']}")
+        if spare["status"] not in FIXED:
+            problems.append(f"placement: {name} is {spare['status']}, not FIRM or LOCKED")
+    for name in sorted(set(spares) - set(record)):
+        problems.append(f"placement: {name} is not in the record")
+    report.result(problems, f"placement: {len(record)} spares and ties where the record puts them, and fixed")
+
+
+def check_supplies(report, spares):
+    problems = []
+    for name in sorted(spares):
+        for pin, kind, net_kind in spares[name]["supplies"]:
+            if net_kind is None:
+                problems.append(f"supply: {name}/{pin} is on no net")
+            elif net_kind != kind:
+                problems.append(f"supply: {name}/{pin} is a {kind} pin on a {net_kind} net")
+    if any(not spare["supplies"] for spare in spares.values()):
+        problems.append("supply: a spare has no supply pin in the database")
+    report.result(problems, "supply: every spare and tie has its power and ground pins on the supply nets")
+
+
+def check_dont_touch(report, spares, nets):
+    problems = []
+    tie_nets = set()
+    for name in sorted(spares):
+        found = NAME.match(name)
+        if not found or found.group(2) not in GROUP:
+            continue
+        role = found.group(2)
+        if spares[name]["master"] != FLOP and not spares[name]["dont_touch"]:
+            problems.append(f"dont_touch: {name} is not dont_touch")
+        if role.startswith("tielo"):
+            tie_nets.update(net for _, direction, net in spares[name]["pins"] if direction != "INPUT" and net)
+    for net in sorted(tie_nets):
+        if not nets[net]["dont_touch"]:
+            problems.append(f"dont_touch: tie net {net} is not dont_touch")
+    gates = sum(1 for spare in spares.values() if spare["master"] != FLOP)
+    report.result(problems, f"dont_touch: {gates} gates and ties and {len(tie_nets)} tie nets")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def check(arguments):
+    build = Path(arguments.build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
+    summary = build / "spare_check.txt"
+    summary.unlink(missing_ok=True)
+
+    # The summary of a run that stopped says so, and is never left from an
+    # earlier run.
+    try:
+        lines, misses = examine(arguments, build)
+    except Exception as error:
+        summary.write_text(f"MISS cannot run: {error}\nSPARES FAIL (cannot run)\n")
+        raise
+    summary.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if misses else 0)
+
+
+def examine(arguments, build):
+    from checklib import CannotRun, need_file, run
+
+    path = need_file(arguments.design, "database").resolve()
+    record_path = need_file(arguments.record, "placement record").resolve()
+
+    dump = build / "spare_dump.json"
+    dump.unlink(missing_ok=True)
+    command = ["openroad", "-python", "-no_init", "-no_splash", "-exit", SCRIPT, "--dump-odb", path, dump]
+    code, output = run(command, build / "spare_dump.log", arguments.timeout)
+    if code != 0 or "DUMP-DONE" not in output or not dump.is_file():
+        raise CannotRun(f"OpenROAD could not read {path}, see {build / 'spare_dump.log'}")
+    data = json.loads(dump.read_text())
+    um = data["dbu"]
+
+    report = Report()
+    report.note(f"database {path}")
+    report.note(f"record {record_path}")
+    report.note("placed cells: " + ", ".join(f"{kind} {count}" for kind, count in sorted(data["kinds"].items()))
+                + f"; macros, taps, fill and decap are left out of the {data['placed']} placed cells")
+    report.result([f"placement: {len(data['unplaced'])} standard cells are not placed, such as "
+                   f"{', '.join(data['unplaced'][:3])}"] if data["unplaced"] else [],
+                  "placement: every standard cell is placed")
+
+    record_misses = []
+    record = read_record(record_path, record_misses)
+    report.result(record_misses, f"record: {len(record)} rows read")
+
+    check_members(report, data["spares"], arguments.groups)
+    check_counts(report, data["spares"], data["placed"], arguments)
+    try:
+        check_distances(report, data, um, arguments)
+    except ValueError as error:
+        raise CannotRun(str(error))
+    check_connections(report, data)
+    check_placement(report, data["spares"], record, um)
+    check_supplies(report, data["spares"])
+    check_dont_touch(report, data["spares"], data["nets"])
+
+    report.lines.append(f"SPARES FAIL ({report.misses} misses)" if report.misses else "SPARES PASS")
+    return report.lines, report.misses
+
+
+def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--dump-odb":
+        dump_odb(sys.argv[2], sys.argv[3])
+        return
+    sys.path.insert(0, str(SCRIPT.parent))
+    from checklib import ROOT, main_guard
+
+    parser = argparse.ArgumentParser(description="Spare-cell groups against their plan and placement record")
+    parser.add_argument("design", help=".odb database, placed or routed")
+    parser.add_argument("--record", required=True, help="placement record that the spare step wrote")
+    parser.add_argument("--build", default=str(ROOT / "build/checks/spares"))
+    parser.add_argument("--groups", type=int, default=68)
+    parser.add_argument("--max-distance", type=float, default=21.0, help="um, over the whole block")
+    parser.add_argument("--max-west-distance", type=float, default=12.0, help="um, in the west region")
+    parser.add_argument("--min-share", type=float, default=1.5, help="percent of the placed cells")
+    parser.add_argument("--max-share", type=float, default=2.0, help="percent of the placed cells")
+    parser.add_argument("--skip-share", action="store_true",
+                        help="leave the share to the routed design, for a placed one without tree and hold buffers")
+    parser.add_argument("--min-flop-share", type=float, default=10.0, help="percent of the spares")
+    parser.add_argument("--timeout", type=int, default=900)
+    arguments = parser.parse_args()
+    main_guard("SPARES", lambda: check(arguments))
+
+
+if __name__ == "__main__":
+    main()
