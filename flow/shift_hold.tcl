@@ -21,13 +21,13 @@ read_db $::env(RESULTS_DIR)/4_1_cts.odb
 # again by leaf (flow/scan_restitch.tcl) drive nothing now. They are removed
 # here, ahead of any timing: removed in the tree step's session, which had
 # timed the design, they crashed its next repair. The tree's dummy loads
-# sit on clock nets and stay.
+# sit on clock nets and stay, and so do the spare buffers (dont_touch).
 set block [ord::get_db_block]
 set removed 0
 while {1} {
     set idle {}
     foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set input [[$inst findITerm A] getNet]
         if {$input ne "NULL" && [$input getSigType] eq "CLOCK"} continue
         set net [[$inst findITerm Y] getNet]
