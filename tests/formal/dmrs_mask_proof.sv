@@ -21,6 +21,7 @@ module dmrs_mask_proof (
   input  logic [15:0]  slot_pssch_id,
   input  logic [15:0]  slot_pscch_id,
   input  logic [4:0]   slot_out_shift,
+  input  logic [4:0]   slot_psfch_out_shift,
   input  logic         coded_valid,
   input  logic [63:0]  coded_data,
   input  logic         coded_void,
@@ -137,6 +138,7 @@ module dmrs_mask_proof (
     .slot_pssch_id      (slot_pssch_id),
     .slot_pscch_id      (slot_pscch_id),
     .slot_out_shift     (slot_out_shift),
+    .slot_psfch_out_shift (slot_psfch_out_shift),
     .coded_valid        (coded_valid),
     .coded_take         (original_coded_take),
     .coded_data         (coded_data),
@@ -190,6 +192,7 @@ module dmrs_mask_proof (
     .slot_pssch_id      (slot_pssch_id),
     .slot_pscch_id      (slot_pscch_id),
     .slot_out_shift     (slot_out_shift),
+    .slot_psfch_out_shift (slot_psfch_out_shift),
     .coded_valid        (coded_valid),
     .coded_take         (mutant_coded_take),
     .coded_data         (coded_data),
@@ -308,6 +311,7 @@ module dmrs_mask_proof (
     assert (u_original.pscch_end == u_mutant.pscch_end);
     assert (u_original.pscch_id == u_mutant.pscch_id);
     assert (u_original.pscch_product == u_mutant.pscch_product);
+    assert (u_original.psfch_out_shift == u_mutant.psfch_out_shift);
     assert (u_original.psfch_slot == u_mutant.psfch_slot);
     assert (u_original.pssch_id == u_mutant.pssch_id);
     assert (u_original.pssch_product == u_mutant.pssch_product);
