@@ -81,6 +81,25 @@ formal-bfp:
 	SLTX_MUTANTS=$(BFP_MUTANTS) sby -f -d $(FORMAL)/bfp_reset_proof tests/formal/bfp_reset.sby proof
 	SLTX_MUTANTS=$(BFP_MUTANTS) $(PYTHON) scripts/must_fail.py --expect 'DONE \(FAIL' -- sby -f -d $(FORMAL)/bfp_reset_bad tests/formal/bfp_reset.sby bad
 
+# The mapper's live PSFCH_SHIFT mutant is proved equivalent on the outputs
+# of the mapper, grid control and readout. The lemma shows that the intake
+# holds the slot's PSFCH_SHIFT while the mapper can read it. The guard run
+# must fail, because the mutant's guard of symbol 12 in a malformed slot
+# can carry the next slot's shift, which the readout sends as zeros.
+PSFCH_MUTANTS := $(FORMAL)/psfch_mutants
+
+.PHONY: formal-psfch
+formal-psfch:
+	rm -rf $(PSFCH_MUTANTS)
+	$(PYTHON) tests/formal/mutate.py psfch_shift --out $(PSFCH_MUTANTS)/psfch_shift
+	$(PYTHON) tests/formal/mutate.py psfch_shift_bad --out $(PSFCH_MUTANTS)/psfch_shift_bad
+	$(PYTHON) tests/formal/mutate.py live_shift --keep-name --out $(PSFCH_MUTANTS)/live_shift
+	SLTX_MUTANTS=$(PSFCH_MUTANTS) sby -f -d $(FORMAL)/psfch_shift_lemma tests/formal/psfch_shift.sby lemma
+	SLTX_MUTANTS=$(PSFCH_MUTANTS) $(PYTHON) scripts/must_fail.py --expect 'DONE \(FAIL' -- sby -f -d $(FORMAL)/psfch_shift_lemma_bad tests/formal/psfch_shift.sby lemma_bad
+	SLTX_MUTANTS=$(PSFCH_MUTANTS) $(PYTHON) scripts/must_fail.py --expect 'DONE \(FAIL' -- sby -f -d $(FORMAL)/psfch_shift_guard tests/formal/psfch_shift.sby guard
+	SLTX_MUTANTS=$(PSFCH_MUTANTS) sby -f -d $(FORMAL)/psfch_shift_proof tests/formal/psfch_shift.sby proof
+	SLTX_MUTANTS=$(PSFCH_MUTANTS) $(PYTHON) scripts/must_fail.py --expect 'DONE \(FAIL' -- sby -f -d $(FORMAL)/psfch_shift_bad tests/formal/psfch_shift.sby bad
+
 # The twiddle product's trimmed first stage against its release 1.2 form,
 # and a copy that adds the wrong carry row, which the proof must reject.
 CMUL_PROOF = yosys -q -l $(FORMAL)/$(1).log -p "read_slang tests/formal/cmul_reference.sv $(2) --top cmul_reference --top sltx_cmul; script tests/formal/cmul_trim.ys"
@@ -287,6 +306,6 @@ signoff:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target check-x check-scan check-layers check-vt check-capture \
-		check-floorplan check-chains check-chains-bad check-hold-cells check-hold-cells-bad check-views check-views-bad check-views-bad-arc check-abstract check-spares formal-dmrs formal-bank formal-bfp formal-cmul || status=1; \
+		check-floorplan check-chains check-chains-bad check-hold-cells check-hold-cells-bad check-views check-views-bad check-views-bad-arc check-abstract check-spares formal-dmrs formal-bank formal-bfp formal-psfch formal-cmul || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; fi; \
 	exit $$status

@@ -395,7 +395,9 @@ module sltx_mapper
   logic [7:0] pre_high_prb;
   logic       pre_split;
   logic       pre_advance;
-  logic [3:0] pre_index [4];
+  // A lane's subcarrier index within its PRB has the lane's parity, so
+  // lanes 0 and 1 share the index bits 3:1 (pair 0), as do lanes 2 and 3.
+  logic [2:0] pre_pair [2];
 
   logic       group_valid;
   logic [8:0] group_number;
@@ -407,7 +409,7 @@ module sltx_mapper
   logic [7:0] group_low_prb;
   logic       group_split;
   logic       group_advance;
-  logic [3:0] group_index [4];
+  logic [2:0] group_pair [2];
 
   assign group_load = pre_valid & (!group_valid | issue);
   assign walk_load  = walking & (remaining != 9'd0) & (!pre_valid | group_load);
@@ -524,10 +526,8 @@ module sltx_mapper
       pre_high_prb  <= high_prb;
       pre_split     <= split;
       pre_advance   <= !odd & (high_index == 4'd11);
-      pre_index[0]  <= low_index;
-      pre_index[1]  <= low_index + 4'd1;
-      pre_index[2]  <= split ? 4'd0 : low_index + 4'd2;
-      pre_index[3]  <= split ? 4'd1 : low_index + 4'd3;
+      pre_pair[0]   <= low_index[3:1];
+      pre_pair[1]   <= split ? 3'd0 : low_index[3:1] + 3'd1;
       for (int lane = 0; lane < 4; lane++) begin
         pre_kind[lane] <= kind[lane];
       end
@@ -554,8 +554,8 @@ module sltx_mapper
       for (int lane = 0; lane < 4; lane++) begin
         group_kind[lane]   <= pre_kind[lane];
         group_offset[lane] <= pre_offset[lane];
-        group_index[lane]  <= pre_index[lane];
       end
+      group_pair <= pre_pair;
     end
   end
 
@@ -696,6 +696,7 @@ module sltx_mapper
   logic [3:0]  stage1_pssch_bits;
   logic [19:0] stage1_sequence_group;
   logic [15:0] stage1_sequence_shift;
+  logic [5:0]  stage1_sequence_pair;
   logic [15:0] stage1_sequence_index;
 
   always_ff @(posedge clk) begin
@@ -730,8 +731,8 @@ module sltx_mapper
         stage1_order[2*lane +: 2]          <= (group_kind[lane] == RE_PSCCH_DATA) ? 2'd0 : mod_order;
         stage1_sequence_group[5*lane +: 5] <= use_second ? entry_group[1] : entry_group[0];
         stage1_sequence_shift[4*lane +: 4] <= use_second ? entry_shift[1] : entry_shift[0];
-        stage1_sequence_index[4*lane +: 4] <= group_index[lane];
       end
+      stage1_sequence_pair <= {group_pair[1], group_pair[0]};
     end
   end
 
@@ -751,6 +752,9 @@ module sltx_mapper
     .order  (stage1_order),
     .value  (modulated)
   );
+
+  assign stage1_sequence_index = {stage1_sequence_pair[5:3], 1'b1, stage1_sequence_pair[5:3], 1'b0,
+                                  stage1_sequence_pair[2:0], 1'b1, stage1_sequence_pair[2:0], 1'b0};
 
   sltx_psfch_sequence u_psfch_sequence (
     .clk   (clk),

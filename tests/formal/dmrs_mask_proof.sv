@@ -273,7 +273,7 @@ module dmrs_mask_proof (
     assert (u_original.granted_buffer == u_mutant.granted_buffer);
     assert (u_original.group_advance == u_mutant.group_advance);
     assert (u_original.group_high_prb == u_mutant.group_high_prb);
-    assert (u_original.group_index == u_mutant.group_index);
+    assert (u_original.group_pair == u_mutant.group_pair);
     assert (u_original.group_kind == u_mutant.group_kind);
     assert (u_original.group_last == u_mutant.group_last);
     assert (u_original.group_low_prb == u_mutant.group_low_prb);
@@ -283,7 +283,7 @@ module dmrs_mask_proof (
     assert (u_original.group_split == u_mutant.group_split);
     assert (u_original.group_valid == u_mutant.group_valid);
     assert (u_original.groups == u_mutant.groups);
-    assert (u_original.high_index == u_mutant.high_index);
+    assert (u_original.high_pair == u_mutant.high_pair);
     assert (u_original.high_prb == u_mutant.high_prb);
     assert (u_original.lane_void == u_mutant.lane_void);
     assert (u_original.malformed == u_mutant.malformed);
@@ -299,7 +299,7 @@ module dmrs_mask_proof (
     assert (u_original.prbs == u_mutant.prbs);
     assert (u_original.pre_advance == u_mutant.pre_advance);
     assert (u_original.pre_high_prb == u_mutant.pre_high_prb);
-    assert (u_original.pre_index == u_mutant.pre_index);
+    assert (u_original.pre_pair == u_mutant.pre_pair);
     assert (u_original.pre_kind == u_mutant.pre_kind);
     assert (u_original.pre_last == u_mutant.pre_last);
     assert (u_original.pre_need == u_mutant.pre_need);
@@ -333,7 +333,7 @@ module dmrs_mask_proof (
     assert (u_original.stage1_pscch_bits == u_mutant.stage1_pscch_bits);
     assert (u_original.stage1_pssch_bits == u_mutant.stage1_pssch_bits);
     assert (u_original.stage1_sequence_group == u_mutant.stage1_sequence_group);
-    assert (u_original.stage1_sequence_index == u_mutant.stage1_sequence_index);
+    assert (u_original.stage1_sequence_pair == u_mutant.stage1_sequence_pair);
     assert (u_original.stage1_sequence_shift == u_mutant.stage1_sequence_shift);
     assert (u_original.stage1_valid == u_mutant.stage1_valid);
     assert (u_original.stage2_dmrs == u_mutant.stage2_dmrs);

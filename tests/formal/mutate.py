@@ -78,6 +78,34 @@ MUTANTS = {
          "  assign rst       = test_mode ? !reset_n : !stage_n;\n"
          "  assign bfp_rst   = 1'b1 ? !reset_n : !stage_n;\n"),
     ],
+    # Mapper PSFCH symbol shift read from the intake's live slot context
+    "psfch_shift": [
+        ("sltx_mapper.sv",
+         "  assign symbol_shift = (psfch_slot && symbol == 4'd12) ? psfch_out_shift : out_shift;\n",
+         "  assign symbol_shift = (psfch_slot && symbol == 4'd12) ? slot_psfch_out_shift : out_shift;\n"),
+    ],
+    # Bad input: the slot's copy of PSFCH_SHIFT loaded from OUT_SHIFT
+    "psfch_shift_bad": [
+        ("sltx_mapper.sv",
+         "      psfch_out_shift <= slot_psfch_out_shift;\n",
+         "      psfch_out_shift <= slot_out_shift;\n"),
+    ],
+    # Bad input for the hold lemma: the intake passes the live register
+    # to the mapper instead of the header's snapshot
+    "live_shift": [
+        ("sltx_intake.sv",
+         "      slot_psfch_out_shift <= snap_psfch_out_shift;\n",
+         ""),
+        ("sltx_intake.sv",
+         "  // ==========================================================================\n"
+         "  // PSFCH entry store\n",
+         "  always_ff @(posedge clk) begin\n"
+         "    slot_psfch_out_shift <= config_psfch_out_shift;\n"
+         "  end\n"
+         "\n"
+         "  // ==========================================================================\n"
+         "  // PSFCH entry store\n"),
+    ],
 }
 
 
