@@ -669,11 +669,13 @@ to every SRAM.
 ---------------
 
 The RTL of release 1.0 was frozen at commit ``c03a8f8``. Release 2.0 freezes
-it again at commit ``8d7002c``, which takes PSFCH_SHIFT into the RTL
-and holds only the bits of three registers that can change. The walker's
+it again at commit ``c020bfd``, which takes PSFCH_SHIFT into the RTL
+and holds only the register bits that can change. The walker's
 ``high_index`` is always odd, so the mapper holds bits 3 to 1
-(``high_pair``). The framer's ``last_symbol`` is 9 or 12, so the framer
-holds a flag of the slot's PSFCH (``psfch_slot``). The sum and carry rows of
+(``high_pair``). A lane's subcarrier index has the lane's parity, so the
+mapper's pre, group and stage-1 index registers hold bits 3 to 1 once for
+lanes 0 and 1 and once for lanes 2 and 3. The framer's ``last_symbol`` is 9
+or 12, so the framer holds a flag of the slot's PSFCH (``psfch_slot``). The sum and carry rows of
 each twiddle product's first stage lose bits 1 and 0, which can never carry
 into bit 14 (a bounded proof of the multiplier against its earlier form,
 ``make formal-cmul``). Synthesis therefore removes no register that the RTL
@@ -687,7 +689,7 @@ this gave a die of 140.184 um by 196.290 um, with the core 1.08 um inside it
 on every side (138.024 um by 194.130 um), height 1.4 times width and the
 long side to the west. The die and core are committed in the flow's
 settings, and the floorplan check fails on any other outline. The RTL of
-release 2.0 synthesizes to 7,226.8 um2, 47.9% of the core, within the
+release 2.0 synthesizes to 7,215.5 um2, 47.9% of the core, within the
 check's tolerance of half a point. The spare cells (section 10.8) are placed
 after synthesis and are not in that share. From the freeze on, an RTL
 change needs a reason from a report, a review finding or a failing test.
@@ -711,12 +713,12 @@ differently are listed below. Both hold PSFCH_SHIFT.
 | Release 1.2 RTL, two register bits kept by an    | 57,284  | 12,790.3  |
 | init value (run 018)                             |         |           |
 +--------------------------------------------------+---------+-----------+
-| Release 2.0 RTL, constant bits removed in the    | 56,663  | 12,730.6  |
+| Release 2.0 RTL, constant bits removed in the    | 56,621  | 12,719.2  |
 | RTL (run 019)                                    |         |           |
 +--------------------------------------------------+---------+-----------+
 
-The area includes the SRAMs (5,617.9 um2). Release 2.0 saves 621 cells and
-59.7 um2.
+The area includes the SRAMs (5,617.9 um2). Release 2.0 saves 663 cells and
+71.1 um2.
 
 The cells of each unit are listed below. They come from a synthesis that
 keeps each instance of the top level as a module (``scripts/unit_cells.py``),
@@ -803,7 +805,7 @@ and compare the abstract with release 1.1's (``make check-abstract``).
 | ``rtl``                    | every         | no init value or keep attribute set for the |
 |                            | register      | proof                                       |
 +----------------------------+---------------+---------------------------------------------+
-| Placed cells without taps  | at most       | release 1.1's target, which the 621 cells   |
+| Placed cells without taps  | at most       | release 1.1's target, which the 663 cells   |
 | and fill, spares and ties  | 58,500        | saved in synthesis make room for with the   |
 | included                   |               | 1,292 spares and ties                       |
 +----------------------------+---------------+---------------------------------------------+
@@ -846,7 +848,7 @@ and compare the abstract with release 1.1's (``make check-abstract``).
 +----------------------------+---------------+---------------------------------------------+
 
 The placed-cell budget is derived from release 1.1's make-up (section 10.5)
-as follows. Synthesis gives 621 fewer cells than release 1.2's RTL with the
+as follows. Synthesis gives 663 fewer cells than release 1.2's RTL with the
 init values, and ECO 1 placed 148 cells on release 1.1. Release 1.1 placed
 57,042 cells, so about 56,570 cells without spares are expected, and the
 1,088 spares and 204 ties bring the block to about 57,860, which leaves
