@@ -155,3 +155,161 @@ listed below with the fix or the reason for none.
 | E12  | Resets in mid-transfer of the     | none     | The committed set resets to 5 as  | ECO bench reset cases        |
 |      | snapshot.                         |          | well as the register.             |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
+
+3 Release 2.0
+=============
+
+Release 2.0 (specification, sections 10.4 to 10.8) was reviewed before
+design work by a reviewer who had no part in it and who received only the
+requirements, the specification, the interface document and the plan of
+the release. The findings are listed below with the fix or the reason for
+none. The trial metal-only change that several findings ask for belongs to
+the next change on release 2.0 and was not made.
+
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| ID   | Failing case                      | Severity | Fix                               | Cover                        |
++======+===================================+==========+===================================+==============================+
+| F1   | A fix that ties a constant bit    | serious  | The RTL holds only the bits that  | Run 019: the trial sign-off  |
+|      | could change what the register    |          | change: the walker's lane index   | failed rtl on the lane index |
+|      | reads before the first header,    |          | keeps bits 3:1 (bit 0 is 1 in     | bits, which the second       |
+|      | and last_symbol[1] is constant    |          | every state it can reach), the    | change fixed; rtl then       |
+|      | too; an over-eager fix of a count |          | pre, group and stage-1 lane index | proves every register.       |
+|      | derived from H would break the    |          | registers keep bits 3:1 once per  | Synthesis 663 cells fewer    |
+|      | mapping.                          |          | lane pair (bit 0 is the lane's    | (specification 10.5); locked |
+|      |                                   |          | parity), and the framer keeps a   | bench including resets and   |
+|      |                                   |          | PSFCH flag and decodes            | reset_sweep. Not run: a      |
+|      |                                   |          | last_symbol as 9 or 12, which     | proof of either unit against |
+|      |                                   |          | covers bit 1 and bit 3            | its release 1.2 form.        |
+|      |                                   |          | (specification 10.4). None of     |                              |
+|      |                                   |          | these registers had a reset       |                              |
+|      |                                   |          | before, and last_symbol can now   |                              |
+|      |                                   |          | take only its two legal values    |                              |
+|      |                                   |          | from any start state. No group    |                              |
+|      |                                   |          | count is touched.                 |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F2   | Spare flops in the chains break   | serious  | Spare flops stay out of the       | make check-scan, make        |
+|      | the tied-input rule; outside them |          | chains with every input tied low; | check-chains and make        |
+|      | the rule that every flop is in a  |          | section 9 now says every          | check-spares on the routed   |
+|      | chain is false, and a later flop  |          | functional flop. The metal-only   | design. Not run: a trial     |
+|      | unbalances a chain and flips its  |          | rule (specification 10.8) takes   | metal-only change.           |
+|      | scan_out polarity.                |          | the leaf clock of the register's  |                              |
+|      |                                   |          | own gate, cuts the nearest chain  |                              |
+|      |                                   |          | link of that leaf, moves one      |                              |
+|      |                                   |          | chain-end flop where chains       |                              |
+|      |                                   |          | differ by two, and writes the     |                              |
+|      |                                   |          | patterns again for the new        |                              |
+|      |                                   |          | polarity.                         |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F3   | The cell list has no buffer or    | serious  | Each group holds a BUFx2, an      | make check-spares counts by  |
+|      | delay cell, so a metal-only fix   |          | HB1xp67 and an HB2xp67; gates are | type; make check-hold-cells  |
+|      | cannot repair hold; weak drives   |          | x1 RVT and flops LVT, like ECO    | on run 019. Not run: a trial |
+|      | are slow; spare delay cells could |          | 1's cells. make check-hold-cells  | fix that closes hold with    |
+|      | be counted as hold buffers.       |          | counts only the cells that hold   | spare delay cells.           |
+|      |                                   |          | repair names, so spares are not   |                              |
+|      |                                   |          | counted.                          |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F4   | About a tenth flops spread evenly | serious  | Two flops in a group of 16        | make check-spares (flop      |
+|      | gives the APB block three to six  |          | (12.5%); the west region, which   | share); run 019's record     |
+|      | spare flops, where ECO 1 needed   |          | holds the APB registers, the      | (spare flops near the APB    |
+|      | fifteen in the pclk domain; one   |          | intake and the mapper, has 52 of  | registers).                  |
+|      | cell of each type gives under a   |          | the 68 groups and 104 of the 136  |                              |
+|      | tenth flops.                      |          | spare flops. The APB block's      |                              |
+|      |                                   |          | spare flops within reach are      |                              |
+|      |                                   |          | counted in run 019's record.      |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F5   | The flow's tie repair could give  | serious  | The flow repairs tie fanout in    | make check-spares (every     |
+|      | each spare input its own tie      |          | the floorplan stage, before the   | spare input on a tie of its  |
+|      | cell, or a tie cell driving a     |          | spares exist. Each group has two  | own group, tie outputs       |
+|      | whole group could be buffered.    |          | TIELO cells, each driving at most | loading only their group);   |
+|      |                                   |          | 26 inputs, and the ties, their    | sign-off electrical checks.  |
+|      |                                   |          | nets and the gates are dont_touch |                              |
+|      |                                   |          | from their placement on.          |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F6   | If base_layers included M1, a tie | serious  | No change: sign-off's base_layers | Not run: a trial metal-only  |
+|      | wire on M1 could not be cut in a  |          | keep compares the cells and their | change under the base_layers |
+|      | metal-only change.                |          | places, fill included, not the    | keep.                        |
+|      |                                   |          | wires, so every wire layer stays  |                              |
+|      |                                   |          | free for the change.              |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F7   | Committing the GDS, netlist and   | serious  | The GDS, netlist and SPEF are     | sign-off rebuilt in run 019; |
+|      | SPEF goes against the             |          | built by make handoff and never   | make check-views.            |
+|      | requirements, which rule them out |          | committed. The abstract, timing   |                              |
+|      | of the repository.                |          | models, constraints and spare     |                              |
+|      |                                   |          | list are committed in views/, and |                              |
+|      |                                   |          | sign-off's rebuilt check compares |                              |
+|      |                                   |          | them with the views just built.   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F8   | The 58,500 placed-cell target has | moderate | The budget is derived in the      | sign-off goal placed_cells;  |
+|      | no budget with spares, and the    |          | specification (10.6): about       | make check-spares (share).   |
+|      | share of placed cells is          |          | 57,860 cells with 1,088 spares    |                              |
+|      | circular.                         |          | and 204 ties. The spare count is  |                              |
+|      |                                   |          | a fixed 68 groups; ties are       |                              |
+|      |                                   |          | counted in the placed cells and   |                              |
+|      |                                   |          | apart from the spares in the      |                              |
+|      |                                   |          | share.                            |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F9   | Nothing ties a rebuilt database   | moderate | The spare list gives master,      | Run 019: final database of   |
+|      | to the released base layers, and  |          | place, orientation, size and the  | the clean clone against the  |
+|      | the spare list lacks orientation  |          | group's tie nets. The release's   | development build. Not run:  |
+|      | and tie nets.                     |          | clean build is compared with the  | a digest of the base layers  |
+|      |                                   |          | development build at the same     | for the next ECO.            |
+|      |                                   |          | thread count.                     |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F10  | Release 1.1 software writing      | moderate | The interface document (section   | Locked bench replays the     |
+|      | OUTPUT changes the PSFCH scaling  |          | 3) gives both cases and tells     | release 1.1 vectors with     |
+|      | both ways it can write it.        |          | software to write PSFCH_SHIFT     | both fields equal. Not run:  |
+|      |                                   |          | equal to OUT_SHIFT.               | model tests of the two write |
+|      |                                   |          |                                   | styles.                      |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F11  | ECO 1's surviving mutant (mapper  | moderate | Proved equivalent at the block's  | make formal-psfch, with a    |
+|      | reads the live PSFCH_SHIFT) may   |          | level: a lemma shows that the     | lemma bad input, a guard run |
+|      | not be equivalent, and the bench  |          | intake holds the slot's           | that must fail and a proof   |
+|      | is locked.                        |          | PSFCH_SHIFT while the mapper      | bad input.                   |
+|      |                                   |          | holds a well-formed slot, and a   |                              |
+|      |                                   |          | k-induction over two copies of    |                              |
+|      |                                   |          | mapper, grid control and readout  |                              |
+|      |                                   |          | shows every signal that the rest  |                              |
+|      |                                   |          | of the block sees equal. A COMMIT |                              |
+|      |                                   |          | alone never changes the intake's  |                              |
+|      |                                   |          | slot value, which is loaded only  |                              |
+|      |                                   |          | when the next header is decided.  |                              |
+|      |                                   |          | In a malformed slot the mutant's  |                              |
+|      |                                   |          | guard entry of symbol 12 can      |                              |
+|      |                                   |          | carry the next slot's shift, but  |                              |
+|      |                                   |          | a guard is sent as zeros.         |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F12  | The new freeze could re-derive    | moderate | The outline stays release 1.0's   | make check-floorplan with    |
+|      | the die, and the spares press on  |          | (specification 10.4). The         | its bad outline and die in   |
+|      | the floorplan check's half-point  |          | floorplan check judges the        | CI.                          |
+|      | tolerance.                        |          | synthesized share (47.9%), which  |                              |
+|      |                                   |          | holds no spares; the placed share |                              |
+|      |                                   |          | is reported beside it.            |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F13  | Spares placed after global        | moderate | CI runs the flow through detailed | make check-spares-placed in  |
+|      | placement might not reach CI;     |          | placement, so its placed design   | CI; make check-spares on the |
+|      | readout control is no module; the |          | holds every spare. The dense      | routed design.               |
+|      | distance metric is undefined.     |          | region is the west region by      |                              |
+|      |                                   |          | geometry, where placement puts    |                              |
+|      |                                   |          | the control units. Distance is    |                              |
+|      |                                   |          | centre to centre in a straight    |                              |
+|      |                                   |          | line, judged for the whole block  |                              |
+|      |                                   |          | and for the west region.          |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F14  | The dense spares sit beside the   | moderate | Each group occupies two rows of   | Run 019: global-route        |
+|      | west-edge pin funnel, which could |          | about 10 um; global routing is    | overflow and routed DRC.     |
+|      | overflow.                         |          | judged for overflow before        |                              |
+|      |                                   |          | detailed routing.                 |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F15  | The specification and the         | minor    | Sections 9 and 10.4 to 10.8 and   | Document update in this      |
+|      | interface document describe       |          | interface section 3 describe      | release.                     |
+|      | release 1.x in several sections.  |          | release 2.0; the framer is the    |                              |
+|      |                                   |          | bit framer inside the intake      |                              |
+|      |                                   |          | (sltx_bit_framer in u_intake).    |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| F16  | Sign-off's structure checks might | minor    | Sign-off needs no entry for       | signoff --early on the       |
+|      | need spare lists, and the next    |          | spares: the early run and the     | placed design in CI; equiv   |
+|      | change's equivalence needs a name |          | whole run pass with them in. The  | and rtl in run 019.          |
+|      | map for a reused spare flop.      |          | name map is part of the next      |                              |
+|      |                                   |          | change.                           |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+

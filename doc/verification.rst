@@ -12,8 +12,10 @@ SLTX Verification Notes
 The self-checking testbench ``tb/sltx_tb.sv`` was written from the SLTX
 Sidelink Transmit Chain Specification and the SLTX Interface Specification
 by an engineer who did not write the RTL. It compares every output beat with
-the reference model's vectors in ``tests/cases/``, which
-``model/gen_cases.py`` writes. The twelve runs are listed below.
+the reference model's vectors in ``tests/cases/`` and, for PSFCH_SHIFT, in
+``eco/cases/``, which ``model/gen_cases.py`` writes. The bench and the
+vectors are those of release 1.2, unchanged. The twelve runs are listed
+below.
 
 +-----------------+-----------------------------------------------------------+
 | Run             | What it checks                                            |
@@ -85,6 +87,17 @@ it is run in ``make ci`` and must fail.
 +----------------------------------+------------------------------------------+
 | ``scripts/vt_mix.py``            | a netlist with 40% SLVT                  |
 +----------------------------------+------------------------------------------+
+| ``scripts/spare_check.py``,      | a spare moved by one site, a spare input |
+| spare cells on the placed and    | on a logic net and a spare output loaded |
+| routed design                    |                                          |
++----------------------------------+------------------------------------------+
+| ``scripts/abstract_compare.py``, | a pin one M4 track away from its place   |
+| abstract against release 1.1's   |                                          |
++----------------------------------+------------------------------------------+
+| ``make formal-cmul``, trimmed    | a carry row taken one bit off            |
+| multiplier against its release   |                                          |
+| 1.2 form                         |                                          |
++----------------------------------+------------------------------------------+
 
 The read-back of the hand-off views (``scripts/view_check.py``) needs the
 final database, so it runs in ``make signoff`` and not in ``make ci``. Each
@@ -109,23 +122,27 @@ hold buffers by the pin that each protects and fails above release 1.1's
 target of 2,700 (specification, section 10.6); it must miss against a limit
 of 10 (``make check-hold-cells-bad``).
 
-The ECO level ``sltx_eco1`` (release 1.2) has the same own checks on its
-routed design, run by ``make eco-checks`` in ``make signoff``: the
-four-state run on the patched RTL, the scan shift through all six chains,
-the chain rules, the hold-buffer count, the layers, the SLVT share, scan
-capture between the domains and the read-back of its views. Their bad
-inputs are those of the base level, which run on the same scripts.
-``make eco-cases-check`` holds the vectors of ECO 1 in ``eco/cases`` to
-what the patched model writes and runs the patched model's own tests.
+``make check-spares`` reads the routed design and the placement record
+that the flow writes when it places the spares. It counts the spares by
+type, finds for each type the largest distance from a standard cell to the
+nearest spare (whole block and west region), and fails unless every spare
+input is on a tie net of its own group, every spare output is open, every
+spare has its supplies and is where placement put it, and the counts,
+shares and distances meet the plan (specification, section 10.8). CI runs
+it on the placed design without the share, which needs the tree and hold
+buffers in. ``make check-abstract`` compares the hand-off abstract with
+release 1.1's, committed as the reference in ``tests/reference``: die,
+pins, directions, shapes to the database unit, edges, pin order and the
+feed points, but not the obstructions.
 
-2.1 Verification of ECO 1
--------------------------
+2.1 Verification of PSFCH_SHIFT
+-------------------------------
 
-The RTL, the model and the bench of ECO 1 are patches in ``eco/``
-(``rtl.patch``, ``model.patch``, ``tb.patch``), applied by ``make
-eco-sources`` to copies in ``build/eco1/src``; the vectors that the
-patched model writes are in ``eco/cases``. The bench keeps its twelve runs
-and takes the new cases into four of them, as listed below.
+PSFCH_SHIFT entered release 1.2 as ECO 1, whose RTL, model and bench were
+patches, and is part of the RTL, model and bench from release 2.0. The
+vectors that the model writes for it are in ``eco/cases``, and
+``make cases-check`` holds them to the model. The bench keeps its twelve
+runs and takes the new cases into four of them, as listed below.
 
 +-----------------+---------------------------------------------------------+
 | Run             | Added for ECO 1                                         |
@@ -152,9 +169,8 @@ The locked vectors were written for release 1.1 and write OUTPUT with bits
 12:8 clear, which sets PSFCH_SHIFT to 0. The patched bench replays each
 such write with OUT_SHIFT copied into PSFCH_SHIFT, so that every locked
 vector must still give its own output; this checks that equal shifts give
-release 1.1's output on every locked case. The reads that the change moves
-(OUTPUT's reset value and mask) are listed in the bench patch. On release
-1.1's RTL the patched bench fails five runs (``slots``, ``twoslots``,
+release 1.1's output on every locked case. On release 1.1's RTL this bench
+fails five runs (``slots``, ``twoslots``,
 ``resets``, ``reset_sweep``, ``registers``), at symbol 11 or at OUTPUT's
 reset value; the seven runs of locked vectors alone pass there.
 
@@ -165,9 +181,10 @@ The weaknesses found so far are listed below. None is hidden by a change of
 the design or of the mutant draw.
 
 - Three mutants of sign-off's draw survive on the frozen RTL (runs 010 to
-  012: 28 of 30 and 19 of 20 caught). None of them changes an output that
-  the specification defines, so no testbench run can catch them. Each is
-  proved equivalent by SBY, as listed below. The proofs are not part of
+  012: 28 of 30 and 19 of 20 caught), and one hand mutant of ECO 1 survived
+  its bench. None of them changes an output that the specification
+  defines, so no testbench run can catch them. Each is proved equivalent by
+  SBY, as listed below. The proofs run in ``make signoff``, not in
   ``make ci``.
 
   +--------------------------------------+---------------------------------+
@@ -185,6 +202,31 @@ the design or of the mutant draw.
   | of the transform's block-exponent    | core reset at its minimum       |
   | unit (``sltx_reset_sync.sv``, 31)    | length (``make formal-bfp``)    |
   +--------------------------------------+---------------------------------+
+  | Mapper reads the intake's live       | Proved equivalent               |
+  | PSFCH_SHIFT in place of its slot     | (``make formal-psfch``)         |
+  | copy (``sltx_mapper.sv``, 178)       |                                 |
+  +--------------------------------------+---------------------------------+
+
+  The PSFCH_SHIFT proof (``tests/formal/psfch_shift.sby``) takes a lemma
+  and an equivalence proof. The lemma takes the intake and the original
+  mapper with every other input free and shows with abc pdr that the
+  intake's slot value equals the mapper's copy whenever the mapper holds a
+  well-formed slot. The earlier reason, that the next header waits for the
+  mapper, holds only for well-formed slots: in a malformed PSFCH slot the
+  mapper's tail opens at the take, so the next header can be decided while
+  the guards are pushed, and the mutant's guard of symbol 12 then carries
+  the next slot's shift. A guard run of the mapper alone must find that
+  difference, and does. A guard is sent as zeros, so the equivalence proof
+  takes two copies of the mapper, grid control and readout and shows by
+  k-induction (smtbmc with Yices, depth 3) that every signal through which
+  the rest of the block sees them agrees in every step, with strengthening
+  assertions that allow the shift to differ only on guard entries and on
+  beats of zeros. The intake's other outputs, the engine handshake, the
+  banks' read data and the front end's ready are free and shared, which is
+  sound because those units see the three only through the compared
+  signals. A copy that loads the slot's shift from OUT_SHIFT must fail, and
+  fails on the register pair in the first step, not on an output. The
+  target takes about ten minutes.
 
   The DMRS-mask proof (``tests/formal/dmrs_mask.sby``) takes two steps,
   both from a start of zeros and with the mapper behind its clock gate. The
@@ -267,29 +309,27 @@ the design or of the mutant draw.
   runs carry no assertions and are not affected.
 - A clear of IRQ_STATUS in the same ``pclk`` cycle as a setting event is
   checked only statistically from the pins.
-- Sign-off's ``rtl`` check proves every register of the netlist, but only
-  because synthesis keeps two register bits that load a constant and have
-  no reset (bit 0 of the mapper's ``high_index`` and bit 3 of the framer's
-  ``last_symbol``). ``flow/synth_canonical.tcl`` gives them an init value
-  opposite to the constant, which keeps Yosys from folding them and the 13
-  index bits taken from them, at a cost of 761 synthesized cells. The init
-  value says nothing about the silicon, whose start value is unknown, and
-  the layout database carries none. Without it, 151 of 23,476 compare
-  points rested on random cycles (run 015).
 - The flow's global-route estimate read some clock branches up to 20 ps
   late against sign-off's extraction once the gate clones drove their
   registers. Setup and hold on such paths are brought to their aims only by
   the threshold-voltage ECO after routing (``flow/eco_timing.tcl``), which
   times the flow's own extraction, not sign-off's.
-- In ECO 1, a mapper that reads the intake's current PSFCH_SHIFT in place
-  of its own copy of the slot's passes the bench. It is probably
-  equivalent, because the next header is taken only after the mapper has
-  finished the current slot, but this is not proved. The header-edge
-  COMMIT is tested at two placements, not swept; PSFCH_SHIFT under random
-  back-pressure, with a starved encoder and in a malformed slot is not
-  tested, and its bit 4 reaches a PSFCH slot only through a symbol of
-  zeros. The run of the final patched bench on release 1.1's RTL was made
-  before two small edits (a comment and one more slot in the vectors).
+- The header-edge COMMIT is tested at two placements, not swept;
+  PSFCH_SHIFT under random back-pressure, with a starved encoder and in a
+  malformed slot is not tested, and its bit 4 reaches a PSFCH slot only
+  through a symbol of zeros. The two ways in which release 1.1 software
+  writes OUTPUT are described in the interface document, not tested on the
+  model.
+- The constant register bits were removed in the RTL of release 2.0
+  (specification, section 10.4). No proof compares the changed mapper or
+  framer with its release 1.2 form; the locked bench and sign-off's ``rtl``
+  on the new RTL cover them. The twiddle product's change is proved
+  (``make formal-cmul``), bounded over a pipeline without feedback.
+- The spare cells have not been used: no trial metal-only change on
+  release 2.0 was made, so the connection rules of the specification,
+  section 10.8 (clock from a leaf, a cut chain link, hold with the group's
+  delay cells) are not yet shown under sign-off's ``base_layers`` keep.
+  No digest of the base layers was recorded for the next change.
 - The flow's sizing of the delay cells judges only each cell's own loads;
   in ECO 1's trial a smaller cell sped a neighbouring data path from
   +13.1 to +2.1 ps on the flow's extraction. The ECO's repair ends with a

@@ -312,6 +312,22 @@ def check_distances(report, data, um, arguments):
     report.figure("spare_distance_um", f"{worst_block:.2f}")
     report.figure("spare_west_distance_um", f"{worst_west:.2f}")
 
+    # Spare flops within one control pitch of each control unit's cells, a
+    # figure for the next change and no pass or miss
+    flops = [name for name, spare in data["spares"].items() if spare["master"].startswith("SDF")]
+    flop_points = numpy.array([[(data["spares"][name]["box"][0] + data["spares"][name]["box"][2]) / 2.0,
+                                (data["spares"][name]["box"][1] + data["spares"][name]["box"][3]) / 2.0]
+                               for name in flops]) / um
+    for unit in ("u_apb_regs", "u_intake", "u_mapper", "u_readout"):
+        mask = numpy.array([name.startswith(unit + ".") for name in names])
+        if not mask.any() or not len(flops):
+            report.note(f"{unit}: no named cell or no spare flop, so no count of spare flops near it")
+            continue
+        unit_points = centres[mask]
+        near = sum(1 for point in flop_points
+                   if numpy.hypot(unit_points[:, 0] - point[0], unit_points[:, 1] - point[1]).min() <= 16.0)
+        report.figure(f"spare_flops_near_{unit[2:]}", near)
+
 
 def tie_of(group, net, nets):
     """Name of the group's tie cell that drives a net, or a description of the fault."""
