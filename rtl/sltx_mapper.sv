@@ -555,7 +555,8 @@ module sltx_mapper
         group_kind[lane]   <= pre_kind[lane];
         group_offset[lane] <= pre_offset[lane];
       end
-      group_pair <= pre_pair;
+      group_pair[0] <= pre_pair[0];
+      group_pair[1] <= pre_pair[1];
     end
   end
 
