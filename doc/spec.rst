@@ -669,7 +669,7 @@ to every SRAM.
 ---------------
 
 The RTL of release 1.0 was frozen at commit ``c03a8f8``. Release 2.0 freezes
-it again at commit ``c020bfd``, which takes PSFCH_SHIFT into the RTL
+it again at commit ``9869c84``, which takes PSFCH_SHIFT into the RTL
 and holds only the register bits that can change. The walker's
 ``high_index`` is always odd, so the mapper holds bits 3 to 1
 (``high_pair``). A lane's subcarrier index has the lane's parity, so the
