@@ -24,7 +24,7 @@ Figures that rest on the SRAM's typical view are estimates (section 8).
 
 Each release and the layout of its OUTPUT register are listed below. The
 pins, the outline, the pin order and the constraints are the same in all
-three.
+four.
 
 +---------+-------------+-----------------+------------------------------+----------------+
 | Release | Commit      | Level and views | OUTPUT (0x00C)               | Reset value    |
@@ -37,6 +37,9 @@ three.
 +---------+-------------+-----------------+------------------------------+----------------+
 | 1.2     | ``75a5dc3`` | ``sltx_eco1``,  | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
 |         |             | ``views/eco1``  | PSFCH_SHIFT                  |                |
++---------+-------------+-----------------+------------------------------+----------------+
+| 2.0     | ``RELEASE`` | ``sltx``,       | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
+|         |             | ``views/``      | PSFCH_SHIFT                  |                |
 +---------+-------------+-----------------+------------------------------+----------------+
 
 Release 1.2 is ECO 1 on release 1.1's layout (run 018). To take it, the
@@ -52,6 +55,20 @@ makes it, sets PSFCH_SHIFT to 0, and the PSFCH symbols then clamp. The
 scan chains keep their six ports; their lengths become 1,230, 1,230,
 1,230, 1,230, 1,230 and 1,229 flops, so test patterns must be generated
 again from the new netlist.
+
+Release 2.0 is a new layout from the RTL, which holds PSFCH_SHIFT, on the
+same outline (run 019). For the integrator, the pins, their shapes and
+order, the feed points and the OUTPUT register are those of release 1.2,
+and ``make check-abstract`` shows the abstract's die, pins, shapes, edges
+and order equal to release 1.1's. Every view changes: the GDS, the
+abstract's obstructions, the six timing models, the netlist, the SPEF and
+the stand-alone SDC are taken from release 2.0's hand-off and the top is
+timed again. The chains are six of 1,224 flops again, so test patterns
+are generated again. The layout holds 1,088 spare cells and 204 tie cells
+in 68 groups for a later metal-only change (SLTX Sidelink Transmit Chain
+Specification, section 10.8). The spare list ``sltx_spares.csv`` gives
+each one's instance, master, place and tie nets. The spares draw only
+leakage and need nothing from the top.
 
 2 Views
 =======
@@ -89,14 +106,19 @@ database of the flow. They are listed below.
 +-----------------+------------------------------+---------------------------------------------+
 | Pin order       | ``pin_order.csv``            | the committed ``flow/pin_order.csv``        |
 +-----------------+------------------------------+---------------------------------------------+
+| Spare list      | ``sltx_spares.csv``          | every spare cell and tie of the final       |
+|                 |                              | database, with its group's tie nets         |
++-----------------+------------------------------+---------------------------------------------+
 
 The kit gives one set of extraction rules, and sign-off times SS, TT and FF
 with it, so one SPEF serves every corner. The constraints of the design
 take their clock reference from a helper of the sign-off installation. The
 hand-off copies name the register clock pin nearest the mean clock arrival
 at SS, TT and FF instead, so that they stand alone with the netlist and
-SPEF. The abstract and the six timing models are also committed in
-``views/``, and sign-off shows that they equal the views just built.
+SPEF. The abstract, the six timing models, the two constraint files and
+the spare list are also committed in ``views/``, and sign-off shows that
+they equal the views just built. The GDS, netlist and SPEF are built and
+never committed.
 
 The operating conditions of the timing models are those of the kit's
 libraries, as listed below.
@@ -297,8 +319,10 @@ in each mode are listed below.
 +---------------+-------------+-------------+-----------------------------------+
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 5. Chain 0
-starts in the APB domain. Every flop except the reset synchronizers' is in
-a chain, and in test mode the reset pins bypass the synchronizers. Each
+starts in the APB domain. Every functional flop except the reset
+synchronizers' is in a chain, and in test mode the reset pins bypass the
+synchronizers. The 136 spare flops are in no chain, with every input tied
+low. Each
 stage inverts the shifted bit, and with an even chain length ``scan_out``
 gives the bits in the polarity in which they entered. The chains and the
 test figures are listed below.

@@ -66,7 +66,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [get_clocks clk]
-set core_clock [list -clock clk -reference_pin [get_pins {u_intake.u_entry_store.entry[1][13]$_DFFE_PP_/CLK}]]
+set core_clock [list -clock clk -reference_pin [get_pins {u_engine.u_cmul_1.stage1_real[2]$_DFF_P_/CLK}]]
 
 set_input_delay  {*}$core_clock -max 407 $encoder_inputs
 set_input_delay  {*}$core_clock -min 0   $encoder_inputs
@@ -99,7 +99,7 @@ set_input_delay  {*}$core_clock -min 0   [get_ports rst_n]
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [get_clocks pclk]
-set apb_clock [list -clock pclk -reference_pin [get_pins {u_apb_regs.config_send[6]$_DFFE_PP_/CLK}]]
+set apb_clock [list -clock pclk -reference_pin [get_pins {u_apb_regs.status_hold[9]$_DFFE_PP_/CLK}]]
 
 set_input_delay  {*}$apb_clock -max 1600 $apb_inputs
 set_input_delay  {*}$apb_clock -min 0    $apb_inputs
