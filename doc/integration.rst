@@ -194,11 +194,11 @@ the straps, at y = 20j + 10 um. The block's figures are listed below.
 +-----------------------------------------+-------------------------------+---------+
 | Figure                                  | Value                         | Run     |
 +=========================================+===============================+=========+
-| Static IR drop, worst rail, from the    | 1.64% (11.5 mV)               | run 017 |
+| Static IR drop, worst rail, from the    | 1.64% (11.5 mV)               | run 019 |
 | feed points, TT                         |                               |         |
 +-----------------------------------------+-------------------------------+---------+
-| Power, sustained workload, TT           | 68.7 mW, of which SRAMs       | run 017 |
-|                                         | 39.9 mW and clock 6.5 mW      |         |
+| Power, sustained workload, TT           | 68.4 mW, of which SRAMs       | run 019 |
+|                                         | 40.0 mW and clock 6.4 mW      |         |
 +-----------------------------------------+-------------------------------+---------+
 
 The block's drop counts from the feed points, so the chip's own drop down
@@ -223,18 +223,18 @@ against this delay.
 +---------------+----------+----------+----------+---------+
 | Clock, mode   | SS       | TT       | FF       | Run     |
 +===============+==========+==========+==========+=========+
-| ``clk``,      | 278.3 ps | 210.4 ps | 173.0 ps | run 017 |
+| ``clk``,      | 296.7 ps | 223.6 ps | 182.7 ps | run 019 |
 | ``func``      |          |          |          |         |
 +---------------+----------+----------+----------+---------+
-| ``clk``,      | 278.0 ps | 210.2 ps | 172.7 ps | run 017 |
+| ``clk``,      | 296.6 ps | 223.5 ps | 182.7 ps | run 019 |
 | ``shift``     |          |          |          |         |
 +---------------+----------+----------+----------+---------+
-| ``pclk``,     | 140.8 ps | 100.7 ps | 77.7 ps  | run 017 |
+| ``pclk``,     | 135.7 ps | 97.5 ps  | 75.6 ps  | run 019 |
 | ``func``      |          |          |          |         |
 +---------------+----------+----------+----------+---------+
 
-The skew of ``clk`` over the registers is 49.6 ps, and the port
-registers lie within 25.1 ps of the mean (run 017). Sign-off drives every
+The skew of ``clk`` over the registers is 57.0 ps, and the port
+registers lie within 25.9 ps of the mean (run 019). Sign-off drives every
 input through a BUFx2 cell, so these delays count from that cell's input.
 The timing models are written without that driver, so their arcs count
 from an ideal edge at each pin. At SS the drivers add 15.7 ps (``clk``)
@@ -330,11 +330,11 @@ test figures are listed below.
 +---------------------------------------------+---------------------------+---------+
 | Figure                                      | Value                     | Run     |
 +=============================================+===========================+=========+
-| Chain length                                | 1,224 flops in each chain | run 017 |
+| Chain length                                | 1,224 flops in each chain | run 019 |
 +---------------------------------------------+---------------------------+---------+
-| Shift, setup / hold slack, worst corner     | +4,998 ps / +12.0 ps      | run 017 |
+| Shift, setup / hold slack, worst corner     | +4,973 ps / +13.0 ps      | run 019 |
 +---------------------------------------------+---------------------------+---------+
-| Capture, hold slack between the domains,    | +68.5 ps / +30.6 ps       | run 017 |
+| Capture, hold slack between the domains,    | +79.1 ps / +35.3 ps       | run 019 |
 | SS / FF                                     |                           |         |
 +---------------------------------------------+---------------------------+---------+
 

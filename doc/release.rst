@@ -9,52 +9,55 @@ SLTX Release Note
 1 Release
 =========
 
-This release hands the SLTX hard macro to chip integration. Release 1.2 is
-commit ``75a5dc3`` and carries ECO 1: register OUTPUT gains PSFCH_SHIFT
-in bits 12:8 (reset 5), which scales the PSFCH symbol and its AGC copy in
-a slot with PSFCH (SLTX Sidelink Transmit Chain Specification, section 8).
-It was made as an ECO on release 1.1's routed database, which make builds
-again from the frozen RTL and scripts, and is signed off as the level
-``sltx_eco1``. Its views were built by ``make eco-handoff`` in run 018 of
-the run records, in a clean clone whose build folder started empty, and
-that clone gave SIGNOFF PASS with sign-off's ``--release`` bar at both
-levels. How each view is made and how the block is
+This release hands the SLTX hard macro to chip integration. Release 2.0 is
+commit ``RELEASE`` and is the next base of the block: PSFCH_SHIFT (OUTPUT
+bits 12:8, reset 5), added to release 1.2 as ECO 1, is part of the RTL;
+the RTL holds no register bit that only a constant loads; and the layout
+carries spare cells for a later metal-only change. The die, the pins, their
+order and the feed points are those of release 1.1. Its views were built
+by ``make handoff`` in run 019 of the run records, in a clean clone whose
+build folder started empty, and that clone gave SIGNOFF PASS with
+sign-off's ``--release`` bar. How each view is made and how the block is
 placed, powered, clocked, reset and tested are given in the SLTX
 Integration Notes.
 
-Release 1.1 is commit ``4cd6c9f`` (run 017), and run 018 built it again
-with an identical final database. Release 1.0 is commit ``845059f`` (run
-015). Both stay buildable from their commits.
+Release 1.2 is commit ``75a5dc3`` (run 018), release 1.1 commit
+``4cd6c9f`` (run 017) and release 1.0 commit ``845059f`` (run 015).
+``make signoff`` at each of those commits builds that release again.
 
-2 Changes in release 1.2
+2 Changes in release 2.0
 ========================
 
-The changes of release 1.2 are listed below. The pins, the outline and the
-constraints are those of release 1.1.
+The changes of release 2.0 are listed below. The pins, the outline and the
+constraints are those of release 1.1, and the function is release 1.2's.
 
 +-----------------------------------+-----------------------------------------------+
-| Change                            | Effect in run 018                             |
+| Change                            | Effect in run 019                             |
 +===================================+===============================================+
-| OUTPUT bits 12:8: PSFCH_SHIFT,    | OUTPUT resets to 0x00000505; symbols 11 and   |
-| read-write, reset 5, committed    | 12 of a PSFCH slot scaled with d = E -        |
-| and sent with the configuration   | PSFCH_SHIFT; equal shifts give release 1.1's  |
-| snapshot                          | output                                        |
+| PSFCH_SHIFT in the RTL, model and | the locked bench and every vector pass;       |
+| bench                             | ECO 1's stages and level leave the build      |
 +-----------------------------------+-----------------------------------------------+
-| ECO on release 1.1's routed       | 148 cells added (35 scan flops, 98 gates, 15  |
-| database: netlist, placement,     | delay cells), 1 resized, none moved or        |
-| scan, routing, timing repair,     | removed, 383 nets rerouted                    |
-| fill                              |                                               |
+| Register bits that only a         | synthesis keeps every register of the RTL,    |
+| constant loads are not held       | with no init value set; 56,621 synthesized    |
+| (walker and lane indices, the     | cells against 57,284 for release 1.2's RTL;   |
+| framer's last symbol, two bits of | sign-off's ``rtl`` proves every register      |
+| each first-stage product row)     |                                               |
 +-----------------------------------+-----------------------------------------------+
-| Six chains of 1,230 and 1,229     | the new flops in the chains, lengths within   |
-| flops                             | one flop                                      |
+| 68 spare-cell groups: 1,088       | placed after global placement, FIRM and       |
+| spares (136 scan flops) and 204   | ``dont_touch``; every type within 19.6 um     |
+| ties                              | of every standard cell (11.2 um in the west)  |
++-----------------------------------+-----------------------------------------------+
+| New layout from the RTL on the    | abstract equal to release 1.1's in die, pins, |
+| same outline                      | shapes, edges and order                       |
++-----------------------------------+-----------------------------------------------+
+| Stand-alone SDC and spare list    | committed in ``views/`` and compared by       |
+| committed with the abstract and   | sign-off's ``rebuilt``                        |
+| models                            |                                               |
 +-----------------------------------+-----------------------------------------------+
 
-The figures against the targets of ECO 1 are in the README and in the
-specification, section 10.7.
-
-Software written for release 1.1 writes OUTPUT with bits 12:8 clear, which
-sets PSFCH_SHIFT to 0 on release 1.2. It must write PSFCH_SHIFT too, equal
-to OUT_SHIFT to keep release 1.1's output (SLTX Interface Specification,
+The figures against the targets of release 2.0 are in the README and in
+the specification, section 10.6. Software written for release 1.1 must
+write PSFCH_SHIFT too, as for release 1.2 (SLTX Interface Specification,
 section 3).
 
 3 Changes of release 1.1
@@ -99,12 +102,11 @@ README and in the specification, section 10.6.
 4 Views
 =======
 
-The released views are listed below. The abstract and the timing models are
-committed in ``views/`` (release 1.1) and ``views/eco1`` (release 1.2), and
-the pin order in ``flow/``. The others are written into ``build/handoff``
-and ``build/eco1/handoff`` and are never committed. Release 1.2's files
-carry the name ``sltx_eco1`` in place of ``sltx`` (``sltx_eco1.lef``,
-``sltx_eco1_func_SS.lib`` and so on); the cell in them is ``sltx``.
+The released views are listed below. The abstract, the timing models, the
+stand-alone constraints and the spare list are committed in ``views/``,
+and the pin order in ``flow/``. The others are written into
+``build/handoff`` and are never committed. Release 1.2's views are in
+``views/eco1`` at its commit.
 
 +-----------------+-----------------------------------------------+-----------+
 | View            | Files                                         | Committed |
@@ -123,31 +125,28 @@ carry the name ``sltx_eco1`` in place of ``sltx`` (``sltx_eco1.lef``,
 +-----------------+-----------------------------------------------+-----------+
 | Parasitics      | ``sltx.spef``, for SS, TT and FF              | no        |
 +-----------------+-----------------------------------------------+-----------+
-| Constraints     | ``sltx_func.sdc``, ``sltx_shift.sdc``         | no        |
+| Constraints     | ``sltx_func.sdc``, ``sltx_shift.sdc``         | yes       |
 +-----------------+-----------------------------------------------+-----------+
 | Pin order       | ``pin_order.csv``                             | yes       |
 +-----------------+-----------------------------------------------+-----------+
+| Spare list      | ``sltx_spares.csv``                           | yes       |
++-----------------+-----------------------------------------------+-----------+
 
 The abstract's pins and the timing models' ports are those of release 1.0.
-The models' arcs of release 1.1 changed with the new tree and repair, and
-those of release 1.2 only where the ECO's cells and wires lie.
+The models' arcs of release 2.0 follow its new layout.
 
 5 Checks run on the views
 =========================
 
-The checks that ``make signoff`` ran on release 1.1's views in run 017 are
-listed below with their results. Run 018 ran the same checks on both
-releases' views (``make eco-check-views`` and ``eco-check-layers`` for
-release 1.2). ``rebuilt`` found 7 of 7 views equal at each level, the
-layer check found no shape on M8, M9, V7 or V8 in either GDS or abstract,
-and the read-back passed with a largest difference of 0.1 ps for release
-1.1 and 0.2 ps for release 1.2.
+The checks that ``make signoff`` ran on release 2.0's views in run 019 are
+listed below with their results, from the record run. The release run
+repeated them with the same results.
 
 +-----------------------------+-------------------------------------------------+
-| Check                       | What it covers, and the result in run 017       |
+| Check                       | What it covers, and the result in run 019       |
 +=============================+=================================================+
-| sign-off ``rebuilt``        | the committed abstract and timing models equal  |
-|                             | the views just built: 7 of 7 equal              |
+| sign-off ``rebuilt``        | the committed views equal the views just built: |
+|                             | 10 of 10 equal                                  |
 +-----------------------------+-------------------------------------------------+
 | ``make check-layers``       | no shape on M8, M9, V7 or V8 in the GDS and the |
 |                             | abstract: none found                            |
@@ -157,7 +156,14 @@ and the read-back passed with a largest difference of 0.1 ps for release
 |                             | order; VDD and VSS over every feed point; port  |
 |                             | arcs and output times of all six models against |
 |                             | the block at their own corner: pass, largest    |
-|                             | difference 0.1 ps in every model                |
+|                             | difference 0.2 ps                               |
++-----------------------------+-------------------------------------------------+
+| ``make check-abstract``     | die, pins, directions, shapes, edges, order and |
+|                             | feed points against release 1.1's abstract:     |
+|                             | equal                                           |
++-----------------------------+-------------------------------------------------+
+| ``make check-spares``       | the spare list's cells in the routed database:  |
+|                             | all in place, inputs tied, outputs open         |
 +-----------------------------+-------------------------------------------------+
 | ``make check-views-bad``,   | the read-back misses a pin renamed in a copy of |
 | ``make check-views-bad-arc``| the abstract and an arc 20 ps late in a copy of |
@@ -172,7 +178,8 @@ and the read-back passed with a largest difference of 0.1 ps for release
 The following were not run on these views:
 
 - a DRC or LVS run of a top that holds the abstract,
-- a timing run of a top with the netlist and SPEF in place of the models.
+- a timing run of a top with the netlist and SPEF in place of the models,
+- a metal-only change that uses the spare cells.
 
 Paths that touch the SRAMs rest on the SRAM's typical view, so their timing
 is an estimate (SLTX Integration Notes, section 8).

@@ -10,7 +10,7 @@ Each run that decided something has its own record beside this table. Setup
 is at SS with 5% OCV in ``func``, hold at FF, both from the flow's own
 timing with estimated or global-route wires unless the stage says
 otherwise. Cells leave out taps, fill and the eight SRAMs (5,618 um2). The sign-off
-rows (007, 008, 010, 011, 012, 014, 015, 016, 017, 018) give sign-off's own timing on extracted
+rows (007, 008, 010, 011, 012, 014, 015, 016, 017, 018, 019) give sign-off's own timing on extracted
 parasitics, at every corner and mode.
 
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
@@ -103,4 +103,10 @@ parasitics, at every corner and mode.
 | 018  | ECO 1, first sign-off (frozen)   | +28.5 ps | 0         | +12.0 / +11.4 ps func / shift     | 0          | 0 router, 0 deck      | 57,190           | 8,063 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
 | 018  | release 1.2, --release PASS      | +28.5 ps | 0         | +12.0 / +11.4 ps func / shift     | 0          | 0 router, 0 deck      | 57,190           | 8,063 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 019  | trial, global route              | +27.1 ps | 0         | +12.8 ps                          | 0          | not routed            | not recorded     | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 019  | trial sign-off (rtl failed)      | +26.2 ps | 0         | +12.1 / +12.1 ps func / shift     | 0          | 0 router, 0 deck      | 57,665           | 8,134 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 019  | release 2.0, --record PASS       | +27.0 ps | 0         | +13.0 / +13.0 ps func / shift     | 0          | 0 router, 0 deck      | 57,487           | 8,108 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
