@@ -955,7 +955,10 @@ builder stops on such a flop, but their clock, data, scan-input and
 scan-enable pins are tied low, so they are in no timing path and no step
 touches them. Each spare is named ``spare_gNN_TYPE_K`` and each tie net
 ``spare_gNN_loK``. The spare list of the hand-off gives the instance,
-master, place and tie nets of each.
+master, place and tie nets of each. Sign-off's structure, ``equiv`` and
+``rtl`` checks need no list of the spares and pass with them in (run 019).
+Sign-off does not judge where a spare stands or how it is tied, so
+``make check-spares`` judges that on the routed design.
 
 The spare flops are not in the scan chains. A flop in a chain needs a clock,
 which adds a sink to the tree and a shift path to hold repair, and would
