@@ -38,7 +38,7 @@ four.
 | 1.2     | ``75a5dc3`` | ``sltx_eco1``,  | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
 |         |             | ``views/eco1``  | PSFCH_SHIFT                  |                |
 +---------+-------------+-----------------+------------------------------+----------------+
-| 2.0     | ``RELEASE`` | ``sltx``,       | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
+| 2.0     | ``3052635`` | ``sltx``,       | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
 |         |             | ``views/``      | PSFCH_SHIFT                  |                |
 +---------+-------------+-----------------+------------------------------+----------------+
 

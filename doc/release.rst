@@ -10,7 +10,7 @@ SLTX Release Note
 =========
 
 This release hands the SLTX hard macro to chip integration. Release 2.0 is
-commit ``RELEASE`` and is the next base of the block: PSFCH_SHIFT (OUTPUT
+commit ``3052635`` and is the next base of the block: PSFCH_SHIFT (OUTPUT
 bits 12:8, reset 5), added to release 1.2 as ECO 1, is part of the RTL;
 the RTL holds no register bit that only a constant loads; and the layout
 carries spare cells for a later metal-only change. The die, the pins, their

@@ -84,8 +84,9 @@ Every flow step ran at ``NUM_CORES=8``.
    were committed (``52eaaf5``) and pulled, and ``make signoff
    SIGNOFF_RECORD=--record`` in the same clone rebuilt nothing: SIGNOFF
    PASS (29 checks), every own check passing, record committed in
-   ``RECORD``. ``make signoff SIGNOFF_RECORD=--release`` at ``RELEASE``
-   then gave SIGNOFF PASS (30 checks) with every own check passing again.
+   ``3052635``. ``make signoff SIGNOFF_RECORD=--release`` at ``3052635``
+   then gave SIGNOFF PASS (30 checks: rebuilt 10 of 10, record 17 of 17,
+   goals 13 of 13), nothing rebuilt, with every own check passing again.
 
 Results
 =======

@@ -110,3 +110,5 @@ parasitics, at every corner and mode.
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
 | 019  | release 2.0, --record PASS       | +27.0 ps | 0         | +13.0 / +13.0 ps func / shift     | 0          | 0 router, 0 deck      | 57,487           | 8,108 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 019  | release 2.0, --release PASS      | +27.0 ps | 0         | +13.0 / +13.0 ps func / shift     | 0          | 0 router, 0 deck      | 57,487           | 8,108 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+

@@ -15,7 +15,7 @@ block, `sltx`, on ASAP7 cut to seven metals (M1 to M7), clocked at
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| 2.0 | `RELEASE` | 019 | **SIGNOFF PASS** with `--release`, every own check passing |
+| 2.0 | `3052635` | 019 | **SIGNOFF PASS** with `--release`, every own check passing |
 | 1.2 (ECO 1, level `sltx_eco1`) | `75a5dc3` | 018 | **SIGNOFF PASS** with `--release` for `sltx` and `sltx_eco1`, every own check of both levels passing |
 | 1.1 | `4cd6c9f` | 017 | **SIGNOFF PASS** with `--release`, every own check passing; built again from a clean clone in run 018 with an identical final database |
 | 1.0 | `845059f` | 015 | **SIGNOFF PASS** with `--release`, every own check passing |
@@ -50,7 +50,7 @@ are at `75a5dc3`; on main no target runs them.
 The targets of the specification, section 10.6, against the measured
 figures of each release are listed below. Release 1.1's figures are from
 run 017, release 1.2's from run 018 and release 2.0's from the record run of
-run 019 (commit `RECORD`).
+run 019, recorded in commit `3052635`.
 
 | Figure | Target | 1.1 (run 017) | 1.2 (run 018) | 2.0 (run 019) |
 |---|---|---|---|---|
@@ -70,7 +70,7 @@ run 019 (commit `RECORD`).
 | SLVT share | at most 32% | 11.29% | 11.27% | 10.55% |
 | Layers, DRC, LVS | nothing on M8, M9, V7, V8; pass | pass | pass | pass |
 | Die, pins, pin order, feed points | equal to release 1.1's | | equal | equal (`make check-abstract`) |
-| CI | green, within 20 minutes | | 9.2 min | CIMIN |
+| CI | green, within 20 minutes | | 9.2 min | 11.4 min at 4 cores (commit `c9fd2a6`) |
 
 ## Targets and results
 
@@ -109,7 +109,7 @@ with a 10% derate, so their timing is an estimate.
 
 Closed: release 2.0 meets every target of the specification, section 10.6,
 and is signed off. In run 019 a clean clone with an empty build folder gave
-SIGNOFF PASS with `--record` (29 checks) and then, at commit `RELEASE`,
+SIGNOFF PASS with `--record` (29 checks) and then, at commit `3052635`,
 with `--release` (30 checks), every own check passing both times.
 `signoff/pending` is empty. The RTL is frozen from commit `9869c84`
 (specification, section 10.4). Releases 1.2, 1.1 and 1.0 are signed off
