@@ -100,7 +100,8 @@ The change of release 1.2 (PSFCH_SHIFT, specification sections 8 and
 10.7) and its plan were reviewed before design work by a reviewer who had
 no part in them and who received only the requirements, the
 specification, the interface document and the change. The findings are
-listed below with the fix or the reason for none.
+listed below with the fix or the reason for none. The ECO's make
+targets named below are those of release 1.2's commit ``75a5dc3``.
 
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
 | ID   | Failing case                      | Severity | Fix                               | Cover                        |
