@@ -70,7 +70,7 @@ run 019, recorded in commit `3052635`.
 | SLVT share | at most 32% | 11.29% | 11.27% | 10.55% |
 | Layers, DRC, LVS | nothing on M8, M9, V7, V8; pass | pass | pass | pass |
 | Die, pins, pin order, feed points | equal to release 1.1's | | equal | equal (`make check-abstract`) |
-| CI | green, within 20 minutes | | 9.2 min | 11.4 min at 4 cores (commit `c9fd2a6`) |
+| CI | green, within 20 minutes | | 9.2 min | 11.6 min (commit `12f9089`) |
 
 ## Targets and results
 
