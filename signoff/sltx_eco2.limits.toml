@@ -1,5 +1,5 @@
 # ============================================================================
-# sltx_eco1.limits.toml  Specification limits of the SLTX block, ECO 1
+# sltx_eco2.limits.toml  Specification limits of the SLTX block, ECO 2 (metal only)
 # ============================================================================
 
 kind  = "block"
@@ -106,3 +106,12 @@ max    = 3600
 figure = "die_area_um2"
 min    = 27510
 max    = 27520
+
+# ----------------------------------------------------------------------------
+# Metal-only change on release 2.0
+# ----------------------------------------------------------------------------
+
+# ECO 2 keeps release 2.0's cells in their places, filler included, so that
+# only metal and via masks change; ports, pins, pin order and outline stay.
+[frozen]
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
