@@ -383,3 +383,4 @@ release-views: $(HANDOFF)/sltx.lef $(VIEW_LIBS) $(VIEW_SDCS) $(HANDOFF)/sltx_spa
 # ============================================================================
 
 include verify.mk
+include eco2.mk

@@ -144,10 +144,15 @@ registers are listed below.
 |        |                |        |             | read [0] SEND_PENDING       |
 +--------+----------------+--------+-------------+-----------------------------+
 | 0x014  | STATUS         | RO     | 0x00000001  | [0] CORE_RESET, [1]         |
-|        |                |        |             | CORE_BUSY, [2] CONFIG_VALID |
+|        |                |        |             | CORE_BUSY, [2] CONFIG_VALID,|
+|        |                |        |             | [3] CLAMPED (from release   |
+|        |                |        |             | 2.1)                        |
 +--------+----------------+--------+-------------+-----------------------------+
 | 0x018  | IRQ_STATUS     | RW1C   | 0x00000000  | [0] SLOT_DONE, [1]          |
-|        |                |        |             | DESC_ERROR, [2] BITS_ERROR  |
+|        |                |        |             | DESC_ERROR, [2] BITS_ERROR, |
+|        |                |        |             | [3] CLAMPED, [4]            |
+|        |                |        |             | COMMIT_DONE (3 and 4 from   |
+|        |                |        |             | release 2.1)                |
 +--------+----------------+--------+-------------+-----------------------------+
 | 0x01C  | IRQ_ENABLE     | RW     | 0x00000000  | same bits as IRQ_STATUS     |
 +--------+----------------+--------+-------------+-----------------------------+
@@ -159,6 +164,9 @@ registers are listed below.
 
 Unlisted bits read 0 and ignore writes. Releases 1.0 and 1.1 have no
 PSFCH_SHIFT: OUTPUT resets to 0x00000005 there and bits 12:8 read 0.
+Releases before 2.1 have no CLAMPED and no COMMIT_DONE: STATUS bit 3 and
+bits 4:3 of IRQ_STATUS and IRQ_ENABLE read 0 there and ignore writes.
+Release 2.1 adds them as a metal-only change of release 2.0 (ECO 2).
 
 OUT_SHIFT and PSFCH_SHIFT set the output scaling of the specification,
 section 8. PSFCH_SHIFT applies to the PSFCH symbol (12) and its AGC copy
@@ -196,9 +204,24 @@ SEND_PENDING covers commits only. After an APB reset the defaults are the
 first transfer, and software that must know that they have reached the core
 writes COMMIT and waits for SEND_PENDING to fall.
 
-An IRQ_STATUS bit is set when a status transfer shows its counter changed,
-except for the first transfer after a core reset or an APB reset, which
-only loads the new values. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
+From release 2.1, STATUS bit CLAMPED comes with the latest status transfer
+too. It is 1 when the slot whose end that transfer's SLOT_COUNT counts had
+at least one sample clamped by the output scaling (specification, section
+8), in I or Q of any lane, in any beat of that slot that the front end
+accepted: prefix, body and AGC copies. Guard symbols never clamp. CLAMPED
+and SLOT_COUNT of one transfer always describe the same slot. A core reset
+clears the record, and CLAMPED reads 0 until a slot has ended after it. A
+transfer follows the previous one within a few ``pclk`` cycles, far less
+than a slot, so every slot end is seen by a transfer of its own.
+
+IRQ_STATUS bits SLOT_DONE, DESC_ERROR and BITS_ERROR are set when a status
+transfer shows their counter changed. From release 2.1, bit CLAMPED is set
+when a status transfer shows SLOT_COUNT changed and CLAMPED at 1. None is
+set by the first transfer after a core reset or an APB reset, which only
+loads the new values. Bit COMMIT_DONE is set at the ``pclk`` edge at which
+SEND_PENDING falls, which is when the core acknowledges the transfer that
+carries the last commit. ``irq`` is high while any bit of IRQ_STATUS AND
+IRQ_ENABLE is set.
 
 3.2 Requests that meet
 ----------------------
@@ -210,7 +233,32 @@ listed below.
 | Case                                        | Outcome                      |
 +=============================================+==============================+
 | W1C write of IRQ_STATUS in the same ``pclk``| The event wins and the bit   |
-| cycle as an event that sets the same bit    | stays set                    |
+| cycle as an event that sets the same bit    | stays set (every bit,        |
+|                                             | COMMIT_DONE and CLAMPED      |
+|                                             | included)                    |
++---------------------------------------------+------------------------------+
+| Several COMMITs before SEND_PENDING falls   | One COMMIT_DONE, when the    |
+|                                             | transfer with the last       |
+|                                             | committed set is acknowledged|
++---------------------------------------------+------------------------------+
+| COMMIT in the ``pclk`` cycle in which       | SEND_PENDING stays 1, and    |
+| SEND_PENDING would fall                     | COMMIT_DONE waits for the    |
+|                                             | next transfer's acknowledge  |
++---------------------------------------------+------------------------------+
+| Core reset while SEND_PENDING is 1          | SEND_PENDING stays 1, and    |
+|                                             | COMMIT_DONE is set once the  |
+|                                             | committed set sent again     |
+|                                             | after the reset is           |
+|                                             | acknowledged                 |
++---------------------------------------------+------------------------------+
+| APB reset while SEND_PENDING is 1           | IRQ_STATUS clears and        |
+|                                             | SEND_PENDING reads 0, with   |
+|                                             | no COMMIT_DONE               |
++---------------------------------------------+------------------------------+
+| Core reset in the middle of a slot          | The slot is dropped with its |
+|                                             | clamp record, and STATUS     |
+|                                             | CLAMPED reads 0 until the    |
+|                                             | first slot end after it      |
 +---------------------------------------------+------------------------------+
 | COMMIT while a transfer is in flight        | The new committed set is     |
 |                                             | sent when the transfer ends  |

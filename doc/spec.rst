@@ -425,6 +425,17 @@ power control (TS 38.213, clause 16.2). With PSFCH_SHIFT equal to
 OUT_SHIFT, every output equals release 1.1's. Guard symbols are zeros
 whatever the shift.
 
+From release 2.1 the readout records clamps. A sample clamps when sat16
+changes it, that is when v x 2^d (d >= 0) lies outside -32768 to 32767, in
+I or Q. A beat clamps when any of its eight values clamps, and the record
+of a slot is set by every clamping beat that the front end accepts, from
+the first beat after the previous slot end to the accepted last beat of
+symbol 13. The beat accepted in the cycle after that last beat belongs to
+the next slot. At each slot end the record moves into a clamp flag beside
+SLOT_COUNT, so that both change on the same edge, and the status transfer
+carries the flag as STATUS bit CLAMPED (interface document, section 3.1).
+A core reset clears the record and the flag.
+
 8.1 Latency and throughput
 --------------------------
 
@@ -525,7 +536,10 @@ snapshot beside OUT_SHIFT and follows the same path and rules: it is
 committed, sent and taken with the rest of the set, and the mapper gives
 it to the queue entries of symbols 11 and 12 of a slot with PSFCH. ``pready`` never waits on the core. Status and
 counters cross the other way by the same handshake, sent again whenever the
-previous transfer has ended.
+previous transfer has ended. From release 2.1 the status word also holds
+the clamp flag of section 8, loaded with SLOT_COUNT, and the APB domain
+sets IRQ_STATUS bit COMMIT_DONE from the next state of its commit flags, at
+the edge at which SEND_PENDING falls.
 
 9.2 Resets
 ----------

@@ -1,0 +1,355 @@
+# ============================================================================
+# connect.py  ECO 2's mapped logic connected to chosen spare cells
+# ============================================================================
+
+# Runs in OpenROAD's Python: openroad -python -exit eco2/connect.py with
+# ECO2_* variables. Spares keep their names, masters and places. A used
+# input leaves its tie net, a used output drives a new net, and a new flop
+# takes the clock leaf and scan-enable net of the nearest register that it
+# joins. Its scan link is cut in by eco2/scan.py.
+
+import csv
+import math
+import os
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+sys.path.insert(0, str(Path(os.environ["ECO2_ROOT"]) / "scripts"))
+sys.path.insert(0, str(Path(os.environ["ECO2_ROOT"]) / "eco2"))
+import netlist  # noqa: E402
+from map import D_NETS, GATES, OUTPUTS, REGISTERS  # noqa: E402
+
+SPARE = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
+FLOP_MASTER = "SDFHx1_ASAP7_75t_L"
+
+# Registers that each new flop joins: its clock leaf, scan-enable net and
+# chain come from the nearest of them.
+JOINS = {
+    "skid_clamp":     r"u_readout\.skid_beat\\\[",
+    "fe_clamp":       r"u_readout\.fe_(data|last|sop|symbol)",
+    "slot_clamp":     r"u_readout\.slot_count\\\[",
+    "slot_clamped":   r"u_readout\.slot_count\\\[",
+    "send_clamped":   r"u_apb_regs\.status_send\\\[",
+    "hold_clamped":   r"u_apb_regs\.status_hold\\\[",
+    "mirror_clamped": r"u_apb_regs\.mirror\\\[",
+    "irq_status_3":   r"u_apb_regs\.irq_status\\\[",
+    "irq_status_4":   r"u_apb_regs\.irq_status\\\[",
+    "irq_enable_3":   r"u_apb_regs\.irq_enable\\\[",
+    "irq_enable_4":   r"u_apb_regs\.irq_enable\\\[",
+}
+
+
+def fail(message):
+    print(f"ECO2-ERROR {message}")
+    sys.exit(1)
+
+
+def odb_name(name):
+    if name.startswith("\\"):
+        return name[1:].replace("[", "\\[").replace("]", "\\]")
+    return name
+
+
+# ============================================================================
+# Database
+# ============================================================================
+
+db = odb.dbDatabase.create()
+if odb.read_db(db, os.environ["ECO2_IN"]) is None:
+    fail(f"cannot read {os.environ['ECO2_IN']}")
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def net_points(net):
+    points = [centre(iterm.getInst()) for iterm in net.getITerms()
+              if iterm.getMTerm().getSigType() not in ("POWER", "GROUND")]
+    for bterm in net.getBTerms():
+        box = bterm.getBBox()
+        points.append(((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu))
+    return points
+
+
+def find_net(name):
+    net = block.findNet(odb_name(name))
+    if net is None:
+        fail(f"no net {name}")
+    return net
+
+
+def register(prefix):
+    matches = [inst for inst in block.getInsts()
+               if inst.getName().replace("\\", "").split("$")[0] == prefix]
+    if len(matches) != 1:
+        fail(f"{len(matches)} registers named {prefix}")
+    return matches[0]
+
+
+# Spares by master, with their group's tie nets
+spares = {}
+ties = {}
+for inst in block.getInsts():
+    match = SPARE.match(inst.getName())
+    if not match:
+        continue
+    group = int(match.group(1))
+    kind = match.group(2)
+    if kind.startswith("tie"):
+        ties.setdefault(group, {})[f"{kind}_{match.group(3)}"] = inst
+        continue
+    spares.setdefault(inst.getMaster().getName(), []).append(inst)
+used = set()
+
+# ============================================================================
+# Mapped logic
+# ============================================================================
+
+root = Path(os.environ["ECO2_ROOT"])
+build = Path(os.environ["ECO2_BUILD"])
+mapped = netlist.read((build / "mapped.v").read_text())["sltx_eco2_mapped"]
+
+candidates = {}
+with open(build / "taps.csv") as file:
+    for row in csv.DictReader(file):
+        candidates.setdefault(row["signal"], []).append(row)
+polarity = {}
+with open(build / "polarity.csv") as file:
+    for row in csv.DictReader(file):
+        polarity[row["signal"]] = row["polarity"]
+tap_nets = {}
+for signal, rows in candidates.items():
+    if signal not in polarity:
+        continue
+    tap_nets[signal] = [find_net(row["net"]) for row in rows if row["polarity"] == polarity[signal]]
+
+# ============================================================================
+# New flops
+# ============================================================================
+
+flops = {}
+registers_by_pattern = {}
+for name, pattern in JOINS.items():
+    joined = [inst for inst in block.getInsts() if re.match(pattern, inst.getName())
+              and inst.getMaster().getName() == FLOP_MASTER]
+    if not joined:
+        fail(f"no register matches {pattern} for {name}")
+    registers_by_pattern[name] = joined
+
+order = []
+for name, joined in registers_by_pattern.items():
+    best = min(spares[FLOP_MASTER], key=lambda spare: min(distance(centre(spare), centre(r)) for r in joined))
+    order.append((min(distance(centre(best), centre(r)) for r in joined), name))
+for _, name in sorted(order):
+    joined = registers_by_pattern[name]
+    free = [spare for spare in spares[FLOP_MASTER] if spare.getName() not in used]
+    spare = min(free, key=lambda s: (min(distance(centre(s), centre(r)) for r in joined), s.getName()))
+    nearest = min(joined, key=lambda r: (distance(centre(spare), centre(r)), r.getName()))
+    used.add(spare.getName())
+    flops[name] = {"spare": spare, "joins": nearest}
+
+# ============================================================================
+# Gate choice
+# ============================================================================
+
+# Each mapped gate is placed where its nets pull it, by a few rounds of
+# averaging over the fixed pins (taps, flops, old registers) and the other
+# gates, then given the nearest free spare of its master, longest nets first.
+gates = [inst for inst in mapped.instances if inst.cell in GATES]
+fixed_points = {}
+
+
+def fixed(port):
+    if port in fixed_points:
+        return fixed_points[port]
+    points = None
+    if port.startswith("tap_"):
+        points = [p for net in tap_nets[port[4:]] for p in net_points(net)]
+    elif port.startswith("qn_"):
+        points = [centre(flops[port[3:]]["spare"])]
+    elif port.startswith("net_"):
+        points = [centre(register(D_NETS[port[4:]]))]
+    elif port in OUTPUTS:
+        target = OUTPUTS[port]
+        name = port[2:]
+        points = [centre(flops[name]["spare"])] if name in flops else [centre(register(target))]
+    fixed_points[port] = points
+    return points
+
+
+net_gates = {}
+for gate in gates:
+    for pin, bits in gate.pins.items():
+        net_gates.setdefault(bits[0], []).append(gate.name)
+
+position = {}
+for gate in gates:
+    points = [p for bits in gate.pins.values() for p in (fixed(bits[0]) or [])]
+    position[gate.name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)) \
+        if points else (0.0, 0.0)
+for _ in range(20):
+    moved = {}
+    for gate in gates:
+        points = []
+        for bits in gate.pins.values():
+            net = bits[0]
+            anchor = fixed(net)
+            if anchor:
+                points.append(min(anchor, key=lambda p: distance(p, position[gate.name])))
+            points += [position[other] for other in net_gates.get(net, []) if other != gate.name]
+        moved[gate.name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    position = moved
+
+choice = {}
+for gate in sorted(gates, key=lambda g: (-len(g.pins), g.name)):
+    master = GATES[gate.cell][1] + "_ASAP7_75t_R"
+    free = [spare for spare in spares.get(master, []) if spare.getName() not in used]
+    if not free:
+        fail(f"no free {master} for {gate.name}")
+    spare = min(free, key=lambda s: (distance(centre(s), position[gate.name]), s.getName()))
+    used.add(spare.getName())
+    choice[gate.name] = spare
+
+# ============================================================================
+# Connections
+# ============================================================================
+
+changed = set()
+made = {}
+untouched = {}
+
+
+def mark(net):
+    if net is not None:
+        changed.add(net.getName())
+
+
+def new_net(name):
+    if name in made:
+        return made[name]
+    net = block.findNet(name)
+    if net is None:
+        net = odb.dbNet.create(block, name)
+        net.setSigType("SIGNAL")
+    made[name] = net
+    return net
+
+
+def connect(inst, pin, net):
+    iterm = inst.findITerm(pin)
+    if iterm is None:
+        fail(f"{inst.getName()} has no pin {pin}")
+    old = iterm.getNet()
+    if old is not None and old.getName() == net.getName():
+        return
+    for each in (old, net):
+        if each is not None and each.getName() not in untouched:
+            untouched[each.getName()] = bool(each.isDoNotTouch())
+            each.setDoNotTouch(False)
+    if old is not None:
+        mark(old)
+        iterm.disconnect()
+    iterm.connect(net)
+    mark(net)
+
+
+def tie_high(spare):
+    group = int(SPARE.match(spare.getName()).group(1))
+    tiehi = ties[group]["tiehi_0"]
+    net = new_net(f"spare_g{group:02d}_hi0")
+    iterm = tiehi.findITerm("H")
+    if iterm.getNet() is None:
+        tiehi.setDoNotTouch(False)
+        iterm.connect(net)
+        mark(net)
+    return net
+
+
+def net_of(port, at):
+    if port.startswith("tap_"):
+        return min(tap_nets[port[4:]], key=lambda net: (min(distance(p, at) for p in net_points(net)), net.getName()))
+    if port.startswith("qn_"):
+        return new_net(f"eco2_{port[3:]}_qn")
+    if port.startswith("net_"):
+        inst = register(D_NETS[port[4:]])
+        return inst.findITerm("D").getNet()
+    if port in OUTPUTS:
+        return new_net(f"eco2_{port}")
+    return new_net(f"eco2_n{port.strip('_')}")
+
+
+rows = []
+for gate in gates:
+    spare = choice[gate.name]
+    function, master, pins, tie_values = GATES[gate.cell]
+    spare.setDoNotTouch(False)
+    at = centre(spare)
+    nets = {}
+    for pin, bits in gate.pins.items():
+        net = net_of(bits[0], at)
+        connect(spare, "Y" if pin == "Y" else pins[pin], net)
+        nets["Y" if pin == "Y" else pins[pin]] = net.getName()
+    for pin, value in tie_values.items():
+        if value == 1:
+            net = tie_high(spare)
+            connect(spare, pin, net)
+            nets[pin] = net.getName()
+        else:
+            nets[pin] = spare.findITerm(pin).getNet().getName() + " (tie)"
+    spare.setDoNotTouch(True)
+    rows.append({"cell": gate.name, "gate": gate.cell, "spare": spare.getName(), "master": master,
+                 "x_um": f"{at[0]:.3f}", "y_um": f"{at[1]:.3f}",
+                 "pins": " ".join(f"{pin}={net}" for pin, net in sorted(nets.items()))})
+
+for name, flop in flops.items():
+    spare = flop["spare"]
+    joins = flop["joins"]
+    connect(spare, "D", new_net(f"eco2_d_{name}"))
+    connect(spare, "QN", new_net(f"eco2_{name}_qn"))
+    connect(spare, "CLK", joins.findITerm("CLK").getNet())
+    connect(spare, "SE", joins.findITerm("SE").getNet())
+    at = centre(spare)
+    rows.append({"cell": REGISTERS[name], "gate": "FLOP", "spare": spare.getName(), "master": FLOP_MASTER,
+                 "x_um": f"{at[0]:.3f}", "y_um": f"{at[1]:.3f}",
+                 "pins": f"CLK={joins.findITerm('CLK').getNet().getName()} SE={joins.findITerm('SE').getNet().getName()} "
+                         f"D=eco2_d_{name} QN=eco2_{name}_qn joins={joins.getName()}"})
+
+# Old registers whose D pin takes the new logic
+for port in ("d_irq", "d_prdata_3", "d_prdata_4"):
+    inst = register(OUTPUTS[port])
+    connect(inst, "D", new_net(f"eco2_{port}"))
+
+for name, flag in untouched.items():
+    block.findNet(name).setDoNotTouch(flag)
+
+for net in made.values():
+    driven = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(driven) != 1:
+        fail(f"net {net.getName()} has {len(driven)} drivers")
+    if len(net.getITerms()) < 2:
+        fail(f"net {net.getName()} has no load")
+
+# ============================================================================
+# Records
+# ============================================================================
+
+with open(build / "choice.csv", "w", newline="") as file:
+    writer = csv.DictWriter(file, fieldnames=["cell", "gate", "spare", "master", "x_um", "y_um", "pins"])
+    writer.writeheader()
+    writer.writerows(sorted(rows, key=lambda row: row["spare"]))
+(build / "changed_nets.txt").write_text("".join(f"{name}\n" for name in sorted(changed)))
+(build / "flops.csv").write_text("name,register,spare,joins\n" + "".join(
+    f"{name},{REGISTERS[name]},{flop['spare'].getName()},{flop['joins'].getName()}\n" for name, flop in flops.items()))
+odb.write_db(db, os.environ["ECO2_OUT"])
+print(f"ECO2-DONE {len(gates)} gates and {len(flops)} flops on spares, {len(changed)} nets changed")

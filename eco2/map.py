@@ -1,0 +1,214 @@
+#!/usr/bin/env python3
+# ============================================================================
+# map.py  ECO 2's logic mapped onto the spare cell types
+# ============================================================================
+
+import argparse
+import csv
+import gzip
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+
+# Gates that the spare types give (specification, section 10.8), each as
+# a spare master with its unused inputs tied: 0 to the group's TIELO net,
+# 1 to its TIEHI output. ABC maps onto these in a genlib of their own, with
+# the area of the spare master, so that it counts real cells.
+FLAVOUR = "_ASAP7_75t_R"
+GATES = {
+    # gate      function                   master     pins of the gate              ties
+    "INV":     ("!A",                      "INVx1",   {"A": "A"},                   {}),
+    "BUF":     ("A",                       "BUFx2",   {"A": "A"},                   {}),
+    "AND2":    ("A*B",                     "AND4x1",  {"A": "A", "B": "B"},         {"C": 1, "D": 1}),
+    "AND3":    ("A*B*C",                   "AND4x1",  {"A": "A", "B": "B", "C": "C"}, {"D": 1}),
+    "AND4":    ("A*B*C*D",                 "AND4x1",  {p: p for p in "ABCD"},       {}),
+    "AND5":    ("A*B*C*D*E",               "AND5x1",  {p: p for p in "ABCDE"},      {}),
+    "OR2":     ("A+B",                     "OR4x1",   {"A": "A", "B": "B"},         {"C": 0, "D": 0}),
+    "OR3":     ("A+B+C",                   "OR4x1",   {"A": "A", "B": "B", "C": "C"}, {"D": 0}),
+    "OR4":     ("A+B+C+D",                 "OR4x1",   {p: p for p in "ABCD"},       {}),
+    "NOR2":    ("!(A+B)",                  "NOR3x1",  {"A": "A", "B": "B"},         {"C": 0}),
+    "NOR3":    ("!(A+B+C)",                "NOR3x1",  {p: p for p in "ABC"},        {}),
+    "NAND2":   ("!(A*B)",                  "AOI22x1", {"A": "A1", "B": "A2"},       {"B1": 0, "B2": 0}),
+    "AOI21":   ("!(A*B+C)",                "AOI22x1", {"A": "A1", "B": "A2", "C": "B1"}, {"B2": 1}),
+    "AOI22":   ("!(A*B+C*D)",              "AOI22x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}, {}),
+    "AOI211":  ("!(A*B+C+D)",              "AOI221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "C"}, {"B2": 1}),
+    "AOI221":  ("!(A*B+C*D+E)",            "AOI221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2", "E": "C"}, {}),
+    "AO21":    ("A*B+C",                   "AO21x1",  {"A": "A1", "B": "A2", "C": "B"}, {}),
+    "AO22":    ("A*B+C*D",                 "AO221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}, {"C": 0}),
+    "AO211":   ("A*B+C+D",                 "AO221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "C"}, {"B2": 1}),
+    "AO221":   ("A*B+C*D+E",               "AO221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2", "E": "C"}, {}),
+}
+LIBERTY = ["asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz", "asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
+           "asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz"]
+
+# Inputs of sltx_eco2_patch: a tap of eco2/taps.py, a register's own value
+# (read from its QN), or a register's D net.
+REGISTERS = {
+    "skid_clamp":     "u_readout.skid_beat[134]",
+    "fe_clamp":       "u_readout.fe_clamp",
+    "slot_clamp":     "u_readout.slot_clamp",
+    "slot_clamped":   "u_readout.slot_clamped",
+    "send_clamped":   "u_apb_regs.status_send[50]",
+    "hold_clamped":   "u_apb_regs.status_hold[50]",
+    "mirror_clamped": "u_apb_regs.mirror[50]",
+    "irq_status_3":   "u_apb_regs.irq_status[3]",
+    "irq_status_4":   "u_apb_regs.irq_status[4]",
+    "irq_enable_3":   "u_apb_regs.irq_enable[3]",
+    "irq_enable_4":   "u_apb_regs.irq_enable[4]",
+}
+D_NETS = {
+    "d_commit_queued":    "u_apb_regs.commit_queued",
+    "d_commit_in_flight": "u_apb_regs.commit_in_flight",
+    "d_irq_old":          "u_apb_regs.irq",
+    "d_prdata_3_old":     "u_apb_regs.prdata[3]",
+    "d_prdata_4_old":     "u_apb_regs.prdata[4]",
+}
+# Outputs: the new registers' D pins, and the old registers whose D pin
+# moves to a new net.
+OUTPUTS = {f"d_{name}": register for name, register in REGISTERS.items()}
+OUTPUTS.update({"d_irq": "u_apb_regs.irq", "d_prdata_3": "u_apb_regs.prdata[3]",
+                "d_prdata_4": "u_apb_regs.prdata[4]"})
+
+
+# ============================================================================
+# Gate library
+# ============================================================================
+
+def master_areas(lib_dir):
+    areas = {}
+    for name in LIBERTY:
+        path = Path(lib_dir) / name
+        if not path.exists():
+            sys.exit(f"map: no Liberty file {path}")
+        with gzip.open(path, "rt") as file:
+            text = file.read()
+        for cell, area in re.findall(r"cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{\s*area\s*:\s*([\d.]+)", text):
+            areas[cell] = float(area)
+    return areas
+
+
+# Every gate costs one spare, whatever its area. An inverter costs three,
+# so that ABC folds inversions into the complex gates where it can, and a
+# buffer is never logic.
+def genlib(lib_dir, out, blackboxes):
+    areas = master_areas(lib_dir)
+    lines, modules = [], []
+    for gate, (function, master, pins, _) in GATES.items():
+        if master + FLAVOUR not in areas:
+            sys.exit(f"map: no Liberty cell {master}{FLAVOUR}")
+        cost = {"BUF": 100.0, "INV": 3.0}.get(gate, 1.0)
+        phase = "INV" if function.startswith("!") else "NONINV"
+        lines.append(f"GATE {gate} {cost:.1f} Y={function};")
+        lines.append(f"PIN * {phase} 1 999 1 0 1 0")
+        ports = ", ".join([f"input {pin}" for pin in pins] + ["output Y"])
+        modules.append(f"(* blackbox *) module {gate} ({ports}); endmodule")
+    Path(out).write_text("\n".join(lines) + "\n")
+    Path(blackboxes).write_text("\n".join(modules) + "\n")
+
+
+# ============================================================================
+# Wrapper on the chosen polarities
+# ============================================================================
+
+def polarities(taps_csv):
+    found = {}
+    with open(taps_csv) as file:
+        for row in csv.DictReader(file):
+            found.setdefault(row["signal"], set()).add(row["polarity"])
+    return {signal: "+" if "+" in kinds else "-" for signal, kinds in found.items()}
+
+
+def wrapper(polarity, out):
+    patch = (HERE / "patch.v").read_text()
+    ports = re.findall(r"^\s*(input|output)\s+wire\s+(\[\d+:\d+\]\s+)?(\w+)", patch, re.M)
+    lines, inputs, outputs, assigns = [], [], [], []
+    for direction, width, name in ports:
+        if direction == "output":
+            outputs.append(name)
+            continue
+        if name in REGISTERS:
+            inputs.append(f"qn_{name}")
+            assigns.append(f"  assign {name} = ~qn_{name};")
+        elif name in D_NETS:
+            inputs.append(f"net_{name}")
+            assigns.append(f"  assign {name} = net_{name};")
+        elif width:
+            high = int(re.match(r"\[(\d+)", width).group(1))
+            bits = []
+            for lane in range(high + 1):
+                signal = f"{name}_{lane}"
+                if signal not in polarity:
+                    sys.exit(f"map: no tap for {signal}")
+                inputs.append(f"tap_{signal}")
+                bits.append(f"tap_{signal}" if polarity[signal] == "+" else f"~tap_{signal}")
+            assigns.append(f"  assign {name} = {{{', '.join(reversed(bits))}}};")
+        else:
+            if name not in polarity:
+                sys.exit(f"map: no tap for {name}")
+            inputs.append(f"tap_{name}")
+            assigns.append(f"  assign {name} = {'' if polarity[name] == '+' else '~'}tap_{name};")
+    declared = {name: width for _, width, name in ports}
+    lines.append("module sltx_eco2_mapped (")
+    lines.append(",\n".join([f"  input  wire {name}" for name in inputs] + [f"  output wire {name}" for name in outputs]))
+    lines.append(");")
+    for _, width, name in ports:
+        if not name.startswith("d_") or name in D_NETS:
+            lines.append(f"  wire {width or ''}{name};")
+    lines.extend(assigns)
+    connections = ", ".join(f".{name}({name})" for name in declared)
+    lines.append(f"  sltx_eco2_patch u_patch ({connections});")
+    lines.append("endmodule")
+    Path(out).write_text("\n".join(lines) + "\n")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--taps", required=True)
+    parser.add_argument("--lib-dir", required=True)
+    parser.add_argument("--build", required=True)
+    args = parser.parse_args()
+
+    build = Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+    genlib(args.lib_dir, build / "spares.genlib", build / "gates.v")
+    polarity = polarities(args.taps)
+    wrapper(polarity, build / "wrapper.v")
+    with open(build / "polarity.csv", "w") as file:
+        file.write("signal,polarity\n")
+        for signal in sorted(polarity):
+            file.write(f"{signal},{polarity[signal]}\n")
+
+    script = f"""
+read_verilog {HERE / 'patch.v'} {build / 'wrapper.v'}
+hierarchy -check -top sltx_eco2_mapped
+flatten
+synth -top sltx_eco2_mapped -flatten
+abc -genlib {build / 'spares.genlib'} -script +strash;dch,-f;map,-a;topo
+opt_clean -purge
+read_verilog -lib {build / 'gates.v'}
+check -assert
+stat
+write_verilog -noattr {build / 'mapped.v'}
+"""
+    (build / "map.ys").write_text(script)
+    result = subprocess.run(["yosys", "-q", "-l", str(build / "map.log"), "-s", str(build / "map.ys")])
+    if result.returncode:
+        sys.exit("map: yosys failed, see map.log")
+    mapped = (build / "mapped.v").read_text()
+    counts = {}
+    for gate in re.findall(r"^\s*(\w+)\s+_\d+_\s*\(", mapped, re.M):
+        if gate not in GATES:
+            sys.exit(f"map: {gate} in mapped.v is no spare gate")
+        counts[gate] = counts.get(gate, 0) + 1
+    print("map: " + ", ".join(f"{counts[gate]} {gate}" for gate in sorted(counts)) + f", {sum(counts.values())} gates")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,238 @@
+# ============================================================================
+# scan.py  ECO 2's new flops cut into the scan chains
+# ============================================================================
+
+# Runs in OpenROAD's Python with ECO2_* variables. Each new flop enters the
+# chain of the register that it joins, just ahead of it: the link into that
+# register now drives the flop's SI, and the flop's QN drives the
+# register's SI. Chains that then differ by more than one flop are evened
+# out by handing flops from chain to chain where the two chains' flops lie
+# side by side on one clock leaf.
+
+import csv
+import os
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+CHAINS = 6
+BUFFER = re.compile(r"^(BUFx|HB[1-4]xp67)")
+
+
+def fail(message):
+    print(f"ECO2-ERROR {message}")
+    sys.exit(1)
+
+
+db = odb.dbDatabase.create()
+if odb.read_db(db, os.environ["ECO2_IN"]) is None:
+    fail(f"cannot read {os.environ['ECO2_IN']}")
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+build = Path(os.environ["ECO2_BUILD"])
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+def port_centre(name):
+    bterm = block.findBTerm(name)
+    box = bterm.getBBox()
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+# ============================================================================
+# Chains
+# ============================================================================
+
+def scan_loads(net):
+    """Scan inputs and the scan_out port reached from a net, through buffers."""
+    found = []
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        pin = iterm.getMTerm().getName()
+        if iterm.isOutputSignal():
+            continue
+        if pin == "SI":
+            found.append(("flop", inst, net))
+        elif BUFFER.match(inst.getMaster().getName()):
+            out = inst.findITerm("Y").getNet()
+            if out is not None:
+                found += scan_loads(out)
+    for bterm in net.getBTerms():
+        if bterm.getName().startswith("scan_out["):
+            found.append(("port", bterm.getName(), net))
+    return found
+
+
+def trace(chain):
+    net = block.findBTerm(f"scan_in[{chain}]").getNet()
+    flops = []
+    while True:
+        loads = scan_loads(net)
+        if len(loads) != 1:
+            fail(f"chain {chain}: {len(loads)} scan loads after {len(flops)} flops on {net.getName()}")
+        kind, target, link = loads[0]
+        if kind == "port":
+            if target != f"scan_out[{chain}]":
+                fail(f"chain {chain} ends at {target}")
+            return flops, link
+        flops.append((target, link))
+        net = target.findITerm("QN").getNet()
+        if net is None:
+            fail(f"{target.getName()} drives no QN net")
+
+
+def chains():
+    return [trace(chain) for chain in range(CHAINS)]
+
+
+# A spare's SI sits on a dont_touch tie net, which must be released for the
+# cut and held again after it.
+def relink(iterm, net):
+    old = iterm.getNet()
+    if old is not None:
+        changed.add(old.getName())
+        touch = old.isDoNotTouch()
+        old.setDoNotTouch(False)
+        iterm.disconnect()
+        old.setDoNotTouch(touch)
+    iterm.connect(net)
+    changed.add(net.getName())
+
+
+changed = set()
+moves = []
+
+# ============================================================================
+# New flops into the chain of their register
+# ============================================================================
+
+with open(build / "flops.csv") as file:
+    flops = list(csv.DictReader(file))
+before = [len(flops_of) for flops_of, _ in chains()]
+for row in flops:
+    spare = block.findInst(row["spare"])
+    joins = block.findInst(row["joins"])
+    if spare is None or joins is None:
+        fail(f"no instance {row['spare']} or {row['joins']}")
+    link = joins.findITerm("SI").getNet()
+    relink(spare.findITerm("SI"), link)
+    relink(joins.findITerm("SI"), spare.findITerm("QN").getNet())
+    moves.append(f"cut {row['spare']} ahead of {row['joins']}")
+
+# ============================================================================
+# Balance
+# ============================================================================
+
+# Leaves are dealt to the chains west to east, so chain k and chain k + 1
+# meet on a leaf that both pass through. The targets differ by one flop at
+# most, and each boundary passes the flops that its chains hold above their
+# targets. A flop F of the giving chain leaves it (its predecessor's link
+# now drives its successor's SI) and enters the taking chain just ahead of
+# a flop G beside it, on the same clock net where there is one, so that the
+# three new links are short and see no clock skew. Chain ends, new flops and
+# flops moved before are never chosen.
+lengths = [len(flops_of) for flops_of, _ in chains()]
+total = sum(lengths)
+base, extra = divmod(total, CHAINS)
+best = None
+for short in range(CHAINS):
+    targets = [base + 1 if chain != short else base for chain in range(CHAINS)] if extra == CHAINS - 1 else None
+    if targets is None:
+        ranks = sorted(range(CHAINS), key=lambda c: (c == short, c))
+        targets = [base] * CHAINS
+        for chain in ranks[:extra]:
+            targets[chain] += 1
+    flows, held, wanted = [], 0, 0
+    for chain in range(CHAINS - 1):
+        held += lengths[chain]
+        wanted += targets[chain]
+        flows.append(held - wanted)
+    cost = sum(abs(flow) for flow in flows)
+    if best is None or cost < best[0]:
+        best = (cost, flows, targets)
+_, flows, targets = best
+
+new_flops = {row["spare"] for row in flops}
+moved_flops = set()
+
+
+def clock_net(inst):
+    net = inst.findITerm("CLK").getNet()
+    return net.getName() if net is not None else ""
+
+
+def transfer(giver, taker):
+    state = chains()
+    give, _ = state[giver]
+    take, _ = state[taker]
+    cells = {}
+    for position, (inst, _) in enumerate(take[1:], 1):
+        x, y = centre(inst)
+        cells.setdefault((int(x // 10), int(y // 10)), []).append(position)
+    best = None
+    for position in range(1, len(give) - 1):
+        inst, link = give[position]
+        if inst.getName() in new_flops or inst.getName() in moved_flops:
+            continue
+        x, y = centre(inst)
+        here = clock_net(inst)
+        bypass = abs(centre(give[position - 1][0])[0] - centre(give[position + 1][0])[0]) + \
+            abs(centre(give[position - 1][0])[1] - centre(give[position + 1][0])[1])
+        for dx in (-1, 0, 1):
+            for dy in (-1, 0, 1):
+                for other in cells.get((int(x // 10) + dx, int(y // 10) + dy), []):
+                    target = take[other][0]
+                    if target.getName() in new_flops:
+                        continue
+                    tx, ty = centre(target)
+                    score = (0 if clock_net(target) == here else 1, abs(tx - x) + abs(ty - y) + bypass,
+                             inst.getName(), target.getName())
+                    if best is None or score < best[0]:
+                        best = (score, position, other)
+    if best is None:
+        fail(f"no pair of flops side by side in chains {giver} and {taker}")
+    _, position, other = best
+    inst, link = give[position]
+    successor, _ = give[position + 1]
+    target, target_link = take[other]
+    relink(successor.findITerm("SI"), link)
+    relink(inst.findITerm("SI"), target_link)
+    relink(target.findITerm("SI"), inst.findITerm("QN").getNet())
+    moved_flops.add(inst.getName())
+    same = "same clock net" if best[0][0] == 0 else "another clock net"
+    moves.append(f"{inst.getName()} from chain {giver} to chain {taker} ahead of {target.getName()} "
+                 f"({best[0][1]:.1f} um, {same})")
+
+
+for chain, flow in enumerate(flows):
+    for _ in range(abs(flow)):
+        if flow > 0:
+            transfer(chain, chain + 1)
+        else:
+            transfer(chain + 1, chain)
+
+state = chains()
+after = [len(flops_of) for flops_of, _ in state]
+if after != targets:
+    fail(f"chains {after} missed their targets {targets}")
+names = {row["spare"]: row["register"] for row in flops}
+with open(build / "chains.csv", "w") as file:
+    file.write("chain,position,flop,register\n")
+    for chain, (flops_of, _) in enumerate(state):
+        for position, (inst, _) in enumerate(flops_of, 1):
+            file.write(f"{chain},{position},{inst.getName()},{names.get(inst.getName(), '')}\n")
+with open(build / "scan_moves.txt", "w") as file:
+    file.write(f"before {' '.join(map(str, before))}\nafter {' '.join(map(str, after))}\n")
+    file.write("".join(f"{move}\n" for move in moves))
+previous = set((build / "changed_nets.txt").read_text().split())
+(build / "changed_nets_scan.txt").write_text("".join(f"{name}\n" for name in sorted(changed)))
+(build / "changed_nets_all.txt").write_text("".join(f"{name}\n" for name in sorted(changed | previous)))
+odb.write_db(db, os.environ["ECO2_OUT"])
+print(f"ECO2-DONE chains {before} -> {after}, {len(moves)} moves, {len(changed)} nets relinked, "
+      f"{len(changed | previous)} changed in all")
