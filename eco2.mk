@@ -88,7 +88,7 @@ $(STAMPS)/eco2_$(1).sha: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: eco2_$(1) inputs changed"; fi
 endef
 
-$(eval $(call eco2_stamp,netlist,eco2/taps.py eco2/map.py eco2/patch.v eco2/connect.py scripts/netlist.py,$(STAMPS)/final.sha))
+$(eval $(call eco2_stamp,netlist,eco2/taps.py eco2/map.py eco2/patch.v eco2/clamp.v eco2/connect.py scripts/netlist.py,$(STAMPS)/final.sha))
 $(eval $(call eco2_stamp,scan,eco2/scan.py,$(STAMPS)/eco2_netlist.sha))
 $(eval $(call eco2_stamp,route,eco2/route.tcl,$(STAMPS)/eco2_scan.sha))
 
@@ -139,3 +139,224 @@ $(ECO2_RESULTS)/6_final.gds: $(STAMPS)/eco2_final.sha | $(ECO2_DB)/3_route.odb
 	cp $(ECO2_DB)/3_route.odb $(ECO2_RESULTS)/5_route.odb
 	cp $(ECO2_BASE)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
 	$(ECO2_ORFS) do-final do-gds
+
+# ============================================================================
+# Hand-off views of ECO 2
+# ============================================================================
+
+# The same view scripts as release 2.0's, on the ECO's final database, in
+# files named after the ECO level, with the spare list after the change,
+# the chain order and the mask list beside them.
+ECO2_HANDOFF   := $(ECO2)/handoff
+ECO2_VIEW_ODB  := $(ECO2_RESULTS)/6_final.odb
+ECO2_VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO2_HANDOFF)/sltx_eco2_$(mode)_$(corner).lib))
+ECO2_VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(ECO2_HANDOFF)/sltx_eco2_$(mode).sdc)
+ECO2_RELEASED  := $(ECO2_HANDOFF)/sltx_eco2.lef $(ECO2_VIEW_LIBS) $(ECO2_VIEW_SDCS) $(ECO2_HANDOFF)/sltx_eco2_spares.csv \
+                  $(ECO2_HANDOFF)/sltx_eco2_chains.csv $(ECO2_HANDOFF)/sltx_eco2_masks.csv
+ECO2_VIEW_FILES := $(ECO2_RELEASED) $(ECO2_HANDOFF)/sltx_eco2_outputs.csv $(ECO2_HANDOFF)/sltx_eco2.v \
+                  $(ECO2_HANDOFF)/sltx_eco2.spef $(ECO2_HANDOFF)/sltx_eco2.gds $(ECO2_HANDOFF)/pin_order.csv
+
+.PHONY: eco2-handoff
+eco2-handoff: $(ECO2_VIEW_FILES)
+
+$(ECO2_HANDOFF)/sltx_eco2.lef: $(ECO2_RESULTS)/6_final.gds flow/write_abstract.tcl
+	@mkdir -p $(ECO2_HANDOFF)/logs
+	VIEW_ODB=$(ECO2_VIEW_ODB) VIEW_OUT=$@ \
+		$(VIEW_OPENROAD) -no_init -exit flow/write_abstract.tcl > $(ECO2_HANDOFF)/logs/abstract.log 2>&1
+
+$(ECO2_HANDOFF)/sltx_eco2.v $(ECO2_HANDOFF)/sltx_eco2.spef &: $(ECO2_RESULTS)/6_final.gds flow/write_extracted.tcl
+	@mkdir -p $(ECO2_HANDOFF)/logs
+	VIEW_ODB=$(ECO2_VIEW_ODB) VIEW_NETLIST=$(ECO2_HANDOFF)/sltx_eco2.v VIEW_SPEF=$(ECO2_HANDOFF)/sltx_eco2.spef \
+		VIEW_RCX_RULES=$(VIEW_RCX) \
+		$(VIEW_OPENROAD) -no_init -exit flow/write_extracted.tcl > $(ECO2_HANDOFF)/logs/extracted.log 2>&1
+
+$(ECO2_HANDOFF)/sltx_eco2_%.sdc: constraints/sltx_%.sdc $(ECO2_HANDOFF)/sltx_eco2.spef flow/write_sdc.tcl flow/corner_libraries.tcl
+	VIEW_SDC=$< VIEW_ODB=$(ECO2_VIEW_ODB) VIEW_SPEF=$(ECO2_HANDOFF)/sltx_eco2.spef PLATFORM_DIR=$(PLATFORM_DIR) VIEW_OUT=$@ \
+		$(VIEW_OPENROAD) -no_init -exit flow/write_sdc.tcl > $(ECO2_HANDOFF)/logs/sdc_$*.log 2>&1
+
+$(ECO2_HANDOFF)/views/sltx_%.sdc: constraints/sltx_%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+define eco2_liberty_view
+$(ECO2_HANDOFF)/sltx_eco2_$(1)_$(2).lib $(ECO2_HANDOFF)/views/outputs_$(1)_$(2).csv &: $(ECO2_HANDOFF)/sltx_eco2.spef \
+		$(ECO2_HANDOFF)/views/sltx_$(1).sdc flow/write_liberty.tcl flow/corner_libraries.tcl
+	@mkdir -p $(ECO2_HANDOFF)/logs
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(ECO2_HANDOFF)/views/sltx_$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		VIEW_ODB=$(ECO2_VIEW_ODB) VIEW_SPEF=$(ECO2_HANDOFF)/sltx_eco2.spef VIEW_OUT=$(ECO2_HANDOFF)/sltx_eco2_$(1)_$(2).lib \
+		VIEW_OUTPUTS=$(ECO2_HANDOFF)/views/outputs_$(1)_$(2).csv \
+		$(VIEW_OPENROAD) -exit flow/write_liberty.tcl > $(ECO2_HANDOFF)/logs/liberty_$(1)_$(2).log 2>&1
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco2_liberty_view,$(mode),$(corner)))))
+
+ECO2_VIEW_OUTPUT_PARTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO2_HANDOFF)/views/outputs_$(mode)_$(corner).csv))
+
+$(ECO2_HANDOFF)/sltx_eco2_outputs.csv: $(ECO2_VIEW_OUTPUT_PARTS)
+	awk 'FNR > 1 || NR == 1' $^ > $@
+
+$(ECO2_HANDOFF)/sltx_eco2.gds: $(ECO2_RESULTS)/6_final.gds
+	@mkdir -p $(ECO2_HANDOFF)
+	cp $< $@
+
+$(ECO2_HANDOFF)/pin_order.csv: flow/pin_order.csv
+	@mkdir -p $(ECO2_HANDOFF)
+	cp $< $@
+
+# Spares after the change: each used one is marked with what it became.
+$(ECO2_HANDOFF)/sltx_eco2_spares.csv: $(ECO2_RESULTS)/6_final.gds scripts/spare_list.py
+	@mkdir -p $(ECO2_HANDOFF)
+	openroad -python -no_init -no_splash -exit scripts/spare_list.py $(ECO2_VIEW_ODB) $@ --used $(ECO2_DB)/choice.csv
+
+# Chain order after the cuts and the balance, as eco2/scan.py wrote it
+$(ECO2_HANDOFF)/sltx_eco2_chains.csv: $(ECO2_RESULTS)/6_final.gds
+	@mkdir -p $(ECO2_HANDOFF)
+	cp $(ECO2_DB)/chains.csv $@
+
+# Masks that differ from release 2.0's GDS; the check fails on any layer
+# below M1 and on any change inside a cell.
+$(ECO2_HANDOFF)/sltx_eco2_masks.csv: $(ECO2_RESULTS)/6_final.gds scripts/mask_compare.py
+	@mkdir -p $(ECO2_HANDOFF)
+	$(PYTHON) scripts/mask_compare.py --base $(ECO2_BASE)/6_final.gds --eco $(ECO2_RESULTS)/6_final.gds --out $@
+
+# make eco2-release-views renews the committed views of ECO 2.
+.PHONY: eco2-release-views
+eco2-release-views: $(ECO2_RELEASED)
+	@mkdir -p $(RELEASED)/eco2
+	cp $^ $(RELEASED)/eco2/
+
+# ============================================================================
+# Sign-off and own checks of ECO 2
+# ============================================================================
+
+.PHONY: eco2-signoff-run eco2-function eco2-bench
+eco2-signoff-run: $(ECO2_RESULTS)/6_final.gds $(ECO2_SYNTH_V)
+	signoff run signoff/sltx_eco2.toml -j $(NUM_CORES) -D flow=$(FLOW_DIR) -D eco2=$(ECO2) \
+		--out $(BUILD)/signoff/eco2 $(SIGNOFF_RECORD)
+
+eco2-function: eco2-sources
+	signoff run signoff/sltx_eco2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/eco2.function
+
+# CI runs the ECO level's bench alone; coverage and mutants of the patched
+# RTL run in make signoff.
+eco2-bench: eco2-sources
+	signoff run signoff/sltx_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/eco2.bench
+
+ECO2_CHECKS    := $(CHECKS)/eco2
+ECO2_CHECK_ODB := $(ECO2_RESULTS)/6_final.odb
+
+.PHONY: eco2-check-x eco2-check-scan eco2-check-chains eco2-check-hold-cells eco2-check-layers eco2-check-vt \
+	eco2-check-capture eco2-check-views eco2-check-abstract eco2-check-spares eco2-check-masks eco2-check-base \
+	eco2-checks
+eco2-check-x: eco2-sources
+	$(PYTHON) scripts/xcheck.py --build $(ECO2_CHECKS)/xcheck --rtl $(ECO2_RTL)
+
+eco2-check-scan:
+	$(PYTHON) scripts/scan_check.py $(ECO2_CHECK_ODB) --build $(ECO2_CHECKS)/scan
+
+eco2-check-chains:
+	$(CHECK_CHAINS) $(ECO2_CHECK_ODB)
+
+eco2-check-hold-cells:
+	HOLD_ODB=$(ECO2_CHECK_ODB) HOLD_LIMIT=$(HOLD_LIMIT) openroad -no_init -no_splash -exit scripts/hold_classes.tcl
+
+eco2-check-layers:
+	$(PYTHON) scripts/layer_check.py --gds $(ECO2_RESULTS)/6_final.gds --lef $(ECO2_HANDOFF)/sltx_eco2.lef
+
+eco2-check-vt:
+	$(PYTHON) scripts/vt_mix.py $(ECO2_CHECK_ODB) --build $(ECO2_CHECKS)/vt_mix
+
+eco2-check-capture:
+	$(PYTHON) scripts/capture_hold.py $(ECO2_CHECK_ODB) --spef-ss $(BUILD)/signoff/eco2/parasitics/SS.spef \
+		--spef-ff $(BUILD)/signoff/eco2/parasitics/FF.spef --build $(ECO2_CHECKS)/capture
+
+ECO2_VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner)=$(ECO2_HANDOFF)/sltx_eco2_$(mode)_$(corner).lib))
+
+eco2-check-views:
+	cmp flow/pin_order.csv $(ECO2_HANDOFF)/pin_order.csv
+	$(PYTHON) scripts/view_check.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--liberty $(ECO2_VIEW_LIBS) --netlist $(ECO2_HANDOFF)/sltx_eco2.v --spef $(ECO2_HANDOFF)/sltx_eco2.spef \
+		--pin-order $(ECO2_HANDOFF)/pin_order.csv --outputs $(ECO2_HANDOFF)/sltx_eco2_outputs.csv --platform $(PLATFORM_DIR) \
+		--jobs 3 --threads $(VIEW_THREADS) --lef $(ECO2_HANDOFF)/sltx_eco2.lef --model $(ECO2_VIEW_MODELS) \
+		--sdc func=$(ECO2_HANDOFF)/sltx_eco2_func.sdc shift=$(ECO2_HANDOFF)/sltx_eco2_shift.sdc --build $(ECO2_CHECKS)/views
+
+eco2-check-abstract:
+	$(PYTHON) scripts/abstract_compare.py $(ECO2_HANDOFF)/sltx_eco2.lef --reference $(ABSTRACT_REFERENCE) \
+		--build $(ECO2_CHECKS)/abstract
+
+# The record is the base's, so every spare, used or free, is held to the
+# place that release 2.0 gave it.
+ECO2_SPARE_CHECK = $(PYTHON) scripts/spare_check.py --record $(ECO2_BASE)/spares.csv --used $(ECO2_DB)/choice.csv
+ECO2_SPARES_BAD := $(ECO2_CHECKS)/spares_bad/spares_eco_bad.odb
+
+.PHONY: eco2-check-spares-connected eco2-check-spares-bad
+eco2-check-spares:
+	$(ECO2_SPARE_CHECK) $(ECO2_CHECK_ODB) --build $(ECO2_CHECKS)/spares
+
+eco2-check-spares-connected: $(ECO2_DB)/2_scan.odb
+	$(ECO2_SPARE_CHECK) $(ECO2_DB)/2_scan.odb --build $(ECO2_CHECKS)/spares_connected
+
+# A copy with one used input back on its tie net and one free input on a
+# logic net must miss both.
+eco2-check-spares-bad: $(ECO2_DB)/2_scan.odb
+	@mkdir -p $(ECO2_CHECKS)/spares_bad
+	openroad -python -no_init -no_splash -exit tests/cases/bad/spares_eco_bad.py $(ECO2_DB)/2_scan.odb \
+		$(ECO2_DB)/choice.csv $(ECO2_SPARES_BAD)
+	$(PYTHON) scripts/must_fail.py --expect '^MISS used: spare_g49_flop_1/SE is on the tie net spare_g49_lo0' -- \
+		$(ECO2_SPARE_CHECK) $(ECO2_SPARES_BAD) --build $(ECO2_CHECKS)/spares_bad/tied
+	$(PYTHON) scripts/must_fail.py --expect '^MISS inputs: spare_g60_and4_0/A is on net' -- \
+		$(ECO2_SPARE_CHECK) $(ECO2_SPARES_BAD) --build $(ECO2_CHECKS)/spares_bad/loaded
+
+# The mask list is written with the hand-off; the check runs it again and
+# must find no base layer, cell or instance changed.
+eco2-check-masks:
+	$(PYTHON) scripts/mask_compare.py --base $(ECO2_BASE)/6_final.gds --eco $(ECO2_RESULTS)/6_final.gds \
+		--out $(ECO2_CHECKS)/masks.csv
+
+# The base against itself lists no layer. Copies of it with an Active shape
+# in the top, an instance moved by a site and a shape moved inside a cell
+# must fail, and one with an extra M2 shape must pass with M2 listed.
+ECO2_MASKS_BAD := $(ECO2_CHECKS)/masks_bad
+MASK_COMPARE    = $(PYTHON) scripts/mask_compare.py --base $(ECO2_BASE)/6_final.gds
+
+.PHONY: eco2-check-masks-bad
+eco2-check-masks-bad:
+	@mkdir -p $(ECO2_MASKS_BAD)
+	$(MASK_COMPARE) --eco $(ECO2_BASE)/6_final.gds --out $(ECO2_MASKS_BAD)/self.csv
+	test $$(wc -l < $(ECO2_MASKS_BAD)/self.csv) -eq 1
+	$(PYTHON) tests/cases/bad/masks_bad.py $(ECO2_BASE)/6_final.gds $(ECO2_MASKS_BAD)
+	$(PYTHON) scripts/must_fail.py --expect '^MISS base layer Active drawing \(11/0\) differs in the top' -- \
+		$(MASK_COMPARE) --eco $(ECO2_MASKS_BAD)/below_m1.gds --out $(ECO2_MASKS_BAD)/below_m1.csv
+	$(PYTHON) scripts/must_fail.py --expect '^MISS instance of \S+ moved from' -- \
+		$(MASK_COMPARE) --eco $(ECO2_MASKS_BAD)/moved_instance.gds --out $(ECO2_MASKS_BAD)/moved_instance.csv
+	$(PYTHON) scripts/must_fail.py --expect '^MISS structure \S+ differs: Active drawing \(11/0\)' -- \
+		$(MASK_COMPARE) --eco $(ECO2_MASKS_BAD)/cell_shape.gds --out $(ECO2_MASKS_BAD)/cell_shape.csv
+	$(MASK_COMPARE) --eco $(ECO2_MASKS_BAD)/m2_shape.gds --out $(ECO2_MASKS_BAD)/m2_shape.csv
+	test $$(wc -l < $(ECO2_MASKS_BAD)/m2_shape.csv) -eq 2 && grep -q '^20,0,M2 drawing,routing,' $(ECO2_MASKS_BAD)/m2_shape.csv
+
+# The rebuilt base must hold release 2.0's cells, places and GDS content
+# (run 019's digest, tests/reference/sltx_release_2_0.digest), and a copy
+# with one instance moved must differ.
+eco2-check-base:
+	@mkdir -p $(ECO2_CHECKS)
+	$(PYTHON) scripts/base_digest.py --def $(ECO2_BASE)/6_final.def --gds $(ECO2_BASE)/6_final.gds \
+		--out $(ECO2_CHECKS)/base.digest --compare tests/reference/sltx_release_2_0.digest
+
+eco2-check-base-bad: eco2-check-masks-bad eco2-check-base
+	$(PYTHON) scripts/must_fail.py --expect '^MISS gds.instances.sha256 differs' -- \
+		$(PYTHON) scripts/base_digest.py --gds $(ECO2_MASKS_BAD)/moved_instance.gds \
+		--out $(ECO2_MASKS_BAD)/moved_instance.digest --compare $(ECO2_CHECKS)/base.digest
+
+eco2-checks: eco2-check-x eco2-check-scan eco2-check-chains eco2-check-hold-cells eco2-check-layers eco2-check-vt \
+	eco2-check-capture eco2-check-views eco2-check-abstract eco2-check-spares eco2-check-masks eco2-check-base
+
+# ----------------------------------------------------------------------------
+# Patched model and vectors
+# ----------------------------------------------------------------------------
+
+# The patched model's own tests must pass, and its vectors must equal the
+# committed ones of ECO 2.
+.PHONY: eco2-model-check eco2-cases-check
+eco2-model-check: eco2-sources
+	$(PYTHON) -m pytest -q $(ECO2_SRC)/model/test_model.py

@@ -298,7 +298,8 @@ check-abstract-bad:
 # are written before sign-off, which compares the committed ones with them.
 # The capture check reads the parasitics that the sign-off run extracts.
 # The own checks run even when the sign-off verdict fails, and the target
-# then fails at the end.
+# then fails at the end. ECO 2 then starts from the base's final database
+# and is signed off as level sltx_eco2, with its own checks.
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -307,5 +308,10 @@ signoff:
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target check-x check-scan check-layers check-vt check-capture \
 		check-floorplan check-chains check-chains-bad check-hold-cells check-hold-cells-bad check-views check-views-bad check-views-bad-arc check-abstract check-spares formal-dmrs formal-bank formal-bfp formal-psfch formal-cmul || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; fi; \
+	$(MAKE) --no-print-directory eco2-synth eco2-final || exit 1; \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) eco2-handoff || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target eco2-checks eco2-check-spares-bad eco2-check-masks-bad \
+		eco2-check-base-bad eco2-model-check eco2-cases-check || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; fi; \
 	exit $$status

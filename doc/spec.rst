@@ -982,8 +982,152 @@ that it joins (for the APB domain, a pclk leaf), its scan enable from the
 nearest scan-enable buffer net, and its place in a chain by a cut of the
 nearest chain link of that leaf: the predecessor's QN (or buffered copy)
 drives the spare's SI and the spare's QN the successor's SI. That chain
-grows by one flop, and where chains then differ by two, the change moves
-one flop at a chain end to the shortest chain. The chain's length changes
-parity, so its ``scan_out`` polarity inverts, and the scan patterns are
-written again. Hold on the new short paths is mended with the group's delay
-cells.
+grows by one flop. The chain's length changes parity, so its ``scan_out``
+polarity inverts, and the scan patterns are written again. Hold on the new
+short paths is mended with the group's delay cells.
+
+ECO 2, the first change on the spares (section 10.9), corrected this plan
+in three places. The chains are evened out by moving flops between chains
+where they share a clock net, not at chain ends, because every chain
+starts and ends at the scan ports on the north edge, and the ends of
+neighbouring chains lie 35 um to 163 um apart. Every flop of the APB domain
+joins chain 0, so seven new flops there and four elsewhere took 19 such
+moves to bring the chains back within one flop. A gate with an input that
+must be high takes the group's TIEHI, whose output then drives a new net
+``spare_gNN_hi0``. The flop's single inverted output cost 16 inverters for
+65 gates, so the two inverters of a group are its most used type, and the
+APB corner used up its NOR3 and AO21 spares (after the change, the nearest
+free ones lie about 40 um from the APB registers).
+
+10.9 ECO 2 in release 2.1
+-------------------------
+
+Release 2.1 adds STATUS bit CLAMPED, IRQ_STATUS and IRQ_ENABLE bits
+CLAMPED and COMMIT_DONE (interface document, section 3) to release 2.0 as
+a metal-only change, ECO 2, on release 2.0's routed database and its spare
+cells. Release 2.0's RTL stays frozen for level ``sltx``. The change is
+``eco2/rtl.patch``, which adds eleven registers: the clamp of the beat in
+the skid and output registers, the slot's clamp record and the flag beside
+SLOT_COUNT in the readout, bit 50 of the status word in the send, receive
+and mirror registers, and IRQ_STATUS and IRQ_ENABLE bits 4:3. The falling
+edge of SEND_PENDING is taken from the next state of the commit flags, so
+it needs no register. Level ``sltx_eco2`` synthesizes the patched RTL with
+the project's own scripts as the netlist that ``equiv`` compares with.
+
+The change is made in the routed netlist by scripted stages
+(``make eco2-final``):
+
+1. ``eco2/taps.py`` finds the existing nets that the change starts from.
+   The netlist keeps register names but not gate names, so its logic is
+   simulated from the registers and ports of each signal on 4,096 biased
+   random patterns, and every net whose values equal the signal's, or
+   their complement, is a tap. The lanes' saturation selects, the FIFO
+   read, the output load, the status transfer's capture and load, the slot
+   event of SLOT_DONE and the write and read enables all exist as nets.
+   A port's own net is never tapped, so every port keeps its buffer.
+2. ``eco2/map.py`` maps the change's logic (``eco2/patch.v``) with ABC
+   onto the gates that the spare types give, each costing one spare. The
+   clamp of the FIFO head's beat (``eco2/clamp.v``) is mapped by hand in
+   three levels, because its sixteen taps arrive about 600 ps after the
+   launch edge. The result is 65 gates: 16 inverters, 11 AO21 and 38 others.
+3. ``eco2/connect.py`` places the gates and flops where their nets pull
+   them, gives each flop the nearest free spare flop within 12 um of a
+   register that it joins and each gate the nearest free spare of its
+   master, and connects them. A used input leaves its tie net, an input
+   that must be high goes to the group's TIEHI, which then drives the net
+   ``spare_gNN_hi0``, and a used output drives a new net. A new flop takes
+   the clock leaf and the scan-enable net of the register that it joins.
+4. ``eco2/scan.py`` cuts each new flop into the chain of that register,
+   just ahead of it, and then evens the chains out (section 10.8).
+5. ``eco2/route.tcl`` takes the wires of the changed nets only, and the
+   router routes them into the wiring that is left. The flow's final
+   report and GDS merge then write the final database.
+
+The gates that the spare types give are listed below. An unused input is
+tied as the table says.
+
++----------------------+----------------+----------------------------------------------+
+| Gate                 | Spare master   | Ties                                         |
++======================+================+==============================================+
+| AND2, AND3, AND4     | AND4x1         | unused inputs on TIEHI                       |
++----------------------+----------------+----------------------------------------------+
+| AND5                 | AND5x1         |                                              |
++----------------------+----------------+----------------------------------------------+
+| OR2, OR3, OR4        | OR4x1          | unused inputs on TIELO                       |
++----------------------+----------------+----------------------------------------------+
+| NOR2, NOR3           | NOR3x1         | unused input on TIELO                        |
++----------------------+----------------+----------------------------------------------+
+| NAND2, AOI21, AOI22  | AOI22x1        | NAND2: B1, B2 on TIELO; AOI21: B2 on TIEHI   |
++----------------------+----------------+----------------------------------------------+
+| AOI211, AOI221       | AOI221x1       | AOI211: B2 on TIEHI                          |
++----------------------+----------------+----------------------------------------------+
+| AO21                 | AO21x1         |                                              |
++----------------------+----------------+----------------------------------------------+
+| AO22, AO211, AO221   | AO221x1        | AO22: C on TIELO; AO211: B2 on TIEHI         |
++----------------------+----------------+----------------------------------------------+
+| INV, BUF             | INVx1, BUFx2   |                                              |
++----------------------+----------------+----------------------------------------------+
+
+The change alters the connections of 223 nets: new nets, tie nets that lose
+inputs, tapped nets that gain one, the clock leaves, scan-enable and scan
+links that the flops join, and the D nets of irq and prdata[4:3]. This
+count was fixed before the change was routed for release, and the nets
+that sign-off counts as rerouted are judged against it. The targets of
+release 2.1 are listed below with their reasons. Sign-off measures the
+frozen figures, the nets rerouted, the slacks, the clock figures and the
+power, and the configuration of level ``sltx_eco2`` holds them as goals.
+The own checks judge the spares (``make eco2-check-spares``), the masks
+(``make eco2-check-masks``), the scan chains, the abstract and the base's
+digest against run 019's.
+
++----------------------------+------------------------------------------+------------------------------+
+| Figure                     | Target                                   | Reason                       |
++============================+==========================================+==============================+
+| Function, sltx             | release 2.0's locked bench and every     | level sltx is release 2.0    |
+|                            | vector pass unchanged                    |                              |
++----------------------------+------------------------------------------+------------------------------+
+| Function, sltx_eco2        | the bench with ECO 2's patch and its new | the change is tested at the  |
+|                            | vectors pass; earlier vectors pass where | block's ports                |
+|                            | the change does not show                 |                              |
++----------------------------+------------------------------------------+------------------------------+
+| frozen                     | the locked keep (base layers, ports,     | a metal-only change          |
+|                            | pins, pin order, outline) passes; cells  |                              |
+|                            | added, removed, moved and resized 0      |                              |
++----------------------------+------------------------------------------+------------------------------+
+| Nets rerouted              | at most 373, the 223 nets whose          | other wires stay as they are |
+|                            | connections the change alters plus 150   |                              |
++----------------------------+------------------------------------------+------------------------------+
+| Spares                     | the used ones listed by type and group;  | the next change finds its    |
+|                            | every other spare tied, open and in      | spares                       |
+|                            | place                                    |                              |
++----------------------------+------------------------------------------+------------------------------+
+| Masks                      | listed; none below M1, no cell or        | the base masks are reused    |
+|                            | instance changed                         |                              |
++----------------------------+------------------------------------------+------------------------------+
+| rtl, equiv at sltx_eco2    | every register proved, the new ones      | the change is proved, not    |
+|                            | included, with no init value or keep     | only simulated               |
++----------------------------+------------------------------------------+------------------------------+
+| Setup, func at SS          | at least +15 ps                          | the closure's aim            |
++----------------------------+------------------------------------------+------------------------------+
+| Hold, func and shift at    | at least +10 ps; at least 0              | the closure's aim            |
+| FF; scan capture           |                                          |                              |
++----------------------------+------------------------------------------+------------------------------+
+| Clock skew; insertion at   | at most 74.2 ps; at most 309 ps; at most | release 2.0's targets        |
+| SS; clock slew             | 60 ps                                    |                              |
++----------------------------+------------------------------------------+------------------------------+
+| Power at TT on the         | at most 71.5 mW; at most 9.0 mW          | release 2.0's targets        |
+| workload; clock power      |                                          |                              |
++----------------------------+------------------------------------------+------------------------------+
+| IR drop, strap shares,     | 3%; 20% of M7 and 10% of M6 tracks; the  | release 2.0's targets; no    |
+| SLVT share, layers, DRC,   | base's share; nothing on M8, M9, V7, V8; | cell changes flavour         |
+| LVS                        | pass                                     |                              |
++----------------------------+------------------------------------------+------------------------------+
+| Scan                       | six chains within one flop, every new    | the tester's chain plan      |
+|                            | flop in a chain; make check-scan and     |                              |
+|                            | make check-chains pass                   |                              |
++----------------------------+------------------------------------------+------------------------------+
+| Abstract                   | equal to release 1.1's (make check-      | the integrator's floorplan   |
+|                            | abstract)                                | stays                        |
++----------------------------+------------------------------------------+------------------------------+
+| CI                         | green, within 20 minutes                 | the requirements' aim        |
++----------------------------+------------------------------------------+------------------------------+

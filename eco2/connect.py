@@ -132,13 +132,16 @@ tap_nets = {}
 for signal, rows in candidates.items():
     if signal not in polarity:
         continue
-    tap_nets[signal] = [find_net(row["net"]) for row in rows if row["polarity"] == polarity[signal]]
+    # A port's own net reaches logic only through the port's buffer.
+    nets = [find_net(row["net"]) for row in rows if row["polarity"] == polarity[signal]]
+    tap_nets[signal] = [net for net in nets if not list(net.getBTerms())]
+    if not tap_nets[signal]:
+        fail(f"{signal} is tapped only on a port's net")
 
 # ============================================================================
 # New flops
 # ============================================================================
 
-flops = {}
 registers_by_pattern = {}
 for name, pattern in JOINS.items():
     joined = [inst for inst in block.getInsts() if re.match(pattern, inst.getName())
@@ -147,72 +150,88 @@ for name, pattern in JOINS.items():
         fail(f"no register matches {pattern} for {name}")
     registers_by_pattern[name] = joined
 
-order = []
-for name, joined in registers_by_pattern.items():
-    best = min(spares[FLOP_MASTER], key=lambda spare: min(distance(centre(spare), centre(r)) for r in joined))
-    order.append((min(distance(centre(best), centre(r)) for r in joined), name))
-for _, name in sorted(order):
-    joined = registers_by_pattern[name]
-    free = [spare for spare in spares[FLOP_MASTER] if spare.getName() not in used]
-    spare = min(free, key=lambda s: (min(distance(centre(s), centre(r)) for r in joined), s.getName()))
-    nearest = min(joined, key=lambda r: (distance(centre(spare), centre(r)), r.getName()))
-    used.add(spare.getName())
-    flops[name] = {"spare": spare, "joins": nearest}
-
 # ============================================================================
-# Gate choice
+# Spare choice
 # ============================================================================
 
-# Each mapped gate is placed where its nets pull it, by a few rounds of
-# averaging over the fixed pins (taps, flops, old registers) and the other
-# gates, then given the nearest free spare of its master, longest nets first.
+# Gates and new flops are placed where their nets pull them, by rounds of
+# weighted averaging over the fixed pins (taps, old registers) and each
+# other; a flop is pulled to the nearest register that it joins as well.
+# The clamp tree's nets weigh ten times as much, since its taps arrive
+# late. Each flop then takes the nearest free spare flop within 12 um of a
+# register that it joins, and each gate the nearest free spare of its
+# master, the clamp tree's first.
 gates = [inst for inst in mapped.instances if inst.cell in GATES]
-fixed_points = {}
+JOIN_REACH = 12.0
+CRITICAL = re.compile(r"^(tap_clamp_|d_skid_clamp$|d_fe_clamp$|.*u_clamp\.)")
+
+objects = {gate.name: [bits[0] for bits in gate.pins.values()] for gate in gates}
+for name in REGISTERS:
+    objects[f"flop:{name}"] = [f"d_{name}", f"qn_{name}"]
+net_objects = {}
+for obj, nets in objects.items():
+    for net in nets:
+        net_objects.setdefault(net, []).append(obj)
+
+anchors = {}
+for net in net_objects:
+    if net.startswith("tap_"):
+        anchors[net] = [p for each in tap_nets[net[4:]] for p in net_points(each)]
+    elif net.startswith("net_"):
+        anchors[net] = [centre(register(D_NETS[net[4:]]))]
+    elif net in OUTPUTS and net[2:] not in REGISTERS:
+        anchors[net] = [centre(register(OUTPUTS[net]))]
+join_points = {name: [centre(r) for r in joined] for name, joined in registers_by_pattern.items()}
 
 
-def fixed(port):
-    if port in fixed_points:
-        return fixed_points[port]
-    points = None
-    if port.startswith("tap_"):
-        points = [p for net in tap_nets[port[4:]] for p in net_points(net)]
-    elif port.startswith("qn_"):
-        points = [centre(flops[port[3:]]["spare"])]
-    elif port.startswith("net_"):
-        points = [centre(register(D_NETS[port[4:]]))]
-    elif port in OUTPUTS:
-        target = OUTPUTS[port]
-        name = port[2:]
-        points = [centre(flops[name]["spare"])] if name in flops else [centre(register(target))]
-    fixed_points[port] = points
-    return points
+def weight(net):
+    return 10.0 if CRITICAL.match(net) else 1.0
 
 
-net_gates = {}
-for gate in gates:
-    for pin, bits in gate.pins.items():
-        net_gates.setdefault(bits[0], []).append(gate.name)
+def mean(points):
+    total = sum(w for _, w in points)
+    return (sum(p[0] * w for p, w in points) / total, sum(p[1] * w for p, w in points) / total)
+
+
+def settle(position, movable, rounds):
+    for _ in range(rounds):
+        moved = dict(position)
+        for obj in movable:
+            here = position[obj]
+            points = []
+            for net in objects[obj]:
+                if net in anchors:
+                    points.append((min(anchors[net], key=lambda p: distance(p, here)), weight(net)))
+                points += [(position[other], weight(net)) for other in net_objects[net] if other != obj]
+            if obj.startswith("flop:"):
+                points.append((min(join_points[obj[5:]], key=lambda p: distance(p, here)), 2.0))
+            moved[obj] = mean(points)
+        position = moved
+    return position
+
 
 position = {}
-for gate in gates:
-    points = [p for bits in gate.pins.values() for p in (fixed(bits[0]) or [])]
-    position[gate.name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)) \
-        if points else (0.0, 0.0)
-for _ in range(20):
-    moved = {}
-    for gate in gates:
-        points = []
-        for bits in gate.pins.values():
-            net = bits[0]
-            anchor = fixed(net)
-            if anchor:
-                points.append(min(anchor, key=lambda p: distance(p, position[gate.name])))
-            points += [position[other] for other in net_gates.get(net, []) if other != gate.name]
-        moved[gate.name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-    position = moved
+for obj, nets in objects.items():
+    points = [(p, 1.0) for net in nets for p in anchors.get(net, [])]
+    if obj.startswith("flop:"):
+        points += [(p, 1.0) for p in join_points[obj[5:]]]
+    position[obj] = mean(points) if points else (0.0, 0.0)
+position = settle(position, list(objects), 40)
+
+flops = {}
+for name in sorted(REGISTERS):
+    here = position[f"flop:{name}"]
+    free = [s for s in spares[FLOP_MASTER] if s.getName() not in used]
+    near = [s for s in free if min(distance(centre(s), p) for p in join_points[name]) <= JOIN_REACH]
+    spare = min(near or free, key=lambda s: (distance(centre(s), here), s.getName()))
+    joins = min(registers_by_pattern[name], key=lambda r: (distance(centre(spare), centre(r)), r.getName()))
+    used.add(spare.getName())
+    flops[name] = {"spare": spare, "joins": joins}
+    position[f"flop:{name}"] = centre(spare)
+position = settle(position, [gate.name for gate in gates], 20)
 
 choice = {}
-for gate in sorted(gates, key=lambda g: (-len(g.pins), g.name)):
+for gate in sorted(gates, key=lambda g: (not any(CRITICAL.match(b[0]) for b in g.pins.values()), -len(g.pins), g.name)):
     master = GATES[gate.cell][1] + "_ASAP7_75t_R"
     free = [spare for spare in spares.get(master, []) if spare.getName() not in used]
     if not free:
@@ -272,6 +291,7 @@ def tie_high(spare):
     if iterm.getNet() is None:
         tiehi.setDoNotTouch(False)
         iterm.connect(net)
+        tiehi.setDoNotTouch(True)
         mark(net)
     return net
 
@@ -286,7 +306,7 @@ def net_of(port, at):
         return inst.findITerm("D").getNet()
     if port in OUTPUTS:
         return new_net(f"eco2_{port}")
-    return new_net(f"eco2_n{port.strip('_')}")
+    return new_net("eco2_n" + re.sub(r"[^A-Za-z0-9]+", "_", port).strip("_"))
 
 
 rows = []
@@ -332,6 +352,9 @@ for port in ("d_irq", "d_prdata_3", "d_prdata_4"):
 
 for name, flag in untouched.items():
     block.findNet(name).setDoNotTouch(flag)
+for name, net in made.items():
+    if re.match(r"^spare_g\d+_hi0$", name):
+        net.setDoNotTouch(True)
 
 for net in made.values():
     driven = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]

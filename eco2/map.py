@@ -113,53 +113,80 @@ def genlib(lib_dir, out, blackboxes):
 # Wrapper on the chosen polarities
 # ============================================================================
 
+# The hand-mapped clamp tree takes each tap in the polarity that its port
+# name gives: a name ending in _n takes the inverted signal.
+def required():
+    wanted = {}
+    for direction, _, name in ports_of(HERE / "clamp.v"):
+        if direction == "input" and name.startswith("clamp_"):
+            wanted[name[:-2] if name.endswith("_n") else name] = "-" if name.endswith("_n") else "+"
+    return wanted
+
+
 def polarities(taps_csv):
     found = {}
     with open(taps_csv) as file:
         for row in csv.DictReader(file):
             found.setdefault(row["signal"], set()).add(row["polarity"])
-    return {signal: "+" if "+" in kinds else "-" for signal, kinds in found.items()}
+    chosen = {}
+    needed = required()
+    for signal, kinds in found.items():
+        wanted = needed.get(signal)
+        if wanted and wanted not in kinds:
+            sys.exit(f"map: no tap carries {signal} as {wanted}")
+        chosen[signal] = wanted or ("+" if "+" in kinds else "-")
+    return chosen
+
+
+def ports_of(path):
+    return re.findall(r"^\s*(input|output)\s+wire\s+(\[\d+:\d+\]\s+)?(\w+)", Path(path).read_text(), re.M)
+
+
+def tap(signal, polarity, inputs):
+    if signal not in polarity:
+        sys.exit(f"map: no tap for {signal}")
+    inputs.append(f"tap_{signal}")
+    return f"tap_{signal}" if polarity[signal] == "+" else f"~tap_{signal}"
 
 
 def wrapper(polarity, out):
-    patch = (HERE / "patch.v").read_text()
-    ports = re.findall(r"^\s*(input|output)\s+wire\s+(\[\d+:\d+\]\s+)?(\w+)", patch, re.M)
-    lines, inputs, outputs, assigns = [], [], [], []
-    for direction, width, name in ports:
+    patch = ports_of(HERE / "patch.v")
+    clamp = ports_of(HERE / "clamp.v")
+    internal = {name for direction, _, name in patch if direction == "output"} & \
+        {name for direction, _, name in clamp if direction == "input"}
+    inputs, outputs, assigns, wires = [], [], [], []
+    for direction, width, name in patch:
         if direction == "output":
-            outputs.append(name)
+            if name not in internal:
+                outputs.append(name)
             continue
+        wires.append(f"  wire {name};")
         if name in REGISTERS:
             inputs.append(f"qn_{name}")
             assigns.append(f"  assign {name} = ~qn_{name};")
         elif name in D_NETS:
             inputs.append(f"net_{name}")
             assigns.append(f"  assign {name} = net_{name};")
-        elif width:
-            high = int(re.match(r"\[(\d+)", width).group(1))
-            bits = []
-            for lane in range(high + 1):
-                signal = f"{name}_{lane}"
-                if signal not in polarity:
-                    sys.exit(f"map: no tap for {signal}")
-                inputs.append(f"tap_{signal}")
-                bits.append(f"tap_{signal}" if polarity[signal] == "+" else f"~tap_{signal}")
-            assigns.append(f"  assign {name} = {{{', '.join(reversed(bits))}}};")
         else:
-            if name not in polarity:
-                sys.exit(f"map: no tap for {name}")
-            inputs.append(f"tap_{name}")
-            assigns.append(f"  assign {name} = {'' if polarity[name] == '+' else '~'}tap_{name};")
-    declared = {name: width for _, width, name in ports}
-    lines.append("module sltx_eco2_mapped (")
+            assigns.append(f"  assign {name} = {tap(name, polarity, inputs)};")
+    for direction, width, name in clamp:
+        if direction == "output":
+            outputs.append(name)
+        elif name in internal:
+            wires.append(f"  wire {name};")
+        else:
+            signal = name[:-2] if name.endswith("_n") else name
+            if polarity.get(signal) != ("-" if name.endswith("_n") else "+"):
+                sys.exit(f"map: {signal} is not tapped in the polarity of {name}")
+            inputs.append(f"tap_{signal}")
+            wires.append(f"  wire {name} = tap_{signal};")
+    lines = ["module sltx_eco2_mapped ("]
     lines.append(",\n".join([f"  input  wire {name}" for name in inputs] + [f"  output wire {name}" for name in outputs]))
     lines.append(");")
-    for _, width, name in ports:
-        if not name.startswith("d_") or name in D_NETS:
-            lines.append(f"  wire {width or ''}{name};")
+    lines.extend(wires)
     lines.extend(assigns)
-    connections = ", ".join(f".{name}({name})" for name in declared)
-    lines.append(f"  sltx_eco2_patch u_patch ({connections});")
+    lines.append(f"  sltx_eco2_patch u_patch ({', '.join(f'.{name}({name})' for _, _, name in patch)});")
+    lines.append(f"  sltx_eco2_clamp u_clamp ({', '.join(f'.{name}({name})' for _, _, name in clamp)});")
     lines.append("endmodule")
     Path(out).write_text("\n".join(lines) + "\n")
 
@@ -186,13 +213,13 @@ def main():
             file.write(f"{signal},{polarity[signal]}\n")
 
     script = f"""
-read_verilog {HERE / 'patch.v'} {build / 'wrapper.v'}
+read_verilog -lib {build / 'gates.v'}
+read_verilog {HERE / 'patch.v'} {HERE / 'clamp.v'} {build / 'wrapper.v'}
 hierarchy -check -top sltx_eco2_mapped
 flatten
 synth -top sltx_eco2_mapped -flatten
 abc -genlib {build / 'spares.genlib'} -script +strash;dch,-f;map,-a;topo
 opt_clean -purge
-read_verilog -lib {build / 'gates.v'}
 check -assert
 stat
 write_verilog -noattr {build / 'mapped.v'}
@@ -203,7 +230,7 @@ write_verilog -noattr {build / 'mapped.v'}
         sys.exit("map: yosys failed, see map.log")
     mapped = (build / "mapped.v").read_text()
     counts = {}
-    for gate in re.findall(r"^\s*(\w+)\s+_\d+_\s*\(", mapped, re.M):
+    for gate in re.findall(r"^\s*(\w+)\s+(?:\\\S+|_\d+_)\s*\(", mapped, re.M):
         if gate not in GATES:
             sys.exit(f"map: {gate} in mapped.v is no spare gate")
         counts[gate] = counts.get(gate, 0) + 1

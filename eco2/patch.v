@@ -6,10 +6,11 @@
 // finds in the routed netlist. Outputs named d_* drive the D pin of a
 // register; each register's own value comes back as an input. The old D
 // nets of irq and prdata[4:3] are inputs, and their new D nets outputs.
+// The beat's clamp and the D pins of skid_clamp and fe_clamp are mapped by
+// hand in eco2/clamp.v, because the clamp taps arrive late in the cycle;
+// this module gives that logic its early terms.
 module sltx_eco2_patch (
   // Readout
-  input  wire [7:0] clamp_high,
-  input  wire [7:0] clamp_low,
   input  wire       fifo_read,
   input  wire       output_load,
   input  wire       skid_valid,
@@ -21,8 +22,10 @@ module sltx_eco2_patch (
   input  wire       fe_clamp,
   input  wire       slot_clamp,
   input  wire       slot_clamped,
-  output wire       d_skid_clamp,
-  output wire       d_fe_clamp,
+  output wire       skid_keep_n,
+  output wire       fifo_read_n,
+  output wire       fe_take_n,
+  output wire       fe_keep_n,
   output wire       d_slot_clamp,
   output wire       d_slot_clamped,
 
@@ -72,12 +75,15 @@ module sltx_eco2_patch (
   output wire       d_prdata_4
 );
 
-  // Clamp of the beat at the FIFO head, carried with the beat
-  wire head_clamp = |clamp_high | |clamp_low;
-  wire next_clamp = skid_valid ? skid_clamp : head_clamp;
-
-  assign d_skid_clamp   = fifo_read ? head_clamp : skid_clamp;
-  assign d_fe_clamp     = core_reset ? 1'b0 : (output_load ? next_clamp : fe_clamp);
+  // Early terms of the clamp carried with the beat: skid_clamp takes the
+  // head's clamp when the FIFO is read and keeps its value otherwise, and
+  // fe_clamp takes the head's clamp when the output register loads from
+  // the head, the skid register's when it loads from there, and keeps its
+  // value otherwise, all under the core reset.
+  assign fifo_read_n = !fifo_read;
+  assign skid_keep_n = !(skid_clamp & !fifo_read);
+  assign fe_take_n   = !(!core_reset & output_load & !skid_valid);
+  assign fe_keep_n   = !(!core_reset & ((output_load & skid_valid & skid_clamp) | (!output_load & fe_clamp)));
   assign d_slot_clamp   = core_reset ? 1'b0 : ((slot_clamp & !slot_sent) | (fe_valid & fe_ready & fe_clamp));
   assign d_slot_clamped = core_reset ? 1'b0 : (slot_sent ? slot_clamp : slot_clamped);
 

@@ -10,6 +10,7 @@
 # side by side on one clock leaf.
 
 import csv
+import itertools
 import os
 import re
 import sys
@@ -134,25 +135,18 @@ for row in flops:
 # most, and each boundary passes the flops that its chains hold above their
 # targets. A flop F of the giving chain leaves it (its predecessor's link
 # now drives its successor's SI) and enters the taking chain just ahead of
-# a flop G beside it, on the same clock net where there is one, so that the
-# three new links are short and see no clock skew. Chain ends, new flops and
-# flops moved before are never chosen.
+# a flop G beside it. F, its predecessor and G share one clock net, so that
+# the new links are short and see no new clock skew. The link out of F,
+# with any hold buffer on it, is moved onto F's input link, so that the
+# successor keeps the delay that it had. Chain ends, new flops and
+# flops moved before are never chosen. Of the ways to give the extra flops
+# to the chains, the one with the fewest moves is taken.
 lengths = [len(flops_of) for flops_of, _ in chains()]
-total = sum(lengths)
-base, extra = divmod(total, CHAINS)
+base, extra = divmod(sum(lengths), CHAINS)
 best = None
-for short in range(CHAINS):
-    targets = [base + 1 if chain != short else base for chain in range(CHAINS)] if extra == CHAINS - 1 else None
-    if targets is None:
-        ranks = sorted(range(CHAINS), key=lambda c: (c == short, c))
-        targets = [base] * CHAINS
-        for chain in ranks[:extra]:
-            targets[chain] += 1
-    flows, held, wanted = [], 0, 0
-    for chain in range(CHAINS - 1):
-        held += lengths[chain]
-        wanted += targets[chain]
-        flows.append(held - wanted)
+for longer in itertools.combinations(range(CHAINS), extra):
+    targets = [base + (chain in longer) for chain in range(CHAINS)]
+    flows = [sum(lengths[:chain + 1]) - sum(targets[:chain + 1]) for chain in range(CHAINS - 1)]
     cost = sum(abs(flow) for flow in flows)
     if best is None or cost < best[0]:
         best = (cost, flows, targets)
@@ -162,9 +156,29 @@ new_flops = {row["spare"] for row in flops}
 moved_flops = set()
 
 
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
 def clock_net(inst):
     net = inst.findITerm("CLK").getNet()
     return net.getName() if net is not None else ""
+
+
+def exit_toward(inst, successor):
+    """The load on a flop's QN net that starts the scan path to its successor."""
+    for iterm in inst.findITerm("QN").getNet().getITerms():
+        if iterm.isOutputSignal():
+            continue
+        owner = iterm.getInst()
+        if owner.getName() == successor.getName() and iterm.getMTerm().getName() == "SI":
+            return iterm
+        if BUFFER.match(owner.getMaster().getName()):
+            out = owner.findITerm("Y").getNet()
+            if out is not None and any(kind == "flop" and target.getName() == successor.getName()
+                                       for kind, target, _ in scan_loads(out)):
+                return iterm
+    fail(f"no scan path from {inst.getName()} to {successor.getName()}")
 
 
 def transfer(giver, taker):
@@ -176,38 +190,39 @@ def transfer(giver, taker):
         x, y = centre(inst)
         cells.setdefault((int(x // 10), int(y // 10)), []).append(position)
     best = None
-    for position in range(1, len(give) - 1):
-        inst, link = give[position]
-        if inst.getName() in new_flops or inst.getName() in moved_flops:
-            continue
-        x, y = centre(inst)
-        here = clock_net(inst)
-        bypass = abs(centre(give[position - 1][0])[0] - centre(give[position + 1][0])[0]) + \
-            abs(centre(give[position - 1][0])[1] - centre(give[position + 1][0])[1])
-        for dx in (-1, 0, 1):
-            for dy in (-1, 0, 1):
-                for other in cells.get((int(x // 10) + dx, int(y // 10) + dy), []):
-                    target = take[other][0]
-                    if target.getName() in new_flops:
-                        continue
-                    tx, ty = centre(target)
-                    score = (0 if clock_net(target) == here else 1, abs(tx - x) + abs(ty - y) + bypass,
-                             inst.getName(), target.getName())
-                    if best is None or score < best[0]:
-                        best = (score, position, other)
+    for reach in (1, 2, 3, 5):
+        for position in range(1, len(give) - 1):
+            inst, link = give[position]
+            if inst.getName() in new_flops or inst.getName() in moved_flops:
+                continue
+            x, y = centre(inst)
+            here = clock_net(inst)
+            if clock_net(give[position - 1][0]) != here:
+                continue
+            bypass = distance(centre(give[position - 1][0]), centre(give[position + 1][0]))
+            for dx in range(-reach, reach + 1):
+                for dy in range(-reach, reach + 1):
+                    for other in cells.get((int(x // 10) + dx, int(y // 10) + dy), []):
+                        target = take[other][0]
+                        if target.getName() in new_flops or clock_net(target) != here:
+                            continue
+                        score = (distance(centre(target), (x, y)) + bypass, inst.getName(), target.getName())
+                        if best is None or score < best[0]:
+                            best = (score, position, other)
+        if best is not None:
+            break
     if best is None:
         fail(f"no pair of flops side by side in chains {giver} and {taker}")
     _, position, other = best
     inst, link = give[position]
     successor, _ = give[position + 1]
     target, target_link = take[other]
-    relink(successor.findITerm("SI"), link)
+    relink(exit_toward(inst, successor), link)
     relink(inst.findITerm("SI"), target_link)
     relink(target.findITerm("SI"), inst.findITerm("QN").getNet())
     moved_flops.add(inst.getName())
-    same = "same clock net" if best[0][0] == 0 else "another clock net"
     moves.append(f"{inst.getName()} from chain {giver} to chain {taker} ahead of {target.getName()} "
-                 f"({best[0][1]:.1f} um, {same})")
+                 f"({best[0][0]:.1f} um of new links, clock {clock_net(inst)})")
 
 
 for chain, flow in enumerate(flows):

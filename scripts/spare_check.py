@@ -13,12 +13,17 @@ from pathlib import Path
 
 SCRIPT = Path(__file__).resolve()
 NAME = re.compile(r"^spare_g(\d+)_([a-z0-9]+_\d+)$")
+HIGH = re.compile(r"^spare_g\d+_hi\d+$")
 TAP = re.compile(r"^(TAPCELL|ENDCAP)")
 FILL = re.compile(r"^(FILLER|DECAP)")
 TIE = re.compile(r"^TIE(HI|LO)")
 FIXED = ("FIRM", "LOCKED")
 REGIONS = ("west", "channel", "south_a", "south_b")
 RECORD_COLUMNS = ["instance", "master", "group", "region", "x_um", "y_um", "orient"]
+CHOICE_COLUMNS = ["cell", "gate", "spare", "master", "x_um", "y_um", "pins"]
+CHOICE_PINS = re.compile(r"^\S+=\S+( \(tie\))?( \S+=\S+( \(tie\))?)*$")
+CHOICE_PIN = re.compile(r"(\S+)=(\S+)( \(tie\))?")
+USED_COLUMNS = ["spare", "master", "group", "region", "cell", "gate", "output", "inputs", "ties"]
 SHOWN = 8
 
 # Group content
@@ -51,6 +56,10 @@ SPARE_TYPES = sorted({master for master in GROUP.values() if master not in (TIEL
 
 def is_tie(role):
     return role.startswith("tie")
+
+
+def short_master(master):
+    return master.split("_ASAP7_")[0]
 
 
 # ============================================================================
@@ -129,7 +138,9 @@ def dump_odb(path, out):
                     continue
                 pins.append([iterm.getInst().getName(), mterm.getName(), mterm.getIoType()])
             nets[net_name] = {"dont_touch": bool(net.isDoNotTouch()), "pins": pins,
-                              "ports": [bterm.getName() for bterm in net.getBTerms()]}
+                              "ports": [bterm.getName() for bterm in net.getBTerms()],
+                              "port_inputs": [bterm.getName() for bterm in net.getBTerms()
+                                              if bterm.getIoType() == "INPUT"]}
 
     data = {"dbu": block.getDbUnitsPerMicron(), "macros": macros, "cells": cells, "unplaced": unplaced,
             "spares": spares, "nets": nets, "kinds": kinds, "placed": placed}
@@ -175,6 +186,45 @@ def read_record(path, misses):
             rows[row["instance"]] = row
     if not rows and not misses:
         misses.append(f"record: {path} lists no spare")
+    return rows
+
+
+def read_choice(path, misses):
+    """Used spares of an ECO by instance, with their pins; faulty rows become misses."""
+    rows = {}
+    with open(path, newline="") as text:
+        reader = csv.reader(text)
+        header = next(reader, None)
+        if header != CHOICE_COLUMNS:
+            misses.append(f"choice: header is {header}, expected {','.join(CHOICE_COLUMNS)}")
+            return rows
+        for number, fields in enumerate(reader, start=2):
+            if len(fields) != len(CHOICE_COLUMNS):
+                misses.append(f"choice: line {number} has {len(fields)} fields, expected {len(CHOICE_COLUMNS)}")
+                continue
+            row = dict(zip(CHOICE_COLUMNS, fields))
+            try:
+                row["x_um"] = float(row["x_um"])
+                row["y_um"] = float(row["y_um"])
+            except ValueError:
+                misses.append(f"choice: line {number} has a location that is no number")
+                continue
+            if not CHOICE_PINS.match(row["pins"]):
+                misses.append(f"choice: line {number} has pins '{row['pins']}', which are no PIN=NET pairs")
+                continue
+            pins = {}
+            for pin, net, tie in CHOICE_PIN.findall(row["pins"]):
+                if pin in pins:
+                    misses.append(f"choice: line {number} lists pin {pin} twice")
+                pins[pin] = (net, bool(tie))
+            row["joins"] = pins.pop("joins", (None, False))[0]
+            row["pins"] = pins
+            if row["spare"] in rows:
+                misses.append(f"choice: {row['spare']} is listed twice")
+                continue
+            rows[row["spare"]] = row
+    if not rows and not misses:
+        misses.append(f"choice: {path} lists no used spare")
     return rows
 
 
@@ -263,8 +313,19 @@ def check_counts(report, spares, placed, arguments):
                   f"(at least {arguments.min_flop_share:g}%)")
 
 
-def check_distances(report, data, um, arguments):
-    """Farthest standard cell from the nearest spare of each type."""
+def nearest_distances(centres, spares, names, um):
+    """Distance of every cell centre to the nearest of the named spares."""
+    import numpy
+
+    points = numpy.array([[(spares[name]["box"][0] + spares[name]["box"][2]) / 2.0,
+                           (spares[name]["box"][1] + spares[name]["box"][3]) / 2.0] for name in names]) / um
+    nearest = numpy.full(len(centres), numpy.inf)
+    for point in points:
+        nearest = numpy.minimum(nearest, numpy.hypot(centres[:, 0] - point[0], centres[:, 1] - point[1]))
+    return nearest
+
+
+def cell_centres(data, um):
     import numpy
 
     if not data["cells"]:
@@ -274,7 +335,14 @@ def check_distances(report, data, um, arguments):
     west_edge = min(macro[1] for macro in data["macros"])
     names = [cell[0] for cell in data["cells"]]
     centres = numpy.array([[cell[1], cell[2]] for cell in data["cells"]]) / um
-    west = centres[:, 0] < west_edge / um
+    return names, centres, centres[:, 0] < west_edge / um, west_edge
+
+
+def check_distances(report, data, um, arguments):
+    """Farthest standard cell from the nearest spare of each type."""
+    import numpy
+
+    names, centres, west, west_edge = cell_centres(data, um)
     report.note(f"{len(names)} standard cells measured, {int(west.sum())} of them in the west region "
                 f"(centre west of x = {west_edge / um:.3f} um)")
     report.note("distances are straight lines between cell centres")
@@ -286,12 +354,7 @@ def check_distances(report, data, um, arguments):
         if not spares:
             report.result([f"distance {master}: no spare of this type"], "")
             continue
-        points = numpy.array([[(data["spares"][name]["box"][0] + data["spares"][name]["box"][2]) / 2.0,
-                               (data["spares"][name]["box"][1] + data["spares"][name]["box"][3]) / 2.0]
-                              for name in spares]) / um
-        nearest = numpy.full(len(names), numpy.inf)
-        for point in points:
-            nearest = numpy.minimum(nearest, numpy.hypot(centres[:, 0] - point[0], centres[:, 1] - point[1]))
+        nearest = nearest_distances(centres, data["spares"], spares, um)
         for scope, mask, limit in (("block", numpy.ones(len(names), bool), arguments.max_distance),
                                    ("west", west, arguments.max_west_distance)):
             if not mask.any():
@@ -329,7 +392,28 @@ def check_distances(report, data, um, arguments):
         report.figure(f"spare_flops_near_{unit[2:]}", near)
 
 
-def tie_of(group, net, nets):
+def free_distances(report, data, um, choice):
+    """Farthest standard cell from the nearest free spare of each type, for the next change."""
+    _, centres, west, _ = cell_centres(data, um)
+    worst = {"block": 0.0, "west": 0.0}
+    for master in SPARE_TYPES:
+        free = sorted(name for name, spare in data["spares"].items()
+                      if spare["master"] == master and name not in choice)
+        if not free:
+            report.note(f"free {master}: none left")
+            continue
+        nearest = nearest_distances(centres, data["spares"], free, um)
+        block = float(nearest.max())
+        west_most = float(nearest[west].max()) if west.any() else 0.0
+        worst["block"] = max(worst["block"], block)
+        worst["west"] = max(worst["west"], west_most)
+        report.note(f"free {master}: {len(free)} left, at most {block:.2f} um from any cell "
+                    f"({west_most:.2f} um in the west region)")
+    report.figure("spare_free_distance_um", f"{worst['block']:.2f}")
+    report.figure("spare_free_west_distance_um", f"{worst['west']:.2f}")
+
+
+def tie_of(group, net, nets, low_only=False):
     """Name of the group's tie cell that drives a net, or a description of the fault."""
     if net is None:
         return None, "is on no net"
@@ -341,12 +425,37 @@ def tie_of(group, net, nets):
         return None, f"is on net {net}, which has {len(drivers)} drivers"
     inst = drivers[0][0]
     found = NAME.match(inst)
+    if low_only:
+        if not found or int(found.group(1)) != group or not found.group(2).startswith("tielo"):
+            return None, (f"is on net {net}, driven by {inst}/{drivers[0][1]}, "
+                          f"which is no tie-low cell of group {group:02d}")
+        return inst, None
     if not found or int(found.group(1)) != group or not is_tie(found.group(2)):
         return None, f"is on net {net}, driven by {inst}/{drivers[0][1]}, which is no tie cell of group {group:02d}"
     return inst, None
 
 
-def check_connections(report, data):
+def tie_high_faults(name, pin, net, group, entry, used):
+    """Faults of a tie-high output after an ECO: open, or its group's high net into used spares only."""
+    loads = [(inst, other, direction) for inst, other, direction in entry["pins"] if (inst, other) != (name, pin)]
+    if net is None or (not loads and not entry["ports"]):
+        return []
+    faults = []
+    wanted = f"spare_g{group:02d}_hi0"
+    if net != wanted:
+        faults.append(f"ties: {name}/{pin} drives net {net}, where its group's high net is {wanted}")
+    for inst, other, direction in loads:
+        member = NAME.match(inst)
+        if not member or int(member.group(1)) != group or inst not in used or direction != "INPUT":
+            faults.append(f"ties: {name}/{pin} drives {inst}/{other}, which is no input of a used spare "
+                          f"of group {group:02d}")
+    for port in entry["ports"]:
+        faults.append(f"ties: {name}/{pin} reaches the port {port}")
+    return faults
+
+
+def check_connections(report, data, used=None):
+    """Ties, and the spares that no ECO uses: inputs tied, outputs open."""
     spares = data["spares"]
     nets = data["nets"]
     inputs = []
@@ -359,6 +468,8 @@ def check_connections(report, data):
         if not found or found.group(2) not in GROUP:
             continue
         group, role = int(found.group(1)), found.group(2)
+        if used is not None and name in used:
+            continue
         for pin, direction, net in spares[name]["pins"]:
             entry = nets.get(net, {"pins": [], "ports": []})
             others = [f"{inst}/{other}" for inst, other, _ in entry["pins"] if (inst, other) != (name, pin)]
@@ -368,7 +479,9 @@ def check_connections(report, data):
                 if direction == "INPUT":
                     continue
                 if role.startswith("tiehi"):
-                    if others:
+                    if used is not None:
+                        ties += tie_high_faults(name, pin, net, group, entry, used)
+                    elif others:
                         ties.append(f"ties: {name}/{pin} drives {len(others)} pins ({', '.join(others[:3])}), "
                                     f"where it must be unloaded")
                     continue
@@ -386,7 +499,7 @@ def check_connections(report, data):
 
             if direction == "INPUT":
                 input_count += 1
-                _, fault = tie_of(group, net, nets)
+                _, fault = tie_of(group, net, nets, low_only=used is not None)
                 if fault:
                     inputs.append(f"inputs: {name}/{pin} {fault}")
             else:
@@ -394,9 +507,185 @@ def check_connections(report, data):
                 if others:
                     outputs.append(f"outputs: {name}/{pin} drives {len(others)} pins on net {net} "
                                    f"({', '.join(others[:3])})")
-    report.result(inputs, f"inputs: {input_count} spare inputs, each on a tie net of its own group")
-    report.result(outputs, f"outputs: {output_count} spare outputs, each unloaded")
-    report.result(ties, "ties: every tie-low output loads only spare inputs of its group, every tie-high output is open")
+    if used is None:
+        report.result(inputs, f"inputs: {input_count} spare inputs, each on a tie net of its own group")
+        report.result(outputs, f"outputs: {output_count} spare outputs, each unloaded")
+        report.result(ties, "ties: every tie-low output loads only spare inputs of its group, "
+                            "every tie-high output is open")
+        return
+    report.result(inputs, f"inputs: {input_count} inputs of free spares, each on a tie-low net of its own group")
+    report.result(outputs, f"outputs: {output_count} outputs of free spares, each unloaded")
+    report.result(ties, "ties: every tie-low output loads only spare inputs of its group, every tie-high output "
+                        "is open or drives its group's high net into used spares only")
+
+
+# ============================================================================
+# Spares that an ECO uses
+# ============================================================================
+
+def driver_of(net, nets):
+    """The one driver of a net (an instance pin or a port), its tie cell if a spare tie drives it, and a fault."""
+    if net is None:
+        return None, None, "is on no net"
+    entry = nets[net]
+    drivers = [(inst, pin) for inst, pin, direction in entry["pins"] if direction != "INPUT"]
+    drivers += [("port", port) for port in entry.get("port_inputs", [])]
+    if len(drivers) != 1:
+        return None, None, f"is on net {net}, which has {len(drivers)} drivers"
+    inst, pin = drivers[0]
+    if inst == "port":
+        return f"the port {pin}", None, None
+    found = NAME.match(inst)
+    tie = inst if found and is_tie(found.group(2)) else None
+    return f"{inst}/{pin}", tie, None
+
+
+def used_input_fault(name, pin, group, net, nets, listed):
+    """Fault of a used spare's input, or None."""
+    driver, tie, fault = driver_of(net, nets)
+    if fault:
+        return f"{name}/{pin} {fault}"
+    role = NAME.match(tie).group(2) if tie else ""
+    own = tie is not None and int(NAME.match(tie).group(1)) == group
+    if listed == "tie":
+        if not (own and role.startswith("tielo")):
+            return f"{name}/{pin} is listed as tied, but its net {net} is driven by {driver}, " \
+                   f"which is no tie-low cell of group {group:02d}"
+        return None
+    if tie is None:
+        return None
+    if own and role.startswith("tielo"):
+        return f"{name}/{pin} is still on the tie net {net}"
+    if not own:
+        return f"{name}/{pin} is on net {net}, driven by the tie cell {tie} of another group"
+    if net != f"spare_g{group:02d}_hi0":
+        return f"{name}/{pin} is on net {net} of {tie}, where its group's high net is spare_g{group:02d}_hi0"
+    return None
+
+
+def check_used(report, data, choice, um):
+    """Every spare of the choice connected exactly as the choice lists it."""
+    spares = data["spares"]
+    nets = data["nets"]
+    problems = []
+    for name in sorted(choice):
+        row = choice[name]
+        found = NAME.match(name)
+        spare = spares.get(name)
+        if spare is None or not found or found.group(2) not in GROUP:
+            problems.append(f"used: {name} of the choice is no spare of the database")
+            continue
+        group, role = int(found.group(1)), found.group(2)
+        if is_tie(role):
+            problems.append(f"used: {name} of the choice is a tie cell")
+            continue
+        if short_master(spare["master"]) != short_master(row["master"]):
+            problems.append(f"used: {name} is a {spare['master']}, the choice has {row['master']}")
+        x = (spare["box"][0] + spare["box"][2]) / 2.0 / um
+        y = (spare["box"][1] + spare["box"][3]) / 2.0 / um
+        if abs(x - row["x_um"]) > 0.001 or abs(y - row["y_um"]) > 0.001:
+            problems.append(f"used: {name} is centred at ({x:.3f}, {y:.3f}) um, the choice has "
+                            f"({row['x_um']:.3f}, {row['y_um']:.3f}) um")
+
+        pins = {pin: (direction, net) for pin, direction, net in spare["pins"]}
+        for pin in sorted(set(row["pins"]) - set(pins)):
+            problems.append(f"used: {name} has no pin {pin}, which the choice lists")
+        for pin in sorted(pins):
+            direction, net = pins[pin]
+
+            # The scan stage links SI after the choice is written, so the
+            # choice has no net for it.
+            if pin not in row["pins"]:
+                if direction == "INPUT" and spare["master"] == FLOP and pin == "SI":
+                    fault = used_input_fault(name, pin, group, net, nets, "logic")
+                    if fault is None and driver_of(net, nets)[1] is not None:
+                        fault = f"{name}/{pin} is on net {net} of a tie cell, so the flop is in no chain"
+                    if fault:
+                        problems.append(f"used: {fault}")
+                    continue
+                problems.append(f"used: {name}/{pin} is on net {net}, and the choice lists no net for it")
+                continue
+
+            listed, tie = row["pins"][pin]
+            if net != listed:
+                tie_cell = driver_of(net, nets)[1] if net is not None else None
+                kind = "the tie net" if tie_cell and NAME.match(tie_cell).group(2).startswith("tielo") else "net"
+                problems.append(f"used: {name}/{pin} is on {kind} {net}, the choice lists {listed}")
+                continue
+            if direction == "INPUT":
+                fault = used_input_fault(name, pin, group, net, nets, "tie" if tie else "logic")
+                if fault:
+                    problems.append(f"used: {fault}")
+                continue
+            entry = nets[net]
+            drivers = [other for _, other, kind in entry["pins"] if kind != "INPUT"] + entry.get("port_inputs", [])
+            loads = [other for _, other, kind in entry["pins"] if kind == "INPUT"]
+            loads += [port for port in entry["ports"] if port not in entry.get("port_inputs", [])]
+            if tie:
+                problems.append(f"used: {name}/{pin} is an output, listed as tied")
+            if len(drivers) != 1:
+                problems.append(f"used: {name}/{pin} drives net {net}, which has {len(drivers)} drivers")
+            if not loads:
+                problems.append(f"used: {name}/{pin} drives net {net}, which has no load")
+
+        # Clock and scan enable of the register that a flop joins
+        if row["joins"] is not None:
+            for pin in ("CLK", "SE"):
+                net = pins.get(pin, (None, None))[1]
+                joined = [inst for inst, other, _ in nets.get(net, {"pins": []})["pins"]
+                          if inst == row["joins"] and other == pin]
+                if not joined:
+                    problems.append(f"used: {name}/{pin} is on net {net}, which does not reach {pin} of "
+                                    f"{row['joins']}, the register that it joins")
+
+    flops = sum(1 for name in choice if spares.get(name, {}).get("master") == FLOP)
+    report.result(problems, f"used: {len(choice)} spares ({len(choice) - flops} gates, {flops} flops) "
+                            f"connected as the choice lists them, each output loaded")
+
+
+def report_used(report, data, choice, record, build):
+    """Used spares by type and by group, and their nets as a CSV."""
+    spares = data["spares"]
+    members = {name for name in spares if NAME.match(name) and not is_tie(NAME.match(name).group(2))}
+    used = [name for name in sorted(choice) if name in members]
+    masters = Counter(spares[name]["master"] for name in members)
+    by_type = Counter(spares[name]["master"] for name in used)
+    by_group = defaultdict(Counter)
+    for name in used:
+        by_group[int(NAME.match(name).group(1))][short_master(spares[name]["master"])] += 1
+
+    width = max(len(master) for master in SPARE_TYPES)
+    report.note(f"{'used by type':<{width}}  used  free")
+    for master in SPARE_TYPES:
+        report.note(f"{master:<{width}}  {by_type[master]:>4}  {masters[master] - by_type[master]:>4}")
+    report.note(f"{'used by group':<{width}}  used  types")
+    for group in sorted(by_group):
+        kinds = ", ".join(f"{count} {master}" for master, count in sorted(by_group[group].items()))
+        report.note(f"{f'g{group:02d}':<{width}}  {sum(by_group[group].values()):>4}  {kinds}")
+    report.figure("spare_used", len(used))
+    report.figure("spare_used_flops", by_type[FLOP])
+    report.figure("spare_used_groups", len(by_group))
+    report.figure("spare_free", sum(masters.values()) - len(used))
+
+    rows = []
+    for name in used:
+        row = choice[name]
+        output, inputs, ties = [], [], []
+        for pin, direction, net in spares[name]["pins"]:
+            if direction != "INPUT":
+                output.append(f"{pin}={net}")
+            elif row["pins"].get(pin, (None, False))[1]:
+                ties.append(f"{pin}={net}")
+            else:
+                inputs.append(f"{pin}={net}")
+        rows.append([name, spares[name]["master"], int(NAME.match(name).group(1)),
+                     record.get(name, {}).get("region", ""), row["cell"], row["gate"],
+                     " ".join(output), " ".join(inputs), " ".join(ties)])
+    with open(build / "spares_used.csv", "w", newline="") as text:
+        writer = csv.writer(text, lineterminator="\n")
+        writer.writerow(USED_COLUMNS)
+        writer.writerows(rows)
+    report.note(f"used spares and their nets written to {build / 'spares_used.csv'}")
 
 
 def check_placement(report, spares, record, um):
@@ -451,6 +740,12 @@ def check_dont_touch(report, spares, nets):
     gates = sum(1 for spare in spares.values() if spare["master"] != FLOP)
     report.result(problems, f"dont_touch: {gates} gates and ties and {len(tie_nets)} tie nets")
 
+    high = sorted(net for net in nets if HIGH.match(net))
+    if high:
+        loose = [net for net in high if not nets[net]["dont_touch"]]
+        report.note(f"{len(high)} high nets of used tie-high cells, {len(loose)} of them not dont_touch"
+                    + (f" ({', '.join(loose[:SHOWN])})" if loose else ""))
+
 
 # ============================================================================
 # Main
@@ -461,6 +756,7 @@ def check(arguments):
     build.mkdir(parents=True, exist_ok=True)
     summary = build / "spare_check.txt"
     summary.unlink(missing_ok=True)
+    (build / "spares_used.csv").unlink(missing_ok=True)
 
     # The summary of a run that stopped says so, and is never left from an
     # earlier run.
@@ -502,13 +798,28 @@ def examine(arguments, build):
     record = read_record(record_path, record_misses)
     report.result(record_misses, f"record: {len(record)} rows read")
 
+    choice = None
+    if arguments.used:
+        choice_path = need_file(arguments.used, "spare choice").resolve()
+        report.note(f"choice {choice_path}")
+        choice_misses = []
+        choice = read_choice(choice_path, choice_misses)
+        report.result(choice_misses, f"choice: {len(choice)} used spares read")
+
     check_members(report, data["spares"], arguments.groups)
     check_counts(report, data["spares"], data["placed"], arguments)
     try:
         check_distances(report, data, um, arguments)
     except ValueError as error:
         raise CannotRun(str(error))
-    check_connections(report, data)
+    check_connections(report, data, choice)
+    if choice is not None:
+        check_used(report, data, choice, um)
+        report_used(report, data, choice, record, build)
+        try:
+            free_distances(report, data, um, choice)
+        except ValueError as error:
+            raise CannotRun(str(error))
     check_placement(report, data["spares"], record, um)
     check_supplies(report, data["spares"])
     check_dont_touch(report, data["spares"], data["nets"])
@@ -535,6 +846,7 @@ def main():
     parser.add_argument("--max-share", type=float, default=2.0, help="percent of the placed cells")
     parser.add_argument("--skip-share", action="store_true",
                         help="leave the share to the routed design, for a placed one without tree and hold buffers")
+    parser.add_argument("--used", help="spare choice of an ECO (cell,gate,spare,master,x_um,y_um,pins)")
     parser.add_argument("--min-flop-share", type=float, default=10.0, help="percent of the spares")
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()

@@ -85,7 +85,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 382
+max    = 373
 
 [[goal]]
 figure = "placed_cells"
