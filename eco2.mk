@@ -316,16 +316,19 @@ eco2-check-masks:
 
 # The base against itself lists no layer. Copies of it with an Active shape
 # in the top, an instance moved by a site and a shape moved inside a cell
-# must fail, and one with an extra M2 shape must pass with M2 listed.
-ECO2_MASKS_BAD := $(ECO2_CHECKS)/masks_bad
-MASK_COMPARE    = $(PYTHON) scripts/mask_compare.py --base $(ECO2_BASE)/6_final.gds
+# must fail, and one with an extra M2 shape must pass with M2 listed. CI,
+# which routes no block, runs the same cases on a small layout of the
+# kit's cells (tests/cases/bad/masks_small.py).
+ECO2_MASKS_BASE ?= $(ECO2_BASE)/6_final.gds
+ECO2_MASKS_BAD  ?= $(ECO2_CHECKS)/masks_bad
+MASK_COMPARE     = $(PYTHON) scripts/mask_compare.py --base $(ECO2_MASKS_BASE)
 
-.PHONY: eco2-check-masks-bad
+.PHONY: eco2-check-masks-bad eco2-check-masks-small
 eco2-check-masks-bad:
 	@mkdir -p $(ECO2_MASKS_BAD)
-	$(MASK_COMPARE) --eco $(ECO2_BASE)/6_final.gds --out $(ECO2_MASKS_BAD)/self.csv
+	$(MASK_COMPARE) --eco $(ECO2_MASKS_BASE) --out $(ECO2_MASKS_BAD)/self.csv
 	test $$(wc -l < $(ECO2_MASKS_BAD)/self.csv) -eq 1
-	$(PYTHON) tests/cases/bad/masks_bad.py $(ECO2_BASE)/6_final.gds $(ECO2_MASKS_BAD)
+	$(PYTHON) tests/cases/bad/masks_bad.py $(ECO2_MASKS_BASE) $(ECO2_MASKS_BAD)
 	$(PYTHON) scripts/must_fail.py --expect '^MISS base layer Active drawing \(11/0\) differs in the top' -- \
 		$(MASK_COMPARE) --eco $(ECO2_MASKS_BAD)/below_m1.gds --out $(ECO2_MASKS_BAD)/below_m1.csv
 	$(PYTHON) scripts/must_fail.py --expect '^MISS instance of \S+ moved from' -- \
@@ -334,6 +337,13 @@ eco2-check-masks-bad:
 		$(MASK_COMPARE) --eco $(ECO2_MASKS_BAD)/cell_shape.gds --out $(ECO2_MASKS_BAD)/cell_shape.csv
 	$(MASK_COMPARE) --eco $(ECO2_MASKS_BAD)/m2_shape.gds --out $(ECO2_MASKS_BAD)/m2_shape.csv
 	test $$(wc -l < $(ECO2_MASKS_BAD)/m2_shape.csv) -eq 2 && grep -q '^20,0,M2 drawing,routing,' $(ECO2_MASKS_BAD)/m2_shape.csv
+
+eco2-check-masks-small: $(PLATFORM_DIR)/.derived
+	@mkdir -p $(ECO2_CHECKS)/masks_small
+	$(PYTHON) tests/cases/bad/masks_small.py $(ECO2_CHECKS)/masks_small/sltx.gds \
+		$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+	$(MAKE) --no-print-directory eco2-check-masks-bad ECO2_MASKS_BASE=$(ECO2_CHECKS)/masks_small/sltx.gds \
+		ECO2_MASKS_BAD=$(ECO2_CHECKS)/masks_small/bad
 
 # The rebuilt base must hold release 2.0's cells, places and GDS content
 # (run 019's digest, tests/reference/sltx_release_2_0.digest), and a copy
@@ -345,10 +355,10 @@ eco2-check-base:
 
 eco2-check-base-bad: eco2-check-masks-bad eco2-check-base
 	$(PYTHON) scripts/must_fail.py --expect '^MISS gds.instances.sha256 differs' -- \
-		$(PYTHON) scripts/base_digest.py --gds $(ECO2_MASKS_BAD)/moved_instance.gds \
+		$(PYTHON) scripts/base_digest.py --gds $(ECO2_CHECKS)/masks_bad/moved_instance.gds \
 		--out $(ECO2_MASKS_BAD)/moved_instance.digest --compare $(ECO2_CHECKS)/base.digest
 
-eco2-checks: eco2-check-x eco2-check-scan eco2-check-chains eco2-check-hold-cells eco2-check-layers eco2-check-vt \
+eco2-checks: eco2-check-names eco2-check-x eco2-check-scan eco2-check-chains eco2-check-hold-cells eco2-check-layers eco2-check-vt \
 	eco2-check-capture eco2-check-views eco2-check-abstract eco2-check-spares eco2-check-masks eco2-check-base
 
 # ----------------------------------------------------------------------------
@@ -360,3 +370,48 @@ eco2-checks: eco2-check-x eco2-check-scan eco2-check-chains eco2-check-hold-cell
 .PHONY: eco2-model-check eco2-cases-check
 eco2-model-check: eco2-sources
 	$(PYTHON) -m pytest -q $(ECO2_SRC)/model/test_model.py
+
+
+# The crossing list of signoff/sltx_eco2.toml names the spare flop that
+# holds status word bit 50; it must be the one that eco2/connect.py chose,
+# and a copy that names another spare must fail.
+ECO2_TOML ?= signoff/sltx_eco2.toml
+
+.PHONY: eco2-check-names eco2-check-names-bad
+eco2-check-names: $(ECO2_DB)/2_scan.odb
+	spare=$$(awk -F, '$$1 == "send_clamped" { print $$3 }' $(ECO2_DB)/flops.csv); \
+	grep -q "\"u_apb_regs.status_send\", \"$$spare\"\]" $(ECO2_TOML) || \
+	{ echo "MISS $(ECO2_TOML) does not list $$spare, which holds status word bit 50"; exit 1; }
+
+eco2-check-names-bad: $(ECO2_DB)/2_scan.odb
+	@mkdir -p $(ECO2_CHECKS)
+	sed 's/"u_apb_regs.status_send", "spare_g[0-9]*_flop_[01]"/"u_apb_regs.status_send", "spare_g99_flop_0"/' \
+		signoff/sltx_eco2.toml > $(ECO2_CHECKS)/names_bad.toml
+	$(PYTHON) scripts/must_fail.py --expect '^MISS .* does not list spare_g' -- \
+		$(MAKE) --no-print-directory eco2-check-names ECO2_TOML=$(ECO2_CHECKS)/names_bad.toml
+
+# CI holds the ECO level's constraints to its limits on the synthesized
+# netlist, since CI places no ECO.
+.PHONY: eco2-signoff-early
+eco2-signoff-early: $(ECO2_SYNTH_V)
+	signoff run signoff/sltx_eco2.toml -j $(NUM_CORES) -D eco2=$(ECO2) --out $(BUILD)/signoff/eco2.early \
+		--early $(ECO2_SYNTH_V)
+
+ECO2_PICTURE ?= runs/eco2_spares.png
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_RESULTS)/6_final.gds
+	PICTURE_ODB=$(ECO2_RESULTS)/6_final.odb PICTURE_CHOICE=$(ECO2_DB)/choice.csv PICTURE_OUT=$(ECO2_PICTURE) \
+		QT_QPA_PLATFORM=offscreen openroad -threads 4 -gui -no_init -no_splash -exit scripts/eco2_picture.tcl
+
+# The patched model must write release 2.0's and ECO 1's vectors unchanged
+# and ECO 2's as committed; a vector file that differs fails the diff.
+eco2-cases-check: eco2-sources
+	rm -rf $(ECO2)/cases $(ECO2)/cases_20 $(ECO2)/cases_eco1
+	mkdir -p $(ECO2)/cases $(ECO2)/cases_20 $(ECO2)/cases_eco1
+	$(PYTHON) $(ECO2_SRC)/model/gen_cases.py --eco2 --out $(ECO2)/cases > /dev/null
+	diff -r -q $(ECO2)/cases eco2/cases
+	$(PYTHON) $(ECO2_SRC)/model/gen_cases.py --out $(ECO2)/cases_20 > /dev/null
+	diff -r -q -x bad -x 'floorplan_*' $(ECO2)/cases_20 tests/cases
+	$(PYTHON) $(ECO2_SRC)/model/gen_cases.py --eco1 --out $(ECO2)/cases_eco1 > /dev/null
+	diff -r -q $(ECO2)/cases_eco1 eco/cases

@@ -177,10 +177,16 @@ check-bad-scan: $(RESULTS)/3_place.odb
 # ----------------------------------------------------------------------------
 
 # The flow through placement and the function checks run side by side.
+# ECO 2's patched RTL is synthesized and held to its constraints, its
+# model, vectors and bench run, and the mask check's bad inputs run on a
+# small layout; its netlist stages need the routed base, which CI does not
+# build.
 .PHONY: ci ci-flow ci-function
-ci-function: model-check cases-check check-x check-bad check-abstract-bad bench
+ci-function: model-check cases-check check-x check-bad check-abstract-bad bench \
+	eco2-model-check eco2-cases-check eco2-check-x eco2-bench
 
-ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline check-floorplan-bad-die check-bad-straps signoff-early check-scan-placed check-bad-scan check-spares-placed check-spares-bad
+ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline check-floorplan-bad-die check-bad-straps signoff-early check-scan-placed check-bad-scan check-spares-placed check-spares-bad \
+	eco2-signoff-early eco2-check-masks-small
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow

@@ -314,3 +314,134 @@ the next change on release 2.0 and was not made.
 |      |                                   |          | change.                           |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
 
+4 Release 2.1
+=============
+
+Release 2.1 (ECO 2, specification, section 10.9) was reviewed before
+design work by a reviewer who had no part in it and who received only the
+requirements, the specification, the interface document and the change
+request. The findings are listed below with the fix and the test or run
+that covers each.
+
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| ID   | Failing case                      | Severity | Fix                               | Cover                        |
++======+===================================+==========+===================================+==============================+
+| G1   | A clamp on the first beat of slot | serious  | The clamp travels with its beat   | ECO 2 bench runs with back-  |
+|      | n+1 lands in slot n's flag, or    |          | through the skid and output       | to-back slots under random   |
+|      | clamps of slot n are lost, when   |          | registers and counts when the     | fe_ready; rtl at sltx_eco2   |
+|      | the flag is taken at the scaling  |          | front end accepts the beat; at    |                              |
+|      | stage and the count at the        |          | slot_sent the record moves into   |                              |
+|      | accepted last beat, more so under |          | the flag beside SLOT_COUNT, on    |                              |
+|      | back-pressure.                    |          | the counter's own edge            |                              |
+|      |                                   |          | (specification, section 8).       |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G2   | SLOT_COUNT and CLAMPED torn       | serious  | CLAMPED is bit 50 of the status   | ECO 2 bench reads while      |
+|      | within one transfer if CLAMPED    |          | word, loaded, sent, received and  | transfers cross; rtl and     |
+|      | crosses apart or lags the count   |          | mirrored by the word's own        | equiv at sltx_eco2           |
+|      | by a cycle.                       |          | enables.                          |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G3   | Software reads SLOT_COUNT and     | moderate | The interface document, section   | Documented; no bench run     |
+|      | STATUS at two addresses, so the   |          | 3.1, gives the read order         | reads in that order          |
+|      | pair can come from two transfers. |          | SLOT_COUNT, STATUS, SLOT_COUNT    |                              |
+|      |                                   |          | and a retry while the counts      |                              |
+|      |                                   |          | differ.                           |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G4   | A guard, a malformed slot or a    | serious  | The flag comes from sat16's own   | ECO 2 bench (malformed slot, |
+|      | bubble could report stale clamps, |          | selects on the FIFO head, for     | full-scale values); taps     |
+|      | and an exact -32768 could be      |          | beats that are read and accepted  | found by simulation and      |
+|      | taken for a clamp.                |          | only; guards are zeros, and a     | proved by equiv              |
+|      |                                   |          | value of exactly -32768 is no     |                              |
+|      |                                   |          | clamp (section 8).                |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G5   | An AGC copy carries its symbol's  | moderate | The interface document says a     | ECO 2 bench; the copy-blind  |
+|      | samples, so a clamp only in the   |          | copy clamps exactly when its      | mutant is listed with its    |
+|      | PSFCH symbol or only in its copy  |          | symbol does; the cases become     | reason                       |
+|      | cannot occur, and a copy-blind    |          | clamps only in symbols 11 and 12  |                              |
+|      | mutant survives.                  |          | or only in 0 and 1.               |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G6   | A core reset leaves STATUS and    | moderate | The core reset clears the record  | ECO 2 bench resets in mid-   |
+|      | SLOT_COUNT disagreeing, or a      |          | and the flag; the APB side        | slot and mid-transfer        |
+|      | dropped slot's clamp leaks into   |          | changes only by a transfer, and   |                              |
+|      | the next slot.                    |          | the mirror reads as reset while   |                              |
+|      |                                   |          | the core is in reset, as for      |                              |
+|      |                                   |          | CORE_BUSY.                        |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G7   | A spare flop without its reset in | moderate | Every new control register takes  | make eco2-check-x (four-     |
+|      | D leaves irq unknown after        |          | its domain's reset in D; the word | state run of the patched     |
+|      | presetn.                          |          | registers follow their words.     | RTL); ECO 2 bench            |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G8   | A COMMIT on the falling edge,     | moderate | COMMIT_DONE is set from the next  | ECO 2 bench                  |
+|      | several commits in flight and a   |          | state of the commit flags, so a   |                              |
+|      | W1C meeting the event.            |          | commit in that cycle keeps        |                              |
+|      |                                   |          | SEND_PENDING and gives no event;  |                              |
+|      |                                   |          | rows in the interface document,   |                              |
+|      |                                   |          | section 3.2.                      |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G9   | COMMIT_DONE while the core lacks  | serious  | SEND_PENDING keeps release 2.0's  | ECO 2 bench commits around   |
+|      | the set: a commit right after an  |          | rule (it falls only on the        | resets; not run: a sweep of  |
+|      | APB reset, a late acknowledge, a  |          | acknowledge of a transfer that    | the commit over the first    |
+|      | core reset after the event.       |          | started after the last commit);   | pclk cycles after presetn    |
+|      |                                   |          | the interface document tells      |                              |
+|      |                                   |          | software to wait for CONFIG_VALID |                              |
+|      |                                   |          | after a core reset.               |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G10  | Release 2.0 software that enables | moderate | Interface document section 3.1    | Documented; ECO 2 bench      |
+|      | every IRQ bit gets a storm on     |          | and the integration notes say so  | enables each new bit         |
+|      | 2.1; new software waits forever   |          | and give the probe (IRQ_ENABLE    |                              |
+|      | on 2.0.                           |          | bit 4 reads back 1 from release   |                              |
+|      |                                   |          | 2.1 on).                          |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G11  | The base may hold no net for a    | serious  | eco2/taps.py finds every signal   | make eco2-netlist (taps      |
+|      | signal that the change needs.     |          | in the routed netlist by          | log); equiv and rtl at       |
+|      |                                   |          | simulation and stops when one is  | sltx_eco2 before and after   |
+|      |                                   |          | missing; all were found.          | routing                      |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G12  | Taps on the late saturation       | moderate | The clamp tree is mapped by hand  | Sign-off slack and           |
+|      | selects add load and a long tree, |          | in three levels next to the       | nets_rerouted at sltx_eco2;  |
+|      | and rerouted nets use up the      |          | lanes, and the choice weighs its  | the run record's path table  |
+|      | margin.                           |          | nets ten times; only changed nets |                              |
+|      |                                   |          | are rerouted.                     |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G13  | A long wire of the status bit,    | moderate | The crossing list names the spare | Sign-off crossings and       |
+|      | and a crossing entry by register  |          | that holds status bit 50; make    | electrical; make eco2-check- |
+|      | name that misses the spare flop.  |          | eco2-check-names compares it with | names-bad                    |
+|      |                                   |          | the choice.                       |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G14  | New sinks on clock leaves against | serious  | Each new flop sits within 12 um   | Sign-off clocks and the      |
+|      | slew, skew and insertion, with    |          | of a register of its leaf; the    | goals for skew, insertion    |
+|      | the insertion rise not            |          | rise of insertion in release 2.0  | and clock slew               |
+|      | understood.                       |          | is traced in the run record.      |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G15  | Every APB flop joins chain 0, so  | serious  | eco2/scan.py plans the moves      | make eco2-check-scan and     |
+|      | balancing needs many moves and    |          | before routing: flops pass        | make eco2-check-chains;      |
+|      | every later position inverts.     |          | between neighbouring chains where | sign-off hold in shift at FF |
+|      |                                   |          | both run on one clock net, and    |                              |
+|      |                                   |          | the hand-off carries the chain    |                              |
+|      |                                   |          | order.                            |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G16  | Two delay cells per group may not | moderate | New links join flops on one clock | Sign-off hold at FF, func    |
+|      | cover the new short paths.        |          | net; a bypass that crosses clock  | and shift                    |
+|      |                                   |          | nets takes a spare delay cell.    |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G17  | Equivalence could fail on renamed | moderate | Spare flops store the register's  | equiv and rtl at sltx_eco2   |
+|      | spare flops or stored inverted    |          | own value and the map adds the    | (passed before routing in    |
+|      | values.                           |          | inverters; equiv is run on the    | the development run and in   |
+|      |                                   |          | connected netlist before routing. | the release run)             |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G18  | The rebuilt base may differ from  | serious  | The base is rebuilt in a clean    | make eco2-check-base against |
+|      | release 2.0, and run 019's GDS is |          | clone and compared with run 019's | tests/reference/sltx_release |
+|      | not kept.                         |          | database, netlist and GDS         | _2_0.digest, with a bad      |
+|      |                                   |          | content; run 019's digest is      | input                        |
+|      |                                   |          | committed.                        |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G19  | The mask check needs definitions  | moderate | scripts/mask_compare.py lists the | make eco2-check-masks and    |
+|      | of base layers, cells and fill.   |          | layers below M1 (V0 included),    | make eco2-check-masks-bad    |
+|      |                                   |          | compares every cell structure and |                              |
+|      |                                   |          | every instance, and counts filler |                              |
+|      |                                   |          | cells as instances.               |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| G20  | The integrator and test engineer  | minor    | The integration notes list each   | make eco2-check-abstract,    |
+|      | must know what to redo; a cross-  |          | role's work; section 3.4 cites    | eco2-check-views, rebuilt at |
+|      | reference in section 3.4 was      |          | the interface document, section   | both levels                  |
+|      | broken.                           |          | 3.1.                              |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+

@@ -212,7 +212,11 @@ accepted: prefix, body and AGC copies. Guard symbols never clamp. CLAMPED
 and SLOT_COUNT of one transfer always describe the same slot. A core reset
 clears the record, and CLAMPED reads 0 until a slot has ended after it. A
 transfer follows the previous one within a few ``pclk`` cycles, far less
-than a slot, so every slot end is seen by a transfer of its own.
+than a slot, so every slot end is seen by a transfer of its own. An AGC
+copy carries the samples of the symbol that it repeats with the same
+scaling, so it clamps exactly when that symbol does. SLOT_COUNT and STATUS
+are read at two addresses, so software that pairs them reads SLOT_COUNT,
+STATUS and SLOT_COUNT again, and repeats while the two counts differ.
 
 IRQ_STATUS bits SLOT_DONE, DESC_ERROR and BITS_ERROR are set when a status
 transfer shows their counter changed. From release 2.1, bit CLAMPED is set
@@ -220,8 +224,15 @@ when a status transfer shows SLOT_COUNT changed and CLAMPED at 1. None is
 set by the first transfer after a core reset or an APB reset, which only
 loads the new values. Bit COMMIT_DONE is set at the ``pclk`` edge at which
 SEND_PENDING falls, which is when the core acknowledges the transfer that
-carries the last commit. ``irq`` is high while any bit of IRQ_STATUS AND
-IRQ_ENABLE is set.
+carries the last commit. It says nothing about a core reset after it: the
+core then takes the committed set again, with no new COMMIT_DONE, and
+software that must know waits for CONFIG_VALID. ``irq`` is high while any
+bit of IRQ_STATUS AND IRQ_ENABLE is set, and it changes on the same
+``pclk`` edge as those bits. A write of IRQ_STATUS or IRQ_ENABLE acts on
+the edge that ends its access phase. Software written for release 2.0
+that writes IRQ_ENABLE with bits 4:3 set gets these interrupts on release
+2.1 and must clear them too. Writing IRQ_ENABLE bit 4 and reading it back
+tells the releases apart (1 from release 2.1 on, 0 before).
 
 3.2 Requests that meet
 ----------------------
@@ -245,8 +256,8 @@ listed below.
 | SEND_PENDING would fall                     | COMMIT_DONE waits for the    |
 |                                             | next transfer's acknowledge  |
 +---------------------------------------------+------------------------------+
-| Core reset while SEND_PENDING is 1          | SEND_PENDING stays 1, and    |
-|                                             | COMMIT_DONE is set once the  |
+| Core reset that abandons the transfer of a  | SEND_PENDING stays 1, and    |
+| commit                                      | COMMIT_DONE is set once the  |
 |                                             | committed set sent again     |
 |                                             | after the reset is           |
 |                                             | acknowledged                 |

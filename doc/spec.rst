@@ -164,7 +164,7 @@ any of the slot's bits.
 3.4 Errors
 ----------
 
-Errors are counted, raise an interrupt (Interface Specification, section 4),
+Errors are counted, raise an interrupt (Interface Specification, section 3.1),
 and never stop the block. The outcomes are listed below.
 
 +-------------------------------------+---------------------------------------+
@@ -992,9 +992,11 @@ where they share a clock net, not at chain ends, because every chain
 starts and ends at the scan ports on the north edge, and the ends of
 neighbouring chains lie 35 um to 163 um apart. Every flop of the APB domain
 joins chain 0, so seven new flops there and four elsewhere took 19 such
-moves to bring the chains back within one flop. A gate with an input that
-must be high takes the group's TIEHI, whose output then drives a new net
-``spare_gNN_hi0``. The flop's single inverted output cost 16 inverters for
+moves to bring the chains back within one flop. A gate input that must be
+high repeats the net of another input instead of taking the group's
+TIEHI, since sign-off counts the TIEHI as a cell added once its open
+output is connected (a development run of ECO 2 that used them read
+7 cells added). The flop's single inverted output cost 16 inverters for
 65 gates, so the two inverters of a group are its most used type, and the
 APB corner used up its NOR3 and AO21 spares (after the change, the nearest
 free ones lie about 40 um from the APB registers).
@@ -1033,40 +1035,51 @@ The change is made in the routed netlist by scripted stages
 3. ``eco2/connect.py`` places the gates and flops where their nets pull
    them, gives each flop the nearest free spare flop within 12 um of a
    register that it joins and each gate the nearest free spare of its
-   master, and connects them. A used input leaves its tie net, an input
-   that must be high goes to the group's TIEHI, which then drives the net
-   ``spare_gNN_hi0``, and a used output drives a new net. A new flop takes
-   the clock leaf and the scan-enable net of the register that it joins.
+   master, and connects them. A used input leaves its tie net and a used
+   output drives a new net. A new flop takes the clock leaf and the
+   scan-enable net of the register that it joins.
 4. ``eco2/scan.py`` cuts each new flop into the chain of that register,
    just ahead of it, and then evens the chains out (section 10.8).
 5. ``eco2/route.tcl`` takes the wires of the changed nets only, and the
    router routes them into the wiring that is left. The flow's final
    report and GDS merge then write the final database.
 
-The gates that the spare types give are listed below. An unused input is
-tied as the table says.
+The gates that the spare types give are listed below. Each may sit on any
+of the masters named, and the spare choice takes the nearest free one. An
+input that must be 1 repeats the net of another input of the gate rather
+than taking the group's TIEHI, whose output is open in release 2.0, because
+sign-off counts a tie cell that gains its first connection as a cell
+added.
 
-+----------------------+----------------+----------------------------------------------+
-| Gate                 | Spare master   | Ties                                         |
-+======================+================+==============================================+
-| AND2, AND3, AND4     | AND4x1         | unused inputs on TIEHI                       |
-+----------------------+----------------+----------------------------------------------+
-| AND5                 | AND5x1         |                                              |
-+----------------------+----------------+----------------------------------------------+
-| OR2, OR3, OR4        | OR4x1          | unused inputs on TIELO                       |
-+----------------------+----------------+----------------------------------------------+
-| NOR2, NOR3           | NOR3x1         | unused input on TIELO                        |
-+----------------------+----------------+----------------------------------------------+
-| NAND2, AOI21, AOI22  | AOI22x1        | NAND2: B1, B2 on TIELO; AOI21: B2 on TIEHI   |
-+----------------------+----------------+----------------------------------------------+
-| AOI211, AOI221       | AOI221x1       | AOI211: B2 on TIEHI                          |
-+----------------------+----------------+----------------------------------------------+
-| AO21                 | AO21x1         |                                              |
-+----------------------+----------------+----------------------------------------------+
-| AO22, AO211, AO221   | AO221x1        | AO22: C on TIELO; AO211: B2 on TIEHI         |
-+----------------------+----------------+----------------------------------------------+
-| INV, BUF             | INVx1, BUFx2   |                                              |
-+----------------------+----------------+----------------------------------------------+
++----------------------+----------------------------+------------------------------------------+
+| Gate                 | Spare masters              | Unused inputs                            |
++======================+============================+==========================================+
+| AND2, AND3, AND4     | AND4x1, AND5x1             | an input that must be 1 takes the net of |
+|                      |                            | another input                            |
++----------------------+----------------------------+------------------------------------------+
+| AND5                 | AND5x1                     |                                          |
++----------------------+----------------------------+------------------------------------------+
+| OR2, OR3, OR4        | OR4x1                      | unused inputs on TIELO                   |
++----------------------+----------------------------+------------------------------------------+
+| NOR2, NOR3           | NOR3x1, AOI22x1, AOI221x1  | on NOR3x1 an unused input on TIELO; on   |
+|                      |                            | the AOI cells each AND term repeats its  |
+|                      |                            | one input                                |
++----------------------+----------------------------+------------------------------------------+
+| NAND2                | AOI22x1                    | B1, B2 on TIELO                          |
++----------------------+----------------------------+------------------------------------------+
+| AOI21, AOI22         | AOI22x1, AOI221x1          | AOI21 on AOI22x1: B2 repeats B1's net;   |
+|                      |                            | unused terms on TIELO                    |
++----------------------+----------------------------+------------------------------------------+
+| AOI211, AOI221       | AOI221x1                   | AOI211: B2 repeats B1's net              |
++----------------------+----------------------------+------------------------------------------+
+| AO21                 | AO21x1, AO221x1            | on AO221x1 the input goes to C and B1,   |
+|                      |                            | B2 to TIELO                              |
++----------------------+----------------------------+------------------------------------------+
+| AO22, AO211, AO221   | AO221x1                    | AO22: C on TIELO; AO211: B2 repeats B1's |
+|                      |                            | net                                      |
++----------------------+----------------------------+------------------------------------------+
+| INV, BUF             | INVx1, NOR3x1, BUFx2       | INV on NOR3x1: B, C on TIELO             |
++----------------------+----------------------------+------------------------------------------+
 
 The change alters the connections of 223 nets: new nets, tie nets that lose
 inputs, tapped nets that gain one, the clock leaves, scan-enable and scan

@@ -4,7 +4,8 @@
 
 # Runs in OpenROAD's Python: openroad -python -exit eco2/connect.py with
 # ECO2_* variables. Spares keep their names, masters and places. A used
-# input leaves its tie net, a used output drives a new net, and a new flop
+# input leaves its tie net, an input that must be high takes the net of
+# another input of the gate, a used output drives a new net, and a new flop
 # takes the clock leaf and scan-enable net of the nearest register that it
 # joins. Its scan link is cut in by eco2/scan.py.
 
@@ -160,7 +161,7 @@ for name, pattern in JOINS.items():
 # The clamp tree's nets weigh ten times as much, since its taps arrive
 # late. Each flop then takes the nearest free spare flop within 12 um of a
 # register that it joins, and each gate the nearest free spare of its
-# master, the clamp tree's first.
+# master that gives its function, the clamp tree's first.
 gates = [inst for inst in mapped.instances if inst.cell in GATES]
 JOIN_REACH = 12.0
 CRITICAL = re.compile(r"^(tap_clamp_|d_skid_clamp$|d_fe_clamp$|.*u_clamp\.)")
@@ -232,13 +233,15 @@ position = settle(position, [gate.name for gate in gates], 20)
 
 choice = {}
 for gate in sorted(gates, key=lambda g: (not any(CRITICAL.match(b[0]) for b in g.pins.values()), -len(g.pins), g.name)):
-    master = GATES[gate.cell][1] + "_ASAP7_75t_R"
-    free = [spare for spare in spares.get(master, []) if spare.getName() not in used]
+    free = []
+    for rank, (master, pins, ties_of) in enumerate(GATES[gate.cell][1]):
+        free += [(spare, rank, master, pins, ties_of) for spare in spares.get(master + "_ASAP7_75t_R", [])
+                 if spare.getName() not in used]
     if not free:
-        fail(f"no free {master} for {gate.name}")
-    spare = min(free, key=lambda s: (distance(centre(s), position[gate.name]), s.getName()))
-    used.add(spare.getName())
-    choice[gate.name] = spare
+        fail(f"no free spare gives {gate.cell} for {gate.name}")
+    best = min(free, key=lambda f: (round(distance(centre(f[0]), position[gate.name]), 3), f[1], f[0].getName()))
+    used.add(best[0].getName())
+    choice[gate.name] = best
 
 # ============================================================================
 # Connections
@@ -283,19 +286,6 @@ def connect(inst, pin, net):
     mark(net)
 
 
-def tie_high(spare):
-    group = int(SPARE.match(spare.getName()).group(1))
-    tiehi = ties[group]["tiehi_0"]
-    net = new_net(f"spare_g{group:02d}_hi0")
-    iterm = tiehi.findITerm("H")
-    if iterm.getNet() is None:
-        tiehi.setDoNotTouch(False)
-        iterm.connect(net)
-        tiehi.setDoNotTouch(True)
-        mark(net)
-    return net
-
-
 def net_of(port, at):
     if port.startswith("tap_"):
         return min(tap_nets[port[4:]], key=lambda net: (min(distance(p, at) for p in net_points(net)), net.getName()))
@@ -311,8 +301,7 @@ def net_of(port, at):
 
 rows = []
 for gate in gates:
-    spare = choice[gate.name]
-    function, master, pins, tie_values = GATES[gate.cell]
+    spare, _, master, pins, tie_values = choice[gate.name]
     spare.setDoNotTouch(False)
     at = centre(spare)
     nets = {}
@@ -321,12 +310,12 @@ for gate in gates:
         connect(spare, "Y" if pin == "Y" else pins[pin], net)
         nets["Y" if pin == "Y" else pins[pin]] = net.getName()
     for pin, value in tie_values.items():
-        if value == 1:
-            net = tie_high(spare)
-            connect(spare, pin, net)
-            nets[pin] = net.getName()
-        else:
+        if value == 0:
             nets[pin] = spare.findITerm(pin).getNet().getName() + " (tie)"
+            continue
+        net = block.findNet(nets[pins[value]])
+        connect(spare, pin, net)
+        nets[pin] = net.getName()
     spare.setDoNotTouch(True)
     rows.append({"cell": gate.name, "gate": gate.cell, "spare": spare.getName(), "master": master,
                  "x_um": f"{at[0]:.3f}", "y_um": f"{at[1]:.3f}",
@@ -352,9 +341,6 @@ for port in ("d_irq", "d_prdata_3", "d_prdata_4"):
 
 for name, flag in untouched.items():
     block.findNet(name).setDoNotTouch(flag)
-for name, net in made.items():
-    if re.match(r"^spare_g\d+_hi0$", name):
-        net.setDoNotTouch(True)
 
 for net in made.values():
     driven = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
@@ -367,7 +353,7 @@ for net in made.values():
 # Records
 # ============================================================================
 
-with open(build / "choice.csv", "w", newline="") as file:
+with open(build / "choice_gates.csv", "w", newline="") as file:
     writer = csv.DictWriter(file, fieldnames=["cell", "gate", "spare", "master", "x_um", "y_um", "pins"])
     writer.writeheader()
     writer.writerows(sorted(rows, key=lambda row: row["spare"]))

@@ -13,33 +13,47 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 
-# Gates that the spare types give (specification, section 10.8), each as
-# a spare master with its unused inputs tied: 0 to the group's TIELO net,
-# 1 to its TIEHI output. ABC maps onto these in a genlib of their own, with
-# the area of the spare master, so that it counts real cells.
+# Gates that the spare types give (specification, sections 10.8 and 10.9),
+# each as one or more spare masters with their unused inputs tied. An input
+# that must be 0 stays on its group's TIELO net. An input that must be 1
+# takes the net of another input of the gate (named by the gate's pin), so
+# that A AND A is A; the group's TIEHI is not used, because its output was
+# open and sign-off counts a tie cell that gains its first connection as a
+# cell added. ABC maps onto these in a genlib of their own; the spare
+# choice takes the nearest free spare of any master that gives the gate.
 FLAVOUR = "_ASAP7_75t_R"
+ABCD = {p: p for p in "ABCD"}
 GATES = {
-    # gate      function                   master     pins of the gate              ties
-    "INV":     ("!A",                      "INVx1",   {"A": "A"},                   {}),
-    "BUF":     ("A",                       "BUFx2",   {"A": "A"},                   {}),
-    "AND2":    ("A*B",                     "AND4x1",  {"A": "A", "B": "B"},         {"C": 1, "D": 1}),
-    "AND3":    ("A*B*C",                   "AND4x1",  {"A": "A", "B": "B", "C": "C"}, {"D": 1}),
-    "AND4":    ("A*B*C*D",                 "AND4x1",  {p: p for p in "ABCD"},       {}),
-    "AND5":    ("A*B*C*D*E",               "AND5x1",  {p: p for p in "ABCDE"},      {}),
-    "OR2":     ("A+B",                     "OR4x1",   {"A": "A", "B": "B"},         {"C": 0, "D": 0}),
-    "OR3":     ("A+B+C",                   "OR4x1",   {"A": "A", "B": "B", "C": "C"}, {"D": 0}),
-    "OR4":     ("A+B+C+D",                 "OR4x1",   {p: p for p in "ABCD"},       {}),
-    "NOR2":    ("!(A+B)",                  "NOR3x1",  {"A": "A", "B": "B"},         {"C": 0}),
-    "NOR3":    ("!(A+B+C)",                "NOR3x1",  {p: p for p in "ABC"},        {}),
-    "NAND2":   ("!(A*B)",                  "AOI22x1", {"A": "A1", "B": "A2"},       {"B1": 0, "B2": 0}),
-    "AOI21":   ("!(A*B+C)",                "AOI22x1", {"A": "A1", "B": "A2", "C": "B1"}, {"B2": 1}),
-    "AOI22":   ("!(A*B+C*D)",              "AOI22x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}, {}),
-    "AOI211":  ("!(A*B+C+D)",              "AOI221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "C"}, {"B2": 1}),
-    "AOI221":  ("!(A*B+C*D+E)",            "AOI221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2", "E": "C"}, {}),
-    "AO21":    ("A*B+C",                   "AO21x1",  {"A": "A1", "B": "A2", "C": "B"}, {}),
-    "AO22":    ("A*B+C*D",                 "AO221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}, {"C": 0}),
-    "AO211":   ("A*B+C+D",                 "AO221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "C"}, {"B2": 1}),
-    "AO221":   ("A*B+C*D+E",               "AO221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2", "E": "C"}, {}),
+    # gate       function            masters: (master, pins of the gate, ties)
+    "INV":     ("!A",               [("INVx1", {"A": "A"}, {}),
+                                     ("NOR3x1", {"A": "A"}, {"B": 0, "C": 0})]),
+    "BUF":     ("A",                [("BUFx2", {"A": "A"}, {})]),
+    "AND2":    ("A*B",              [("AND4x1", {"A": "A", "B": "B"}, {"C": "A", "D": "B"}),
+                                     ("AND5x1", {"A": "A", "B": "B"}, {"C": "A", "D": "B", "E": "A"})]),
+    "AND3":    ("A*B*C",            [("AND4x1", {"A": "A", "B": "B", "C": "C"}, {"D": "A"}),
+                                     ("AND5x1", {"A": "A", "B": "B", "C": "C"}, {"D": "A", "E": "B"})]),
+    "AND4":    ("A*B*C*D",          [("AND4x1", ABCD, {}),
+                                     ("AND5x1", ABCD, {"E": "A"})]),
+    "AND5":    ("A*B*C*D*E",        [("AND5x1", {p: p for p in "ABCDE"}, {})]),
+    "OR2":     ("A+B",              [("OR4x1", {"A": "A", "B": "B"}, {"C": 0, "D": 0})]),
+    "OR3":     ("A+B+C",            [("OR4x1", {"A": "A", "B": "B", "C": "C"}, {"D": 0})]),
+    "OR4":     ("A+B+C+D",          [("OR4x1", ABCD, {})]),
+    "NOR2":    ("!(A+B)",           [("NOR3x1", {"A": "A", "B": "B"}, {"C": 0}),
+                                     ("AOI22x1", {"A": "A1", "B": "B1"}, {"A2": "A", "B2": "B"})]),
+    "NOR3":    ("!(A+B+C)",         [("NOR3x1", {p: p for p in "ABC"}, {}),
+                                     ("AOI221x1", {"A": "A1", "B": "B1", "C": "C"}, {"A2": "A", "B2": "B"})]),
+    "NAND2":   ("!(A*B)",           [("AOI22x1", {"A": "A1", "B": "A2"}, {"B1": 0, "B2": 0})]),
+    "AOI21":   ("!(A*B+C)",         [("AOI22x1", {"A": "A1", "B": "A2", "C": "B1"}, {"B2": "C"}),
+                                     ("AOI221x1", {"A": "A1", "B": "A2", "C": "C"}, {"B1": 0, "B2": 0})]),
+    "AOI22":   ("!(A*B+C*D)",       [("AOI22x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}, {}),
+                                     ("AOI221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}, {"C": 0})]),
+    "AOI211":  ("!(A*B+C+D)",       [("AOI221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "C"}, {"B2": "C"})]),
+    "AOI221":  ("!(A*B+C*D+E)",     [("AOI221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2", "E": "C"}, {})]),
+    "AO21":    ("A*B+C",            [("AO21x1", {"A": "A1", "B": "A2", "C": "B"}, {}),
+                                     ("AO221x1", {"A": "A1", "B": "A2", "C": "C"}, {"B1": 0, "B2": 0})]),
+    "AO22":    ("A*B+C*D",          [("AO221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}, {"C": 0})]),
+    "AO211":   ("A*B+C+D",          [("AO221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "C"}, {"B2": "C"})]),
+    "AO221":   ("A*B+C*D+E",        [("AO221x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2", "E": "C"}, {})]),
 }
 LIBERTY = ["asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz", "asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
            "asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz"]
@@ -96,9 +110,11 @@ def master_areas(lib_dir):
 def genlib(lib_dir, out, blackboxes):
     areas = master_areas(lib_dir)
     lines, modules = [], []
-    for gate, (function, master, pins, _) in GATES.items():
-        if master + FLAVOUR not in areas:
-            sys.exit(f"map: no Liberty cell {master}{FLAVOUR}")
+    for gate, (function, masters) in GATES.items():
+        for master, _, _ in masters:
+            if master + FLAVOUR not in areas:
+                sys.exit(f"map: no Liberty cell {master}{FLAVOUR}")
+        pins = masters[0][1]
         cost = {"BUF": 100.0, "INV": 3.0}.get(gate, 1.0)
         phase = "INV" if function.startswith("!") else "NONINV"
         lines.append(f"GATE {gate} {cost:.1f} Y={function};")

@@ -20,6 +20,7 @@ import odb
 
 CHAINS = 6
 BUFFER = re.compile(r"^(BUFx|HB[1-4]xp67)")
+DELAY = re.compile(r"^spare_g\d+_delay_\d$")
 
 
 def fail(message):
@@ -92,9 +93,13 @@ def chains():
     return [trace(chain) for chain in range(CHAINS)]
 
 
-# A spare's SI sits on a dont_touch tie net, which must be released for the
-# cut and held again after it.
+# A spare's SI sits on a dont_touch tie net, and a spare delay cell on a
+# link is dont_touch itself; both are released for the cut and held again
+# after it.
 def relink(iterm, net):
+    inst = iterm.getInst()
+    held = inst.isDoNotTouch()
+    inst.setDoNotTouch(False)
     old = iterm.getNet()
     if old is not None:
         changed.add(old.getName())
@@ -104,6 +109,7 @@ def relink(iterm, net):
         old.setDoNotTouch(touch)
     iterm.connect(net)
     changed.add(net.getName())
+    inst.setDoNotTouch(held)
 
 
 changed = set()
@@ -115,6 +121,10 @@ moves = []
 
 with open(build / "flops.csv") as file:
     flops = list(csv.DictReader(file))
+with open(build / "choice_gates.csv") as file:
+    choice_rows = list(csv.DictReader(file))
+used_spares = {row["spare"] for row in choice_rows}
+hold_rows = []
 before = [len(flops_of) for flops_of, _ in chains()]
 for row in flops:
     spare = block.findInst(row["spare"])
@@ -163,6 +173,30 @@ def distance(a, b):
 def clock_net(inst):
     net = inst.findITerm("CLK").getNet()
     return net.getName() if net is not None else ""
+
+
+# A direct link that the bypass makes between two clock nets runs through
+# the nearest free spare delay cell, so that the successor's scan input
+# keeps its hold margin; the cell is added to the spare choice. A link that
+# already runs through a buffer keeps it.
+def hold_cell(link, successor):
+    free = [inst for inst in block.getInsts() if DELAY.match(inst.getName()) and inst.getName() not in used_spares]
+    if not free:
+        fail("no free spare delay cell")
+    at = centre(successor)
+    cell = min(free, key=lambda inst: (inst.getMaster().getName() != "HB2xp67_ASAP7_75t_R",
+                                      round(distance(centre(inst), at), 1), inst.getName()))
+    used_spares.add(cell.getName())
+    name = f"eco2_hold_{len(hold_rows)}"
+    net = odb.dbNet.create(block, name)
+    net.setSigType("SIGNAL")
+    relink(cell.findITerm("A"), link)
+    relink(cell.findITerm("Y"), net)
+    x, y = centre(cell)
+    hold_rows.append({"cell": f"scan hold of {successor.getName()}", "gate": "DELAY", "spare": cell.getName(),
+                      "master": cell.getMaster().getName(), "x_um": f"{x:.3f}", "y_um": f"{y:.3f}",
+                      "pins": f"A={link.getName()} Y={name}"})
+    return net
 
 
 def exit_toward(inst, successor):
@@ -217,7 +251,10 @@ def transfer(giver, taker):
     inst, link = give[position]
     successor, _ = give[position + 1]
     target, target_link = take[other]
-    relink(exit_toward(inst, successor), link)
+    exit = exit_toward(inst, successor)
+    if clock_net(successor) != clock_net(inst) and exit.getInst().getName() == successor.getName():
+        link = hold_cell(link, successor)
+    relink(exit, link)
     relink(inst.findITerm("SI"), target_link)
     relink(target.findITerm("SI"), inst.findITerm("QN").getNet())
     moved_flops.add(inst.getName())
@@ -245,6 +282,10 @@ with open(build / "chains.csv", "w") as file:
 with open(build / "scan_moves.txt", "w") as file:
     file.write(f"before {' '.join(map(str, before))}\nafter {' '.join(map(str, after))}\n")
     file.write("".join(f"{move}\n" for move in moves))
+with open(build / "choice.csv", "w", newline="") as file:
+    writer = csv.DictWriter(file, fieldnames=["cell", "gate", "spare", "master", "x_um", "y_um", "pins"])
+    writer.writeheader()
+    writer.writerows(sorted(choice_rows + hold_rows, key=lambda row: row["spare"]))
 previous = set((build / "changed_nets.txt").read_text().split())
 (build / "changed_nets_scan.txt").write_text("".join(f"{name}\n" for name in sorted(changed)))
 (build / "changed_nets_all.txt").write_text("".join(f"{name}\n" for name in sorted(changed | previous)))

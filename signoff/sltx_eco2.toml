@@ -150,8 +150,8 @@ reason = "request and acknowledge of the configuration and status handshakes, ea
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_regs.config_send", "u_apb_regs.status_send", "spare_g51_flop_0"]
-reason = "snapshot words held from the request until the acknowledge, taken on the synchronized request; spare_g51_flop_0 holds status word bit 50 (CLAMPED) since ECO 2, as eco2/connect.py chose it (build/eco2/db/flops.csv)"
+from   = ["u_apb_regs.config_send", "u_apb_regs.status_send", "spare_g46_flop_0"]
+reason = "snapshot words held from the request until the acknowledge, taken on the synchronized request; spare_g46_flop_0 holds status word bit 50 (CLAMPED) since ECO 2, as eco2/connect.py chose it (build/eco2/db/flops.csv)"
 
 [[crossing]]
 scheme = "reset"
