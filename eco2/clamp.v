@@ -4,12 +4,14 @@
 
 // The taps are the lanes' saturation selects, which arrive late in the
 // cycle. A port named _n takes the inverted select, which is the only one
-// that the netlist holds for that lane. Three gate levels reach the D pins:
-// NOR3 and AND3/AND4 over lanes that lie side by side, an AND5 that gives
-// the beat's clamp inverted, and an AOI22 that merges it with the early
-// terms of sltx_eco2_patch:
+// that the netlist holds for that lane. NOR3 and AND3/AND4 gates over lanes
+// that lie side by side and an AND5 give the beat's clamp inverted, which
+// an AOI22 merges with the early terms of sltx_eco2_patch. The output load
+// arrives late too (fe_ready), so it enters only the last gate of fe_clamp,
+// in both polarities:
 //   d_skid_clamp = fifo_read & head_clamp | skid_clamp & !fifo_read
-//   d_fe_clamp   = head_clamp & !fe_take_n | !fe_keep_n
+//   d_fe_clamp   = output_load & next_clamp | !output_load & fe_hold
+//   next_clamp   = !fe_skid_n | head_clamp & !fe_head_n
 module sltx_eco2_clamp (
   input  wire clamp_high_0,
   input  wire clamp_high_1,
@@ -27,15 +29,18 @@ module sltx_eco2_clamp (
   input  wire clamp_low_5_n,
   input  wire clamp_low_6,
   input  wire clamp_low_7_n,
+  input  wire output_load,
+  input  wire output_load_n,
   input  wire fifo_read_n,
   input  wire skid_keep_n,
-  input  wire fe_take_n,
-  input  wire fe_keep_n,
+  input  wire fe_skid_n,
+  input  wire fe_head_n,
+  input  wire fe_hold,
   output wire d_skid_clamp,
   output wire d_fe_clamp
 );
 
-  wire high_654_n, low_6_high_73_n, high_210_n, low_547, low_3210, head_clamp_n;
+  wire high_654_n, low_6_high_73_n, high_210_n, low_547, low_3210, head_clamp_n, next_clamp;
 
   // Lanes lie up the west edge in the order 6, 5, 4, 7, 3, 2, 1, 0
   NOR3  u_high_654  (.A(clamp_high_6), .B(clamp_high_5), .C(clamp_high_4), .Y(high_654_n));
@@ -47,6 +52,7 @@ module sltx_eco2_clamp (
                      .Y(head_clamp_n));
 
   AOI22 u_skid      (.A(head_clamp_n), .B(skid_keep_n), .C(fifo_read_n), .D(skid_keep_n), .Y(d_skid_clamp));
-  AOI22 u_fe        (.A(head_clamp_n), .B(fe_keep_n), .C(fe_take_n), .D(fe_keep_n), .Y(d_fe_clamp));
+  AOI22 u_next      (.A(head_clamp_n), .B(fe_skid_n), .C(fe_head_n), .D(fe_skid_n), .Y(next_clamp));
+  AO22  u_fe        (.A(output_load), .B(next_clamp), .C(output_load_n), .D(fe_hold), .Y(d_fe_clamp));
 
 endmodule

@@ -129,15 +129,23 @@ polarity = {}
 with open(build / "polarity.csv") as file:
     for row in csv.DictReader(file):
         polarity[row["signal"]] = row["polarity"]
+# Taps by wrapper port: tap_ takes the polarity that eco2/map.py chose for
+# ABC's part, tapp_ and tapn_ the true and the inverted signal. A port's own
+# net reaches logic only through the port's buffer, so it is never tapped.
 tap_nets = {}
 for signal, rows in candidates.items():
-    if signal not in polarity:
-        continue
-    # A port's own net reaches logic only through the port's buffer.
-    nets = [find_net(row["net"]) for row in rows if row["polarity"] == polarity[signal]]
-    tap_nets[signal] = [net for net in nets if not list(net.getBTerms())]
-    if not tap_nets[signal]:
-        fail(f"{signal} is tapped only on a port's net")
+    for kind, sign in (("tap", polarity.get(signal)), ("tapp", "+"), ("tapn", "-")):
+        nets = [find_net(row["net"]) for row in rows if row["polarity"] == sign]
+        nets = [net for net in nets if not list(net.getBTerms())]
+        if nets:
+            tap_nets[f"{kind}_{signal}"] = nets
+
+
+def taps_of(port):
+    if port not in tap_nets:
+        fail(f"no net that is not a port's carries {port}")
+    return tap_nets[port]
+
 
 # ============================================================================
 # New flops
@@ -158,13 +166,13 @@ for name, pattern in JOINS.items():
 # Gates and new flops are placed where their nets pull them, by rounds of
 # weighted averaging over the fixed pins (taps, old registers) and each
 # other; a flop is pulled to the nearest register that it joins as well.
-# The clamp tree's nets weigh ten times as much, since its taps arrive
-# late. Each flop then takes the nearest free spare flop within 12 um of a
+# The clamp tree's nets and the output load weigh ten times as much, since
+# they arrive late. Each flop then takes the nearest free spare flop within 12 um of a
 # register that it joins, and each gate the nearest free spare of its
 # master that gives its function, the clamp tree's first.
 gates = [inst for inst in mapped.instances if inst.cell in GATES]
 JOIN_REACH = 12.0
-CRITICAL = re.compile(r"^(tap_clamp_|d_skid_clamp$|d_fe_clamp$|.*u_clamp\.)")
+CRITICAL = re.compile(r"^(tap[pn]_clamp_|tap[pn]_output_load$|d_skid_clamp$|d_fe_clamp$|.*u_clamp\.)")
 
 objects = {gate.name: [bits[0] for bits in gate.pins.values()] for gate in gates}
 for name in REGISTERS:
@@ -176,8 +184,8 @@ for obj, nets in objects.items():
 
 anchors = {}
 for net in net_objects:
-    if net.startswith("tap_"):
-        anchors[net] = [p for each in tap_nets[net[4:]] for p in net_points(each)]
+    if net.startswith(("tap_", "tapp_", "tapn_")):
+        anchors[net] = [p for each in taps_of(net) for p in net_points(each)]
     elif net.startswith("net_"):
         anchors[net] = [centre(register(D_NETS[net[4:]]))]
     elif net in OUTPUTS and net[2:] not in REGISTERS:
@@ -287,8 +295,8 @@ def connect(inst, pin, net):
 
 
 def net_of(port, at):
-    if port.startswith("tap_"):
-        return min(tap_nets[port[4:]], key=lambda net: (min(distance(p, at) for p in net_points(net)), net.getName()))
+    if port.startswith(("tap_", "tapp_", "tapn_")):
+        return min(taps_of(port), key=lambda net: (min(distance(p, at) for p in net_points(net)), net.getName()))
     if port.startswith("qn_"):
         return new_net(f"eco2_{port[3:]}_qn")
     if port.startswith("net_"):

@@ -129,29 +129,18 @@ def genlib(lib_dir, out, blackboxes):
 # Wrapper on the chosen polarities
 # ============================================================================
 
-# The hand-mapped clamp tree takes each tap in the polarity that its port
-# name gives: a name ending in _n takes the inverted signal.
-def required():
-    wanted = {}
-    for direction, _, name in ports_of(HERE / "clamp.v"):
-        if direction == "input" and name.startswith("clamp_"):
-            wanted[name[:-2] if name.endswith("_n") else name] = "-" if name.endswith("_n") else "+"
-    return wanted
-
-
-def polarities(taps_csv):
+# Polarities found for each signal. ABC's part takes a signal true where a
+# net carries it so and inverted otherwise.
+def candidates(taps_csv):
     found = {}
     with open(taps_csv) as file:
         for row in csv.DictReader(file):
             found.setdefault(row["signal"], set()).add(row["polarity"])
-    chosen = {}
-    needed = required()
-    for signal, kinds in found.items():
-        wanted = needed.get(signal)
-        if wanted and wanted not in kinds:
-            sys.exit(f"map: no tap carries {signal} as {wanted}")
-        chosen[signal] = wanted or ("+" if "+" in kinds else "-")
-    return chosen
+    return found
+
+
+def polarities(found):
+    return {signal: "+" if "+" in kinds else "-" for signal, kinds in found.items()}
 
 
 def ports_of(path):
@@ -165,7 +154,8 @@ def tap(signal, polarity, inputs):
     return f"tap_{signal}" if polarity[signal] == "+" else f"~tap_{signal}"
 
 
-def wrapper(polarity, out):
+def wrapper(found, out):
+    polarity = polarities(found)
     patch = ports_of(HERE / "patch.v")
     clamp = ports_of(HERE / "clamp.v")
     internal = {name for direction, _, name in patch if direction == "output"} & \
@@ -191,11 +181,13 @@ def wrapper(polarity, out):
         elif name in internal:
             wires.append(f"  wire {name};")
         else:
-            signal = name[:-2] if name.endswith("_n") else name
-            if polarity.get(signal) != ("-" if name.endswith("_n") else "+"):
-                sys.exit(f"map: {signal} is not tapped in the polarity of {name}")
-            inputs.append(f"tap_{signal}")
-            wires.append(f"  wire {name} = tap_{signal};")
+            # The hand-mapped clamp takes each tap in the polarity that its
+            # port name gives: a name ending in _n takes the inverted signal.
+            signal, kind = (name[:-2], "n") if name.endswith("_n") else (name, "p")
+            if ("-" if kind == "n" else "+") not in found.get(signal, set()):
+                sys.exit(f"map: no net carries {signal} in the polarity of {name}")
+            inputs.append(f"tap{kind}_{signal}")
+            wires.append(f"  wire {name} = tap{kind}_{signal};")
     lines = ["module sltx_eco2_mapped ("]
     lines.append(",\n".join([f"  input  wire {name}" for name in inputs] + [f"  output wire {name}" for name in outputs]))
     lines.append(");")
@@ -221,12 +213,12 @@ def main():
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
     genlib(args.lib_dir, build / "spares.genlib", build / "gates.v")
-    polarity = polarities(args.taps)
-    wrapper(polarity, build / "wrapper.v")
+    found = candidates(args.taps)
+    wrapper(found, build / "wrapper.v")
     with open(build / "polarity.csv", "w") as file:
         file.write("signal,polarity\n")
-        for signal in sorted(polarity):
-            file.write(f"{signal},{polarity[signal]}\n")
+        for signal, kind in sorted(polarities(found).items()):
+            file.write(f"{signal},{kind}\n")
 
     script = f"""
 read_verilog -lib {build / 'gates.v'}

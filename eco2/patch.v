@@ -12,7 +12,6 @@
 module sltx_eco2_patch (
   // Readout
   input  wire       fifo_read,
-  input  wire       output_load,
   input  wire       skid_valid,
   input  wire       fe_valid,
   input  wire       fe_ready,
@@ -24,8 +23,9 @@ module sltx_eco2_patch (
   input  wire       slot_clamped,
   output wire       skid_keep_n,
   output wire       fifo_read_n,
-  output wire       fe_take_n,
-  output wire       fe_keep_n,
+  output wire       fe_skid_n,
+  output wire       fe_head_n,
+  output wire       fe_hold,
   output wire       d_slot_clamp,
   output wire       d_slot_clamped,
 
@@ -76,14 +76,16 @@ module sltx_eco2_patch (
 );
 
   // Early terms of the clamp carried with the beat: skid_clamp takes the
-  // head's clamp when the FIFO is read and keeps its value otherwise, and
-  // fe_clamp takes the head's clamp when the output register loads from
-  // the head, the skid register's when it loads from there, and keeps its
-  // value otherwise, all under the core reset.
+  // head's clamp when the FIFO is read and keeps its value otherwise;
+  // fe_clamp takes the skid register's clamp or the head's, by skid_valid,
+  // when the output register loads, and keeps its value otherwise, all under
+  // the core reset.
   assign fifo_read_n = !fifo_read;
   assign skid_keep_n = !(skid_clamp & !fifo_read);
-  assign fe_take_n   = !(!core_reset & output_load & !skid_valid);
-  assign fe_keep_n   = !(!core_reset & ((output_load & skid_valid & skid_clamp) | (!output_load & fe_clamp)));
+  assign fe_skid_n   = !(!core_reset & skid_valid & skid_clamp);
+  assign fe_head_n   = !(!core_reset & !skid_valid);
+  assign fe_hold     = !core_reset & fe_clamp;
+
   assign d_slot_clamp   = core_reset ? 1'b0 : ((slot_clamp & !slot_sent) | (fe_valid & fe_ready & fe_clamp));
   assign d_slot_clamped = core_reset ? 1'b0 : (slot_sent ? slot_clamp : slot_clamped);
 
