@@ -24,7 +24,7 @@ Figures that rest on the SRAM's typical view are estimates (section 8).
 
 Each release and the layout of its OUTPUT register are listed below. The
 pins, the outline, the pin order and the constraints are the same in all
-four.
+five.
 
 +---------+-------------+-----------------+------------------------------+----------------+
 | Release | Commit      | Level and views | OUTPUT (0x00C)               | Reset value    |
@@ -40,6 +40,9 @@ four.
 +---------+-------------+-----------------+------------------------------+----------------+
 | 2.0     | ``3052635`` | ``sltx``,       | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
 |         |             | ``views/``      | PSFCH_SHIFT                  |                |
++---------+-------------+-----------------+------------------------------+----------------+
+| 2.1     | RELEASE21   | ``sltx_eco2``,  | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
+|         |             | ``views/eco2``  | PSFCH_SHIFT                  |                |
 +---------+-------------+-----------------+------------------------------+----------------+
 
 Release 1.2 is ECO 1 on release 1.1's layout (run 018). To take it, the
@@ -69,6 +72,28 @@ in 68 groups for a later metal-only change (SLTX Sidelink Transmit Chain
 Specification, section 10.8). The spare list ``sltx_spares.csv`` gives
 each one's instance, master, place and tie nets. The spares draw only
 leakage and need nothing from the top.
+
+Release 2.1 is ECO 2 on release 2.0's layout, a metal-only change on its
+spare cells (RUN21). For software, STATUS bit 3 (CLAMPED) and IRQ_STATUS
+and IRQ_ENABLE bits 3 (CLAMPED) and 4 (COMMIT_DONE) are new; they read 0
+on every earlier release, and software that writes IRQ_ENABLE with those
+bits set on release 2.1 must also clear them (SLTX Interface
+Specification, section 3.1). For the integrator, the cells, their places,
+the fill and every layer below M1 are release 2.0's, and the pins, their
+shapes and order, the outline and the feed points do not move (``make
+eco2-check-abstract`` against release 1.1's abstract). The metal and via
+masks M1 to M6 and V1 to V5 change (``sltx_eco2_masks.csv``), so the
+integrator takes the GDS, the abstract, the six timing models, the
+netlist, the SPEF and the stand-alone SDC from ``build/eco2/handoff``
+(``sltx_eco2.*``; the macro and the cell in them are still ``sltx``),
+times the top again (the timing of ``irq`` and ``prdata[4:3]`` changes),
+and runs the top's DRC and LVS with the new GDS. For test, eleven new
+flops join the chains and 19 flops move between neighbouring chains, so
+the chains hold 1,226, 1,226, 1,226, 1,226, 1,226 and 1,225 flops. Chain
+5's length turns odd, so its ``scan_out`` gives the shifted bits inverted,
+and the order of every chain changes, so the patterns must be written
+again from ``sltx_eco2_chains.csv``. The spare list after the change
+(``sltx_eco2_spares.csv``) marks each used spare with what it became.
 
 2 Views
 =======

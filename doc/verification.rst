@@ -174,6 +174,92 @@ fails five runs (``slots``, ``twoslots``,
 ``resets``, ``reset_sweep``, ``registers``), at symbol 11 or at OUTPUT's
 reset value; the seven runs of locked vectors alone pass there.
 
+2.2 Verification of ECO 2
+-------------------------
+
+Release 2.1 adds CLAMPED and COMMIT_DONE as ECO 2, with its RTL, model
+and bench as patches (``eco2/rtl.patch``, ``eco2/model.patch``,
+``eco2/tb.patch``). The model and the bench were written from the
+specification, section 8, and the interface document, section 3, by an
+engineer who did not write the RTL patch. The patched model writes
+release 2.0's and ECO 1's vectors unchanged and ECO 2's in ``eco2/cases``,
+and ``make eco2-cases-check`` holds all three sets to it. Sign-off allows
+twelve bench runs, so each new test runs after one of the existing ones in
+the same simulation (``+then=``), from both resets, and three of them
+under random ``fe_ready`` and encoder gaps (``+ready=random``, seeded).
+The new tests are listed below.
+
++---------------+--------------------------+----------------------------------------------------+
+| Test          | After                    | Covers                                             |
++===============+==========================+====================================================+
+| clamp         | pacing, slots, stalls    | clamping and non-clamping slots of clamp_slots     |
+|               | (random fe_ready)        | (first beat of a slot, symbols 11 and 12 by        |
+|               |                          | PSFCH_SHIFT, data symbol 11, none), malformed      |
+|               |                          | slots of clamp_malformed, CLAMPED and SLOT_COUNT   |
+|               |                          | read while transfers cross, W1C meeting the        |
+|               |                          | CLAMPED event, IRQ_ENABLE bit 3 and irq            |
++---------------+--------------------------+----------------------------------------------------+
+| commit_done   | pacing, registers        | one commit and several in flight with the edge of  |
+|               | (random fe_ready)        | COMMIT_DONE against SEND_PENDING's fall, a commit  |
+|               |                          | at the falling edge, W1C meeting the event, core   |
+|               |                          | and APB resets while SEND_PENDING is 1, IRQ_ENABLE |
+|               |                          | bit 4                                              |
++---------------+--------------------------+----------------------------------------------------+
+| eco2_resets   | resets, sequential       | core and APB resets in mid-slot and across status  |
+|               | (random fe_ready)        | transfers, an access in the first cycle after      |
+|               |                          | each, the first-transfer rule for CLAMPED          |
++---------------+--------------------------+----------------------------------------------------+
+
+Release 2.0's register checks move to the new bits in the patched bench
+(the IRQ mask becomes 0x1F, and STATUS and IRQ_STATUS expect CLAMPED and
+COMMIT_DONE where they occur). Release 2.0's own bench fails on the
+patched RTL only in bits 3 and 4 of STATUS, IRQ_STATUS and IRQ_ENABLE (52
+checks over its twelve runs, no output beat and no other bit), because
+every commit now sets COMMIT_DONE. The patched bench fails all its runs on
+release 2.0's RTL. At level ``sltx_eco2`` sign-off's bench passes, line
+and branch coverage are 97.9% and 96.2%, and its mutants are caught 28 of
+30 and 19 of 20. Nineteen hand mutants of the change were run in a scratch
+copy, with the results below; they are not part of ``make signoff``.
+
++----------------------------------------------------+---------------------------------------+
+| Hand mutant                                        | Caught by                             |
++====================================================+=======================================+
+| Clamp counted at the FIFO read, not at acceptance  | clamp                                 |
++----------------------------------------------------+---------------------------------------+
+| Next slot's first beat counted into the ending     | clamp                                 |
+| slot                                               |                                       |
++----------------------------------------------------+---------------------------------------+
+| Clamps in symbols 0 and 11 ignored                 | clamp                                 |
++----------------------------------------------------+---------------------------------------+
+| Record or flag not cleared by a core reset; STATUS | eco2_resets                           |
+| CLAMPED kept through a core or APB reset; first-   |                                       |
+| transfer rule ignored                              |                                       |
++----------------------------------------------------+---------------------------------------+
+| COMMIT_DONE a cycle late, at every acknowledge,    | commit_done                           |
+| losing the in-flight commit at a core reset; W1C   |                                       |
+| beating COMMIT_DONE; IRQ_ENABLE bit 4 stuck at 0   |                                       |
++----------------------------------------------------+---------------------------------------+
+| W1C beating CLAMPED; IRQ CLAMPED from the previous | clamp, eco2_resets                    |
+| slot's flag                                        |                                       |
++----------------------------------------------------+---------------------------------------+
+| Status word carries the running record; flag       | many runs                             |
+| loaded a cycle late                                |                                       |
++----------------------------------------------------+---------------------------------------+
+| Beat accepted at the slot end dropped from both    | survives: that beat's samples recur   |
+| slots                                              | later in the same slot, so no port    |
+|                                                    | shows it (argued, not proved)         |
++----------------------------------------------------+---------------------------------------+
+| Flag a cycle late with the readout clock kept      | survives: it shows only if a status   |
+| running                                            | transfer loads in that cycle, which   |
+|                                                    | the bench cannot force                |
++----------------------------------------------------+---------------------------------------+
+
+Not run: gate-level runs of the ECO netlist outside sign-off's own, a
+sweep of a commit over the first ``pclk`` cycles after ``presetn``, and a
+bench read of SLOT_COUNT, STATUS and SLOT_COUNT in the order that the
+interface document gives. Clears meet the CLAMPED event in 6 of 10 random
+streams, by chance.
+
 3 Known weaknesses
 ==================
 

@@ -239,8 +239,19 @@ for name in sorted(REGISTERS):
     position[f"flop:{name}"] = centre(spare)
 position = settle(position, [gate.name for gate in gates], 20)
 
+# The clamp tree chooses first along its latest path: lane 3's select
+# arrives last, so its NOR3, the AND5 and the two D-pin gates come first.
+FIRST = ["u_lanes_473", "u_head", "u_fe", "u_skid", "u_keep", "u_take"]
+
+
+def rank(gate):
+    critical = any(CRITICAL.match(bits[0]) for bits in gate.pins.values())
+    name = gate.name.lstrip("\\").split(".")[-1]
+    return (not critical, FIRST.index(name) if name in FIRST else len(FIRST), -len(gate.pins), gate.name)
+
+
 choice = {}
-for gate in sorted(gates, key=lambda g: (not any(CRITICAL.match(b[0]) for b in g.pins.values()), -len(g.pins), g.name)):
+for gate in sorted(gates, key=rank):
     free = []
     for rank, (master, pins, ties_of) in enumerate(GATES[gate.cell][1]):
         free += [(spare, rank, master, pins, ties_of) for spare in spares.get(master + "_ASAP7_75t_R", [])

@@ -23,8 +23,8 @@ module sltx_eco2_patch (
   input  wire       slot_clamped,
   output wire       skid_keep_n,
   output wire       fifo_read_n,
-  output wire       fe_skid_n,
-  output wire       fe_head_n,
+  output wire       fe_skid,
+  output wire       fe_head,
   output wire       fe_hold,
   output wire       d_slot_clamp,
   output wire       d_slot_clamped,
@@ -82,8 +82,8 @@ module sltx_eco2_patch (
   // the core reset.
   assign fifo_read_n = !fifo_read;
   assign skid_keep_n = !(skid_clamp & !fifo_read);
-  assign fe_skid_n   = !(!core_reset & skid_valid & skid_clamp);
-  assign fe_head_n   = !(!core_reset & !skid_valid);
+  assign fe_skid     = !core_reset & skid_valid & skid_clamp;
+  assign fe_head     = !core_reset & !skid_valid;
   assign fe_hold     = !core_reset & fe_clamp;
 
   assign d_slot_clamp   = core_reset ? 1'b0 : ((slot_clamp & !slot_sent) | (fe_valid & fe_ready & fe_clamp));

@@ -176,6 +176,10 @@ proofs, KLayout with its Python module, and Python
 | `make bench` | sign-off lock, design, bench, coverage and mutants |
 | `make place` | synthesis, floorplan, power grid, scan, placement and spare groups |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases/` (`--eco1 --out eco/cases` for those of PSFCH_SHIFT) |
+| `make eco2-final` | ECO 2 on the base's final database: taps, mapping onto the spare types, spare choice and connections, scan cuts and chain balance, routing of the changed nets, final database and GDS of level `sltx_eco2` |
+| `make eco2-handoff eco2-release-views` | ECO 2's views in `build/eco2/handoff`, and their copy into `views/eco2` |
+| `make eco2-checks` | ECO 2's own checks: crossing names, X check, scan and chains, hold cells, layers, Vt mix, capture, views, abstract, spares after the change, masks against the base and the base's digest against run 019's |
+| `make eco2-function eco2-picture` | sign-off's function checks at level `sltx_eco2`, and the picture of the used spares and their wires |
 
 ## Layout of the repository
 
