@@ -193,7 +193,18 @@ for net in net_objects:
 join_points = {name: [centre(r) for r in joined] for name, joined in registers_by_pattern.items()}
 
 
+# On release 2.0's routed database the selects of lanes 5 and 6, at the
+# south end of the lanes, arrive last (sign-off's extraction of the b21
+# trial: -10.4 ps at the D pins with the clamp's last gates 15 um north of
+# them), so their nets, the gates that they feed and the path from there to
+# the two D pins pull the tree and its flops hardest.
+LATE = re.compile(r"^(tapn_clamp_low_[457]|tapp_clamp_low_6|tapp_clamp_high_[56]|d_skid_clamp|d_fe_clamp|"
+                  r".*u_clamp\.(lanes_a_n|low_a|clamp_a))$")
+
+
 def weight(net):
+    if LATE.match(net):
+        return 30.0
     return 10.0 if CRITICAL.match(net) else 1.0
 
 
@@ -227,6 +238,23 @@ for obj, nets in objects.items():
     position[obj] = mean(points) if points else (0.0, 0.0)
 position = settle(position, list(objects), 40)
 
+
+# fe_clamp's D-pin gates, the output-load terms and the flop sit with
+# group a, the latest lanes 5 and 6; the lattice of groups is 15 um apart
+# here, and a cluster averaged over all eight lanes lands one group north
+# of them. A group holds one AO221, so skid_clamp's last gate and flop find
+# their own place.
+def cluster_at_late_lanes(position):
+    lanes = [position[name] for name in position if re.search(r"u_clamp\.u_(lanes_a|low_a)$", name)]
+    here = mean([(point, 1.0) for point in lanes])
+    for name in position:
+        if re.search(r"u_clamp\.u_(clamp_a|fe|fe_c|take|keep)$", name) or name == "flop:fe_clamp":
+            position[name] = here
+    return position
+
+
+position = cluster_at_late_lanes(position)
+
 flops = {}
 for name in sorted(REGISTERS):
     here = position[f"flop:{name}"]
@@ -237,11 +265,13 @@ for name in sorted(REGISTERS):
     used.add(spare.getName())
     flops[name] = {"spare": spare, "joins": joins}
     position[f"flop:{name}"] = centre(spare)
-position = settle(position, [gate.name for gate in gates], 20)
+position = cluster_at_late_lanes(settle(position, [gate.name for gate in gates], 20))
 
-# The clamp tree chooses first along its latest path: lane 3's select
-# arrives last, so its NOR3, the AND5 and the two D-pin gates come first.
-FIRST = ["u_lanes_473", "u_head", "u_fe", "u_skid", "u_keep", "u_take"]
+# The clamp tree chooses first along its latest path: group a's gates,
+# fe_clamp's D-pin gates, skid_clamp's, the output-load terms, which arrive
+# earlier, then group b.
+FIRST = ["u_clamp_a", "u_lanes_a", "u_low_a", "u_fe", "u_fe_c", "u_take", "u_skid", "u_skid_c", "u_keep",
+         "u_clamp_b", "u_lanes_b", "u_low_b", "u_clamp_c"]
 
 
 def rank(gate):

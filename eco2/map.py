@@ -187,14 +187,15 @@ def wrapper(found, out):
             if ("-" if kind == "n" else "+") not in found.get(signal, set()):
                 sys.exit(f"map: no net carries {signal} in the polarity of {name}")
             inputs.append(f"tap{kind}_{signal}")
-            wires.append(f"  wire {name} = tap{kind}_{signal};")
+            wires.append(f"  wire clamp_in_{name} = tap{kind}_{signal};")
     lines = ["module sltx_eco2_mapped ("]
     lines.append(",\n".join([f"  input  wire {name}" for name in inputs] + [f"  output wire {name}" for name in outputs]))
     lines.append(");")
     lines.extend(wires)
     lines.extend(assigns)
     lines.append(f"  sltx_eco2_patch u_patch ({', '.join(f'.{name}({name})' for _, _, name in patch)});")
-    lines.append(f"  sltx_eco2_clamp u_clamp ({', '.join(f'.{name}({name})' for _, _, name in clamp)});")
+    local = {name for direction, _, name in clamp if direction == "input" and name not in internal}
+    lines.append(f"  sltx_eco2_clamp u_clamp ({', '.join(f'.{name}(clamp_in_{name})' if name in local else f'.{name}({name})' for _, _, name in clamp)});")
     lines.append("endmodule")
     Path(out).write_text("\n".join(lines) + "\n")
 
