@@ -1029,13 +1029,21 @@ The change is made in the routed netlist by scripted stages
    A port's own net is never tapped, so every port keeps its buffer.
 2. ``eco2/map.py`` maps the change's logic (``eco2/patch.v``) with ABC
    onto the gates that the spare types give, each costing one spare. The
-   clamp of the FIFO head's beat (``eco2/clamp.v``) is mapped by hand in
-   three levels, because its sixteen taps arrive about 600 ps after the
-   launch edge. The result is 65 gates: 16 inverters, 11 AO21 and 38 others.
+   clamp of the FIFO head's beat (``eco2/clamp.v``) is mapped by hand,
+   because its sixteen taps settle only about 180 ps before the D pins
+   must (sign-off's extraction at SS), and the output load
+   (``fe_ready``) about 240 ps before. Three partial clamps are made where their lanes lie
+   (a NOR3 of true selects and an AND of inverted ones, joined by a NAND2,
+   or an OR3), and one AO221 merges them into each D pin, so that each
+   path from a select to a D pin is three gates with one long wire at
+   most. The output load enters the last two levels only.
 3. ``eco2/connect.py`` places the gates and flops where their nets pull
-   them, gives each flop the nearest free spare flop within 12 um of a
-   register that it joins and each gate the nearest free spare of its
-   master, and connects them. A used input leaves its tie net and a used
+   them, with the clamp's nets ten times heavier and the nets of lanes 5
+   and 6, whose selects arrive last, thirty times, and keeps fe_clamp's
+   last gates and flop with those lanes. It gives each flop the nearest
+   free spare flop within 12 um of a register that it joins and each gate
+   the nearest free spare of a master that gives it, the clamp's latest
+   path first, and connects them. A used input leaves its tie net and a used
    output drives a new net. A new flop takes the clock leaf and the
    scan-enable net of the register that it joins.
 4. ``eco2/scan.py`` cuts each new flop into the chain of that register,

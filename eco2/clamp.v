@@ -7,8 +7,10 @@
 // that the netlist holds for that lane. The lanes lie up the west edge in
 // the order 6, 5, 4, 7, 3, 2, 1, 0, and two of the three partial clamps are
 // made where their lanes lie, in two gate levels, so that each path from a
-// select to a D pin is three gates with one long wire at most. The output
-// load arrives late too (fe_ready) and enters the last two levels only:
+// select to a D pin is three gates with one long wire at most; group b's
+// partial clamp is made twice, so that the copy for skid_clamp's gate
+// beside it does not drive the long wire to fe_clamp's. The output load
+// arrives late too (fe_ready) and enters the last two levels only:
 //   d_skid_clamp = fifo_read & (clamp_a | clamp_b | clamp_c) | skid_keep
 //   d_fe_clamp   = take & (clamp_a | clamp_b | clamp_c) | keep
 //   take         = output_load & fe_head
@@ -41,7 +43,7 @@ module sltx_eco2_clamp (
   output wire d_fe_clamp
 );
 
-  wire lanes_a_n, low_a, clamp_a, lanes_b_n, low_b, clamp_b, clamp_c;
+  wire lanes_a_n, low_a, clamp_a, lanes_b_n, low_b, clamp_b, clamp_b_skid, clamp_c;
   wire take, keep, skid_rest, fe_rest;
 
   // Lanes 6 and 5, with the inverted low selects of lanes 4 and 7
@@ -53,6 +55,7 @@ module sltx_eco2_clamp (
   NOR3  u_lanes_b  (.A(clamp_high_3), .B(clamp_high_4), .C(clamp_high_7), .Y(lanes_b_n));
   AND4  u_low_b    (.A(clamp_low_3_n), .B(clamp_low_2_n), .C(clamp_low_1_n), .D(clamp_low_0_n), .Y(low_b));
   NAND2 u_clamp_b  (.A(lanes_b_n), .B(low_b), .Y(clamp_b));
+  NAND2 u_clamp_bs (.A(lanes_b_n), .B(low_b), .Y(clamp_b_skid));
 
   // Lanes 2 to 0 high
   OR3   u_clamp_c  (.A(clamp_high_2), .B(clamp_high_1), .C(clamp_high_0), .Y(clamp_c));
@@ -63,7 +66,7 @@ module sltx_eco2_clamp (
 
   // D pins
   AO21  u_skid_c   (.A(fifo_read), .B(clamp_c), .C(skid_keep), .Y(skid_rest));
-  AO221 u_skid     (.A(fifo_read), .B(clamp_a), .C(fifo_read), .D(clamp_b), .E(skid_rest), .Y(d_skid_clamp));
+  AO221 u_skid     (.A(fifo_read), .B(clamp_a), .C(fifo_read), .D(clamp_b_skid), .E(skid_rest), .Y(d_skid_clamp));
   AO21  u_fe_c     (.A(take), .B(clamp_c), .C(keep), .Y(fe_rest));
   AO221 u_fe       (.A(take), .B(clamp_a), .C(take), .D(clamp_b), .E(fe_rest), .Y(d_fe_clamp));
 

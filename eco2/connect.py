@@ -271,7 +271,7 @@ position = cluster_at_late_lanes(settle(position, [gate.name for gate in gates],
 # fe_clamp's D-pin gates, skid_clamp's, the output-load terms, which arrive
 # earlier, then group b.
 FIRST = ["u_clamp_a", "u_lanes_a", "u_low_a", "u_fe", "u_fe_c", "u_take", "u_skid", "u_skid_c", "u_keep",
-         "u_clamp_b", "u_lanes_b", "u_low_b", "u_clamp_c"]
+         "u_clamp_bs", "u_clamp_b", "u_lanes_b", "u_low_b", "u_clamp_c"]
 
 
 def rank(gate):
@@ -288,7 +288,9 @@ for gate in sorted(gates, key=rank):
                  if spare.getName() not in used]
     if not free:
         fail(f"no free spare gives {gate.cell} for {gate.name}")
-    best = min(free, key=lambda f: (round(distance(centre(f[0]), position[gate.name]), 3), f[1], f[0].getName()))
+    # Within 3 um, the gate's own master goes before a wider one tied down.
+    best = min(free, key=lambda f: (int(distance(centre(f[0]), position[gate.name]) // 3), f[1],
+                                    round(distance(centre(f[0]), position[gate.name]), 3), f[0].getName()))
     used.add(best[0].getName())
     choice[gate.name] = best
 
@@ -335,9 +337,36 @@ def connect(inst, pin, net):
     mark(net)
 
 
+# A late signal is tapped at the root of its buffer tree: a candidate that a
+# buffer or inverter of another candidate drives arrives later (b21 trial
+# 3: output_load tapped after two buffers read 110 ps late, and its load
+# slowed a path of the base to -0.5 ps).
+def tap_depth(net, seen=()):
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if not drivers:
+        return 0
+    inst = drivers[0].getInst()
+    if not re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
+        return 0
+    source = inst.findITerm("A").getNet()
+    names = {each.getName() for each in all_taps.get(net.getName(), [])}
+    if source is None or source.getName() not in names or source.getName() in seen:
+        return 0
+    return 1 + tap_depth(source, seen + (net.getName(),))
+
+
+all_taps = {}
+for signal, rows in candidates.items():
+    nets = [find_net(row["net"]) for row in rows]
+    for net in nets:
+        all_taps[net.getName()] = nets
+
+
 def net_of(port, at):
     if port.startswith(("tap_", "tapp_", "tapn_")):
-        return min(taps_of(port), key=lambda net: (min(distance(p, at) for p in net_points(net)), net.getName()))
+        late = CRITICAL.match(port) is not None
+        return min(taps_of(port), key=lambda net: (tap_depth(net) if late else 0,
+                                                   min(distance(p, at) for p in net_points(net)), net.getName()))
     if port.startswith("qn_"):
         return new_net(f"eco2_{port[3:]}_qn")
     if port.startswith("net_"):
