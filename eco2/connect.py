@@ -248,7 +248,7 @@ def cluster_at_late_lanes(position):
     lanes = [position[name] for name in position if re.search(r"u_clamp\.u_(lanes_a|low_a)$", name)]
     here = mean([(point, 1.0) for point in lanes])
     for name in position:
-        if re.search(r"u_clamp\.u_(clamp_a|fe|fe_c|take|keep)$", name) or name == "flop:fe_clamp":
+        if re.search(r"u_clamp\.u_(clamp_a|fe|fe_c|take|take_n|keep)$", name) or name == "flop:fe_clamp":
             position[name] = here
     return position
 
@@ -267,11 +267,11 @@ for name in sorted(REGISTERS):
     position[f"flop:{name}"] = centre(spare)
 position = cluster_at_late_lanes(settle(position, [gate.name for gate in gates], 20))
 
-# The clamp tree chooses first along its latest path: group a's gates,
-# fe_clamp's D-pin gates, skid_clamp's, the output-load terms, which arrive
-# earlier, then group b.
-FIRST = ["u_clamp_a", "u_lanes_a", "u_low_a", "u_fe", "u_fe_c", "u_take", "u_skid", "u_skid_c", "u_keep",
-         "u_clamp_bs", "u_clamp_b", "u_lanes_b", "u_low_b", "u_clamp_c"]
+# The clamp tree chooses first along its latest paths: group a's gates,
+# fe_clamp's D-pin gates, groups b and c for fe_clamp, skid_clamp's gates,
+# then the output-load terms, which arrive earlier.
+FIRST = ["u_clamp_a", "u_lanes_a", "u_low_a", "u_fe", "u_fe_c", "u_take", "u_lanes_b", "u_low_b", "u_clamp_b",
+         "u_lanes_c", "u_skid", "u_clamp_bs", "u_skid_c", "u_lanes_cs", "u_take_n", "u_keep"]
 
 
 def rank(gate):
@@ -288,9 +288,11 @@ for gate in sorted(gates, key=rank):
                  if spare.getName() not in used]
     if not free:
         fail(f"no free spare gives {gate.cell} for {gate.name}")
-    # Within 3 um, the gate's own master goes before a wider one tied down.
-    best = min(free, key=lambda f: (int(distance(centre(f[0]), position[gate.name]) // 3), f[1],
-                                    round(distance(centre(f[0]), position[gate.name]), 3), f[0].getName()))
+    # Within 3 um of the nearest, the gate's own master goes before a wider
+    # one tied down.
+    reach = min(distance(centre(f[0]), position[gate.name]) for f in free) + 3.0
+    near = [f for f in free if distance(centre(f[0]), position[gate.name]) <= reach]
+    best = min(near, key=lambda f: (f[1], round(distance(centre(f[0]), position[gate.name]), 3), f[0].getName()))
     used.add(best[0].getName())
     choice[gate.name] = best
 
