@@ -268,10 +268,10 @@ for name in sorted(REGISTERS):
 position = cluster_at_late_lanes(settle(position, [gate.name for gate in gates], 20))
 
 # The clamp tree chooses first along its latest paths: group a's gates,
-# fe_clamp's D-pin gates, groups b and c for fe_clamp, skid_clamp's gates,
-# then the output-load terms, which arrive earlier.
-FIRST = ["u_clamp_a", "u_lanes_a", "u_low_a", "u_fe", "u_fe_c", "u_take", "u_lanes_b", "u_low_b", "u_clamp_b",
-         "u_lanes_c", "u_skid", "u_clamp_bs", "u_skid_c", "u_lanes_cs", "u_take_n", "u_keep"]
+# fe_clamp's D-pin gates, group c, whose selects arrive last, group b,
+# skid_clamp's gates, then the output-load terms, which arrive earlier.
+FIRST = ["u_clamp_a", "u_lanes_a", "u_low_a", "u_fe", "u_fe_c", "u_take", "u_lanes_c", "u_lanes_b", "u_low_b",
+         "u_clamp_b", "u_skid", "u_skid_c", "u_clamp_bs", "u_take_n", "u_keep"]
 
 
 def rank(gate):
