@@ -3,22 +3,14 @@
 // ============================================================================
 
 // The taps are the lanes' saturation selects, which arrive late in the
-// cycle. A port named _n takes the inverted select, which is the only one
-// that the netlist holds for that lane (a NOR3 on an AOI221 repeats its
-// first two inputs, so the latest select goes last). The lanes lie up the west edge in
-// the order 6, 5, 4, 7, 3, 2, 1, 0, and three partial clamps are made where
-// their lanes lie: a and b in two levels (a NOR3 of true selects and an AND
-// of inverted ones, joined by a NAND2), c inverted in one (a NOR3). Each
-// path from a select to a D pin is three gates with one long wire at most,
-// and the copy of b for skid_clamp's gate beside it does not drive the long
-// wire to fe_clamp's. Each select drives one pin of the tree, since its
-// load slows the lanes' own outputs. The output load arrives late too
-// (fe_ready) and enters the last two levels only:
-//   d_skid_clamp = fifo_read & (clamp_a | clamp_b) | skid_rest
-//   skid_rest    = skid_clamp & !fifo_read | fifo_read & clamp_c
-//   d_fe_clamp   = take & (clamp_a | clamp_b) | fe_rest
-//   fe_rest      = keep | take & clamp_c
-//   take         = output_load & fe_head
+// cycle, lane 3's last. A port named _n takes the inverted select, which is
+// the only one that the netlist holds for that lane. NOR3 and AND3/AND4
+// gates over lanes that lie side by side and an AND5 give the beat's clamp
+// inverted, and one AOI22 merges it into each D pin. The output load
+// arrives late too (fe_ready), so the terms that it enters are made beside
+// the tree, in both of its polarities:
+//   d_skid_clamp = fifo_read & head_clamp | skid_clamp & !fifo_read
+//   d_fe_clamp   = output_load & fe_head & head_clamp | keep
 //   keep         = output_load & fe_skid | !output_load & fe_hold
 module sltx_eco2_clamp (
   input  wire clamp_high_0,
@@ -37,7 +29,6 @@ module sltx_eco2_clamp (
   input  wire clamp_low_5_n,
   input  wire clamp_low_6,
   input  wire clamp_low_7_n,
-  input  wire fifo_read,
   input  wire output_load,
   input  wire output_load_n,
   input  wire fifo_read_n,
@@ -49,32 +40,23 @@ module sltx_eco2_clamp (
   output wire d_fe_clamp
 );
 
-  wire lanes_a_n, low_a, clamp_a, lanes_b_n, low_b, clamp_b, clamp_b_skid, lanes_c_n;
-  wire take, take_n, keep_n, skid_rest, fe_rest;
+  wire low_6_high_65_n, high_473_n, high_210_n, low_547, low_3210, head_clamp_n;
+  wire keep_n, take_n;
 
-  // Lanes 6 and 5, with the inverted low selects of lanes 4 and 7
-  NOR3  u_lanes_a  (.A(clamp_low_6), .B(clamp_high_6), .C(clamp_high_5), .Y(lanes_a_n));
-  AND3  u_low_a    (.A(clamp_low_5_n), .B(clamp_low_4_n), .C(clamp_low_7_n), .Y(low_a));
-  NAND2 u_clamp_a  (.A(lanes_a_n), .B(low_a), .Y(clamp_a));
-
-  // Lanes 4, 7 and 3 high, lanes 3 to 0 low
-  NOR3  u_lanes_b  (.A(clamp_high_4), .B(clamp_high_7), .C(clamp_high_3), .Y(lanes_b_n));
-  AND4  u_low_b    (.A(clamp_low_3_n), .B(clamp_low_2_n), .C(clamp_low_1_n), .D(clamp_low_0_n), .Y(low_b));
-  NAND2 u_clamp_b  (.A(lanes_b_n), .B(low_b), .Y(clamp_b));
-  NAND2 u_clamp_bs (.A(lanes_b_n), .B(low_b), .Y(clamp_b_skid));
-
-  // Lanes 2 to 0 high
-  NOR3  u_lanes_c  (.A(clamp_high_2), .B(clamp_high_1), .C(clamp_high_0), .Y(lanes_c_n));
+  // Lanes lie up the west edge in the order 6, 5, 4, 7, 3, 2, 1, 0
+  NOR3  u_lanes_65  (.A(clamp_low_6), .B(clamp_high_6), .C(clamp_high_5), .Y(low_6_high_65_n));
+  NOR3  u_lanes_473 (.A(clamp_high_3), .B(clamp_high_4), .C(clamp_high_7), .Y(high_473_n));
+  NOR3  u_lanes_210 (.A(clamp_high_2), .B(clamp_high_1), .C(clamp_high_0), .Y(high_210_n));
+  AND3  u_low_547   (.A(clamp_low_5_n), .B(clamp_low_4_n), .C(clamp_low_7_n), .Y(low_547));
+  AND4  u_low_3210  (.A(clamp_low_3_n), .B(clamp_low_2_n), .C(clamp_low_1_n), .D(clamp_low_0_n), .Y(low_3210));
+  AND5  u_head      (.A(high_473_n), .B(low_6_high_65_n), .C(high_210_n), .D(low_547), .E(low_3210),
+                     .Y(head_clamp_n));
 
   // Output load terms
-  AND2  u_take     (.A(output_load), .B(fe_head), .Y(take));
-  NAND2 u_take_n   (.A(output_load), .B(fe_head), .Y(take_n));
-  AOI22 u_keep     (.A(output_load), .B(fe_skid), .C(output_load_n), .D(fe_hold), .Y(keep_n));
+  AOI22 u_keep      (.A(output_load), .B(fe_skid), .C(output_load_n), .D(fe_hold), .Y(keep_n));
+  NAND2 u_take      (.A(output_load), .B(fe_head), .Y(take_n));
 
-  // D pins
-  AOI22 u_skid_c   (.A(skid_keep_n), .B(fifo_read_n), .C(skid_keep_n), .D(lanes_c_n), .Y(skid_rest));
-  AO221 u_skid     (.A(fifo_read), .B(clamp_a), .C(fifo_read), .D(clamp_b_skid), .E(skid_rest), .Y(d_skid_clamp));
-  AOI22 u_fe_c     (.A(keep_n), .B(take_n), .C(keep_n), .D(lanes_c_n), .Y(fe_rest));
-  AO221 u_fe       (.A(take), .B(clamp_a), .C(take), .D(clamp_b), .E(fe_rest), .Y(d_fe_clamp));
+  AOI22 u_skid      (.A(head_clamp_n), .B(skid_keep_n), .C(fifo_read_n), .D(skid_keep_n), .Y(d_skid_clamp));
+  AOI22 u_fe        (.A(keep_n), .B(take_n), .C(keep_n), .D(head_clamp_n), .Y(d_fe_clamp));
 
 endmodule

@@ -193,18 +193,7 @@ for net in net_objects:
 join_points = {name: [centre(r) for r in joined] for name, joined in registers_by_pattern.items()}
 
 
-# On release 2.0's routed database the selects of lanes 5 and 6, at the
-# south end of the lanes, arrive last (sign-off's extraction of the b21
-# trial: -10.4 ps at the D pins with the clamp's last gates 15 um north of
-# them), so their nets, the gates that they feed and the path from there to
-# the two D pins pull the tree and its flops hardest.
-LATE = re.compile(r"^(tapn_clamp_low_[457]|tapp_clamp_low_6|tapp_clamp_high_[56]|d_skid_clamp|d_fe_clamp|"
-                  r".*u_clamp\.(lanes_a_n|low_a|clamp_a))$")
-
-
 def weight(net):
-    if LATE.match(net):
-        return 30.0
     return 10.0 if CRITICAL.match(net) else 1.0
 
 
@@ -238,23 +227,6 @@ for obj, nets in objects.items():
     position[obj] = mean(points) if points else (0.0, 0.0)
 position = settle(position, list(objects), 40)
 
-
-# fe_clamp's D-pin gates, the output-load terms and the flop sit with
-# group a, the latest lanes 5 and 6; the lattice of groups is 15 um apart
-# here, and a cluster averaged over all eight lanes lands one group north
-# of them. A group holds one AO221, so skid_clamp's last gate and flop find
-# their own place.
-def cluster_at_late_lanes(position):
-    lanes = [position[name] for name in position if re.search(r"u_clamp\.u_(lanes_a|low_a)$", name)]
-    here = mean([(point, 1.0) for point in lanes])
-    for name in position:
-        if re.search(r"u_clamp\.u_(clamp_a|fe|fe_c|take|take_n|keep)$", name) or name == "flop:fe_clamp":
-            position[name] = here
-    return position
-
-
-position = cluster_at_late_lanes(position)
-
 flops = {}
 for name in sorted(REGISTERS):
     here = position[f"flop:{name}"]
@@ -265,13 +237,11 @@ for name in sorted(REGISTERS):
     used.add(spare.getName())
     flops[name] = {"spare": spare, "joins": joins}
     position[f"flop:{name}"] = centre(spare)
-position = cluster_at_late_lanes(settle(position, [gate.name for gate in gates], 20))
+position = settle(position, [gate.name for gate in gates], 20)
 
-# The clamp tree chooses first along its latest paths: group a's gates,
-# fe_clamp's D-pin gates, group c, whose selects arrive last, group b,
-# skid_clamp's gates, then the output-load terms, which arrive earlier.
-FIRST = ["u_clamp_a", "u_lanes_a", "u_low_a", "u_fe", "u_fe_c", "u_take", "u_lanes_c", "u_lanes_b", "u_low_b",
-         "u_clamp_b", "u_skid", "u_skid_c", "u_clamp_bs", "u_take_n", "u_keep"]
+# The clamp tree chooses first along its latest path: lane 3's select
+# arrives last, so its NOR3, the AND5 and the two D-pin gates come first.
+FIRST = ["u_lanes_473", "u_head", "u_fe", "u_skid", "u_keep", "u_take"]
 
 
 def rank(gate):
@@ -288,11 +258,7 @@ for gate in sorted(gates, key=rank):
                  if spare.getName() not in used]
     if not free:
         fail(f"no free spare gives {gate.cell} for {gate.name}")
-    # Within 3 um of the nearest, the gate's own master goes before a wider
-    # one tied down.
-    reach = min(distance(centre(f[0]), position[gate.name]) for f in free) + 3.0
-    near = [f for f in free if distance(centre(f[0]), position[gate.name]) <= reach]
-    best = min(near, key=lambda f: (f[1], round(distance(centre(f[0]), position[gate.name]), 3), f[0].getName()))
+    best = min(free, key=lambda f: (round(distance(centre(f[0]), position[gate.name]), 3), f[1], f[0].getName()))
     used.add(best[0].getName())
     choice[gate.name] = best
 
@@ -339,36 +305,9 @@ def connect(inst, pin, net):
     mark(net)
 
 
-# A late signal is tapped at the root of its buffer tree: a candidate that a
-# buffer or inverter of another candidate drives arrives later (b21 trial
-# 3: output_load tapped after two buffers read 110 ps late, and its load
-# slowed a path of the base to -0.5 ps).
-def tap_depth(net, seen=()):
-    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-    if not drivers:
-        return 0
-    inst = drivers[0].getInst()
-    if not re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
-        return 0
-    source = inst.findITerm("A").getNet()
-    names = {each.getName() for each in all_taps.get(net.getName(), [])}
-    if source is None or source.getName() not in names or source.getName() in seen:
-        return 0
-    return 1 + tap_depth(source, seen + (net.getName(),))
-
-
-all_taps = {}
-for signal, rows in candidates.items():
-    nets = [find_net(row["net"]) for row in rows]
-    for net in nets:
-        all_taps[net.getName()] = nets
-
-
 def net_of(port, at):
     if port.startswith(("tap_", "tapp_", "tapn_")):
-        late = CRITICAL.match(port) is not None
-        return min(taps_of(port), key=lambda net: (tap_depth(net) if late else 0,
-                                                   min(distance(p, at) for p in net_points(net)), net.getName()))
+        return min(taps_of(port), key=lambda net: (min(distance(p, at) for p in net_points(net)), net.getName()))
     if port.startswith("qn_"):
         return new_net(f"eco2_{port[3:]}_qn")
     if port.startswith("net_"):

@@ -16,9 +16,8 @@ HERE = Path(__file__).resolve().parent
 # Gates that the spare types give (specification, sections 10.8 and 10.9),
 # each as one or more spare masters with their unused inputs tied. An input
 # that must be 0 stays on its group's TIELO net. An input that must be 1
-# takes the net of another input of the gate (named by the gate's pin, the
-# last one, so that a gate's first input, where a late signal goes, keeps
-# one pin), so that A AND A is A; the group's TIEHI is not used, because its output was
+# takes the net of another input of the gate (named by the gate's pin), so
+# that A AND A is A; the group's TIEHI is not used, because its output was
 # open and sign-off counts a tie cell that gains its first connection as a
 # cell added. ABC maps onto these in a genlib of their own; the spare
 # choice takes the nearest free spare of any master that gives the gate.
@@ -29,12 +28,12 @@ GATES = {
     "INV":     ("!A",               [("INVx1", {"A": "A"}, {}),
                                      ("NOR3x1", {"A": "A"}, {"B": 0, "C": 0})]),
     "BUF":     ("A",                [("BUFx2", {"A": "A"}, {})]),
-    "AND2":    ("A*B",              [("AND4x1", {"A": "A", "B": "B"}, {"C": "B", "D": "B"}),
-                                     ("AND5x1", {"A": "A", "B": "B"}, {"C": "B", "D": "B", "E": "B"})]),
-    "AND3":    ("A*B*C",            [("AND4x1", {"A": "A", "B": "B", "C": "C"}, {"D": "C"}),
-                                     ("AND5x1", {"A": "A", "B": "B", "C": "C"}, {"D": "C", "E": "C"})]),
+    "AND2":    ("A*B",              [("AND4x1", {"A": "A", "B": "B"}, {"C": "A", "D": "B"}),
+                                     ("AND5x1", {"A": "A", "B": "B"}, {"C": "A", "D": "B", "E": "A"})]),
+    "AND3":    ("A*B*C",            [("AND4x1", {"A": "A", "B": "B", "C": "C"}, {"D": "A"}),
+                                     ("AND5x1", {"A": "A", "B": "B", "C": "C"}, {"D": "A", "E": "B"})]),
     "AND4":    ("A*B*C*D",          [("AND4x1", ABCD, {}),
-                                     ("AND5x1", ABCD, {"E": "D"})]),
+                                     ("AND5x1", ABCD, {"E": "A"})]),
     "AND5":    ("A*B*C*D*E",        [("AND5x1", {p: p for p in "ABCDE"}, {})]),
     "OR2":     ("A+B",              [("OR4x1", {"A": "A", "B": "B"}, {"C": 0, "D": 0})]),
     "OR3":     ("A+B+C",            [("OR4x1", {"A": "A", "B": "B", "C": "C"}, {"D": 0})]),
@@ -188,15 +187,14 @@ def wrapper(found, out):
             if ("-" if kind == "n" else "+") not in found.get(signal, set()):
                 sys.exit(f"map: no net carries {signal} in the polarity of {name}")
             inputs.append(f"tap{kind}_{signal}")
-            wires.append(f"  wire clamp_in_{name} = tap{kind}_{signal};")
+            wires.append(f"  wire {name} = tap{kind}_{signal};")
     lines = ["module sltx_eco2_mapped ("]
     lines.append(",\n".join([f"  input  wire {name}" for name in inputs] + [f"  output wire {name}" for name in outputs]))
     lines.append(");")
     lines.extend(wires)
     lines.extend(assigns)
     lines.append(f"  sltx_eco2_patch u_patch ({', '.join(f'.{name}({name})' for _, _, name in patch)});")
-    local = {name for direction, _, name in clamp if direction == "input" and name not in internal}
-    lines.append(f"  sltx_eco2_clamp u_clamp ({', '.join(f'.{name}(clamp_in_{name})' if name in local else f'.{name}({name})' for _, _, name in clamp)});")
+    lines.append(f"  sltx_eco2_clamp u_clamp ({', '.join(f'.{name}({name})' for _, _, name in clamp)});")
     lines.append("endmodule")
     Path(out).write_text("\n".join(lines) + "\n")
 

@@ -80,8 +80,8 @@ module sltx_eco2_patch (
   // fe_clamp takes the skid register's clamp or the head's, by skid_valid,
   // when the output register loads, and keeps its value otherwise, all under
   // the core reset.
-  assign skid_keep_n = !(skid_clamp & !fifo_read);
   assign fifo_read_n = !fifo_read;
+  assign skid_keep_n = !(skid_clamp & !fifo_read);
   assign fe_skid     = !core_reset & skid_valid & skid_clamp;
   assign fe_head     = !core_reset & !skid_valid;
   assign fe_hold     = !core_reset & fe_clamp;
