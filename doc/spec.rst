@@ -1032,20 +1032,17 @@ The change is made in the routed netlist by scripted stages
    clamp of the FIFO head's beat (``eco2/clamp.v``) is mapped by hand,
    because its sixteen taps settle only about 180 ps before the D pins
    must (sign-off's extraction at SS), and the output load
-   (``fe_ready``) about 240 ps before. Three partial clamps are made where their lanes lie
-   (a NOR3 of true selects and an AND of inverted ones, joined by a NAND2,
-   or an OR3), and one AO221 merges them into each D pin, so that each
-   path from a select to a D pin is three gates with one long wire at
-   most. The output load enters the last two levels only.
+   (``fe_ready``) about 240 ps before. NOR3 and AND3/AND4 gates over
+   lanes that lie side by side and an AND5 give the beat's clamp inverted,
+   and one AOI22 merges it into each D pin; the terms that the output
+   load enters are made beside the tree.
 3. ``eco2/connect.py`` places the gates and flops where their nets pull
-   them, with the clamp's nets ten times heavier and the nets of lanes 5
-   and 6, whose selects arrive last, thirty times, and keeps fe_clamp's
-   last gates and flop with those lanes. It gives each flop the nearest
-   free spare flop within 12 um of a register that it joins and each gate
-   the nearest free spare of a master that gives it, the clamp's latest
-   path first, and connects them. A used input leaves its tie net and a used
-   output drives a new net. A new flop takes the clock leaf and the
-   scan-enable net of the register that it joins.
+   them, with the clamp's nets ten times heavier, gives each flop the
+   nearest free spare flop within 12 um of a register that it joins and
+   each gate the nearest free spare of a master that gives it, the
+   clamp's latest path first, and connects them. A used input leaves its
+   tie net and a used output drives a new net. A new flop takes the clock
+   leaf and the scan-enable net of the register that it joins.
 4. ``eco2/scan.py`` cuts each new flop into the chain of that register,
    just ahead of it, and then evens the chains out (section 10.8).
 5. ``eco2/route.tcl`` takes the wires of the changed nets only, and the
@@ -1089,7 +1086,7 @@ added.
 | INV, BUF             | INVx1, NOR3x1, BUFx2       | INV on NOR3x1: B, C on TIELO             |
 +----------------------+----------------------------+------------------------------------------+
 
-The change alters the connections of 223 nets: new nets, tie nets that lose
+The change alters the connections of 213 nets: new nets, tie nets that lose
 inputs, tapped nets that gain one, the clock leaves, scan-enable and scan
 links that the flops join, and the D nets of irq and prdata[4:3]. This
 count was fixed before the change was routed for release, and the nets
@@ -1115,7 +1112,7 @@ digest against run 019's.
 |                            | pins, pin order, outline) passes; cells  |                              |
 |                            | added, removed, moved and resized 0      |                              |
 +----------------------------+------------------------------------------+------------------------------+
-| Nets rerouted              | at most 373, the 223 nets whose          | other wires stay as they are |
+| Nets rerouted              | at most 363, the 213 nets whose          | other wires stay as they are |
 |                            | connections the change alters plus 150   |                              |
 +----------------------------+------------------------------------------+------------------------------+
 | Spares                     | the used ones listed by type and group;  | the next change finds its    |

@@ -85,7 +85,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 373
+max    = 363
 
 [[goal]]
 figure = "placed_cells"
