@@ -66,7 +66,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [get_clocks clk]
-set core_clock [list -clock clk -reference_pin [get_pins {u_engine.u_cmul_1.correction_real[3]$_DFF_P_/CLK}]]
+set core_clock [list -clock clk -reference_pin [get_pins {u_engine.u_cmul_1.stage1_real[3]$_DFF_P_/CLK}]]
 
 set_input_delay  {*}$core_clock -max 407 $encoder_inputs
 set_input_delay  {*}$core_clock -min 0   $encoder_inputs
@@ -99,7 +99,7 @@ set_input_delay  {*}$core_clock -min 0   [get_ports rst_n]
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [get_clocks pclk]
-set apb_clock [list -clock pclk -reference_pin [get_pins {u_apb_regs.committed[11]$_SDFFE_PP0P_/CLK}]]
+set apb_clock [list -clock pclk -reference_pin [get_pins {u_apb_regs.registers[9]$_SDFFE_PP0P_/CLK}]]
 
 set_input_delay  {*}$apb_clock -max 1600 $apb_inputs
 set_input_delay  {*}$apb_clock -min 0    $apb_inputs
