@@ -74,7 +74,7 @@ each one's instance, master, place and tie nets. The spares draw only
 leakage and need nothing from the top.
 
 Release 2.1 is ECO 2 on release 2.0's layout, a metal-only change on its
-spare cells (RUN21). For software, STATUS bit 3 (CLAMPED) and IRQ_STATUS
+spare cells (run 020). For software, STATUS bit 3 (CLAMPED) and IRQ_STATUS
 and IRQ_ENABLE bits 3 (CLAMPED) and 4 (COMMIT_DONE) are new; they read 0
 on every earlier release, and software that writes IRQ_ENABLE with those
 bits set on release 2.1 must also clear them (SLTX Interface

@@ -9,6 +9,45 @@ SLTX Release Note
 1 Release
 =========
 
+Release 2.1 adds STATUS bit CLAMPED and IRQ_STATUS and IRQ_ENABLE bits
+CLAMPED and COMMIT_DONE to release 2.0 as ECO 2, a metal-only change on
+its spare cells (run 020). Its views were built by
+``make eco2-handoff`` in a clean clone whose build folder started empty
+and are in ``views/eco2``. Level ``sltx`` (release 2.0) gave SIGNOFF PASS
+with ``--record`` in that clone. Level ``sltx_eco2`` passed every check
+but setup at SS at the two clamp flops (-10.4 ps), which stands in
+``signoff/pending``, so release 2.1 is not signed off. The changes are
+listed below.
+
++----------------------------------------------+----------------------------------------------+
+| Change                                       | Effect in run 020                            |
++==============================================+==============================================+
+| STATUS bit CLAMPED, IRQ_STATUS and           | patched bench passes (18 runs in twelve),    |
+| IRQ_ENABLE bits CLAMPED and COMMIT_DONE      | coverage 97.9% / 96.2%, mutants 28 of 30 and |
+| (eco2/rtl.patch)                             | 19 of 20; release 2.0's bench fails only in  |
+|                                              | those bits                                   |
++----------------------------------------------+----------------------------------------------+
+| Metal-only change on 77 spares (65 gates, 11 | frozen keep passes, cells added, removed,    |
+| flops, a delay cell)                         | moved and resized 0; equiv and rtl prove     |
+|                                              | every register                               |
++----------------------------------------------+----------------------------------------------+
+| Changed nets 213, rerouted 245               | masks M1 to M6 and V1 to V5; none below M1   |
++----------------------------------------------+----------------------------------------------+
+| Chains 1,226 x 5 and 1,225 (11 cuts, 19      | chain 5's scan_out inverts; patterns must be |
+| moves)                                       | written again                                |
++----------------------------------------------+----------------------------------------------+
+| Setup at SS                                  | -10.4 ps at the two clamp flops: not         |
+|                                              | signed off                                   |
++----------------------------------------------+----------------------------------------------+
+
+Software on earlier releases reads 0 in the new bits. Software that enables
+every IRQ bit gets the new interrupts on release 2.1 (SLTX Interface
+Specification, section 3.1). What changes for the integrator and for test
+is in the SLTX Integration Notes, section 1.1.
+
+2 Release 2.0
+=============
+
 This release hands the SLTX hard macro to chip integration. Release 2.0 is
 commit ``3052635`` and is the next base of the block: PSFCH_SHIFT (OUTPUT
 bits 12:8, reset 5), added to release 1.2 as ECO 1, is part of the RTL;
@@ -25,7 +64,7 @@ Release 1.2 is commit ``75a5dc3`` (run 018), release 1.1 commit
 ``4cd6c9f`` (run 017) and release 1.0 commit ``845059f`` (run 015).
 ``make signoff`` at each of those commits builds that release again.
 
-2 Changes in release 2.0
+3 Changes in release 2.0
 ========================
 
 The changes of release 2.0 are listed below. The pins, the outline and the
@@ -60,7 +99,7 @@ the specification, section 10.6. Software written for release 1.1 must
 write PSFCH_SHIFT too, as for release 1.2 (SLTX Interface Specification,
 section 3).
 
-3 Changes of release 1.1
+4 Changes of release 1.1
 ========================
 
 The changes of release 1.1 are listed below. None touches the RTL, the
@@ -99,7 +138,7 @@ pins or the constraints.
 The power and area figures against the targets of release 1.1 are in the
 README and in the specification, section 10.6.
 
-4 Views
+5 Views
 =======
 
 The released views are listed below. The abstract, the timing models, the
@@ -135,7 +174,7 @@ and the pin order in ``flow/``. The others are written into
 The abstract's pins and the timing models' ports are those of release 1.0.
 The models' arcs of release 2.0 follow its new layout.
 
-5 Checks run on the views
+6 Checks run on the views
 =========================
 
 The checks that ``make signoff`` ran on release 2.0's views in run 019 are
@@ -172,7 +211,7 @@ repeated them with the same results.
 | sign-off ``drc``, ``lvs``   | the GDS against the kit's decks: pass, pass     |
 +-----------------------------+-------------------------------------------------+
 
-6 Not run
+7 Not run
 =========
 
 The following were not run on these views:

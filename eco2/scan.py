@@ -282,6 +282,11 @@ with open(build / "chains.csv", "w") as file:
 with open(build / "scan_moves.txt", "w") as file:
     file.write(f"before {' '.join(map(str, before))}\nafter {' '.join(map(str, after))}\n")
     file.write("".join(f"{move}\n" for move in moves))
+# A later move can relink a delay cell's input, so its row gives the nets
+# that it ends on.
+for row in hold_rows:
+    cell = block.findInst(row["spare"])
+    row["pins"] = f"A={cell.findITerm('A').getNet().getName()} Y={cell.findITerm('Y').getNet().getName()}"
 with open(build / "choice.csv", "w", newline="") as file:
     writer = csv.DictWriter(file, fieldnames=["cell", "gate", "spare", "master", "x_um", "y_um", "pins"])
     writer.writeheader()

@@ -10,7 +10,7 @@ Each run that decided something has its own record beside this table. Setup
 is at SS with 5% OCV in ``func``, hold at FF, both from the flow's own
 timing with estimated or global-route wires unless the stage says
 otherwise. Cells leave out taps, fill and the eight SRAMs (5,618 um2). The sign-off
-rows (007, 008, 010, 011, 012, 014, 015, 016, 017, 018, 019) give sign-off's own timing on extracted
+rows (007, 008, 010, 011, 012, 014, 015, 016, 017, 018, 019, 020) give sign-off's own timing on extracted
 parasitics, at every corner and mode.
 
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
@@ -111,4 +111,16 @@ parasitics, at every corner and mode.
 | 019  | release 2.0, --record PASS       | +27.0 ps | 0         | +13.0 / +13.0 ps func / shift     | 0          | 0 router, 0 deck      | 57,487           | 8,108 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
 | 019  | release 2.0, --release PASS      | +27.0 ps | 0         | +13.0 / +13.0 ps func / shift     | 0          | 0 router, 0 deck      | 57,487           | 8,108 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 020  | ECO 2 dev 1, ABC area map        | -240 ps  | not read  | -1.3 / -1.3 ps func / shift       | 0          | 0 router              | 57,487           | 8,108 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 020  | ECO 2 dev 2, first hand tree     | -66.2 ps | not read  | -3.2 / -3.2 ps func / shift       | 0          | 0 router              | 57,487           | 8,108 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 020  | ECO 2 clone 2, tree of release   | -10.4 ps | -17.1 ps  | +13.0 / +13.0 ps func / shift     | 0          | 0 router              | 57,487           | 8,108 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 020  | ECO 2 clones 3 to 6 (worst)      | -47.6 ps | not read  | +13.0 / +13.0 ps func / shift     | 0          | 0 router              | 57,487           | 8,108 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 020  | base rebuilt, --record PASS      | +27.0 ps | 0         | +13.0 / +13.0 ps func / shift     | 0          | 0 router, 0 deck      | 57,487           | 8,108 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 020  | release 2.1, --record OPEN       | -10.4 ps | -17.1 ps  | +13.0 / +13.0 ps func / shift     | 0          | 0 router, 0 deck      | 57,487           | 8,108 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+

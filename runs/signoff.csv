@@ -29,3 +29,18 @@ sltx_eco1,setup_slack_ns,0.02854
 sltx_eco1,synth_cells,57276
 sltx_eco1,timed_endpoints,31874
 sltx_eco1,wire_length_um,319472
+sltx_eco2,bench_latency_cycles,3495
+sltx_eco2,bench_symbol_cycles,3082
+sltx_eco2,cell_area_um2,8108.26
+sltx_eco2,core_area_um2,26794.6
+sltx_eco2,die_area_um2,27516.7
+sltx_eco2,excepted_endpoints,209
+sltx_eco2,exceptions,11
+sltx_eco2,hold_slack_ns,0.013044
+sltx_eco2,max_delays_ns,2.26
+sltx_eco2,period_ns,0.904
+sltx_eco2,power_mw,68.4546
+sltx_eco2,setup_slack_ns,-0.010394
+sltx_eco2,synth_cells,56814
+sltx_eco2,timed_endpoints,31752
+sltx_eco2,wire_length_um,313098

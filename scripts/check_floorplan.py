@@ -345,13 +345,20 @@ def first_stage(inst, flops, synchronizers):
 
 
 def check_chains(check, block, wrappers):
-    # Spare flops (spare_*) are in no chain by design, so they are left out
-    # of the flops that the chains must hold.
+    # Spare flops (spare_*) are in no chain while their scan input is on
+    # their group's tie net, so those are left out of the flops that the
+    # chains must hold; a spare flop that a metal-only change has used is
+    # held to the chains like any other.
     flops = {}
     for inst in block.getInsts():
         name = inst.getMaster().getName()
-        if re.match(r"(SDF|DFF|ASYNC_DFF)", name) and not inst.getName().startswith("spare_"):
-            flops[inst.getName()] = inst
+        if not re.match(r"(SDF|DFF|ASYNC_DFF)", name):
+            continue
+        if inst.getName().startswith("spare_"):
+            scan_in = inst.findITerm("SI").getNet()
+            if scan_in is None or re.match(r"spare_g\d+_lo\d$", scan_in.getName()):
+                continue
+        flops[inst.getName()] = inst
     synchronizers = wrappers.get("sltx_reset_sync", [])
     check.expect(bool(synchronizers), "scan: the wrapper list names no reset synchronizer")
     scan = {name for name, inst in flops.items() if inst.getMaster().getName().startswith("SDF")}
@@ -386,7 +393,9 @@ def check_chains(check, block, wrappers):
                      "scan: chain %d ends on the synchronizer stage %s"
                      % (k, plain(last.getName())))
         lengths.append(length)
-    check.expect(chained == scan, "scan: %d scan flops are on no chain" % len(scan - chained))
+    check.expect(not scan - chained, "scan: %d scan flops are on no chain" % len(scan - chained))
+    check.expect(not chained - scan, "scan: %d flops on the chains are no scan flop of the design, such as %s"
+                 % (len(chained - scan), ", ".join(sorted(plain(name) for name in chained - scan)[:3])))
     if lengths:
         check.expect(max(lengths) - min(lengths) <= 1, "scan: chain lengths %s differ by more than one" % lengths)
         print("check_floorplan: chains of %s flops" % lengths)

@@ -15,6 +15,7 @@ block, `sltx`, on ASAP7 cut to seven metals (M1 to M7), clocked at
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
+| 2.1 (ECO 2, level `sltx_eco2`) | `RECORD_COMMIT` | 020 | **not signed off**: `sltx` SIGNOFF PASS with `--record`; `sltx_eco2` SIGNOFF OPEN with `--record`, every check passing but setup at the two clamp flops (-10.4 ps at SS), which stands in `signoff/pending` |
 | 2.0 | `3052635` | 019 | **SIGNOFF PASS** with `--release`, every own check passing |
 | 1.2 (ECO 1, level `sltx_eco1`) | `75a5dc3` | 018 | **SIGNOFF PASS** with `--release` for `sltx` and `sltx_eco1`, every own check of both levels passing |
 | 1.1 | `4cd6c9f` | 017 | **SIGNOFF PASS** with `--release`, every own check passing; built again from a clean clone in run 018 with an identical final database |
@@ -25,6 +26,19 @@ and running `make signoff NUM_CORES=8`, which builds it from the RTL to GDS,
 writes its views, signs it off and runs its own checks. At `75a5dc3` the
 same command first builds release 1.1 and then applies ECO 1 on its final
 database.
+
+Release 2.1 is ECO 2 on release 2.0's layout: STATUS bit CLAMPED and
+IRQ_STATUS and IRQ_ENABLE bits CLAMPED and COMMIT_DONE (SLTX Interface
+Specification, section 3), made in metal only on 77 of release 2.0's spare
+cells (65 gates, 11 flops and a delay cell), with every cell, its place
+and the fill unchanged. `make signoff` on main builds release 2.0 from the
+RTL, applies ECO 2 on its final database and signs off both levels. The
+eleven metal and via masks M1 to M6 and V1 to V5 change; nothing below M1
+does. Its views are in `views/eco2`. The clamp of a beat must be made from
+the lanes' saturation selects, which settle late in the cycle, and the
+spares stand 15 um apart along the lanes: after ten routed trials of the
+tree, setup at SS misses by -10.4 ps at the clamp flops, so the release
+is not signed off (specification, section 10.9; run 020).
 
 Release 2.0 is the next base of the block. PSFCH_SHIFT (OUTPUT bits 12:8,
 reset 5), which release 1.2 added as ECO 1 on release 1.1's layout, is part
@@ -44,6 +58,30 @@ ECO 1's stage scripts stay in `eco/` as a library for later ECOs
 and the cell and endpoint counts (`scripts/eco_cells.py`,
 `scripts/eco_endpoints.py`). The make targets that drove them for ECO 1
 are at `75a5dc3`; on main no target runs them.
+
+## Targets of release 2.1
+
+The targets of the specification, section 10.9, against release 2.0 and
+the measured figures of release 2.1, from the record run of run 020 in a
+clean clone (level `sltx` for the rebuilt base, level `sltx_eco2` for the
+ECO) and its own checks, are listed below.
+
+| Figure | Target | 2.0 (base rebuilt, run 020) | 2.1 (run 020) |
+|---|---|---|---|
+| Function, `sltx` / `sltx_eco2` | release 2.0's bench at `sltx`; patched bench and new vectors at `sltx_eco2` | pass | pass (bench 16 of 16, coverage 97.9% / 96.2%, mutants 28 of 30 and 19 of 20) |
+| `frozen`; cells added, removed, moved, resized | keep passes; 0 | | pass; 0, 0, 0, 0 |
+| Nets changed / rerouted | rerouted at most 363 | | 213 / 245 |
+| Spares | used ones listed, the rest tied, open and in place | 1,088 free | 77 used in 17 groups (65 gates, 11 flops, a delay cell), the rest tied, open and in place |
+| Masks | listed, none below M1 | | M1 to M6, V1 to V5 |
+| `rtl`, `equiv` | every register, no init value or keep | pass | pass |
+| Setup, func at SS | at least +15 ps | +27.0 ps | **-10.4 ps** (open) |
+| Hold, func / shift at FF; scan capture | at least +10 ps; at least 0 | +13.0 / +13.0 ps; +35.3 ps | +13.0 / +13.0 ps; +35.3 ps |
+| Clock skew / insertion at SS / slew | at most 74.2 / 309 / 60 ps | 57.0 / 296.7 / 38.3 ps | 56.8 / 297.2 / 43.1 ps |
+| Power / clock power at TT | at most 71.5 / 9.0 mW | 68.4 / 6.4 mW | 68.5 / 6.4 mW |
+| IR drop, SLVT share, DRC, LVS | 3%, the base's share, pass | 1.64%, 10.55%, pass | 1.64%, 10.55%, pass |
+| Scan | six chains within one flop | 6 x 1,224 | 5 x 1,226 and 1,225 |
+| Abstract | equal to release 1.1's | equal | equal (byte-identical to 2.0's) |
+| CI | green, within 20 minutes | | CI_TIME |
 
 ## Targets of release 2.0
 
@@ -107,6 +145,18 @@ with a 10% derate, so their timing is an estimate.
 
 ## Status
 
+Release 2.1 (ECO 2) is not signed off. In run 020, a clean clone with an
+empty build folder rebuilt release 2.0 (its database, netlist and GDS
+content equal to run 019's) and gave SIGNOFF PASS for `sltx` with
+`--record`, every own check of the base passing. Level `sltx_eco2` gave
+SIGNOFF OPEN with `--record`: 28 checks passed, and setup at the two clamp
+flops (-10.4 and -6.7 ps at SS) stands in `signoff/pending` after ten
+routed trials of the clamp tree. Two own checks of the ECO level failed in
+that run on faults of the checks (a used spare flop counted out of the
+chains, and a stale row of the spare choice); both scripts were fixed and
+then passed on the clone's final database by hand runs. The `--release`
+bar was not run. Every other target of section 10.9 is met.
+
 Closed: release 2.0 meets every target of the specification, section 10.6,
 and is signed off. In run 019 a clean clone with an empty build folder gave
 SIGNOFF PASS with `--record` (29 checks) and then, at commit `3052635`,
@@ -117,20 +167,23 @@ and stay buildable from their commits.
 
 Open and known weaknesses:
 
-- The spare cells have not been used yet. No trial metal-only change was
-  made on release 2.0, so the rules for connecting a spare flop (clock
-  from a leaf, a cut chain link, hold with the group's delay cells) are not
-  yet shown under sign-off's `base_layers` keep, and no digest of the base
-  layers was recorded for the next change.
-- The release clone's final database was not compared with a second clean
-  build of the same commit. The trial build's spare list equals the
-  release's.
+- Release 2.1: setup at SS misses by 10.4 ps at fe_clamp and 6.7 ps at
+  skid_clamp. The clamp is made in metal from the lanes' saturation
+  selects, which settle only 140 to 190 ps before the flops capture, and
+  the spares stand 15 um apart along the lanes. Registering the per-lane
+  clamps one cycle earlier in the RTL would give the paths a cycle; it was
+  not tried.
+- Release 2.1's `--release` run was not made, and the two fixed own checks
+  have not yet run inside a `make signoff` run of their own.
+- The spare plan was written back after its first use (specification,
+  section 10.8): chains are evened out across shared clock nets, not at
+  chain ends, and a used TIEHI counts as an added cell.
+- Clock insertion and skew rose against release 1.1 through one more level
+  of the clone tree (run 020's record gives the cause); the fix belongs to
+  a later base.
 - No proof compares the changed mapper or framer with its release 1.2
   form; the locked bench and sign-off's `rtl` cover them. The multiplier's
   change is proved (`make formal-cmul`).
-- Clock insertion at SS rose from 278.3 to 296.7 ps and skew from 49.6 to
-  57.0 ps against release 1.1, within their targets; the cause was not
-  analysed.
 - The flow's estimate after global routing reads some clock branches up to
   20 ps late against sign-off's extraction since the clones drive their
   registers directly; setup and hold on such paths reach their aims only
@@ -144,8 +197,9 @@ Open and known weaknesses:
   latest output change; the earliest is in `sltx_outputs.csv`.
 - Scan capture is timed by an own script, because the locked limits name
   only `func` and `shift`; no scan patterns were generated for the chains.
-- PSFCH_SHIFT is not tested under random back-pressure or in a malformed
-  slot, and the header-edge COMMIT at two placements only.
+- The header-edge COMMIT is tested at two placements only. PSFCH_SHIFT
+  under random back-pressure and in malformed slots is tested in ECO 2's
+  bench only (level `sltx_eco2`).
 - Further limits of the verification are listed in the verification notes,
   section 3.
 
@@ -163,7 +217,7 @@ proofs, KLayout with its Python module, and Python
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command of continuous integration: model checks, both vector sets, X check, bad-input runs (the spare and abstract checks' included), sign-off function checks, flow through detailed placement with the spares in, floorplan check, `signoff --early` on the placed design, scan and spare checks of the placed design |
+| `make ci` | the test command of continuous integration: model checks, the three vector sets, X check, bad-input runs (the spare, abstract and mask checks' included), sign-off function checks of both levels, flow through detailed placement with the spares in, floorplan check, `signoff --early` on the placed design and on ECO 2's synthesized netlist, scan and spare checks of the placed design |
 | `make final` | clock tree, global and detailed route, fill, final database and GDS |
 | `make signoff` | every stage from the RTL to GDS, the hand-off views (six timing models side by side), the whole sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, `SIGNOFF_RECORD=--release` applies the release bar (the two need runs of their own); runs 015 to 019 used `NUM_CORES=8`, and runs repeat exactly only at a fixed count |
 | `make handoff` | GDS, seven-metal LEF, Liberty per mode and corner, earliest and latest output times, netlist, SPEF, stand-alone SDC, pin order and spare list; `make -j 6 handoff` writes them side by side at `VIEW_THREADS` threads each |
@@ -188,6 +242,7 @@ proofs, KLayout with its Python module, and Python
 | `doc/` | specification, interface, design review, integration notes, verification notes, release note |
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `eco/` | ECO 1's vectors (read by the bench) and its stage scripts, kept as a library for later ECOs |
+| `eco2/` | ECO 2: RTL, model and bench patches, its vectors, the change's logic on the base's nets (`patch.v`, `clamp.v`), and the scripted stages (taps, map, spare choice and connections, scan, routing) |
 | `tb/` | top-level testbench |
 | `model/` | bit-exact reference model, bank check, vector generator |
 | `constraints/` | SDC of the `func`, `shift` and capture modes |
@@ -195,5 +250,5 @@ proofs, KLayout with its Python module, and Python
 | `scripts/` | own checks that sign-off does not make, the correlation, cell-count, hold-class, delay-cell, worst-path and picture scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `tests/` | generated vectors, bad inputs, release 1.1's abstract as the reference, unit benches, models for own simulations, formal proofs |
-| `views/` | released abstract, timing models, SDCs and spare list; sign-off compares them with the views just built |
+| `views/` | released abstract, timing models, SDCs and spare list of release 2.0, and in `views/eco2` those of release 2.1 with its chain order and mask list; sign-off compares them with the views just built |
 | `runs/` | run records and the run table |
