@@ -41,7 +41,7 @@ five.
 | 2.0     | ``3052635`` | ``sltx``,       | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
 |         |             | ``views/``      | PSFCH_SHIFT                  |                |
 +---------+-------------+-----------------+------------------------------+----------------+
-| 2.1     | RELEASE21   | ``sltx_eco2``,  | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
+| 2.1     | ``c059b49`` | ``sltx_eco2``,  | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
 |         |             | ``views/eco2``  | PSFCH_SHIFT                  |                |
 +---------+-------------+-----------------+------------------------------+----------------+
 

@@ -15,7 +15,7 @@ block, `sltx`, on ASAP7 cut to seven metals (M1 to M7), clocked at
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| 2.1 (ECO 2, level `sltx_eco2`) | `RECORD_COMMIT` | 020 | **not signed off**: `sltx` SIGNOFF PASS with `--record`; `sltx_eco2` SIGNOFF OPEN with `--record`, every check passing but setup at the two clamp flops (-10.4 ps at SS), which stands in `signoff/pending` |
+| 2.1 (ECO 2, level `sltx_eco2`) | `c059b49` | 020 | **not signed off**: `sltx` SIGNOFF PASS with `--record`; `sltx_eco2` SIGNOFF OPEN with `--record`, every check passing but setup at the two clamp flops (-10.4 ps at SS), which stands in `signoff/pending` |
 | 2.0 | `3052635` | 019 | **SIGNOFF PASS** with `--release`, every own check passing |
 | 1.2 (ECO 1, level `sltx_eco1`) | `75a5dc3` | 018 | **SIGNOFF PASS** with `--release` for `sltx` and `sltx_eco1`, every own check of both levels passing |
 | 1.1 | `4cd6c9f` | 017 | **SIGNOFF PASS** with `--release`, every own check passing; built again from a clean clone in run 018 with an identical final database |
