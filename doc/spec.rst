@@ -997,9 +997,10 @@ high repeats the net of another input instead of taking the group's
 TIEHI, since sign-off counts the TIEHI as a cell added once its open
 output is connected (a development run of ECO 2 that used them read
 7 cells added). The flop's single inverted output cost 16 inverters for
-65 gates, so the two inverters of a group are its most used type, and the
-APB corner used up its NOR3 and AO21 spares (after the change, the nearest
-free ones lie about 40 um from the APB registers).
+65 gates, so the two inverters of a group are among its most used types,
+and the west region gave up its nearby NOR3, AO21, AO221 and INV spares
+(after the change, a cell lies up to 29 um from the nearest free NOR3,
+against 19.6 um for every type before; run 020).
 
 10.9 ECO 2 in release 2.1
 -------------------------
