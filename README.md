@@ -81,7 +81,7 @@ ECO) and its own checks, are listed below.
 | IR drop, SLVT share, DRC, LVS | 3%, the base's share, pass | 1.64%, 10.55%, pass | 1.64%, 10.55%, pass |
 | Scan | six chains within one flop | 6 x 1,224 | 5 x 1,226 and 1,225 |
 | Abstract | equal to release 1.1's | equal | equal (byte-identical to 2.0's) |
-| CI | green, within 20 minutes | | CI_TIME |
+| CI | green, within 20 minutes | | 13.4 min (commit `cdd56e6`, a clean clone with an empty HOME) |
 
 ## Targets of release 2.0
 
