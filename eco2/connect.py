@@ -29,9 +29,12 @@ FLOP_MASTER = "SDFHx1_ASAP7_75t_L"
 # Registers that each new flop joins: its clock leaf, scan-enable net and
 # chain come from the nearest of them.
 JOINS = {
-    "skid_clamp":     r"u_readout\.skid_beat\\\[",
-    "fe_clamp":       r"u_readout\.fe_(data|last|sop|symbol)",
+    "clamp_seen_0":   r"u_readout\.(fe_data|skid_beat|fifo)\\\[",
+    "clamp_seen_1":   r"u_readout\.(fe_data|skid_beat|fifo)\\\[",
+    "clamp_seen_2":   r"u_readout\.(fe_data|skid_beat|fifo)\\\[",
+    "slot_end":       r"u_readout\.slot_count\\\[",
     "slot_clamp":     r"u_readout\.slot_count\\\[",
+    "slot_pending":   r"u_readout\.slot_count\\\[",
     "slot_clamped":   r"u_readout\.slot_count\\\[",
     "send_clamped":   r"u_apb_regs\.status_send\\\[",
     "hold_clamped":   r"u_apb_regs\.status_hold\\\[",
@@ -166,13 +169,13 @@ for name, pattern in JOINS.items():
 # Gates and new flops are placed where their nets pull them, by rounds of
 # weighted averaging over the fixed pins (taps, old registers) and each
 # other; a flop is pulled to the nearest register that it joins as well.
-# The clamp tree's nets and the output load weigh ten times as much, since
-# they arrive late. Each flop then takes the nearest free spare flop within 12 um of a
+# The group flags' nets weigh ten times as much, since the clamp taps
+# arrive late. Each flop then takes the nearest free spare flop within 12 um of a
 # register that it joins, and each gate the nearest free spare of its
-# master that gives its function, the clamp tree's first.
+# master that gives its function, the group flags' gates first.
 gates = [inst for inst in mapped.instances if inst.cell in GATES]
 JOIN_REACH = 12.0
-CRITICAL = re.compile(r"^(tap[pn]_clamp_|tap[pn]_output_load$|d_skid_clamp$|d_fe_clamp$|.*u_clamp\.)")
+CRITICAL = re.compile(r"^(tap[pn]_clamp_|d_clamp_seen_|.*u_clamp\.)")
 
 objects = {gate.name: [bits[0] for bits in gate.pins.values()] for gate in gates}
 for name in REGISTERS:
@@ -193,8 +196,14 @@ for net in net_objects:
 join_points = {name: [centre(r) for r in joined] for name, joined in registers_by_pattern.items()}
 
 
+# A flop whose D net is late is placed by that net: its output has the
+# whole next cycle, so it pulls only a tenth as much.
 def weight(net):
-    return 10.0 if CRITICAL.match(net) else 1.0
+    if CRITICAL.match(net):
+        return 10.0
+    if net.startswith("qn_") and CRITICAL.match(f"d_{net[3:]}"):
+        return 0.1
+    return 1.0
 
 
 def mean(points):
@@ -239,9 +248,10 @@ for name in sorted(REGISTERS):
     position[f"flop:{name}"] = centre(spare)
 position = settle(position, [gate.name for gate in gates], 20)
 
-# The clamp tree chooses first along its latest path: lane 3's select
-# arrives last, so its NOR3, the AND5 and the two D-pin gates come first.
-FIRST = ["u_lanes_473", "u_head", "u_fe", "u_skid", "u_keep", "u_take"]
+# The group flags' gates choose first, the group of value 3, whose select
+# arrives last, ahead of the others.
+FIRST = ["u_high_732", "u_low_732", "u_seen_1", "u_high_654", "u_low_654", "u_seen_0",
+         "u_high_10", "u_low_10", "u_seen_2"]
 
 
 def rank(gate):

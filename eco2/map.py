@@ -61,9 +61,12 @@ LIBERTY = ["asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz", "asap7sc7p5t_AO_RVT_T
 # Inputs of sltx_eco2_patch: a tap of eco2/taps.py, a register's own value
 # (read from its QN), or a register's D net.
 REGISTERS = {
-    "skid_clamp":     "u_readout.skid_beat[134]",
-    "fe_clamp":       "u_readout.fe_clamp",
+    "clamp_seen_0":   "u_readout.clamp_seen[0]",
+    "clamp_seen_1":   "u_readout.clamp_seen[1]",
+    "clamp_seen_2":   "u_readout.clamp_seen[2]",
+    "slot_end":       "u_readout.slot_end",
     "slot_clamp":     "u_readout.slot_clamp",
+    "slot_pending":   "u_readout.slot_pending",
     "slot_clamped":   "u_readout.slot_clamped",
     "send_clamped":   "u_apb_regs.status_send[50]",
     "hold_clamped":   "u_apb_regs.status_hold[50]",

@@ -6,27 +6,31 @@
 // finds in the routed netlist. Outputs named d_* drive the D pin of a
 // register; each register's own value comes back as an input. The old D
 // nets of irq and prdata[4:3] are inputs, and their new D nets outputs.
-// The beat's clamp and the D pins of skid_clamp and fe_clamp are mapped by
-// hand in eco2/clamp.v, because the clamp taps arrive late in the cycle;
-// this module gives that logic its early terms.
+// The group flags of the head's clamps (clamp_seen) are mapped by hand in
+// eco2/clamp.v, because the clamp taps arrive late in the cycle; this
+// module gives them their early term, clamp_stop.
 module sltx_eco2_patch (
   // Readout
   input  wire       fifo_read,
-  input  wire       skid_valid,
-  input  wire       fe_valid,
-  input  wire       fe_ready,
+  input  wire       fifo_empty,
+  input  wire       head_last,
+  input  wire       head_symbol_0,
+  input  wire       head_symbol_1,
+  input  wire       head_symbol_2,
+  input  wire       head_symbol_3,
   input  wire       slot_sent,
   input  wire       core_reset,
-  input  wire       skid_clamp,
-  input  wire       fe_clamp,
+  input  wire       clamp_seen_0,
+  input  wire       clamp_seen_1,
+  input  wire       clamp_seen_2,
+  input  wire       slot_end,
   input  wire       slot_clamp,
+  input  wire       slot_pending,
   input  wire       slot_clamped,
-  output wire       skid_keep_n,
-  output wire       fifo_read_n,
-  output wire       fe_skid,
-  output wire       fe_head,
-  output wire       fe_hold,
+  output wire       clamp_stop,
+  output wire       d_slot_end,
   output wire       d_slot_clamp,
+  output wire       d_slot_pending,
   output wire       d_slot_clamped,
 
   // Status transfer
@@ -75,19 +79,18 @@ module sltx_eco2_patch (
   output wire       d_prdata_4
 );
 
-  // Early terms of the clamp carried with the beat: skid_clamp takes the
-  // head's clamp when the FIFO is read and keeps its value otherwise;
-  // fe_clamp takes the skid register's clamp or the head's, by skid_valid,
-  // when the output register loads, and keeps its value otherwise, all under
-  // the core reset.
-  assign fifo_read_n = !fifo_read;
-  assign skid_keep_n = !(skid_clamp & !fifo_read);
-  assign fe_skid     = !core_reset & skid_valid & skid_clamp;
-  assign fe_head     = !core_reset & !skid_valid;
-  assign fe_hold     = !core_reset & fe_clamp;
+  // The group flags load 0 in a core reset and while the FIFO is empty.
+  // slot_end marks the cycle after the read of a slot's last beat; the
+  // record of the slot passes then from slot_clamp to slot_pending, and
+  // slot_sent loads slot_pending into slot_clamped.
+  wire clamp_any = clamp_seen_0 | clamp_seen_1 | clamp_seen_2;
 
-  assign d_slot_clamp   = core_reset ? 1'b0 : ((slot_clamp & !slot_sent) | (fe_valid & fe_ready & fe_clamp));
-  assign d_slot_clamped = core_reset ? 1'b0 : (slot_sent ? slot_clamp : slot_clamped);
+  assign clamp_stop     = core_reset | fifo_empty;
+  assign d_slot_end     = !core_reset & fifo_read & head_last &
+                          head_symbol_3 & head_symbol_2 & !head_symbol_1 & head_symbol_0;
+  assign d_slot_clamp   = !core_reset & !slot_end & (slot_clamp | clamp_any);
+  assign d_slot_pending = core_reset ? 1'b0 : (slot_end ? (slot_clamp | clamp_any) : slot_pending);
+  assign d_slot_clamped = core_reset ? 1'b0 : (slot_sent ? slot_pending : slot_clamped);
 
   // Status word bit 50
   assign d_send_clamped   = status_start ? slot_clamped : send_clamped;

@@ -2,10 +2,12 @@
 # scan.py  ECO 2's new flops cut into the scan chains
 # ============================================================================
 
-# Runs in OpenROAD's Python with ECO2_* variables. Each new flop enters the
-# chain of the register that it joins, just ahead of it: the link into that
-# register now drives the flop's SI, and the flop's QN drives the
-# register's SI. Chains that then differ by more than one flop are evened
+# Runs in OpenROAD's Python with ECO2_* variables. Each new flop enters a
+# chain just ahead of a register on its own clock leaf within 12 um: the
+# link into that register now drives the flop's SI, and the flop's QN
+# drives the register's SI. Of the registers that qualify (the one that it
+# joins always does), the one in the shortest chain is taken, then the
+# nearest. Chains that then differ by more than one flop are evened
 # out by handing flops from chain to chain where the two chains' flops lie
 # side by side on one clock leaf.
 
@@ -114,6 +116,16 @@ def relink(iterm, net):
 
 changed = set()
 moves = []
+CUT_REACH = 12.0
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def clock_net(inst):
+    net = inst.findITerm("CLK").getNet()
+    return net.getName() if net is not None else ""
 
 # ============================================================================
 # New flops into the chain of their register
@@ -125,16 +137,32 @@ with open(build / "choice_gates.csv") as file:
     choice_rows = list(csv.DictReader(file))
 used_spares = {row["spare"] for row in choice_rows}
 hold_rows = []
-before = [len(flops_of) for flops_of, _ in chains()]
+state = chains()
+before = [len(flops_of) for flops_of, _ in state]
+lengths = list(before)
+member = {}
+for chain, (flops_of, _) in enumerate(state):
+    for position, (inst, _) in enumerate(flops_of):
+        member[inst.getName()] = (chain, position)
 for row in flops:
     spare = block.findInst(row["spare"])
     joins = block.findInst(row["joins"])
     if spare is None or joins is None:
         fail(f"no instance {row['spare']} or {row['joins']}")
-    link = joins.findITerm("SI").getNet()
+    leaf = clock_net(spare)
+    at = centre(spare)
+    near = [block.findInst(name) for name, (chain, position) in member.items() if position > 0]
+    near = [inst for inst in near if clock_net(inst) == leaf and distance(centre(inst), at) <= CUT_REACH]
+    if joins.getName() not in member:
+        fail(f"{joins.getName()} is in no chain")
+    successor = min(near + [joins], key=lambda inst: (lengths[member[inst.getName()][0]],
+                                                      round(distance(centre(inst), at), 3), inst.getName()))
+    chain = member[successor.getName()][0]
+    lengths[chain] += 1
+    link = successor.findITerm("SI").getNet()
     relink(spare.findITerm("SI"), link)
-    relink(joins.findITerm("SI"), spare.findITerm("QN").getNet())
-    moves.append(f"cut {row['spare']} ahead of {row['joins']}")
+    relink(successor.findITerm("SI"), spare.findITerm("QN").getNet())
+    moves.append(f"cut {row['spare']} into chain {chain} ahead of {successor.getName()}")
 
 # ============================================================================
 # Balance
@@ -146,9 +174,12 @@ for row in flops:
 # targets. A flop F of the giving chain leaves it (its predecessor's link
 # now drives its successor's SI) and enters the taking chain just ahead of
 # a flop G beside it. F, its predecessor and G share one clock net, so that
-# the new links are short and see no new clock skew. The link out of F,
-# with any hold buffer on it, is moved onto F's input link, so that the
-# successor keeps the delay that it had. Chain ends, new flops and
+# the new links are short and see no new clock skew. Where no such pair is
+# left within 50 um (ECO 2's 14 flops ask six moves of the boundary between
+# chains 2 and 3, which shares one leaf), F's predecessor may sit on
+# another leaf; F and G still share one. The link out of F, with any hold
+# buffer on it, is moved onto F's input link, so that the successor keeps
+# the delay that it had. Chain ends, new flops and
 # flops moved before are never chosen. Of the ways to give the extra flops
 # to the chains, the one with the fewest moves is taken.
 lengths = [len(flops_of) for flops_of, _ in chains()]
@@ -161,18 +192,10 @@ for longer in itertools.combinations(range(CHAINS), extra):
     if best is None or cost < best[0]:
         best = (cost, flows, targets)
 _, flows, targets = best
+print(f"chains before {before}, after the cuts {lengths}, targets {targets}, flows {flows}")
 
 new_flops = {row["spare"] for row in flops}
 moved_flops = set()
-
-
-def distance(a, b):
-    return abs(a[0] - b[0]) + abs(a[1] - b[1])
-
-
-def clock_net(inst):
-    net = inst.findITerm("CLK").getNet()
-    return net.getName() if net is not None else ""
 
 
 # A direct link that the bypass makes between two clock nets runs through
@@ -224,14 +247,14 @@ def transfer(giver, taker):
         x, y = centre(inst)
         cells.setdefault((int(x // 10), int(y // 10)), []).append(position)
     best = None
-    for reach in (1, 2, 3, 5):
+    for strict, reach in ((True, 1), (True, 2), (True, 3), (True, 5), (False, 1), (False, 2), (False, 3)):
         for position in range(1, len(give) - 1):
             inst, link = give[position]
             if inst.getName() in new_flops or inst.getName() in moved_flops:
                 continue
             x, y = centre(inst)
             here = clock_net(inst)
-            if clock_net(give[position - 1][0]) != here:
+            if strict and clock_net(give[position - 1][0]) != here:
                 continue
             bypass = distance(centre(give[position - 1][0]), centre(give[position + 1][0]))
             for dx in range(-reach, reach + 1):
@@ -246,20 +269,22 @@ def transfer(giver, taker):
         if best is not None:
             break
     if best is None:
-        fail(f"no pair of flops side by side in chains {giver} and {taker}")
+        fail(f"no pair of flops side by side in chains {giver} and {taker} after {len(moves)} cuts and moves")
     _, position, other = best
     inst, link = give[position]
     successor, _ = give[position + 1]
     target, target_link = take[other]
     exit = exit_toward(inst, successor)
-    if clock_net(successor) != clock_net(inst) and exit.getInst().getName() == successor.getName():
+    predecessor = give[position - 1][0]
+    if clock_net(successor) != clock_net(predecessor) and exit.getInst().getName() == successor.getName():
         link = hold_cell(link, successor)
     relink(exit, link)
     relink(inst.findITerm("SI"), target_link)
     relink(target.findITerm("SI"), inst.findITerm("QN").getNet())
     moved_flops.add(inst.getName())
     moves.append(f"{inst.getName()} from chain {giver} to chain {taker} ahead of {target.getName()} "
-                 f"({best[0][0]:.1f} um of new links, clock {clock_net(inst)})")
+                 f"({best[0][0]:.1f} um of new links, clock {clock_net(inst)}"
+                 f"{'' if clock_net(predecessor) == clock_net(inst) else ', predecessor on ' + clock_net(predecessor)})")
 
 
 for chain, flow in enumerate(flows):

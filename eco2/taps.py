@@ -93,6 +93,9 @@ def readout_patterns(rng):
                  "stage_n", "test_mode", "rst_n"):
         pattern[name] = rng.getrandbits(1)
     pattern["fifo_count"] = rng.choice([0, 0, 1, 2, 3, 4, 5, 6, 7])
+    pattern["symbol"] = 13 if rng.random() < 0.4 else rng.getrandbits(4)
+    pattern["last"] = rng.getrandbits(1)
+    pattern["sop"] = rng.getrandbits(1)
     return pattern
 
 
@@ -102,6 +105,10 @@ def readout_support(pattern):
         values[f"u_readout.fifo[0][{index}]"] = bit(pattern["data"], index)
     for index in range(6):
         values[f"u_readout.fifo[0][{128 + index}]"] = bit(pattern["shift"], index)
+    for index in range(4):
+        values[f"u_readout.fifo[0][{134 + index}]"] = bit(pattern["symbol"], index)
+    values["u_readout.fifo[0][138]"] = pattern["last"]
+    values["u_readout.fifo[0][139]"] = pattern["sop"]
     for index in range(3):
         values[f"u_readout.fifo_count[{index}]"] = bit(pattern["fifo_count"], index)
     values["u_readout.skid_valid"] = pattern["skid_valid"]
@@ -130,6 +137,9 @@ READOUT = {
         **{f"clamp_high_{lane}": (lambda p, lane=lane: int(scaled(p, lane) > 32767)) for lane in range(8)},
         **{f"clamp_low_{lane}": (lambda p, lane=lane: int(scaled(p, lane) < -32768)) for lane in range(8)},
         "fifo_read": fifo_read,
+        "fifo_empty": lambda p: int(p["fifo_count"] == 0),
+        "head_last": lambda p: p["last"],
+        **{f"head_symbol_{k}": (lambda p, k=k: bit(p["symbol"], k)) for k in range(4)},
         "output_load": lambda p: int((not p["fe_valid"] or p["fe_ready"]) and (p["skid_valid"] or fifo_read(p))),
         "skid_valid": lambda p: p["skid_valid"],
         "fe_valid": lambda p: p["fe_valid"],

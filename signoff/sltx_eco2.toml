@@ -85,7 +85,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 363
+max    = 369
 
 [[goal]]
 figure = "placed_cells"
