@@ -427,14 +427,18 @@ whatever the shift.
 
 From release 2.1 the readout records clamps. A sample clamps when sat16
 changes it, that is when v x 2^d (d >= 0) lies outside -32768 to 32767, in
-I or Q. A beat clamps when any of its eight values clamps, and the record
-of a slot is set by every clamping beat that the front end accepts, from
-the first beat after the previous slot end to the accepted last beat of
-symbol 13. The beat accepted in the cycle after that last beat belongs to
-the next slot. At each slot end the record moves into a clamp flag beside
-SLOT_COUNT, so that both change on the same edge, and the status transfer
-carries the flag as STATUS bit CLAMPED (interface document, section 3.1).
-A core reset clears the record and the flag.
+I or Q. A beat clamps when any of its eight values clamps. The record of a
+slot is set by every clamping beat from the first beat after the previous
+slot's last beat to the last beat of symbol 13. Every beat read from the
+output FIFO is sent, in order, so the readout takes the clamps as the beats
+leave the FIFO. The head's clamps are registered in three groups of values
+while the FIFO holds a beat, and the groups set the record. In the cycle
+after the read of a slot's last beat, the record passes to a pending flag
+and starts again for the next slot. When SLOT_COUNT counts the slot, the
+pending flag moves into a clamp flag beside it, so that both change on the
+same edge, and the status transfer carries the flag as STATUS bit CLAMPED
+(interface document, section 3.1). A core reset clears the group flags,
+the record, the pending flag and the clamp flag.
 
 8.1 Latency and throughput
 --------------------------
@@ -987,20 +991,24 @@ polarity inverts, and the scan patterns are written again. Hold on the new
 short paths is mended with the group's delay cells.
 
 ECO 2, the first change on the spares (section 10.9), corrected this plan
-in three places. The chains are evened out by moving flops between chains
+in four places. The chains are evened out by moving flops between chains
 where they share a clock net, not at chain ends, because every chain
 starts and ends at the scan ports on the north edge, and the ends of
-neighbouring chains lie 35 um to 163 um apart. Every flop of the APB domain
-joins chain 0, so seven new flops there and four elsewhere took 19 such
-moves to bring the chains back within one flop. A gate input that must be
+neighbouring chains lie 35 um to 163 um apart. The leaves are dealt to the
+chains west to east, so the control units' new flops land in chains 0 and
+2 (nine and five of fourteen), and 21 such moves bring the chains back
+within one flop. Chains 2 and 3 share a single leaf, whose pairs run out
+after five moves, so the sixth moves a flop whose predecessor sits on
+another leaf. A direct bypass between two leaves takes a spare delay
+cell. A gate input that must be
 high repeats the net of another input instead of taking the group's
 TIEHI, since sign-off counts the TIEHI as a cell added once its open
 output is connected (a development run of ECO 2 that used them read
 7 cells added). The flop's single inverted output cost 16 inverters for
-65 gates, so the two inverters of a group are among its most used types,
-and the west region gave up its nearby NOR3, AO21, AO221 and INV spares
-(after the change, a cell lies up to 29 um from the nearest free NOR3,
-against 19.6 um for every type before; run 020).
+64 gates, so the two inverters of a group are among its most used types,
+and the west region gave up its nearby AO221, INV, AO21 and NOR3 spares
+(after the change, a cell lies up to 29.2 um from the nearest free AO221,
+against 19.6 um for every type before; run 021).
 
 10.9 ECO 2 in release 2.1
 -------------------------
@@ -1009,10 +1017,11 @@ Release 2.1 adds STATUS bit CLAMPED, IRQ_STATUS and IRQ_ENABLE bits
 CLAMPED and COMMIT_DONE (interface document, section 3) to release 2.0 as
 a metal-only change, ECO 2, on release 2.0's routed database and its spare
 cells. Release 2.0's RTL stays frozen for level ``sltx``. The change is
-``eco2/rtl.patch``, which adds eleven registers: the clamp of the beat in
-the skid and output registers, the slot's clamp record and the flag beside
-SLOT_COUNT in the readout, bit 50 of the status word in the send, receive
-and mirror registers, and IRQ_STATUS and IRQ_ENABLE bits 4:3. The falling
+``eco2/rtl.patch``, which adds fourteen registers: in the readout the
+three group flags of the FIFO head's clamps, the slot-end marker, the
+slot's clamp record, the pending flag and the flag beside SLOT_COUNT; in
+the APB block bit 50 of the status word in the send, receive and mirror
+registers, and IRQ_STATUS and IRQ_ENABLE bits 4:3. The falling
 edge of SEND_PENDING is taken from the next state of the commit flags, so
 it needs no register. Level ``sltx_eco2`` synthesizes the patched RTL with
 the project's own scripts as the netlist that ``equiv`` compares with.
@@ -1024,31 +1033,42 @@ The change is made in the routed netlist by scripted stages
    The netlist keeps register names but not gate names, so its logic is
    simulated from the registers and ports of each signal on 4,096 biased
    random patterns, and every net whose values equal the signal's, or
-   their complement, is a tap. The lanes' saturation selects, the FIFO
-   read, the output load, the status transfer's capture and load, the slot
-   event of SLOT_DONE and the write and read enables all exist as nets.
+   their complement, is a tap. The values' saturation selects, the FIFO
+   read and empty flag, the head's last and symbol bits, the status
+   transfer's capture and load, the slot event of SLOT_DONE and the write
+   and read enables all exist as nets.
    A port's own net is never tapped, so every port keeps its buffer.
 2. ``eco2/map.py`` maps the change's logic (``eco2/patch.v``) with ABC
    onto the gates that the spare types give, each costing one spare. The
-   clamp of the FIFO head's beat (``eco2/clamp.v``) is mapped by hand,
-   because its sixteen taps settle only about 180 ps before the D pins
-   must (sign-off's extraction at SS), and the output load
-   (``fe_ready``) about 240 ps before. NOR3 and AND3/AND4 gates over
-   lanes that lie side by side and an AND5 give the beat's clamp inverted,
-   and one AOI22 merges it into each D pin; the terms that the output
-   load enters are made beside the tree.
+   D logic of the three group flags (``eco2/clamp.v``) is mapped by hand,
+   because the sixteen taps settle only about 180 ps before the D pins
+   must (sign-off's extraction at SS). The values are grouped as their
+   saturation logic lies up the west edge (6, 5, 4, then 7, 3, 2, then 1,
+   0), each group beside a spare group with a free flop. In each, a NOR3
+   over the high selects and an AND3 over the inverted low selects feed an
+   AOI21 with the early stop term (core reset or FIFO empty), so a tap
+   passes two gates to its flop.
 3. ``eco2/connect.py`` places the gates and flops where their nets pull
-   them, with the clamp's nets ten times heavier, gives each flop the
-   nearest free spare flop within 12 um of a register that it joins and
-   each gate the nearest free spare of a master that gives it, the
-   clamp's latest path first, and connects them. A used input leaves its
+   them, with the group flags' nets ten times heavier and their outputs,
+   which have a whole cycle, a tenth as heavy, gives each flop the nearest
+   free spare flop within 12 um of a register that it joins and each gate
+   the nearest free spare of a master that gives it, the group flags'
+   gates first, and connects them. A used input leaves its
    tie net and a used output drives a new net. A new flop takes the clock
    leaf and the scan-enable net of the register that it joins.
-4. ``eco2/scan.py`` cuts each new flop into the chain of that register,
-   just ahead of it, and then evens the chains out (section 10.8).
+4. ``eco2/scan.py`` cuts each new flop into a chain just ahead of a
+   register on its clock leaf within 12 um, in the shortest chain that
+   passes there, and then evens the chains out (section 10.8).
 5. ``eco2/route.tcl`` takes the wires of the changed nets only, and the
    router routes them into the wiring that is left. The flow's final
    report and GDS merge then write the final database.
+
+The first form of the change (run 020) carried each beat's clamp through
+the skid and output registers and counted it when the front end accepted
+the beat. Its tree over all sixteen selects, merged with the late output
+load, sat three gates and up to 15 um of wire from the latest tap, and
+setup at SS missed by 10.4 ps after ten routed trials. Taking the clamps
+at the FIFO read, in groups beside the values, removed that path.
 
 The gates that the spare types give are listed below. Each may sit on any
 of the masters named, and the spare choice takes the nearest free one. An
@@ -1087,7 +1107,7 @@ added.
 | INV, BUF             | INVx1, NOR3x1, BUFx2       | INV on NOR3x1: B, C on TIELO             |
 +----------------------+----------------------------+------------------------------------------+
 
-The change alters the connections of 213 nets: new nets, tie nets that lose
+The change alters the connections of 219 nets: new nets, tie nets that lose
 inputs, tapped nets that gain one, the clock leaves, scan-enable and scan
 links that the flops join, and the D nets of irq and prdata[4:3]. This
 count was fixed before the change was routed for release, and the nets
@@ -1113,7 +1133,7 @@ digest against run 019's.
 |                            | pins, pin order, outline) passes; cells  |                              |
 |                            | added, removed, moved and resized 0      |                              |
 +----------------------------+------------------------------------------+------------------------------+
-| Nets rerouted              | at most 363, the 213 nets whose          | other wires stay as they are |
+| Nets rerouted              | at most 369, the 219 nets whose          | other wires stay as they are |
 |                            | connections the change alters plus 150   |                              |
 +----------------------------+------------------------------------------+------------------------------+
 | Spares                     | the used ones listed by type and group;  | the next change finds its    |
