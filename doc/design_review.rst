@@ -326,14 +326,20 @@ that covers each.
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
 | ID   | Failing case                      | Severity | Fix                               | Cover                        |
 +======+===================================+==========+===================================+==============================+
-| G1   | A clamp on the first beat of slot | serious  | The clamp travels with its beat   | ECO 2 bench runs with back-  |
-|      | n+1 lands in slot n's flag, or    |          | through the skid and output       | to-back slots under random   |
-|      | clamps of slot n are lost, when   |          | registers and counts when the     | fe_ready; rtl at sltx_eco2   |
-|      | the flag is taken at the scaling  |          | front end accepts the beat; at    |                              |
-|      | stage and the count at the        |          | slot_sent the record moves into   |                              |
-|      | accepted last beat, more so under |          | the flag beside SLOT_COUNT, on    |                              |
-|      | back-pressure.                    |          | the counter's own edge            |                              |
-|      |                                   |          | (specification, section 8).       |                              |
+| G1   | A clamp on the first beat of slot | serious  | The clamps are taken as the beats | ECO 2 bench runs with back-  |
+|      | n+1 lands in slot n's flag, or    |          | leave the output FIFO, which      | to-back slots under random   |
+|      | clamps of slot n are lost, when   |          | sends every beat that it reads,   | fe_ready; rtl at sltx_eco2   |
+|      | the flag is taken at the scaling  |          | in order. A slot-end marker, one  |                              |
+|      | stage and the count at the        |          | cycle after the read of the       |                              |
+|      | accepted last beat, more so under |          | slot's last beat, passes the      |                              |
+|      | back-pressure.                    |          | record to a pending flag, which   |                              |
+|      |                                   |          | moves into the flag beside        |                              |
+|      |                                   |          | SLOT_COUNT on the counter's own   |                              |
+|      |                                   |          | edge (specification, section 8).  |                              |
+|      |                                   |          | The first form carried the clamp  |                              |
+|      |                                   |          | with its beat through the skid    |                              |
+|      |                                   |          | and output registers and missed   |                              |
+|      |                                   |          | setup (run 020).                  |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
 | G2   | SLOT_COUNT and CLAMPED torn       | serious  | CLAMPED is bit 50 of the status   | ECO 2 bench reads while      |
 |      | within one transfer if CLAMPED    |          | word, loaded, sent, received and  | transfers cross; rtl and     |
@@ -396,11 +402,14 @@ that covers each.
 |      |                                   |          | simulation and stops when one is  | sltx_eco2 before and after   |
 |      |                                   |          | missing; all were found.          | routing                      |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
-| G12  | Taps on the late saturation       | moderate | The clamp tree is mapped by hand  | Sign-off slack and           |
-|      | selects add load and a long tree, |          | in three levels next to the       | nets_rerouted at sltx_eco2;  |
-|      | and rerouted nets use up the      |          | lanes, and the choice weighs its  | the run record's path table  |
+| G12  | Taps on the late saturation       | moderate | Each group flag's logic is mapped | Sign-off slack and           |
+|      | selects add load and a long tree, |          | by hand in two levels beside its  | nets_rerouted at sltx_eco2;  |
+|      | and rerouted nets use up the      |          | values, and the choice weighs its | the run record's path table  |
 |      | margin.                           |          | nets ten times; only changed nets |                              |
-|      |                                   |          | are rerouted.                     |                              |
+|      |                                   |          | are rerouted. The first form's    |                              |
+|      |                                   |          | tree of three levels over all     |                              |
+|      |                                   |          | values missed setup by 10.4 ps    |                              |
+|      |                                   |          | (run 020).                        |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
 | G13  | A long wire of the status bit,    | moderate | The crossing list names the spare | Sign-off crossings and       |
 |      | and a crossing entry by register  |          | that holds status bit 50; make    | electrical; make eco2-check- |

@@ -74,7 +74,7 @@ each one's instance, master, place and tie nets. The spares draw only
 leakage and need nothing from the top.
 
 Release 2.1 is ECO 2 on release 2.0's layout, a metal-only change on its
-spare cells (run 020). For software, STATUS bit 3 (CLAMPED) and IRQ_STATUS
+spare cells (run 021). For software, STATUS bit 3 (CLAMPED) and IRQ_STATUS
 and IRQ_ENABLE bits 3 (CLAMPED) and 4 (COMMIT_DONE) are new; they read 0
 on every earlier release, and software that writes IRQ_ENABLE with those
 bits set on release 2.1 must also clear them (SLTX Interface
@@ -87,13 +87,14 @@ integrator takes the GDS, the abstract, the six timing models, the
 netlist, the SPEF and the stand-alone SDC from ``build/eco2/handoff``
 (``sltx_eco2.*``; the macro and the cell in them are still ``sltx``),
 times the top again (the timing of ``irq`` and ``prdata[4:3]`` changes),
-and runs the top's DRC and LVS with the new GDS. For test, eleven new
-flops join the chains and 19 flops move between neighbouring chains, so
-the chains hold 1,226, 1,226, 1,226, 1,226, 1,226 and 1,225 flops. Chain
-5's length turns odd, so its ``scan_out`` gives the shifted bits inverted,
-and the order of every chain changes, so the patterns must be written
-again from ``sltx_eco2_chains.csv``. The spare list after the change
-(``sltx_eco2_spares.csv``) marks each used spare with what it became.
+and runs the top's DRC and LVS with the new GDS. For test, fourteen new
+flops join the chains and 21 flops move between neighbouring chains, so
+the chains hold 1,227, 1,227, 1,226, 1,226, 1,226 and 1,226 flops. The
+lengths of chains 0 and 1 turn odd, so their ``scan_out`` pins give the
+shifted bits inverted, and the order of every chain changes, so the
+patterns must be written again from ``sltx_eco2_chains.csv``. The spare
+list after the change (``sltx_eco2_spares.csv``) marks each used spare
+with what it became.
 
 2 Views
 =======
