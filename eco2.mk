@@ -243,6 +243,18 @@ eco2-bench: eco2-sources
 	signoff run signoff/sltx_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 		--out $(BUILD)/signoff/eco2.bench
 
+# The readout's clamp record at its own ports, against a model of the
+# slots; it must miss a value left out of the record.
+.PHONY: eco2-readout-tb eco2-readout-tb-bad
+eco2-readout-tb: eco2-sources
+	READOUT_TB_OUT=$(ECO2)/readout_tb eco2/readout_tb.sh $(ECO2_SRC)/rtl
+
+eco2-readout-tb-bad: eco2-sources
+	rm -rf $(ECO2)/readout_bad && mkdir -p $(ECO2)/readout_bad && cp -r $(ECO2_SRC)/rtl $(ECO2)/readout_bad/
+	patch --quiet -p1 -d $(ECO2)/readout_bad < eco2/readout_bad.patch
+	READOUT_TB_OUT=$(ECO2)/readout_tb_bad $(PYTHON) scripts/must_fail.py --expect '^READOUT TB FAIL in' -- \
+		eco2/readout_tb.sh $(ECO2)/readout_bad/rtl
+
 ECO2_CHECKS    := $(CHECKS)/eco2
 ECO2_CHECK_ODB := $(ECO2_RESULTS)/6_final.odb
 

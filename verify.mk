@@ -183,7 +183,7 @@ check-bad-scan: $(RESULTS)/3_place.odb
 # build.
 .PHONY: ci ci-flow ci-function
 ci-function: model-check cases-check check-x check-bad check-abstract-bad bench \
-	eco2-model-check eco2-cases-check eco2-check-x eco2-bench
+	eco2-model-check eco2-cases-check eco2-check-x eco2-bench eco2-readout-tb eco2-readout-tb-bad
 
 ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline check-floorplan-bad-die check-bad-straps signoff-early check-scan-placed check-bad-scan check-spares-placed check-spares-bad \
 	eco2-signoff-early eco2-check-masks-small
@@ -318,6 +318,6 @@ signoff:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) eco2-handoff || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target eco2-checks eco2-check-spares-bad eco2-check-masks-bad \
-		eco2-check-base-bad eco2-model-check eco2-cases-check || status=1; \
+		eco2-check-base-bad eco2-model-check eco2-cases-check eco2-readout-tb eco2-readout-tb-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; fi; \
 	exit $$status
