@@ -212,47 +212,94 @@ The new tests are listed below.
 
 Release 2.0's register checks move to the new bits in the patched bench
 (the IRQ mask becomes 0x1F, and STATUS and IRQ_STATUS expect CLAMPED and
-COMMIT_DONE where they occur). Release 2.0's own bench fails on the
-patched RTL only in bits 3 and 4 of STATUS, IRQ_STATUS and IRQ_ENABLE (52
-checks over its twelve runs, no output beat and no other bit), because
-every commit now sets COMMIT_DONE. The patched bench fails all its runs on
-release 2.0's RTL. At level ``sltx_eco2`` sign-off's bench passes, line
-and branch coverage are 97.9% and 96.2%, and its mutants are caught 28 of
-30 and 19 of 20. Nineteen hand mutants of the change were run in a scratch
-copy, with the results below; they are not part of ``make signoff``.
+COMMIT_DONE where they occur). On the first form of the patch (run 020),
+release 2.0's own bench failed only in bits 3 and 4 of STATUS, IRQ_STATUS
+and IRQ_ENABLE (52 checks over its twelve runs, no output beat and no
+other bit), because every commit now sets COMMIT_DONE; it was not run
+again on the second form, which changes only how the readout gathers the
+record. The patched bench fails all its runs on release 2.0's RTL. At
+level ``sltx_eco2`` sign-off's bench passes, line and branch coverage are
+97.9% and 96.2%, and its mutants are caught 28 of 30 and 19 of 20.
 
-+----------------------------------------------------+---------------------------------------+
-| Hand mutant                                        | Caught by                             |
-+====================================================+=======================================+
-| Clamp counted at the FIFO read, not at acceptance  | clamp                                 |
-+----------------------------------------------------+---------------------------------------+
-| Next slot's first beat counted into the ending     | clamp                                 |
-| slot                                               |                                       |
-+----------------------------------------------------+---------------------------------------+
-| Clamps in symbols 0 and 11 ignored                 | clamp                                 |
-+----------------------------------------------------+---------------------------------------+
-| Record or flag not cleared by a core reset; STATUS | eco2_resets                           |
-| CLAMPED kept through a core or APB reset; first-   |                                       |
-| transfer rule ignored                              |                                       |
-+----------------------------------------------------+---------------------------------------+
-| COMMIT_DONE a cycle late, at every acknowledge,    | commit_done                           |
-| losing the in-flight commit at a core reset; W1C   |                                       |
-| beating COMMIT_DONE; IRQ_ENABLE bit 4 stuck at 0   |                                       |
-+----------------------------------------------------+---------------------------------------+
-| W1C beating CLAMPED; IRQ CLAMPED from the previous | clamp, eco2_resets                    |
-| slot's flag                                        |                                       |
-+----------------------------------------------------+---------------------------------------+
-| Status word carries the running record; flag       | many runs                             |
-| loaded a cycle late                                |                                       |
-+----------------------------------------------------+---------------------------------------+
-| Beat accepted at the slot end dropped from both    | survives: that beat's samples recur   |
-| slots                                              | later in the same slot, so no port    |
-|                                                    | shows it (argued, not proved)         |
-+----------------------------------------------------+---------------------------------------+
-| Flag a cycle late with the readout clock kept      | survives: it shows only if a status   |
-| running                                            | transfer loads in that cycle, which   |
-|                                                    | the bench cannot force                |
-+----------------------------------------------------+---------------------------------------+
+Hand mutants of the second form were run against the block bench, all 30
+runs of both run sets, in a scratch copy (44 mutants, not part of ``make
+signoff``). They showed that the block bench cannot tell which value of a
+beat clamped, since no vector slot clamps in one value alone, and never
+resets the core at a clamping FIFO head. A unit bench of the readout
+(``eco2/readout_tb.sv``, ``make eco2-readout-tb``) was written for those
+gaps from the specification, section 8, by an engineer who did not
+write the RTL patch. It drives the readout's ports with a model of the eight banks
+and checks the flag against a model of the slots at every step of
+SLOT_COUNT, and that the flag never changes on an edge on which SLOT_COUNT
+does not. Its cases are a slot in which only one value clamps, once in
+one beat, for each of the eight values and both signs, clamps in the
+first and the last data beat, holds of ``fe_ready`` with the last beat of
+symbol 13 in the output register, the skid register and the FIFO head
+while the next slot's first beat clamps, core resets at a clamping head
+and with a stale clamping entry, and 48 slots under random ``fe_ready``.
+It runs with Verilator (seeds 1 to 3, one with the block's clock gate
+modelled) and Icarus (seed 4) in about 25 s, and must fail with value 7
+left out of its group (``make eco2-readout-tb-bad``). The results of both
+benches are listed below.
+
++----------------------------------------------------+--------------------------------+----------------------------+
+| Hand mutant                                        | Block bench                    | Readout bench              |
++====================================================+================================+============================+
+| A value left out of its group (each of the eight)  | survives                       | caught                     |
++----------------------------------------------------+--------------------------------+----------------------------+
+| A group left out (each of the three); Q values     | survives                       | caught                     |
+| ignored                                            |                                |                            |
++----------------------------------------------------+--------------------------------+----------------------------+
+| Two groups left out (two mutants)                  | survives                       | not run                    |
++----------------------------------------------------+--------------------------------+----------------------------+
+| I values ignored; only values 0 and 1 kept         | clamp                          | not run                    |
++----------------------------------------------------+--------------------------------+----------------------------+
+| Group flags load while the FIFO is empty, or hold  | survives                       | caught                     |
+| through a core reset                               |                                |                            |
++----------------------------------------------------+--------------------------------+----------------------------+
+| Group flags without their reset term               | survives: a core reset lasts   | survives, same argument    |
+|                                                    | many edges (argued)            |                            |
++----------------------------------------------------+--------------------------------+----------------------------+
+| Slot end decoded on symbol 12                      | survives: symbol 13 is a guard | caught, since its short    |
+|                                                    | of zeros (argued)              | slots have no symbol 12    |
++----------------------------------------------------+--------------------------------+----------------------------+
+| Slot end in the read cycle itself                  | survives: only the last beat   | not run                    |
+|                                                    | of symbol 13 moves, and it     |                            |
+|                                                    | never clamps (argued)          |                            |
++----------------------------------------------------+--------------------------------+----------------------------+
+| Pending flag from the record alone                 | survives, by the same argument | survives, same argument    |
++----------------------------------------------------+--------------------------------+----------------------------+
+| Pending flag not reset                             | survives: every slot end loads | not run                    |
+|                                                    | it before SLOT_COUNT counts    |                            |
+|                                                    | (argued)                       |                            |
++----------------------------------------------------+--------------------------------+----------------------------+
+| Slot end after every symbol; record not cleared at | clamp and most runs            | caught (pending flag never |
+| the slot end; flag from the record; pending flag   |                                | cleared not run)           |
+| never cleared                                      |                                |                            |
++----------------------------------------------------+--------------------------------+----------------------------+
+| Slot end while the last beat waits at the head,    | twoslots (one check)           | caught                     |
+| read or not                                        |                                |                            |
++----------------------------------------------------+--------------------------------+----------------------------+
+| Flag loaded at the slot end, ahead of SLOT_COUNT   | survives                       | caught                     |
++----------------------------------------------------+--------------------------------+----------------------------+
+| Flag one cycle late, with the readout clock gated  | gated: most runs; kept         | caught                     |
+| or kept running                                    | running: survives              |                            |
++----------------------------------------------------+--------------------------------+----------------------------+
+| Flag or record not cleared by a core reset         | eco2_resets                    | caught                     |
++----------------------------------------------------+--------------------------------+----------------------------+
+| Status word carries the running record; IRQ        | clamp, eco2_resets and most    | not applicable             |
+| CLAMPED from the previous flag or without the      | runs                           |                            |
+| first-transfer rule; W1C beating CLAMPED; STATUS   |                                |                            |
+| CLAMPED kept in a core or APB reset                |                                |                            |
++----------------------------------------------------+--------------------------------+----------------------------+
+| COMMIT_DONE a cycle late, at every acknowledge, or | commit_done, registers         | not applicable             |
+| losing the in-flight commit at a core reset; W1C   |                                |                            |
+| beating COMMIT_DONE; IRQ_ENABLE bit 4 stuck at 0   |                                |                            |
++----------------------------------------------------+--------------------------------+----------------------------+
+
+The mutants marked argued change no flag that software can read, by the
+arguments given, which are not proved; two of them survive both benches.
+The two-group mutants and four others were not run on the readout bench.
 
 Not run: gate-level runs of the ECO netlist outside sign-off's own, a
 sweep of a commit over the first ``pclk`` cycles after ``presetn``, and a
