@@ -299,7 +299,7 @@ benches are listed below.
 
 The mutants marked argued change no flag that software can read, by the
 arguments given, which are not proved; two of them survive both benches.
-The two-group mutants and four others were not run on the readout bench.
+The two-group mutants and five others were not run on the readout bench.
 
 Not run: gate-level runs of the ECO netlist outside sign-off's own, a
 sweep of a commit over the first ``pclk`` cycles after ``presetn``, and a
