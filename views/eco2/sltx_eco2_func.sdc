@@ -99,7 +99,7 @@ set_input_delay  {*}$core_clock -min 0   [get_ports rst_n]
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [get_clocks pclk]
-set apb_clock [list -clock pclk -reference_pin [get_pins {u_apb_regs.registers[9]$_SDFFE_PP0P_/CLK}]]
+set apb_clock [list -clock pclk -reference_pin [get_pins {u_apb_regs.registers[13]$_SDFFE_PP0P_/CLK}]]
 
 set_input_delay  {*}$apb_clock -max 1600 $apb_inputs
 set_input_delay  {*}$apb_clock -min 0    $apb_inputs
