@@ -212,12 +212,11 @@ The new tests are listed below.
 
 Release 2.0's register checks move to the new bits in the patched bench
 (the IRQ mask becomes 0x1F, and STATUS and IRQ_STATUS expect CLAMPED and
-COMMIT_DONE where they occur). On the first form of the patch (run 020),
-release 2.0's own bench failed only in bits 3 and 4 of STATUS, IRQ_STATUS
-and IRQ_ENABLE (52 checks over its twelve runs, no output beat and no
-other bit), because every commit now sets COMMIT_DONE; it was not run
-again on the second form, which changes only how the readout gathers the
-record. The patched bench fails all its runs on release 2.0's RTL. At
+COMMIT_DONE where they occur). Release 2.0's own bench, run in a scratch
+copy on both forms of the patch (runs 020 and 021), fails only in bits 3
+and 4 of STATUS, IRQ_STATUS and IRQ_ENABLE (the same 52 checks over its
+twelve runs for both forms, no output beat and no other bit), because
+every commit now sets COMMIT_DONE. The patched bench fails all its runs on release 2.0's RTL. At
 level ``sltx_eco2`` sign-off's bench passes, line and branch coverage are
 97.9% and 96.2%, and its mutants are caught 28 of 30 and 19 of 20.
 

@@ -15,7 +15,7 @@ block, `sltx`, on ASAP7 cut to seven metals (M1 to M7), clocked at
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| 2.1 (ECO 2, level `sltx_eco2`) | `c059b49` | 020 | **not signed off**: `sltx` SIGNOFF PASS with `--record`; `sltx_eco2` SIGNOFF OPEN with `--record`, every check passing but setup at the two clamp flops (-10.4 ps at SS), which stands in `signoff/pending` |
+| 2.1 (ECO 2, level `sltx_eco2`) | `RELEASE_COMMIT` | 021 | RELEASE_VERDICT |
 | 2.0 | `3052635` | 019 | **SIGNOFF PASS** with `--release`, every own check passing |
 | 1.2 (ECO 1, level `sltx_eco1`) | `75a5dc3` | 018 | **SIGNOFF PASS** with `--release` for `sltx` and `sltx_eco1`, every own check of both levels passing |
 | 1.1 | `4cd6c9f` | 017 | **SIGNOFF PASS** with `--release`, every own check passing; built again from a clean clone in run 018 with an identical final database |
@@ -29,16 +29,17 @@ database.
 
 Release 2.1 is ECO 2 on release 2.0's layout: STATUS bit CLAMPED and
 IRQ_STATUS and IRQ_ENABLE bits CLAMPED and COMMIT_DONE (SLTX Interface
-Specification, section 3), made in metal only on 77 of release 2.0's spare
-cells (65 gates, 11 flops and a delay cell), with every cell, its place
+Specification, section 3), made in metal only on 79 of release 2.0's spare
+cells (64 gates, 14 flops and a delay cell), with every cell, its place
 and the fill unchanged. `make signoff` on main builds release 2.0 from the
 RTL, applies ECO 2 on its final database and signs off both levels. The
 eleven metal and via masks M1 to M6 and V1 to V5 change; nothing below M1
-does. Its views are in `views/eco2`. The clamp of a beat must be made from
-the lanes' saturation selects, which settle late in the cycle, and the
-spares stand 15 um apart along the lanes: after ten routed trials of the
-tree, setup at SS misses by -10.4 ps at the clamp flops, so the release
-is not signed off (specification, section 10.9; run 020).
+does. Its views are in `views/eco2`. The readout takes the clamps as the
+beats leave its output FIFO, in three group flags that each sit in the
+spare group beside their values' saturation logic, so the late selects
+pass two gates to a flop (specification, section 10.9; run 021). The first
+form, which carried each beat's clamp to the front end, missed setup by
+10.4 ps (run 020).
 
 Release 2.0 is the next base of the block. PSFCH_SHIFT (OUTPUT bits 12:8,
 reset 5), which release 1.2 added as ECO 1 on release 1.1's layout, is part
@@ -62,11 +63,11 @@ are at `75a5dc3`; on main no target runs them.
 ## Targets of release 2.1
 
 The targets of the specification, section 10.9, against release 2.0 and
-the measured figures of release 2.1, from the record run of run 020 in a
+the measured figures of release 2.1, from the record run of run 021 in a
 clean clone (level `sltx` for the rebuilt base, level `sltx_eco2` for the
 ECO) and its own checks, are listed below.
 
-| Figure | Target | 2.0 (base rebuilt, run 020) | 2.1 (run 020) |
+| Figure | Target | 2.0 (base rebuilt, run 021) | 2.1 (run 021) |
 |---|---|---|---|
 | Function, `sltx` / `sltx_eco2` | release 2.0's bench at `sltx`; patched bench and new vectors at `sltx_eco2` | pass | pass (bench 16 of 16, coverage 97.9% / 96.2%, mutants 28 of 30 and 19 of 20) |
 | `frozen`; cells added, removed, moved, resized | keep passes; 0 | | pass; 0, 0, 0, 0 |
