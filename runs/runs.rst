@@ -10,7 +10,7 @@ Each run that decided something has its own record beside this table. Setup
 is at SS with 5% OCV in ``func``, hold at FF, both from the flow's own
 timing with estimated or global-route wires unless the stage says
 otherwise. Cells leave out taps, fill and the eight SRAMs (5,618 um2). The sign-off
-rows (007, 008, 010, 011, 012, 014, 015, 016, 017, 018, 019, 020) give sign-off's own timing on extracted
+rows (007, 008, 010, 011, 012, 014, 015, 016, 017, 018, 019, 020, 021) give sign-off's own timing on extracted
 parasitics, at every corner and mode.
 
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
@@ -123,4 +123,10 @@ parasitics, at every corner and mode.
 | 020  | base rebuilt, --record PASS      | +27.0 ps | 0         | +13.0 / +13.0 ps func / shift     | 0          | 0 router, 0 deck      | 57,487           | 8,108 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
 | 020  | release 2.1, --record OPEN       | -10.4 ps | -17.1 ps  | +13.0 / +13.0 ps func / shift     | 0          | 0 router, 0 deck      | 57,487           | 8,108 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 021  | ECO 2 second form, dev run       | +22.8 ps | 0         | +13.0 / +13.0 ps func / shift     | 0          | 0 router              | 57,487           | 8,108 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 021  | base rebuilt, --record PASS      | +27.0 ps | 0         | +13.0 / +13.0 ps func / shift     | 0          | 0 router, 0 deck      | 57,487           | 8,108 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 021  | release 2.1, --record PASS       | +22.8 ps | 0         | +13.0 / +13.0 ps func / shift     | 0          | 0 router, 0 deck      | 57,487           | 8,108 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+

@@ -39,8 +39,8 @@ sltx_eco2,exceptions,11
 sltx_eco2,hold_slack_ns,0.013044
 sltx_eco2,max_delays_ns,2.26
 sltx_eco2,period_ns,0.904
-sltx_eco2,power_mw,68.4546
-sltx_eco2,setup_slack_ns,-0.010394
-sltx_eco2,synth_cells,56814
-sltx_eco2,timed_endpoints,31752
-sltx_eco2,wire_length_um,313098
+sltx_eco2,power_mw,68.4601
+sltx_eco2,setup_slack_ns,0.022819
+sltx_eco2,synth_cells,56822
+sltx_eco2,timed_endpoints,31764
+sltx_eco2,wire_length_um,313321
