@@ -11,33 +11,32 @@ SLTX Release Note
 
 Release 2.1 adds STATUS bit CLAMPED and IRQ_STATUS and IRQ_ENABLE bits
 CLAMPED and COMMIT_DONE to release 2.0 as ECO 2, a metal-only change on
-its spare cells (run 020). Its views were built by
-``make eco2-handoff`` in a clean clone whose build folder started empty
-and are in ``views/eco2``. Level ``sltx`` (release 2.0) gave SIGNOFF PASS
-with ``--record`` in that clone. Level ``sltx_eco2`` passed every check
-but setup at SS at the two clamp flops (-10.4 ps), which stands in
-``signoff/pending``, so release 2.1 is not signed off. The changes are
-listed below.
+its spare cells (run 021). It is commit ``2887eb4``. Its views
+were built by ``make eco2-handoff`` in a clean clone whose build folder
+started empty and are in ``views/eco2``. In that clone, ``make signoff``
+gave SIGNOFF PASS for level ``sltx`` (release 2.0 rebuilt) and for level
+``sltx_eco2`` with ``--record`` and then with ``--release``, every own
+check of both levels passing. The changes are listed below.
 
 +----------------------------------------------+----------------------------------------------+
-| Change                                       | Effect in run 020                            |
+| Change                                       | Effect in run 021                            |
 +==============================================+==============================================+
 | STATUS bit CLAMPED, IRQ_STATUS and           | patched bench passes (18 runs in twelve),    |
 | IRQ_ENABLE bits CLAMPED and COMMIT_DONE      | coverage 97.9% / 96.2%, mutants 28 of 30 and |
-| (eco2/rtl.patch)                             | 19 of 20; release 2.0's bench fails only in  |
-|                                              | those bits                                   |
+| (eco2/rtl.patch, second form: clamps taken   | 19 of 20, readout bench passes; release      |
+| at the FIFO read)                            | 2.0's bench fails only in those bits         |
 +----------------------------------------------+----------------------------------------------+
-| Metal-only change on 77 spares (65 gates, 11 | frozen keep passes, cells added, removed,    |
+| Metal-only change on 79 spares (64 gates, 14 | frozen keep passes, cells added, removed,    |
 | flops, a delay cell)                         | moved and resized 0; equiv and rtl prove     |
 |                                              | every register                               |
 +----------------------------------------------+----------------------------------------------+
-| Changed nets 213, rerouted 245               | masks M1 to M6 and V1 to V5; none below M1   |
+| Changed nets 219, rerouted 253               | masks M1 to M6 and V1 to V5; none below M1   |
 +----------------------------------------------+----------------------------------------------+
-| Chains 1,226 x 5 and 1,225 (11 cuts, 19      | chain 5's scan_out inverts; patterns must be |
-| moves)                                       | written again                                |
+| Chains 1,227 x 2 and 1,226 x 4 (14 cuts, 21  | the scan_out of chains 0 and 1 inverts;      |
+| moves)                                       | patterns must be written again               |
 +----------------------------------------------+----------------------------------------------+
-| Setup at SS                                  | -10.4 ps at the two clamp flops: not         |
-|                                              | signed off                                   |
+| Setup at SS                                  | +22.8 ps (release 2.0 +27.0 ps); hold +13.0  |
+|                                              | ps at FF                                     |
 +----------------------------------------------+----------------------------------------------+
 
 Software on earlier releases reads 0 in the new bits. Software that enables

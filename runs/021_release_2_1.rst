@@ -11,7 +11,9 @@ at SS by 10.4 ps at the two flops that carried each beat's clamp. Run 021
 changes how the readout gathers the clamp record (second form of
 ``eco2/rtl.patch``), rebuilds release 2.0 in a clean clone and makes the
 change again on its routed database. The rest of the change (status word
-bit 50, IRQ bits, COMMIT_DONE) is run 020's, unchanged.
+bit 50, IRQ bits, COMMIT_DONE) is run 020's, unchanged. Both levels gave
+SIGNOFF PASS with ``--record`` and then with ``--release`` at commit
+``2887eb4``, every own check passing, so release 2.1 is signed off.
 
 Cause and fix
 =============
@@ -137,7 +139,11 @@ Both levels gave SIGNOFF PASS with ``--record`` (``sltx`` 29 checks,
 the same ``make signoff`` run, among them the chain check and the spare
 check that failed on faults of their own in run 020, the readout bench and
 its bad input, the masks and the base digest. The record run took 70
-minutes at ``NUM_CORES=8``.
+minutes at ``NUM_CORES=8``. At commit ``2887eb4``, which holds the record,
+``make signoff SIGNOFF_RECORD=--release`` in the same clone gave SIGNOFF
+PASS for ``sltx`` (30 checks) and ``sltx_eco2`` (31 checks: rebuilt 12 of
+12, record 17 of 17, goals 18 of 18), every own check of both levels
+passing again, in 70 minutes; nothing was rebuilt.
 
 Worst paths
 ===========

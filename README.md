@@ -15,7 +15,7 @@ block, `sltx`, on ASAP7 cut to seven metals (M1 to M7), clocked at
 
 | Release | Commit | Run | Sign-off |
 |---|---|---|---|
-| 2.1 (ECO 2, level `sltx_eco2`) | `RELEASE_COMMIT` | 021 | RELEASE_VERDICT |
+| 2.1 (ECO 2, level `sltx_eco2`) | `2887eb4` | 021 | **SIGNOFF PASS** with `--release` for `sltx` and `sltx_eco2`, every own check of both levels passing |
 | 2.0 | `3052635` | 019 | **SIGNOFF PASS** with `--release`, every own check passing |
 | 1.2 (ECO 1, level `sltx_eco1`) | `75a5dc3` | 018 | **SIGNOFF PASS** with `--release` for `sltx` and `sltx_eco1`, every own check of both levels passing |
 | 1.1 | `4cd6c9f` | 017 | **SIGNOFF PASS** with `--release`, every own check passing; built again from a clean clone in run 018 with an identical final database |
@@ -69,20 +69,20 @@ ECO) and its own checks, are listed below.
 
 | Figure | Target | 2.0 (base rebuilt, run 021) | 2.1 (run 021) |
 |---|---|---|---|
-| Function, `sltx` / `sltx_eco2` | release 2.0's bench at `sltx`; patched bench and new vectors at `sltx_eco2` | pass | pass (bench 16 of 16, coverage 97.9% / 96.2%, mutants 28 of 30 and 19 of 20) |
+| Function, `sltx` / `sltx_eco2` | release 2.0's bench at `sltx`; patched bench and new vectors at `sltx_eco2` | pass | pass (bench 16 of 16, coverage 97.9% / 96.2%, mutants 28 of 30 and 19 of 20; readout bench passes) |
 | `frozen`; cells added, removed, moved, resized | keep passes; 0 | | pass; 0, 0, 0, 0 |
-| Nets changed / rerouted | rerouted at most 363 | | 213 / 245 |
-| Spares | used ones listed, the rest tied, open and in place | 1,088 free | 77 used in 17 groups (65 gates, 11 flops, a delay cell), the rest tied, open and in place |
+| Nets changed / rerouted | rerouted at most 369 | | 219 / 253 |
+| Spares | used ones listed, the rest tied, open and in place | 1,088 free | 79 used in 16 groups (64 gates, 14 flops, a delay cell), the rest tied, open and in place |
 | Masks | listed, none below M1 | | M1 to M6, V1 to V5 |
-| `rtl`, `equiv` | every register, no init value or keep | pass | pass |
-| Setup, func at SS | at least +15 ps | +27.0 ps | **-10.4 ps** (open) |
+| `rtl`, `equiv` | every register, no init value or keep | pass | pass (7,364 registers) |
+| Setup, func at SS | at least +15 ps | +27.0 ps | +22.8 ps (new paths +39.9 ps and more) |
 | Hold, func / shift at FF; scan capture | at least +10 ps; at least 0 | +13.0 / +13.0 ps; +35.3 ps | +13.0 / +13.0 ps; +35.3 ps |
-| Clock skew / insertion at SS / slew | at most 74.2 / 309 / 60 ps | 57.0 / 296.7 / 38.3 ps | 56.8 / 297.2 / 43.1 ps |
+| Clock skew / insertion at SS / slew | at most 74.2 / 309 / 60 ps | 57.0 / 296.7 / 38.3 ps | 56.8 / 297.2 / 53.1 ps |
 | Power / clock power at TT | at most 71.5 / 9.0 mW | 68.4 / 6.4 mW | 68.5 / 6.4 mW |
 | IR drop, SLVT share, DRC, LVS | 3%, the base's share, pass | 1.64%, 10.55%, pass | 1.64%, 10.55%, pass |
-| Scan | six chains within one flop | 6 x 1,224 | 5 x 1,226 and 1,225 |
+| Scan | six chains within one flop | 6 x 1,224 | 1,227 x 2 and 1,226 x 4 |
 | Abstract | equal to release 1.1's | equal | equal (byte-identical to 2.0's) |
-| CI | green, within 20 minutes | | 13.4 min (commit `cdd56e6`, a clean clone with an empty HOME) |
+| CI | green, within 20 minutes | | 16.6 min (commit `2887eb4`, a clean clone with an empty HOME, at 4 cores beside the release run) |
 
 ## Targets of release 2.0
 
@@ -146,36 +146,43 @@ with a 10% derate, so their timing is an estimate.
 
 ## Status
 
-Release 2.1 (ECO 2) is not signed off. In run 020, a clean clone with an
-empty build folder rebuilt release 2.0 (its database, netlist and GDS
-content equal to run 019's) and gave SIGNOFF PASS for `sltx` with
-`--record`, every own check of the base passing. Level `sltx_eco2` gave
-SIGNOFF OPEN with `--record`: 28 checks passed, and setup at the two clamp
-flops (-10.4 and -6.7 ps at SS) stands in `signoff/pending` after ten
-routed trials of the clamp tree. Two own checks of the ECO level failed in
-that run on faults of the checks (a used spare flop counted out of the
-chains, and a stale row of the spare choice); both scripts were fixed and
-then passed on the clone's final database by hand runs. The `--release`
-bar was not run. Every other target of section 10.9 is met.
+Release 2.1 (ECO 2) is signed off; it is commit `2887eb4`. In run 021, a
+clean clone with an empty build folder rebuilt release 2.0 (its database,
+DEF and netlist byte-identical to runs 019 and 020), applied ECO 2 in its
+second form and, in one `make signoff` run, gave SIGNOFF PASS with
+`--record` for `sltx` (29 checks) and `sltx_eco2` (30 checks), every own
+check of both levels passing. At `2887eb4`, which holds that record,
+`make signoff SIGNOFF_RECORD=--release` gave SIGNOFF PASS for `sltx` (30
+checks: rebuilt 10 of 10, record 17 of 17, goals 13 of 13) and
+`sltx_eco2` (31 checks: rebuilt 12 of 12, record 17 of 17, goals 18 of
+18), every own check passing again. Every target of the specification,
+section 10.9, is met. `signoff/pending` holds only the `tool:` row of ECO
+2's `--early` run (below). The figures above are from run 021; later
+commits change only documents.
 
 Closed: release 2.0 meets every target of the specification, section 10.6,
 and is signed off. In run 019 a clean clone with an empty build folder gave
 SIGNOFF PASS with `--record` (29 checks) and then, at commit `3052635`,
-with `--release` (30 checks), every own check passing both times.
-`signoff/pending` is empty. The RTL is frozen from commit `9869c84`
-(specification, section 10.4). Releases 1.2, 1.1 and 1.0 are signed off
-and stay buildable from their commits.
+with `--release` (30 checks), every own check passing both times. The RTL
+is frozen from commit `9869c84` (specification, section 10.4). Releases
+1.2, 1.1 and 1.0 are signed off and stay buildable from their commits.
 
 Open and known weaknesses:
 
-- Release 2.1: setup at SS misses by 10.4 ps at fe_clamp and 6.7 ps at
-  skid_clamp. The clamp is made in metal from the lanes' saturation
-  selects, which settle only 140 to 190 ps before the flops capture, and
-  the spares stand 15 um apart along the lanes. Registering the per-lane
-  clamps one cycle earlier in the RTL would give the paths a cycle; it was
-  not tried.
-- Release 2.1's `--release` run was not made, and the two fixed own checks
-  have not yet run inside a `make signoff` run of their own.
+- `signoff --early` on ECO 2's synthesized netlist fails `exceptions` on
+  the scan-input bound into the APB domain, though no chain exists there
+  yet; it stays a `tool:` row in `signoff/pending` (tried again with
+  signoff 1.6d in run 021). The whole run of the level judges the same
+  bound and passes.
+- CI runs ECO 2's patch through synthesis and `--early`, but not its
+  mapping onto the spares, which needs release 2.0's routed database.
+- Four hand mutants of ECO 2's readout survive the block bench and two of
+  them the readout bench too; each is argued to change no readable flag
+  (symbol 13 is a guard of zeros, a core reset lasts many edges), not
+  proved (verification notes, section 2.2).
+- ECO 2's chain balance moved one flop whose predecessor sits on another
+  leaf, since chains 2 and 3 share a single leaf; a later change with more
+  flops there will need longer scan links or a delay cell each.
 - The spare plan was written back after its first use (specification,
   section 10.8): chains are evened out across shared clock nets, not at
   chain ends, and a used TIEHI counts as an added cell.
@@ -218,9 +225,9 @@ proofs, KLayout with its Python module, and Python
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command of continuous integration: model checks, the three vector sets, X check, bad-input runs (the spare, abstract and mask checks' included), sign-off function checks of both levels, flow through detailed placement with the spares in, floorplan check, `signoff --early` on the placed design and on ECO 2's synthesized netlist, scan and spare checks of the placed design |
+| `make ci` | the test command of continuous integration: model checks, the three vector sets, X check, bad-input runs (the spare, abstract and mask checks' included), sign-off function checks of both levels, ECO 2's readout bench, flow through detailed placement with the spares in, floorplan check, `signoff --early` on the placed design and on ECO 2's synthesized netlist, scan and spare checks of the placed design |
 | `make final` | clock tree, global and detailed route, fill, final database and GDS |
-| `make signoff` | every stage from the RTL to GDS, the hand-off views (six timing models side by side), the whole sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, `SIGNOFF_RECORD=--release` applies the release bar (the two need runs of their own); runs 015 to 019 used `NUM_CORES=8`, and runs repeat exactly only at a fixed count |
+| `make signoff` | every stage from the RTL to GDS, the hand-off views (six timing models side by side), the whole sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, `SIGNOFF_RECORD=--release` applies the release bar (the two need runs of their own); runs 015 to 021 used `NUM_CORES=8`, and runs repeat exactly only at a fixed count |
 | `make handoff` | GDS, seven-metal LEF, Liberty per mode and corner, earliest and latest output times, netlist, SPEF, stand-alone SDC, pin order and spare list; `make -j 6 handoff` writes them side by side at `VIEW_THREADS` threads each |
 | `make check-views check-abstract` | reads the hand-off views back in a small top (pins, edges, feed points, port timing and output times of all six models at their own corner), and compares the abstract with release 1.1's |
 | `make check-spares` | the spare groups of the routed design against the plan: counts, distances by type, ties, open outputs, places, supplies |
@@ -235,6 +242,7 @@ proofs, KLayout with its Python module, and Python
 | `make eco2-handoff eco2-release-views` | ECO 2's views in `build/eco2/handoff`, and their copy into `views/eco2` |
 | `make eco2-checks` | ECO 2's own checks: crossing names, X check, scan and chains, hold cells, layers, Vt mix, capture, views, abstract, spares after the change, masks against the base and the base's digest against run 019's |
 | `make eco2-function eco2-picture` | sign-off's function checks at level `sltx_eco2`, and the picture of the used spares and their wires |
+| `make eco2-readout-tb eco2-readout-tb-bad` | ECO 2's readout bench: the clamp record at the readout's ports against a slot model, and its run on a bad input |
 
 ## Layout of the repository
 
@@ -243,7 +251,7 @@ proofs, KLayout with its Python module, and Python
 | `doc/` | specification, interface, design review, integration notes, verification notes, release note |
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `eco/` | ECO 1's vectors (read by the bench) and its stage scripts, kept as a library for later ECOs |
-| `eco2/` | ECO 2: RTL, model and bench patches, its vectors, the change's logic on the base's nets (`patch.v`, `clamp.v`), and the scripted stages (taps, map, spare choice and connections, scan, routing) |
+| `eco2/` | ECO 2: RTL, model and bench patches, its vectors, the readout bench and its bad input, the change's logic on the base's nets (`patch.v`, `clamp.v`), and the scripted stages (taps, map, spare choice and connections, scan, routing) |
 | `tb/` | top-level testbench |
 | `model/` | bit-exact reference model, bank check, vector generator |
 | `constraints/` | SDC of the `func`, `shift` and capture modes |
