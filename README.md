@@ -82,7 +82,7 @@ ECO) and its own checks, are listed below.
 | IR drop, SLVT share, DRC, LVS | 3%, the base's share, pass | 1.64%, 10.55%, pass | 1.64%, 10.55%, pass |
 | Scan | six chains within one flop | 6 x 1,224 | 1,227 x 2 and 1,226 x 4 |
 | Abstract | equal to release 1.1's | equal | equal (byte-identical to 2.0's) |
-| CI | green, within 20 minutes | | 16.6 min (commit `2887eb4`, a clean clone with an empty HOME, at 4 cores beside the release run) |
+| CI | green, within 20 minutes | | 15.8 min (commit `b9c5648`, a clean clone with an empty HOME; this commit changes only this line) |
 
 ## Targets of release 2.0
 
