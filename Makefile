@@ -73,7 +73,7 @@ endef
 
 PLATFORM_IN   := flow/derive_platform.py $(KIT)/lef/asap7_tech_1x_201209.lef \
                  $(KIT)/openRoad/make_tracks.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules
-SYNTH_IN      := $(RTL) flow/config.mk flow/synth_wrappers.tcl flow/synth_canonical.tcl constraints/sltx_func.sdc
+SYNTH_IN      := $(RTL) flow/config.mk flow/synth_wrappers.tcl flow/synth_canonical.tcl constraints/sltx_func.sdc constraints/sltx_clocks.tcl
 FLOORPLAN_IN  := flow/floorplan.py flow/pins.tcl flow/pin_order.csv flow/macros.tcl \
                  flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl flow/scan_swap.tcl flow/setup.tcl flow/rc.tcl
 PLACE_IN      := flow/post_gpl.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_ends.tcl flow/place_repair.tcl flow/place_checks.tcl
@@ -224,8 +224,8 @@ check-floorplan-bad: $(RESULTS)/3_place.odb
 	if [ $$status -ne 1 ]; then echo "check-floorplan-bad: exit $$status, where the wrong pin order must fail the check"; exit 1; fi; \
 	echo "check-floorplan-bad: the wrong pin order fails the check, as it must"
 
-# The outline check must miss when the synthesized area is not 48% of the
-# core (an outline file whose area is 10% too large).
+# The outline check must miss when the synthesized cells and macros fill
+# more than 50% of the frozen core (an area 10% too large).
 .PHONY: check-floorplan-bad-outline
 check-floorplan-bad-outline: $(RESULTS)/3_place.odb
 	$(PYTHON) scripts/must_fail.py --expect 'check_floorplan: outline: synthesized cells and macros fill' -- \
@@ -383,4 +383,3 @@ release-views: $(HANDOFF)/sltx.lef $(VIEW_LIBS) $(VIEW_SDCS) $(HANDOFF)/sltx_spa
 # ============================================================================
 
 include verify.mk
-include eco2.mk

@@ -35,8 +35,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.904,
-      "target_ns": 0.904
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
     },
     {
       "port": "pclk",
@@ -64,21 +64,22 @@
     "inc": [],
     "data": [
       "tests/cases",
-      "eco/cases"
+      "eco/cases",
+      "eco2/cases"
     ],
     "seconds": 13,
     "plusargs": [
       "+test=workload",
-      "+test=pacing",
-      "+test=slots",
-      "+test=stalls +seed=1",
+      "+test=pacing +then=commit_done",
+      "+test=slots +then=clamp",
+      "+test=stalls +seed=1 +then=clamp +ready=random",
       "+test=starve +seed=2",
       "+test=errors",
       "+test=twoslots",
-      "+test=resets",
+      "+test=resets +then=eco2_resets",
       "+test=reset_sweep",
-      "+test=registers",
-      "+test=sequential",
+      "+test=registers +then=commit_done +ready=random +seed=12",
+      "+test=sequential +then=eco2_resets +ready=random +seed=13",
       "+test=headroom"
     ]
   },

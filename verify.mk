@@ -25,6 +25,9 @@ cases-check:
 	rm -rf $(BUILD)/cases_psfch && mkdir -p $(BUILD)/cases_psfch
 	$(PYTHON) model/gen_cases.py --eco1 --out $(BUILD)/cases_psfch > /dev/null
 	diff -r -q $(BUILD)/cases_psfch eco/cases
+	rm -rf $(BUILD)/cases_clamp && mkdir -p $(BUILD)/cases_clamp
+	$(PYTHON) model/gen_cases.py --eco2 --out $(BUILD)/cases_clamp > /dev/null
+	diff -r -q $(BUILD)/cases_clamp eco2/cases
 
 # ----------------------------------------------------------------------------
 # Bench, coverage and mutants
@@ -33,6 +36,28 @@ cases-check:
 .PHONY: bench
 bench:
 	signoff run signoff/sltx.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+
+# The readout's clamp record at its own ports, against a model of the
+# slots; it must miss a value left out of the record.
+.PHONY: readout-tb readout-tb-bad
+readout-tb:
+	READOUT_TB_OUT=$(CHECKS)/readout_tb tests/unit/readout_clamp_tb.sh $(ROOT)/rtl
+
+readout-tb-bad:
+	rm -rf $(CHECKS)/readout_bad && mkdir -p $(CHECKS)/readout_bad && cp -r rtl $(CHECKS)/readout_bad/
+	patch --quiet -p1 -d $(CHECKS)/readout_bad < tests/cases/bad/readout_clamp_bad.patch
+	READOUT_TB_OUT=$(CHECKS)/readout_tb_bad $(PYTHON) scripts/must_fail.py --expect '^READOUT TB FAIL in' -- \
+		tests/unit/readout_clamp_tb.sh $(CHECKS)/readout_bad/rtl
+
+# Every copy of the core period against constraints/sltx_clocks.tcl; a
+# design file still at 904 ps must miss.
+.PHONY: check-period check-period-bad
+check-period:
+	$(PYTHON) scripts/period_check.py
+
+check-period-bad:
+	$(PYTHON) scripts/must_fail.py --expect '^MISS tests/cases/bad/period_design.json: clk period_ns is 0.904' -- \
+		$(PYTHON) scripts/period_check.py --design tests/cases/bad/period_design.json
 
 # ----------------------------------------------------------------------------
 # Survivor proofs
@@ -177,16 +202,10 @@ check-bad-scan: $(RESULTS)/3_place.odb
 # ----------------------------------------------------------------------------
 
 # The flow through placement and the function checks run side by side.
-# ECO 2's patched RTL is synthesized and held to its constraints, its
-# model, vectors and bench run, and the mask check's bad inputs run on a
-# small layout; its netlist stages need the routed base, which CI does not
-# build.
 .PHONY: ci ci-flow ci-function
-ci-function: model-check cases-check check-x check-bad check-abstract-bad bench \
-	eco2-model-check eco2-cases-check eco2-check-x eco2-bench eco2-readout-tb eco2-readout-tb-bad
+ci-function: model-check cases-check check-x check-bad check-abstract-bad bench readout-tb readout-tb-bad check-period check-period-bad
 
-ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline check-floorplan-bad-die check-bad-straps signoff-early check-scan-placed check-bad-scan check-spares-placed check-spares-bad \
-	eco2-signoff-early eco2-check-masks-small
+ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline check-floorplan-bad-die check-bad-straps signoff-early check-scan-placed check-bad-scan check-spares-placed check-spares-bad
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
@@ -304,8 +323,7 @@ check-abstract-bad:
 # are written before sign-off, which compares the committed ones with them.
 # The capture check reads the parasitics that the sign-off run extracts.
 # The own checks run even when the sign-off verdict fails, and the target
-# then fails at the end. ECO 2 then starts from the base's final database
-# and is signed off as level sltx_eco2, with its own checks.
+# then fails at the end.
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -313,11 +331,7 @@ signoff:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target check-x check-scan check-layers check-vt check-capture \
-		check-floorplan check-chains check-chains-bad check-hold-cells check-hold-cells-bad check-views check-views-bad check-views-bad-arc check-abstract check-spares formal-dmrs formal-bank formal-bfp formal-psfch formal-cmul || status=1; \
-	$(MAKE) --no-print-directory eco2-synth eco2-final || exit 1; \
-	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) eco2-handoff || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target eco2-checks eco2-check-spares-bad eco2-check-masks-bad \
-		eco2-check-base-bad eco2-model-check eco2-cases-check eco2-readout-tb eco2-readout-tb-bad || status=1; \
+		check-floorplan check-chains check-chains-bad check-hold-cells check-hold-cells-bad check-views check-views-bad check-views-bad-arc check-abstract check-spares formal-dmrs formal-bank formal-bfp formal-psfch formal-cmul \
+		model-check cases-check readout-tb readout-tb-bad check-period check-period-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; fi; \
 	exit $$status

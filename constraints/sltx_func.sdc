@@ -4,11 +4,19 @@
 
 source /opt/signoff/sdc.tcl
 
+# The flow reads a copy of this file from its results folder, and finds the
+# period file through SLTX_ROOT.
+set sltx_clocks [file join [file dirname [file normalize [info script]]] sltx_clocks.tcl]
+if {![file exists $sltx_clocks] && [info exists ::env(SLTX_ROOT)]} {
+  set sltx_clocks [file join $::env(SLTX_ROOT) constraints sltx_clocks.tcl]
+}
+source $sltx_clocks
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk  -period 904  [get_ports clk]
+create_clock -name clk  -period $sltx_clk_period [get_ports clk]
 create_clock -name pclk -period 4000 [get_ports pclk]
 
 set_clock_uncertainty -setup 27  [get_clocks clk]
@@ -111,7 +119,7 @@ set_input_delay  {*}$apb_clock -min 0    [get_ports presetn]
 # from the launching edge, and the pins' 452 ps input delay already takes
 # the tree's mean arrival through its reference pin, so the period is given
 # on top of that delay.
-set_max_delay [expr {452 + 904}] -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay [expr {452 + $sltx_clk_period}] -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # ----------------------------------------------------------------------------
@@ -122,7 +130,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # clk to pclk. Its input delay already holds the core tree's mean arrival
 # through the reference pin, so the bound gives the period on top of that
 # delay, as for the reset pins. The hold check stays with the crossings'.
-set_max_delay [expr {452 + 904}] -ignore_clock_latency -from $scan_inputs -to [get_clocks pclk]
+set_max_delay [expr {452 + $sltx_clk_period}] -ignore_clock_latency -from $scan_inputs -to [get_clocks pclk]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk
@@ -132,7 +140,7 @@ set_max_delay [expr {452 + 904}] -ignore_clock_latency -from $scan_inputs -to [g
 # handshake. Each crossing path is bounded to one core period, so the held
 # data settles before the synchronized request can sample it, and has no
 # hold check because the clocks are asynchronous.
-set_max_delay 904 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay $sltx_clk_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay 904 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $sltx_clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1170,3 +1170,100 @@ digest against run 019's.
 +----------------------------+------------------------------------------+------------------------------+
 | CI                         | green, within 20 minutes                 | the requirements' aim        |
 +----------------------------+------------------------------------------+------------------------------+
+
+10.10 Targets of release 3.0
+----------------------------
+
+Release 3.0 is the block at the 1,228.8 MHz speed grade, 20 times the
+61.44 Msps sample rate, which the encoder and the front end share. The core
+period is 813.8 ps, rounded down as 904 ps was for 1,105.92 MHz, and
+``constraints/sltx_clocks.tcl`` states it once for the SDCs, the synthesis
+target and sign-off's design file (``make check-period``). The port delays
+outside the block stay at 407 ps for the encoder, which abuts, and 452 ps
+for the front end and the other core-clock ports, which lie across a
+channel, so the port paths lose the whole 90.2 ps. With 27 ps of
+uncertainty, a path from an input port to a register has 379.8 ps inside
+the block from the encoder and 334.8 ps from the front end, and the same
+holds from a register to an output port. Release 3.0 keeps the die, pins,
+pin order and feed points of release 1.1, takes ECO 2's function into the
+RTL, and places the spare cells of section 10.8 again. It is a new base,
+so the RTL may change where a timing report gives the reason, and it is
+then frozen again (section 10.4).
+
+The targets are listed below with their reasons. Sign-off measures the
+placed cells, the power, the clock power, the clock skew, the insertion
+delay, the clock slew and the slacks, and the sign-off configuration holds
+these as goals. The own checks count the hold buffers, judge the spares,
+compare the abstract with release 1.1's and measure the SLVT share.
+
++----------------------------+------------------------------------------+-------------------------------------------+
+| Figure                     | Target                                   | Reason                                    |
++============================+==========================================+===========================================+
+| Function                   | release 2.1's locked bench and every     | a drop-in for release 2.x                 |
+|                            | vector pass unchanged                    |                                           |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Symbol period; latency     | at most 3,100; at most 3,600 cycles      | the requirements' bounds, in core cycles  |
+| (bench ``workload``)       |                                          |                                           |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Setup, func at SS, 5% OCV, | at least 0 (limit); aim +15 ps           | the speed grade; the closure's aim        |
+| 27 ps uncertainty          |                                          |                                           |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Setup at TT and FF; shift  | at least 0                               | the requirements                          |
+| at 100 MHz                 |                                          |                                           |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Hold, func and shift at    | at least 0, aim +10 ps; at least 0       | the requirements; the closure's aim       |
+| FF; scan capture           |                                          |                                           |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Clock skew (sign-off)      | at most 66 ps                            | release 1.0's 74.2 ps scaled with the     |
+|                            |                                          | period                                    |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Clock insertion at SS      | at most 285 ps                           | the port paths lose 90.2 ps, and the      |
+|                            |                                          | tree's insertion counts against the       |
+|                            |                                          | output budgets                            |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Clock slew at every pin of | at most 60 ps                            | the limit of release 1.1                  |
+| the tree, every corner and |                                          |                                           |
+| mode                       |                                          |                                           |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Power at TT on the         | at most 79.4 mW; at most 10.0 mW         | 71.5 and 9.0 mW at the same energy per    |
+| workload; clock power      |                                          | cycle                                     |
++----------------------------+------------------------------------------+-------------------------------------------+
+| SLVT share                 | at most 32% of instances                 | the requirements                          |
++----------------------------+------------------------------------------+-------------------------------------------+
+| IR drop; strap shares      | at most 3% per rail with 3.34 mW on each | the SRAMs' energy per access at one       |
+|                            | SRAM; M7 at most 20%, M6 at most 10%     | access a cycle                            |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Layers, DRC, LVS           | nothing on M8, M9, V7, V8 in GDS and     | the seven-metal cut                       |
+|                            | LEF; pass                                |                                           |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Die, pins, pin order, feed | equal to release 1.1's                   | the integrator's floorplan stays          |
+| points, SRAM places        | (``make check-abstract``)                |                                           |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Utilization                | at most 50% synthesized on the frozen    | the outline stays; half a point is about  |
+|                            | core                                     | 134 um2 of cells                          |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Placed cells without taps  | at most 61,000                           | release 2.0's 57,487 and 6% for           |
+| and fill, spares and ties  |                                          | buffering, sizing and added stages        |
+| included                   |                                          |                                           |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Hold buffers, all classes  | at most 2,700                            | release 1.1's target                      |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Spares                     | the plan of section 10.8, each type      | later metal-only changes find their       |
+|                            | within 21 um (west 12 um)                | spares again                              |
++----------------------------+------------------------------------------+-------------------------------------------+
+| ``rtl``, ``equiv``         | every register proved, no init value or  | the netlist is proved, not only simulated |
+|                            | keep                                     |                                           |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Coverage; mutants          | lines and branches at least 90%; the     | the requirements                          |
+|                            | locked bars                              |                                           |
++----------------------------+------------------------------------------+-------------------------------------------+
+| Scan                       | six chains within one flop, every flop   | the tester's chain plan                   |
+|                            | but the synchronizers                    |                                           |
++----------------------------+------------------------------------------+-------------------------------------------+
+| CI                         | green, within 20 minutes                 | the requirements' aim                     |
++----------------------------+------------------------------------------+-------------------------------------------+
+
+An aim that three well-founded attempts miss stays listed with its best
+figure and what limits it. Setup at 813.8 ps is the specification's limit:
+if three well-founded attempts miss it, it stays open with its best
+figure, and release 3.0 is not signed off at its grade.

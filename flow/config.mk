@@ -52,7 +52,8 @@ export SYNTH_CANONICALIZE_TCL = $(SLTX_ROOT)/flow/synth_canonical.tcl
 # arithmetic at this clock; the flow's own ABC pass maps for delay.
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 904
+# The delay target is the core period of constraints/sltx_clocks.tcl.
+export ABC_CLOCK_PERIOD_IN_PS = $(shell sed -n 's/^set sltx_clk_period \([0-9.]*\)$$/\1/p' $(SLTX_ROOT)/constraints/sltx_clocks.tcl)
 
 # Register arrays are flops before synthesis starts (flow/synth_canonical.tcl).
 # The only memories left are the twiddle tables (six of 256 x 14 or 15

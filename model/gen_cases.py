@@ -50,9 +50,10 @@ class Case:
 
     def symbol_bits(self, header, config, symbol, pattern):
         count = model.symbol_bit_count(header, config, symbol)
-        if pattern is None:
+        bits = None if pattern is None else pattern(header, config, symbol, count)
+        if bits is None:
             return self.rng.integers(0, 2, count)
-        return pattern(header, config, symbol, count)
+        return bits
 
     def slot_bits(self, header, config, pattern=None):
         beats = []
@@ -386,6 +387,159 @@ ECO1_CASES = ((case_psfch_shift, {"clamp": (2,), "rounding": (0,)}),
               (case_psfch_default, None))
 
 # ============================================================================
+# Cases of ECO 2
+# ============================================================================
+
+
+def nearest_points(qm, phase, radius):
+    """Bits of the constellation point nearest to radius x exp(j phase), one row for each RE."""
+    patterns = np.arange(1 << qm)
+    bits = (patterns[:, None] >> np.arange(qm)) & 1
+    point_i, point_q = model.modulate(bits, qm)
+    target_i = radius * np.cos(phase)
+    target_q = radius * np.sin(phase)
+    distance = (point_i[None, :] - target_i[:, None]) ** 2 + (point_q[None, :] - target_q[:, None]) ** 2
+    return bits[np.argmin(distance, axis=1)]
+
+
+def peak_pattern(peak_symbol, sample):
+    """Bits that turn every data RE of one symbol towards one output peak.
+
+    Subcarrier k in bin b takes the point nearest to exp(-j 2 pi b sample / 2048),
+    so the transform adds them in phase at output sample `sample`. Other
+    symbols take random bits.
+    """
+    def pattern(header, config, symbol, count):
+        if symbol != peak_symbol:
+            return None
+        types = model.re_types(header, config, symbol)
+        widths = model.re_bits(header, types)
+        bins = (np.arange(types.size) - 6 * config.n_prb) % model.FFT_SIZE
+        phase = -2.0 * np.pi * bins * sample / model.FFT_SIZE
+        rows = np.zeros((types.size, 8), dtype=np.int64)
+        for qm, radius in ((2, 2896.0), (header.qm, float(model.MAX_MAGNITUDE))):
+            select = widths == qm
+            rows[select, :qm] = nearest_points(qm, phase[select], radius)
+        bits = np.concatenate([rows[index, :width] for index, width in enumerate(widths) if width])
+        assert len(bits) == count
+        return bits
+    return pattern
+
+
+# Peaks in the first beat of symbol 0 (prefix samples 1872 to 1875) and in
+# the last beat of a symbol (samples 2044 to 2047). At OUT_SHIFT 6 each
+# clamps three samples of that beat and nothing else.
+PEAK_FIRST_BEAT = 1873
+PEAK_LAST_BEAT  = 2046
+
+
+def case_clamp_slots():
+    case = Case("clamp_slots", "Six slots for the clamp record: none, a peak in symbol 1 that clamps the "
+                "first beat of the slot, PSFCH_SHIFT 2 that clamps symbols 11 and 12 only, a peak in "
+                "data symbol 11 of a slot without PSFCH, none again, and a peak that clamps the last "
+                "beat of symbol 12.", 31, release_11=False)
+
+    # no clamp, PSFCH rounding
+    config = Config(133, 10, 0x0A11, 5, 9)
+    case.configure(config)
+    header = Header(slot=1, subch_start=0, subch_count=13, pscch_prbs=0, pscch_3sym=1,
+                    dmrs_mask=dmrs_mask(1, 4, 7), mod_order=3, psfch=1, psfch_count=16, pssch_id=0x1A1A)
+    case.slot(header, config, case.random_entries(config, 16))
+
+    # peak in symbol 1, so in symbol 0 from its first beat
+    config = Config(133, 10, 0x0B22, 6, 6)
+    case.configure(config)
+    header = Header(slot=2, subch_start=0, subch_count=13, pscch_prbs=0, pscch_3sym=0,
+                    dmrs_mask=dmrs_mask(4, 9), mod_order=3, pssch_id=0x2B2B)
+    case.slot(header, config, pattern=peak_pattern(1, PEAK_FIRST_BEAT))
+
+    # PSFCH symbol and its AGC copy only
+    config = Config(133, 10, 0x0C33, 5, 2)
+    case.configure(config)
+    header = Header(slot=3, subch_start=0, subch_count=13, pscch_prbs=0, pscch_3sym=1,
+                    dmrs_mask=dmrs_mask(2, 6), mod_order=2, psfch=1, psfch_count=16, pssch_id=0x3C3C)
+    case.slot(header, config, case.random_entries(config, 16))
+
+    # data symbol 11, which is an AGC copy only in a PSFCH slot
+    config = Config(133, 10, 0x0F66, 6, 6)
+    case.configure(config)
+    header = Header(slot=6, subch_start=0, subch_count=13, pscch_prbs=0, pscch_3sym=1,
+                    dmrs_mask=dmrs_mask(2, 7), mod_order=3, pssch_id=0x6F6F)
+    case.slot(header, config, pattern=peak_pattern(11, 1000))
+
+    # no clamp on another carrier
+    config = Config(106, 15, 0x0D44, 5, 9)
+    case.configure(config)
+    header = Header(slot=4, subch_start=1, subch_count=5, pscch_prbs=2, pscch_3sym=0,
+                    dmrs_mask=dmrs_mask(3, 8), mod_order=1, psfch=1, psfch_count=8, pssch_id=0x4D4D)
+    case.slot(header, config, case.random_entries(config, 8))
+
+    # peak in the last beat of symbol 12, just before the guard
+    config = Config(133, 10, 0x0E55, 6, 6)
+    case.configure(config)
+    header = Header(slot=5, subch_start=0, subch_count=13, pscch_prbs=0, pscch_3sym=0,
+                    dmrs_mask=dmrs_mask(3, 10), mod_order=3, pssch_id=0x5E5E)
+    case.slot(header, config, pattern=peak_pattern(12, PEAK_LAST_BEAT))
+    return case
+
+
+def case_clamp_malformed():
+    case = Case("clamp_malformed", "A PSFCH slot clamped by PSFCH_SHIFT 0, a malformed PSFCH slot under the "
+                "same set, a PSFCH slot that does not clamp, and a malformed slot under OUT_SHIFT 0.",
+                32, release_11=False)
+
+    # heavy clamp in symbols 11 and 12
+    config = Config(133, 10, 0x0F66, 5, 0)
+    case.configure(config)
+    header = Header(slot=6, subch_start=0, subch_count=13, pscch_prbs=0, pscch_3sym=0,
+                    dmrs_mask=dmrs_mask(1, 5), mod_order=2, psfch=1, psfch_count=12, pssch_id=0x6F6F)
+    case.slot(header, config, case.random_entries(config, 12))
+
+    # malformed PSFCH header (PSCCH width code 5) with its entries and bits
+    header = Header(slot=7, subch_start=0, subch_count=2, pscch_prbs=5, dmrs_mask=dmrs_mask(4), mod_order=1,
+                    psfch=1, psfch_count=4)
+    bits = [[0, int(case.rng.integers(0, 1 << 63))] for _ in range(3)]
+    bits[-1][0] = 1
+    case.add(model.encode_descriptor(header, case.random_entries(config, 4)), bits)
+
+    # no clamp
+    config = Config(133, 10, 0x0F77, 5, 9)
+    case.configure(config)
+    header = Header(slot=8, subch_start=2, subch_count=9, pscch_prbs=0, pscch_3sym=1,
+                    dmrs_mask=dmrs_mask(2, 7), mod_order=3, psfch=1, psfch_count=6, pssch_id=0x7070)
+    case.slot(header, config, case.random_entries(config, 6))
+
+    # malformed header (no subchannel) under OUT_SHIFT 0
+    config = Config(133, 10, 0x0F88, 0, 0)
+    case.configure(config)
+    header = Header(slot=9, subch_start=0, subch_count=0, dmrs_mask=dmrs_mask(3), mod_order=3)
+    case.add(model.encode_descriptor(header), [[0, 0x0F0F0F0F0F0F0F0F], [1, 0xF0F0F0F0F0F0F0F0]])
+    return case
+
+
+def check_clamps(case, result, plan):
+    """Each slot of the plan is malformed or not as listed, clamps in exactly
+    the symbols listed, and has the first or last beat of its clamps where
+    the plan says."""
+    assert len(result.slots) == len(plan), f"{case.name}: {len(result.slots)} slots"
+    ends = [record.first_beat for record in result.slots[1:]] + [len(result.fe)]
+    for index, (record, end, (symbols, edge)) in enumerate(zip(result.slots, ends, plan)):
+        assert record.malformed == (edge == "malformed"), f"{case.name} slot {index}: malformed {record.malformed}"
+        seen = sorted({result.fe[beat][1] for beat in record.clamp_beats})
+        assert seen == sorted(symbols), f"{case.name} slot {index}: clamps in symbols {seen}"
+        assert all(record.first_beat <= beat < end for beat in record.clamp_beats)
+        if edge == "first":
+            assert record.clamp_beats[0] == record.first_beat, f"{case.name} slot {index}: first beat"
+        if edge == "last":
+            last = record.first_beat + model.symbol_first_beat(13) - 1
+            assert record.clamp_beats[-1] == last, f"{case.name} slot {index}: last beat of symbol 12"
+
+
+ECO2_CASES = ((case_clamp_slots, ((), None), ((0, 1), "first"), ((11, 12), None), ((11,), None), ((), None),
+               ((12,), "last")),
+              (case_clamp_malformed, ((11, 12), None), ((), "malformed"), ((), None), ((), "malformed")))
+
+# ============================================================================
 # Files
 # ============================================================================
 
@@ -411,8 +565,35 @@ def write_case(directory, case, width):
     return result
 
 
-def write_readme(directory, cases, width, eco1=False):
-    if eco1:
+# One line for each slot: the clamp flag, the count of clamping beats, and
+# the first and last of them as beats of the case (FFFFF for none).
+def write_clamps(directory, case, result):
+    lines = []
+    for record in result.slots:
+        beats = record.clamp_beats
+        first, last = (beats[0], beats[-1]) if beats else (0xFFFFF, 0xFFFFF)
+        lines.append(f"{int(record.clamped):01X}{len(beats):05X}{first:05X}{last:05X}")
+    write_lines(os.path.join(directory, case.name + ".clamp.hex"), lines)
+
+
+def write_readme(directory, cases, width, eco1=False, eco2=None):
+    if eco2 is not None:
+        title = "SLTX ECO 2 Test Cases"
+        intro = wrap(
+            "The files in this folder are written by ``model/gen_cases.py`` of ECO 2, the generator "
+            "with ``eco2/model.patch`` applied, from the reference model at ``SAMPLE_WIDTH`` = "
+            f"{width}. After ``make eco2-sources`` the command is "
+            "``python3 build/eco2/src/model/gen_cases.py --eco2 --out eco2/cases``. Each case NAME below has the "
+            "files NAME.len.hex, NAME.cfg.hex, NAME.desc.hex, NAME.bits.hex, NAME.fe.hex, "
+            "NAME.lat.hex and NAME.clamp.hex. A clamp file holds one line for each slot: the clamp "
+            "flag that STATUS bit CLAMPED reports at the end of the slot, the number of clamping "
+            "output beats, and the first and last of them as beats of the case (FFFFF for none). "
+            "The clamp files of the earlier cases, whose other files stay in ``tests/cases`` and "
+            "``eco/cases``, are here too (" + ", ".join(eco2) + "). A check writes them again into "
+            "another folder and compares, for example ``python3 build/eco2/src/model/gen_cases.py --eco2 "
+            "--out build/eco2/cases`` and ``diff -r -q build/eco2/cases eco2/cases``. The cases are "
+            "listed below.", 76)
+    elif eco1:
         title = "SLTX ECO 1 Test Cases"
         intro = [
             "The files in this folder are written by ``model/gen_cases.py`` of ECO 1,",
@@ -483,9 +664,13 @@ def main():
     parser.add_argument("--width", type=int, default=16, help="SAMPLE_WIDTH of the engine (16 to 20)")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--eco1", action="store_true", help="write the cases of ECO 1 instead of release 1.1's")
+    parser.add_argument("--eco2", action="store_true",
+                        help="write the cases of ECO 2 and the clamp files of every earlier case")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
+    if args.eco2:
+        return write_eco2(args.out, args.width)
     builds = ECO1_CASES if args.eco1 else [(build, None) for build in CASES]
     cases = []
     total = 0
@@ -506,6 +691,26 @@ def main():
               f"latency {len(result.latency):>3}  {size / 1e6:6.2f} MB  {time.time() - start:5.1f} s")
     write_readme(args.out, cases, args.width, args.eco1)
     print(f"total {total / 1e6:.2f} MB")
+
+
+def write_eco2(directory, width):
+    earlier = [build() for build in CASES] + [build() for build, _ in ECO1_CASES]
+    for case in earlier:
+        result = model.run_slots(case.replayed_writes(), case.desc, case.bits, width)
+        write_clamps(directory, case, result)
+        print(f"{case.name:<16} clamp file, {sum(record.clamped for record in result.slots)} of "
+              f"{len(result.slots)} slots clamp")
+    cases = []
+    for build, *plan in ECO2_CASES:
+        case = build()
+        result = write_case(directory, case, width)
+        check_clamps(case, result, plan)
+        write_clamps(directory, case, result)
+        cases.append(case)
+        print(f"{case.name:<16} slots {len(result.slots):>2}  fe {len(result.fe):>6}  "
+              f"errors {result.desc_errors}/{result.bits_errors}  "
+              f"clamps {[len(record.clamp_beats) for record in result.slots]}")
+    write_readme(directory, cases, width, eco2=[case.name for case in earlier])
 
 
 if __name__ == "__main__":

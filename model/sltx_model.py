@@ -484,6 +484,139 @@ class Registers:
             self.committed = self.current()
 
 # ============================================================================
+# Status, interrupts and commit flags
+# ============================================================================
+
+ADDR_STATUS         = 0x014
+ADDR_IRQ_STATUS     = 0x018
+ADDR_IRQ_ENABLE     = 0x01C
+ADDR_SLOT_COUNT     = 0x020
+ADDR_ERROR_COUNT    = 0x024
+
+STATUS_CORE_RESET   = 0x01
+STATUS_CORE_BUSY    = 0x02
+STATUS_CONFIG_VALID = 0x04
+STATUS_CLAMPED      = 0x08
+
+IRQ_SLOT_DONE       = 0x01
+IRQ_DESC_ERROR      = 0x02
+IRQ_BITS_ERROR      = 0x04
+IRQ_CLAMPED         = 0x08
+IRQ_COMMIT_DONE     = 0x10
+IRQ_MASK_21         = 0x1F
+
+
+@dataclass(frozen=True)
+class StatusWord:
+    slot_count: int = 0
+    desc_errors: int = 0
+    bits_errors: int = 0
+    busy: bool = False
+    valid: bool = False
+    clamped: bool = False
+
+
+class ApbDomain:
+    """STATUS, IRQ_STATUS, IRQ_ENABLE and SEND_PENDING, one pclk edge a step.
+
+    edge() applies everything that happens at one pclk edge: a completed
+    register write, the start of a snapshot transfer (its send register
+    loads), the acknowledge of the transfer in flight and the arrival of a
+    status transfer. Release 2.0 has no CLAMPED and no COMMIT_DONE.
+    """
+
+    def __init__(self, release_21=True):
+        self.release_21 = release_21
+        self.irq_mask = IRQ_MASK_21 if release_21 else 0x07
+        self.core_in_reset = False
+        self.apb_reset()
+
+    def apb_reset(self):
+        self.irq_status = 0
+        self.irq_enable = 0
+        self.word = StatusWord()
+        self.first = True
+        self.pending = False
+        self.commits = 0
+        self.carried = None
+        self.marked = True
+
+    # The core's snapshot and status handshakes restart, so the committed
+    # set is sent again and the next status transfer only loads.
+    def core_reset(self):
+        self.first = True
+        self.carried = None
+        self.marked = True
+
+    @property
+    def in_flight(self):
+        return self.carried is not None
+
+    @property
+    def irq(self):
+        return bool(self.irq_status & self.irq_enable)
+
+    def status(self):
+        value = STATUS_CORE_RESET if self.core_in_reset else 0
+        value |= STATUS_CORE_BUSY if self.word.busy else 0
+        value |= STATUS_CONFIG_VALID if self.word.valid else 0
+        if self.release_21 and self.word.clamped:
+            value |= STATUS_CLAMPED
+        return value
+
+    def read(self, address):
+        values = {
+            ADDR_COMMIT: int(self.pending),
+            ADDR_STATUS: self.status(),
+            ADDR_IRQ_STATUS: self.irq_status,
+            ADDR_IRQ_ENABLE: self.irq_enable,
+            ADDR_SLOT_COUNT: self.word.slot_count & 0xFFFF,
+            ADDR_ERROR_COUNT: ((self.word.bits_errors & 0xFFFF) << 16) | (self.word.desc_errors & 0xFFFF),
+        }
+        return values[address]
+
+    def edge(self, write=None, start=False, acknowledge=False, status=None):
+        address, data = write if write is not None else (None, 0)
+        commit = address == ADDR_COMMIT and bool(data & 1)
+        events = 0
+
+        # status transfer, which only loads after a reset
+        if status is not None:
+            if not self.first:
+                if status.slot_count != self.word.slot_count:
+                    events |= IRQ_SLOT_DONE
+                    if status.clamped:
+                        events |= IRQ_CLAMPED
+                if status.desc_errors != self.word.desc_errors:
+                    events |= IRQ_DESC_ERROR
+                if status.bits_errors != self.word.bits_errors:
+                    events |= IRQ_BITS_ERROR
+            self.first = False
+            self.word = status
+
+        # A transfer carries the committed set of the edge before, so a
+        # commit at the acknowledging edge keeps SEND_PENDING up.
+        if acknowledge and self.in_flight:
+            if self.pending and self.carried == self.commits and not commit:
+                self.pending = False
+                events |= IRQ_COMMIT_DONE
+            self.carried = None
+        if start and not self.in_flight and self.marked:
+            self.carried = self.commits
+            self.marked = False
+
+        # W1C against the same edge's events: the event wins
+        if address == ADDR_IRQ_STATUS:
+            self.irq_status &= ~(data & self.irq_mask)
+        self.irq_status |= events & self.irq_mask
+        if address == ADDR_IRQ_ENABLE:
+            self.irq_enable = data & self.irq_mask
+        if commit:
+            self.commits += 1
+            self.pending = True
+            self.marked = True
+
+# ============================================================================
 # Descriptor
 # ============================================================================
 
@@ -772,6 +905,23 @@ def scale_samples(values, exponent, out_shift):
     return np.clip(scaled, -32768, 32767)
 
 
+def clamped_samples(values, exponent, out_shift):
+    """True where sat16 changes the scaled sample."""
+    shift = exponent - out_shift
+    values = np.asarray(values, dtype=np.int64)
+    if shift >= 0:
+        scaled = values << shift
+    else:
+        scaled = (values + (1 << (-shift - 1))) >> -shift
+    return (scaled < -32768) | (scaled > 32767)
+
+
+def beat_clamps(prefix, clamped):
+    """For each output beat of a symbol, whether any of its samples clamps."""
+    order = np.array(list(range(FFT_SIZE - prefix, FFT_SIZE)) + list(range(FFT_SIZE)))
+    return clamped[order].reshape(-1, SAMPLES_PER_BEAT).any(axis=1)
+
+
 def symbol_beats(symbol, prefix, samples=None):
     """Output beats (sop, symbol, data) of one symbol; None gives a guard."""
     beats = []
@@ -802,6 +952,12 @@ class SlotRecord:
     entries: list = field(default_factory=list)
     exponents: dict = field(default_factory=dict)
     first_beat: int = 0
+    clamp_beats: list = field(default_factory=list)
+
+    # Release 2.1 reports the clamp record of the slot as STATUS bit CLAMPED.
+    @property
+    def clamped(self):
+        return bool(self.clamp_beats)
 
 
 @dataclass
@@ -952,6 +1108,9 @@ def run_slots(cfg_writes, desc_beats, bits_beats, width=18):
                 real, imag, exponent = outputs[source]
                 shift = config.psfch_out_shift if header.psfch and source == 12 else config.out_shift
                 samples = (scale_samples(real, exponent, shift), scale_samples(imag, exponent, shift))
+                clamped = clamped_samples(real, exponent, shift) | clamped_samples(imag, exponent, shift)
+                beats = np.flatnonzero(beat_clamps(symbol_prefix(symbol), clamped))
+                record.clamp_beats.extend(len(result.fe) + int(beat) for beat in beats)
                 result.fe.extend(symbol_beats(symbol, symbol_prefix(symbol), samples))
             else:
                 result.fe.extend(symbol_beats(symbol, symbol_prefix(symbol)))

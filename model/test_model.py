@@ -288,6 +288,209 @@ def test_scaling_clamp_and_rounding():
     assert model.scale_samples(values, 6, 8).tolist() == [0, 1, 1, 0, 0, -1, 512, -512, 2, -1]
 
 
+# ============================================================================
+# Clamp record (release 2.1)
+# ============================================================================
+
+
+def saturated_lanes(data):
+    values = [(data >> (16 * lane)) & 0xFFFF for lane in range(8)]
+    return sum(value in (0x7FFF, 0x8000) for value in values), 0x7FFF in values
+
+
+def test_clamped_samples_follow_sat16():
+    rng = np.random.default_rng(31)
+    values = rng.integers(-8191, 8192, 4000)
+    for exponent, shift in ((17, 0), (11, 6), (11, 7), (5, 5), (3, 9), (0, 31)):
+        d = exponent - shift
+        unclipped = values << d if d >= 0 else (values + (1 << (-d - 1))) >> -d
+        expected = unclipped != model.scale_samples(values, exponent, shift)
+        assert (model.clamped_samples(values, exponent, shift) == expected).all()
+
+
+def test_clamp_beats_match_the_output():
+    cases = [gen_cases.case_fullscale(), gen_cases.case_errors(), gen_cases.case_psfch_shift(),
+             gen_cases.case_clamp_slots(), gen_cases.case_clamp_malformed()]
+    for case in cases:
+        result = model.run_slots(case.replayed_writes(), case.desc, case.bits, 16)
+        ends = [record.first_beat for record in result.slots[1:]] + [len(result.fe)]
+        clamping = set()
+        for record, end in zip(result.slots, ends):
+            assert all(record.first_beat <= beat < end for beat in record.clamp_beats)
+            if record.malformed:
+                assert not record.clamp_beats, case.name
+            clamping.update(record.clamp_beats)
+        for index, (_, symbol, data) in enumerate(result.fe):
+            count, positive = saturated_lanes(data)
+            if index in clamping:
+                assert count and symbol != 13, (case.name, index)
+            else:
+                assert not positive, (case.name, index)
+
+
+def test_earlier_cases_clamp_where_expected():
+    flags = {}
+    for build in gen_cases.CASES + tuple(build for build, _ in gen_cases.ECO1_CASES):
+        case = build()
+        result = model.run_slots(case.replayed_writes(), case.desc, case.bits, 16)
+        flags[case.name] = [record.clamped for record in result.slots]
+    assert flags["fullscale"] == [True]
+    assert flags["psfch_commit"] == [True, False]
+    assert flags["errors"] == [False, False, True, False, False, False, True]
+    assert not any(flags["workload"] + flags["qam"] + flags["small"] + flags["twoslots"] + flags["psfch_default"])
+
+
+def test_peak_pattern_puts_the_peak_on_its_sample():
+    config = model.Config(133, 10, 0x0B22, 6, 6)
+    header = model.Header(slot=2, subch_start=0, subch_count=13, pscch_prbs=0, pscch_3sym=0,
+                          dmrs_mask=gen_cases.dmrs_mask(4, 9), mod_order=3, pssch_id=0x2B2B)
+    for sample in (gen_cases.PEAK_FIRST_BEAT, gen_cases.PEAK_LAST_BEAT, 700):
+        pattern = gen_cases.peak_pattern(1, sample)
+        count = model.symbol_bit_count(header, config, 1)
+        bits = pattern(header, config, 1, count)
+        assert pattern(header, config, 2, count) is None
+        real, imag = model.map_data_symbol(header, config, 1, bits, count)
+        real, imag, _ = model._transform_symbol(config, real, imag, 16)
+        assert int(np.argmax(real.astype(np.float64) ** 2 + imag.astype(np.float64) ** 2)) == sample
+
+
+def test_clamp_plan_rejects_a_wrong_plan():
+    case = gen_cases.case_clamp_slots()
+    result = model.run_slots(case.replayed_writes(), case.desc, case.bits, 16)
+    plan = list(gen_cases.ECO2_CASES[0][1:])
+    gen_cases.check_clamps(case, result, plan)
+    plan[2] = ((12,), None)
+    try:
+        gen_cases.check_clamps(case, result, plan)
+    except AssertionError:
+        return
+    raise AssertionError("a plan with the wrong symbols passed")
+
+# ============================================================================
+# Status, interrupts and commit flags (release 2.1)
+# ============================================================================
+
+
+def commit_and_send(domain):
+    domain.edge(write=(model.ADDR_COMMIT, 1))
+    domain.edge(start=True)
+    for _ in range(3):
+        domain.edge()
+
+
+def test_commit_done_at_the_edge_of_the_fall():
+    domain = model.ApbDomain()
+    commit_and_send(domain)
+    assert domain.read(model.ADDR_COMMIT) == 1 and domain.irq_status == 0
+    domain.edge(acknowledge=True)
+    assert domain.read(model.ADDR_COMMIT) == 0 and domain.irq_status == model.IRQ_COMMIT_DONE
+    domain.edge(write=(model.ADDR_IRQ_ENABLE, model.IRQ_COMMIT_DONE))
+    assert domain.irq
+    domain.edge(write=(model.ADDR_IRQ_STATUS, model.IRQ_COMMIT_DONE))
+    assert domain.irq_status == 0 and not domain.irq
+
+
+def test_several_commits_give_one_commit_done():
+    domain = model.ApbDomain()
+    commit_and_send(domain)
+    domain.edge(write=(model.ADDR_COMMIT, 1))
+    domain.edge(write=(model.ADDR_COMMIT, 1))
+    domain.edge(acknowledge=True)
+    assert domain.read(model.ADDR_COMMIT) == 1 and domain.irq_status == 0
+    domain.edge(start=True)
+    domain.edge(acknowledge=True)
+    assert domain.read(model.ADDR_COMMIT) == 0 and domain.irq_status == model.IRQ_COMMIT_DONE
+    domain.edge(write=(model.ADDR_IRQ_STATUS, model.IRQ_MASK_21))
+    for _ in range(8):
+        domain.edge(start=True)
+        domain.edge(acknowledge=True)
+    assert domain.irq_status == 0
+
+
+def test_commit_at_the_acknowledge_keeps_send_pending():
+    domain = model.ApbDomain()
+    commit_and_send(domain)
+    domain.edge(write=(model.ADDR_COMMIT, 1), acknowledge=True)
+    assert domain.read(model.ADDR_COMMIT) == 1 and domain.irq_status == 0
+    domain.edge(start=True)
+    domain.edge(acknowledge=True)
+    assert domain.irq_status == model.IRQ_COMMIT_DONE
+
+
+def test_core_reset_keeps_send_pending():
+    domain = model.ApbDomain()
+    commit_and_send(domain)
+    domain.core_reset()
+    domain.edge(acknowledge=True)
+    assert domain.read(model.ADDR_COMMIT) == 1 and domain.irq_status == 0
+    domain.edge(start=True)
+    domain.edge(acknowledge=True)
+    assert domain.read(model.ADDR_COMMIT) == 0 and domain.irq_status == model.IRQ_COMMIT_DONE
+
+
+def test_apb_reset_drops_the_commit():
+    domain = model.ApbDomain()
+    commit_and_send(domain)
+    domain.edge(write=(model.ADDR_IRQ_ENABLE, model.IRQ_MASK_21))
+    domain.apb_reset()
+    assert domain.read(model.ADDR_COMMIT) == 0 and domain.irq_status == 0 and domain.irq_enable == 0
+    domain.edge(acknowledge=True)
+    domain.edge(start=True)
+    domain.edge(acknowledge=True)
+    assert domain.irq_status == 0 and domain.read(model.ADDR_COMMIT) == 0
+
+
+def test_clear_meeting_an_event_loses():
+    for offset, kept in ((0, True), (1, False)):
+        domain = model.ApbDomain()
+        commit_and_send(domain)
+        clear = (model.ADDR_IRQ_STATUS, model.IRQ_COMMIT_DONE)
+        domain.edge(acknowledge=True, write=clear if offset == 0 else None)
+        if offset:
+            domain.edge(write=clear)
+        assert bool(domain.irq_status & model.IRQ_COMMIT_DONE) == kept
+
+        domain = model.ApbDomain()
+        domain.edge(status=model.StatusWord(slot_count=1, valid=True))
+        clear = (model.ADDR_IRQ_STATUS, model.IRQ_CLAMPED)
+        domain.edge(status=model.StatusWord(slot_count=2, valid=True, clamped=True), write=clear if offset == 0 else None)
+        if offset:
+            domain.edge(write=clear)
+        assert bool(domain.irq_status & model.IRQ_CLAMPED) == kept
+        assert domain.irq_status & model.IRQ_SLOT_DONE
+
+
+def test_clamped_interrupt_rules():
+    domain = model.ApbDomain()
+    domain.edge(status=model.StatusWord(slot_count=4, valid=True, clamped=True))
+    assert domain.irq_status == 0 and domain.status() == model.STATUS_CONFIG_VALID | model.STATUS_CLAMPED
+    domain.edge(status=model.StatusWord(slot_count=4, valid=True, clamped=True))
+    assert domain.irq_status == 0
+    domain.edge(status=model.StatusWord(slot_count=5, valid=True, clamped=False))
+    assert domain.irq_status == model.IRQ_SLOT_DONE and domain.status() == model.STATUS_CONFIG_VALID
+    domain.edge(status=model.StatusWord(slot_count=6, valid=True, clamped=True))
+    assert domain.irq_status == model.IRQ_SLOT_DONE | model.IRQ_CLAMPED
+    domain.core_reset()
+    domain.edge(write=(model.ADDR_IRQ_STATUS, model.IRQ_MASK_21), status=model.StatusWord())
+    domain.edge(status=model.StatusWord(slot_count=1, valid=True, clamped=True))
+    assert domain.irq_status == model.IRQ_SLOT_DONE | model.IRQ_CLAMPED
+    domain.apb_reset()
+    domain.edge(status=model.StatusWord(slot_count=1, valid=True, clamped=True))
+    assert domain.irq_status == 0 and domain.read(model.ADDR_SLOT_COUNT) == 1
+
+
+def test_release_20_has_no_new_bits():
+    domain = model.ApbDomain(release_21=False)
+    domain.edge(write=(model.ADDR_IRQ_ENABLE, 0xFFFFFFFF))
+    assert domain.irq_enable == 0x07
+    domain.edge(status=model.StatusWord(slot_count=1, valid=True, clamped=True))
+    domain.edge(status=model.StatusWord(slot_count=2, valid=True, clamped=True))
+    assert domain.irq_status == model.IRQ_SLOT_DONE and domain.status() == model.STATUS_CONFIG_VALID
+    commit_and_send(domain)
+    domain.edge(acknowledge=True)
+    assert domain.read(model.ADDR_COMMIT) == 0 and domain.irq_status == model.IRQ_SLOT_DONE
+
+
 if __name__ == "__main__":
     failures = 0
     for name, test in sorted(globals().items()):

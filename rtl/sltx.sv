@@ -98,6 +98,7 @@ module sltx #(
   logic [15:0]  desc_error_count;
   logic [15:0]  bits_error_count;
   logic [15:0]  slot_count;
+  logic         slot_clamped;
   logic         slot_open;
   logic         core_busy;
 
@@ -232,6 +233,7 @@ module sltx #(
     .config_out_shift  (config_out_shift),
     .config_psfch_out_shift (config_psfch_out_shift),
     .slot_count        (slot_count),
+    .slot_clamped      (slot_clamped),
     .desc_error_count  (desc_error_count),
     .bits_error_count  (bits_error_count),
     .core_busy         (core_busy)
@@ -710,6 +712,7 @@ module sltx #(
     .fe_sop            (fe_sop),
     .fe_symbol         (fe_symbol),
     .slot_count        (slot_count),
+    .slot_clamped      (slot_clamped),
     .busy              (readout_busy)
   );
 

@@ -30,6 +30,7 @@ module sltx_apb_regs
   output logic [4:0]  config_out_shift,
   output logic [4:0]  config_psfch_out_shift,
   input  logic [15:0] slot_count,
+  input  logic        slot_clamped,
   input  logic [15:0] desc_error_count,
   input  logic [15:0] bits_error_count,
   input  logic        core_busy
@@ -46,6 +47,7 @@ module sltx_apb_regs
 
   // Core status
   typedef struct packed {
+    logic        clamped;
     logic        config_valid;
     logic        busy;
     logic [15:0] bits_errors;
@@ -181,6 +183,36 @@ module sltx_apb_regs
     end
   end
 
+  // Next state of the commit flags, for the edge at which SEND_PENDING
+  // falls. It repeats the branches above without the APB reset, which
+  // clears the interrupt bits anyway.
+  logic commit_queued_next;
+  logic commit_in_flight_next;
+  logic commit_done;
+
+  always_comb begin
+    commit_queued_next    = commit_queued;
+    commit_in_flight_next = commit_in_flight;
+    if (core_reset_seen) begin
+      commit_queued_next    = commit_queued | commit_in_flight | commit;
+      commit_in_flight_next = 1'b0;
+    end
+    else if (send_start) begin
+      commit_queued_next    = commit;
+      commit_in_flight_next = commit_queued;
+    end
+    else begin
+      if (send_finish) begin
+        commit_in_flight_next = 1'b0;
+      end
+      if (commit) begin
+        commit_queued_next = 1'b1;
+      end
+    end
+  end
+
+  assign commit_done = (commit_queued | commit_in_flight) & !(commit_queued_next | commit_in_flight_next);
+
   // The send register holds its value from the request until the next start.
   always_ff @(posedge pclk) begin
     if (send_start & !prst) begin
@@ -259,6 +291,7 @@ module sltx_apb_regs
 
   always_ff @(posedge clk) begin
     if (status_start) begin
+      status_send.clamped      <= slot_clamped;
       status_send.config_valid <= config_valid;
       status_send.busy         <= core_busy;
       status_send.bits_errors  <= bits_error_count;
@@ -280,6 +313,7 @@ module sltx_apb_regs
   logic    slot_event;
   logic    desc_event;
   logic    bits_event;
+  logic    clamp_event;
 
   sltx_sync_bit u_status_request_sync (
     .clk      (pclk),
@@ -316,6 +350,7 @@ module sltx_apb_regs
   assign slot_event = status_loaded & !core_reset_seen & !load_only & (status_hold.slots != mirror.slots);
   assign desc_event = status_loaded & !core_reset_seen & !load_only & (status_hold.desc_errors != mirror.desc_errors);
   assign bits_event = status_loaded & !core_reset_seen & !load_only & (status_hold.bits_errors != mirror.bits_errors);
+  assign clamp_event = slot_event & status_hold.clamped;
 
   always_ff @(posedge pclk) begin
     if (prst) begin
@@ -336,20 +371,20 @@ module sltx_apb_regs
   // Interrupt
   // ==========================================================================
 
-  logic [2:0] irq_status;
-  logic [2:0] irq_enable;
-  logic [2:0] irq_clear;
-  logic [2:0] irq_status_next;
-  logic [2:0] irq_enable_next;
+  logic [4:0] irq_status;
+  logic [4:0] irq_enable;
+  logic [4:0] irq_clear;
+  logic [4:0] irq_status_next;
+  logic [4:0] irq_enable_next;
 
-  assign irq_clear       = (write_access & (index == REG_IRQ_STATUS)) ? pwdata[2:0] : 3'd0;
-  assign irq_status_next = (irq_status & ~irq_clear) | {bits_event, desc_event, slot_event};
-  assign irq_enable_next = (write_access & (index == REG_IRQ_ENABLE)) ? pwdata[2:0] : irq_enable;
+  assign irq_clear       = (write_access & (index == REG_IRQ_STATUS)) ? pwdata[4:0] : 5'd0;
+  assign irq_status_next = (irq_status & ~irq_clear) | {commit_done, clamp_event, bits_event, desc_event, slot_event};
+  assign irq_enable_next = (write_access & (index == REG_IRQ_ENABLE)) ? pwdata[4:0] : irq_enable;
 
   always_ff @(posedge pclk) begin
     if (prst) begin
-      irq_status <= 3'd0;
-      irq_enable <= 3'd0;
+      irq_status <= 5'd0;
+      irq_enable <= 5'd0;
       irq        <= 1'b0;
     end
     else begin
@@ -373,9 +408,9 @@ module sltx_apb_regs
       REG_PSCCH_ID:    read_value = {16'd0, registers.pscch_id};
       REG_OUTPUT:      read_value = {19'd0, registers.psfch_out_shift, 3'd0, registers.out_shift};
       REG_COMMIT:      read_value = {31'd0, commit_queued | commit_in_flight};
-      REG_STATUS:      read_value = {29'd0, mirror.config_valid, mirror.busy, core_reset_seen};
-      REG_IRQ_STATUS:  read_value = {29'd0, irq_status};
-      REG_IRQ_ENABLE:  read_value = {29'd0, irq_enable};
+      REG_STATUS:      read_value = {28'd0, mirror.clamped, mirror.config_valid, mirror.busy, core_reset_seen};
+      REG_IRQ_STATUS:  read_value = {27'd0, irq_status};
+      REG_IRQ_ENABLE:  read_value = {27'd0, irq_enable};
       REG_SLOT_COUNT:  read_value = {16'd0, mirror.slots};
       REG_ERROR_COUNT: read_value = {mirror.bits_errors, mirror.desc_errors};
       default:         read_value = 32'd0;

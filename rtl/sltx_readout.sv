@@ -40,6 +40,7 @@ module sltx_readout
 
   // Status
   output logic [15:0]  slot_count,
+  output logic         slot_clamped,
   output logic         busy
 );
 
@@ -311,11 +312,13 @@ module sltx_readout
   logic [127:0] head_data;
   logic [5:0]   head_shift;
   logic [127:0] scaled_data;
+  logic [7:0]   value_clamp;
 
   assign head_data  = fifo_head.data;
   assign head_shift = fifo_head.shift_right;
 
   always_comb begin
+    value_clamp = 8'd0;
     for (int c = 0; c < 8; c++) begin
       logic signed [15:0] value;
       logic signed [33:0] wide;
@@ -325,9 +328,11 @@ module sltx_readout
       whole = wide[33:1];
       if (whole > 33'sd32767) begin
         scaled_data[16*c +: 16] = 16'h7FFF;
+        value_clamp[c]          = 1'b1;
       end
       else if (whole < -33'sd32768) begin
         scaled_data[16*c +: 16] = 16'h8000;
+        value_clamp[c]          = 1'b1;
       end
       else begin
         scaled_data[16*c +: 16] = whole[15:0] + {15'd0, wide[0]};
@@ -426,12 +431,63 @@ module sltx_readout
     end
   end
 
+  // ==========================================================================
+  // Clamp record
+  // ==========================================================================
+
+  // Every beat read from the FIFO is sent, in order, so the clamps of a
+  // slot are those of the beats read up to its last beat (the last beat of
+  // symbol 13). The head's clamps are registered in three groups of its
+  // eight 16-bit values, grouped as the values' saturation logic lies in
+  // release 2.0's layout (specification, section 10.9), and only while the
+  // head holds a beat. A head that waits for the skid register is seen
+  // more than once, which an OR does not count. slot_end marks the cycle in
+  // which the group flags show the slot's last beat: the record of the
+  // beats read so far then passes to slot_pending, which slot_sent loads
+  // into slot_clamped beside slot_count at least one cycle later.
+  logic [2:0] clamp_seen;
+  logic       clamp_any;
+  logic       slot_end;
+  logic       slot_clamp;
+  logic       slot_pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_count <= 16'd0;
+      clamp_seen <= 3'd0;
+      slot_end   <= 1'b0;
+    end
+    else begin
+      clamp_seen <= fifo_empty ? 3'd0 : {value_clamp[1] | value_clamp[0],
+                                         value_clamp[7] | value_clamp[3] | value_clamp[2],
+                                         value_clamp[6] | value_clamp[5] | value_clamp[4]};
+      slot_end   <= fifo_read & fifo_head.last & (fifo_head.symbol == 4'd13);
+    end
+  end
+
+  assign clamp_any = |clamp_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_clamp   <= 1'b0;
+      slot_pending <= 1'b0;
+    end
+    else if (slot_end) begin
+      slot_clamp   <= 1'b0;
+      slot_pending <= slot_clamp | clamp_any;
+    end
+    else begin
+      slot_clamp   <= slot_clamp | clamp_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_count   <= 16'd0;
+      slot_clamped <= 1'b0;
     end
     else if (slot_sent) begin
-      slot_count <= slot_count + 16'd1;
+      slot_count   <= slot_count + 16'd1;
+      slot_clamped <= slot_pending;
     end
   end
 

@@ -35,6 +35,18 @@ module sltx_tb;
   //   OUTPUT_MASK 0x0000001F is 0x00001F1F, because PSFCH_SHIFT makes bits 12:8 writable.
   // They move the OUTPUT reads of the registers run (reset value, read and
   // write, after refused accesses) and of the resets run (after the APB reset).
+  //
+  // Reads of release 2.0 that ECO 2 moves, with the reason for each:
+  //   IRQ_MASK 0x00000007 is 0x0000001F, because IRQ_STATUS and IRQ_ENABLE gain
+  //   CLAMPED and COMMIT_DONE.
+  //   STATUS after a slot holds CLAMPED when that slot clamped, as the clamp
+  //   files in eco2/cases give it for every case.
+  //   IRQ_STATUS holds CLAMPED after a slot that clamped and COMMIT_DONE once
+  //   SEND_PENDING has fallen after a commit.
+  // They move the STATUS reads after each phase and during a slot, every
+  // IRQ_STATUS check after a phase, the IRQ_ENABLE read and write of the
+  // registers run, and the IRQ_STATUS read after the core reset of the resets
+  // run, which now shows COMMIT_DONE for the commit made in the reset.
   localparam logic [31:0] ID_VALUE        = 32'h534C_5458;
   localparam logic [31:0] CARRIER_DEFAULT = 32'h0000_0A85;
   localparam logic [31:0] PSCCH_DEFAULT   = 32'h0000_0000;
@@ -42,7 +54,7 @@ module sltx_tb;
   localparam logic [31:0] CARRIER_MASK    = 32'h0000_7FFF;
   localparam logic [31:0] PSCCH_MASK      = 32'h0000_FFFF;
   localparam logic [31:0] OUTPUT_MASK     = 32'h0000_1F1F;
-  localparam logic [31:0] IRQ_MASK        = 32'h0000_0007;
+  localparam logic [31:0] IRQ_MASK        = 32'h0000_001F;
   localparam logic [95:0] DEFAULT_CONFIG  = {CARRIER_DEFAULT, PSCCH_DEFAULT, OUTPUT_DEFAULT};
 
   // register bits
@@ -52,6 +64,9 @@ module sltx_tb;
   localparam logic [31:0] IRQ_SLOT_DONE       = 32'h1;
   localparam logic [31:0] IRQ_DESC_ERROR      = 32'h2;
   localparam logic [31:0] IRQ_BITS_ERROR      = 32'h4;
+  localparam logic [31:0] STATUS_CLAMPED      = 32'h8;
+  localparam logic [31:0] IRQ_CLAMPED         = 32'h8;
+  localparam logic [31:0] IRQ_COMMIT_DONE     = 32'h10;
 
   // minimum reset length, in edges of each clock
   localparam int RESET_CLK_EDGES  = 16;
@@ -228,6 +243,36 @@ module sltx_tb;
   int     apb_high_edges     = 0;
   bit     apb_quiet_failed   = 1'b0;
 
+  // slots of the current stream, with the clamp record of each
+  localparam int MAX_STREAM_SLOTS = 256;
+  int     stream_slots       = 0;
+  int     stream_slot_last   [MAX_STREAM_SLOTS];
+  bit     stream_slot_clamp  [MAX_STREAM_SLOTS];
+  int     stream_clamp_first [MAX_STREAM_SLOTS];
+  bit     stream_slot_clears [MAX_STREAM_SLOTS];
+  int     live_stream_slot   = 0;
+
+  // slots sent since the last core reset, as the output port shows them
+  int     live_slots         = 0;
+  bit     live_flag          [256];
+
+  // the bench's account of IRQ_STATUS bits CLAMPED and COMMIT_DONE
+  bit     commit_unacked      = 1'b0;
+  bit     commit_in_reset     = 1'b0;
+  bit     commit_done_due     = 1'b0;
+  bit     commit_done_unknown = 1'b0;
+  bit     irq_clamped_due     = 1'b0;
+  longint apb_done_pcycle     = 0;
+
+  // release 2.1 runs
+  bit     clamp_watch_on      = 1'b0;
+  bit     clamp_watch_abort   = 1'b0;
+  bit     clamp_watch_idle    = 1'b1;
+  int     watch_next          = 0;
+  int     boundary_beat       = -1;
+  int     boundary_left       = 0;
+  bit     check_done_each     = 1'b0;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -296,6 +341,7 @@ module sltx_tb;
   logic [135:0] file_fe   [MAX_FE];
   logic [47:0]  file_lat  [MAX_LAT];
   logic [63:0]  file_cfg  [MAX_CFG];
+  logic [63:0]  file_clamp [MAX_SLOTS + 1];
 
   string file_case = "";
   bit    file_release_11 = 1'b1;
@@ -307,6 +353,7 @@ module sltx_tb;
   int    file_desc_errors = 0;
   int    file_bits_errors = 0;
   int    file_slots       = 0;
+  int    file_fe_slots    = 0;
 
   // slots of a well-formed case
   bit          file_slotted    = 1'b0;
@@ -351,6 +398,7 @@ module sltx_tb;
       prefix = {"eco/cases/", name};
       file_release_11 = 1'b0;
     end
+    if (!file_exists({prefix, ".len.hex"})) prefix = {"eco2/cases/", name};
     suffixes = '{".len.hex", ".cfg.hex", ".desc.hex", ".bits.hex", ".fe.hex", ".lat.hex"};
     foreach (suffixes[i]) begin
       if (!file_exists({prefix, suffixes[i]})) begin
@@ -418,9 +466,30 @@ module sltx_tb;
     end
 
     find_slots();
+    if (!read_clamps(name)) return;
     file_case = name;
     ok = 1'b1;
   endtask
+
+  // The clamp flag of each slot, for the earlier cases too, from the clamp
+  // file that the ECO 2 generator writes beside its own cases.
+  function automatic bit read_clamps(string name);
+    string path;
+    path = {"eco2/cases/", name, ".clamp.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("clamp file %s is missing", path));
+      return 1'b0;
+    end
+    if (file_slots > MAX_SLOTS || file_fe_slots != file_slots) begin
+      fail($sformatf("case %s: %0d slots in its .len file, %0d in its output beats", name, file_slots, file_fe_slots));
+      return 1'b0;
+    end
+    for (int i = 0; i <= MAX_SLOTS; i++) file_clamp[i] = '1;
+    $readmemh(path, file_clamp);
+    if (!count_matches(path, file_slots, MAX_SLOTS + 1, file_clamp[file_slots > 0 ? file_slots - 1 : 0][63:60],
+                       file_clamp[file_slots][63:60])) return 1'b0;
+    return 1'b1;
+  endfunction
 
   // Slot boundaries and the committed configuration that each slot's header
   // meets. Only a case without errors, whose descriptors, coded bits and
@@ -459,6 +528,7 @@ module sltx_tb;
       end
     end
     slot_fe_start[fe_slots] = file_fe_count;
+    file_fe_slots = fe_slots;
     file_slotted = desc_slots == file_slots && bits_slots == file_slots && fe_slots == file_slots
                    && file_desc_errors == 0 && file_bits_errors == 0 && file_slots > 0
                    && file_slots <= MAX_SLOTS && slot_fe_start[0] == 0;
@@ -544,6 +614,8 @@ module sltx_tb;
     cfg_next           = 0;
     symbol_start       = 0;
     in_symbol          = 1'b0;
+    stream_slots       = 0;
+    live_stream_slot   = 0;
   endfunction
 
   function automatic void add_write(logic [11:0] address, logic [31:0] value);
@@ -590,6 +662,7 @@ module sltx_tb;
     for (int i = 0; i < file_desc_count; i++) stream_desc[desc_base + i] = file_desc[i];
     for (int i = 0; i < file_bits_count; i++) stream_bits[bits_base + i] = file_bits[i];
     for (int i = 0; i < file_fe_count; i++) stream_fe[fe_base + i] = file_fe[i];
+    for (int s = 0; s < file_slots; s++) note_slot(s, fe_base - slot_fe_start[0]);
     for (int i = 0; i < file_lat_count; i++) begin
       lat_channel[lat_count] = int'(file_lat[i][47:44]);
       lat_beat[lat_count]    = int'(file_lat[i][43:24]) + (file_lat[i][47:44] != 0 ? desc_base : bits_base);
@@ -651,6 +724,7 @@ module sltx_tb;
     for (int i = 0; i < desc_beats; i++) stream_desc[desc_count + i] = file_desc[desc_first + i];
     for (int i = 0; i < bits_beats; i++) stream_bits[bits_count + i] = file_bits[bits_first + i];
     for (int i = 0; i < fe_beats; i++) stream_fe[fe_count + i] = file_fe[fe_first + i];
+    note_slot(slot, fe_count - fe_first);
     desc_count   += desc_beats;
     bits_count   += bits_beats;
     fe_count     += fe_beats;
@@ -672,6 +746,12 @@ module sltx_tb;
         stream_fe[fe_count] = {3'b000, beat == 0, 4'(symbol), 128'h0};
         fe_count++;
       end
+    end
+    if (stream_slots < MAX_STREAM_SLOTS) begin
+      stream_slot_last[stream_slots]   = fe_count - 1;
+      stream_slot_clamp[stream_slots]  = 1'b0;
+      stream_clamp_first[stream_slots] = -1;
+      stream_slots++;
     end
     expect_slots       += 1;
     expect_desc_errors += 1;
@@ -796,8 +876,10 @@ module sltx_tb;
       end else if (waits > 0 && !waits_allowed) begin
         fail($sformatf("APB access to 0x%03h takes %0d wait states", apb_request_address, waits));
       end
-      last_progress = cycle;
-      apb_request   = 1'b0;
+      watch_access(apb_request_write, apb_request_address, apb_request_data, apb_reply_data);
+      apb_done_pcycle = pcycle;
+      last_progress   = cycle;
+      apb_request     = 1'b0;
       #(HOLD_NS);
       if (!apb_request) begin
         psel    = 1'b0;
@@ -1023,6 +1105,13 @@ module sltx_tb;
       end
       config_cycle = cycle;
       wait_commit_sent($sformatf("commit before descriptor beat %0d", position));
+      if (check_done_each) begin
+        logic [31:0] value;
+        apb_read(ADDR_IRQ_STATUS, value);
+        if (value[4] !== 1'b1)
+          fail($sformatf("commit before descriptor beat %0d: IRQ_STATUS reads 0x%08h once SEND_PENDING fell", position, value));
+        apb_write(ADDR_IRQ_STATUS, IRQ_COMMIT_DONE);
+      end
       @(posedge clk);
     end
     if (position == hold_position) begin
@@ -1170,6 +1259,7 @@ module sltx_tb;
 
   always @(posedge clk) begin
     logic level;
+    if (boundary_beat >= 0) #(HOLD_NS / 2);
     level = fe_ready;
     if (ready_mode == READY_ALWAYS) begin
       level = 1'b1;
@@ -1184,6 +1274,12 @@ module sltx_tb;
       level = 1'b1;
       if (ready_mode == READY_SLOW) ready_left = ready_draw(4);
       else ready_left = ready_draw(64);
+    end
+
+    // held before a slot end, then high for the beats on both sides of it
+    if (boundary_beat >= 0 && (fe_done == boundary_beat || fe_done == boundary_beat + 1)) begin
+      level = fe_done == boundary_beat && boundary_left > 0 ? 1'b0 : 1'b1;
+      if (fe_done == boundary_beat && boundary_left > 0) boundary_left--;
     end
     if (level !== fe_ready) begin
       #(HOLD_NS);
@@ -1241,6 +1337,10 @@ module sltx_tb;
           end
           if (expected[132]) ready_held = 1'b1;
           fe_cycle[fe_done] = cycle;
+          if (live_stream_slot < stream_slots && fe_done == stream_slot_last[live_stream_slot]) begin
+            slot_ended(stream_slot_clamp[live_stream_slot]);
+            live_stream_slot++;
+          end
           fe_done++;
           in_symbol = fe_done < fe_count && !stream_fe[fe_done][132];
         end
@@ -1400,6 +1500,7 @@ module sltx_tb;
 
   task automatic compare_counters(input string what);
     logic [31:0] value;
+    logic [31:0] expected;
     int          polls;
     polls = 0;
     do begin
@@ -1417,15 +1518,20 @@ module sltx_tb;
       apb_read(ADDR_STATUS, value);
       polls++;
     end while (value[1] !== 1'b0 && polls < 400);
-    if (value !== STATUS_CONFIG_VALID)
-      fail($sformatf("%s: STATUS reads 0x%08h after the last slot, expected 0x%08h", what, value, STATUS_CONFIG_VALID));
+    expected = STATUS_CONFIG_VALID | (live_flag[live_slots % 256] ? STATUS_CLAMPED : 32'h0);
+    if (value !== expected)
+      fail($sformatf("%s: STATUS reads 0x%08h after the last slot, expected 0x%08h", what, value, expected));
   endtask
 
   task automatic check_interrupts(input logic [31:0] expected, input string what);
     logic [31:0] status;
     logic [31:0] enable;
+    logic [31:0] mask;
+    settle_commits(what);
+    expected = expected | expected_new_bits();
+    mask     = compared_bits();
     apb_read(ADDR_IRQ_STATUS, status);
-    if (status !== expected)
+    if ((status & mask) !== (expected & mask))
       fail($sformatf("%s: IRQ_STATUS reads 0x%08h, expected 0x%08h", what, status, expected));
     apb_read(ADDR_IRQ_ENABLE, enable);
     repeat (2) @(posedge pclk);
@@ -1455,8 +1561,12 @@ module sltx_tb;
     expected_irq = (expect_slots > 0 ? IRQ_SLOT_DONE : 32'h0)
                  | (expect_desc_errors > 0 ? IRQ_DESC_ERROR : 32'h0)
                  | (expect_bits_errors > 0 ? IRQ_BITS_ERROR : 32'h0);
-    if (check_irq) check_interrupts(expected_irq, what);
-    else apb_write(ADDR_IRQ_STATUS, IRQ_MASK);
+    if (check_irq) begin
+      check_interrupts(expected_irq, what);
+    end else begin
+      settle_commits(what);
+      apb_write(ADDR_IRQ_STATUS, IRQ_MASK);
+    end
     note($sformatf("%s: %0d output beats checked, %0d slots", what, fe_count, expect_slots));
   endtask
 
@@ -1673,8 +1783,8 @@ module sltx_tb;
     launch_phase();
     repeat (1500) @(posedge clk);
     expect_read(ADDR_SLOT_COUNT, 32'h0, "core reset: SLOT_COUNT after the reset");
-    expect_read(ADDR_IRQ_STATUS, 32'h0, "core reset: IRQ_STATUS after the first status transfer");
     expect_read(ADDR_COMMIT, 32'h0, "core reset: SEND_PENDING after the reset");
+    expect_irq_read(32'h0, "core reset: IRQ_STATUS after the first status transfer");
     wait (!phase_running);
     finish_phase(1'b1, "slot after the core reset");
 
@@ -2179,8 +2289,9 @@ module sltx_tb;
     launch_phase();
     repeat (3000) @(posedge clk);
     apb_read(ADDR_STATUS, value);
-    if (value !== (STATUS_CONFIG_VALID | STATUS_CORE_BUSY))
-      fail($sformatf("STATUS reads 0x%08h during a slot, expected 0x%08h", value, STATUS_CONFIG_VALID | STATUS_CORE_BUSY));
+    if (value !== (STATUS_CONFIG_VALID | STATUS_CORE_BUSY | (live_flag[live_slots % 256] ? STATUS_CLAMPED : 32'h0)))
+      fail($sformatf("STATUS reads 0x%08h during a slot, expected 0x%08h", value,
+                     STATUS_CONFIG_VALID | STATUS_CORE_BUSY | (live_flag[live_slots % 256] ? STATUS_CLAMPED : 32'h0)));
     wait (!phase_running);
     finish_phase(1'b1, "slot under the last of back-to-back commits");
 
@@ -2346,6 +2457,892 @@ module sltx_tb;
   endtask
 
   // ==========================================================================
+  // Release 2.1: clamp record and commit-done interrupt
+  // ==========================================================================
+
+  // One stream slot of a case, with its clamp record in stream beats.
+  function automatic void note_slot(int slot, int offset);
+    logic [63:0] line;
+    if (stream_slots >= MAX_STREAM_SLOTS) begin
+      fail("stream holds more slots than the bench keeps");
+      return;
+    end
+    line = file_clamp[slot];
+    stream_slot_last[stream_slots]   = slot_fe_start[slot + 1] - 1 + offset;
+    stream_slot_clamp[stream_slots]  = line[60];
+    stream_clamp_first[stream_slots] = line[60] ? int'(line[39:20]) + offset : -1;
+    stream_slot_clears[stream_slots] = 1'b0;
+    stream_slots++;
+  endfunction
+
+  function automatic void slot_ended(bit clamped);
+    live_slots++;
+    live_flag[live_slots % 256] = clamped;
+    if (clamped) irq_clamped_due = 1'b1;
+  endfunction
+
+  always @(negedge rst_n) begin
+    live_slots   = 0;
+    live_flag[0] = 1'b0;
+  end
+
+  always @(negedge presetn) begin
+    commit_unacked      = 1'b0;
+    commit_in_reset     = 1'b0;
+    commit_done_due     = 1'b0;
+    commit_done_unknown = 1'b0;
+    irq_clamped_due     = 1'b0;
+  end
+
+  // A commit is done once a read of COMMIT shows SEND_PENDING low. A clear
+  // of COMMIT_DONE while a commit may be acknowledged leaves the bit unknown
+  // until the next clear, except in a core reset, when no acknowledge comes.
+  function automatic void watch_access(logic write, logic [11:0] address, logic [31:0] data, logic [31:0] reply);
+    if (write && address == ADDR_COMMIT && data[0]) begin
+      commit_unacked  = 1'b1;
+      commit_in_reset = rst_n === 1'b0 && core_low_edges >= RESET_SYNC_STAGES;
+    end
+    if (!write && address == ADDR_COMMIT && reply[0] === 1'b0 && commit_unacked) begin
+      commit_unacked  = 1'b0;
+      commit_done_due = 1'b1;
+    end
+    if (write && address == ADDR_IRQ_STATUS) begin
+      if (data[4]) begin
+        if (commit_unacked && !(commit_in_reset && rst_n === 1'b0)) commit_done_unknown = 1'b1;
+        else if (!commit_unacked) commit_done_unknown = 1'b0;
+        commit_done_due = 1'b0;
+      end
+      if (data[3]) irq_clamped_due = 1'b0;
+    end
+  endfunction
+
+  function automatic logic [31:0] expected_new_bits();
+    return (irq_clamped_due ? IRQ_CLAMPED : 32'h0) | (commit_done_due ? IRQ_COMMIT_DONE : 32'h0);
+  endfunction
+
+  function automatic logic [31:0] compared_bits();
+    return commit_done_unknown ? ~IRQ_COMMIT_DONE : 32'hFFFF_FFFF;
+  endfunction
+
+  task automatic settle_commits(input string what);
+    if (commit_unacked && rst_n === 1'b1) wait_commit_sent({what, ", before the interrupt check"});
+  endtask
+
+  task automatic expect_irq_read(input logic [31:0] bits, input string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    settle_commits(what);
+    expected = bits | expected_new_bits();
+    mask     = compared_bits();
+    apb_read(ADDR_IRQ_STATUS, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: IRQ_STATUS reads 0x%08h, expected 0x%08h", what, value, expected));
+  endtask
+
+  // Pin changes of irq, in pclk edges. A level sampled at edge e was set at
+  // edge e - 1.
+  bit     irq_level_was = 1'b0;
+  longint irq_rise_edge = -1;
+  longint irq_fall_edge = -1;
+
+  always @(posedge pclk) begin
+    if (irq === 1'b1 && !irq_level_was && irq_rise_edge < 0) irq_rise_edge = pcycle;
+    if (irq !== 1'b1 && irq_level_was) irq_fall_edge = pcycle;
+    irq_level_was = irq === 1'b1;
+  end
+
+  // ==========================================================================
+  // Release 2.1: clamp watch
+  // ==========================================================================
+
+  // While a phase runs, the watch reads SLOT_COUNT, STATUS and IRQ_STATUS
+  // across the status transfers and holds STATUS CLAMPED to the flag of a
+  // slot that the SLOT_COUNT reads around it count. Near each slot end it
+  // reads IRQ_STATUS back to back, so that SLOT_DONE and CLAMPED of one
+  // transfer are seen together, or, for the slots chosen, clears CLAMPED in
+  // every other pclk cycle and requires irq to show the event all the same.
+  // IRQ_ENABLE holds CLAMPED alone while it runs.
+  int watch_clear_low  = 0;
+  int watch_clear_high = 0;
+  bit watch_keep_last  = 1'b0;
+  int watch_streams    = 0;
+
+  function automatic bit flags_any(int first, int last);
+    bit any;
+    any = 1'b0;
+    for (int k = first; k <= last; k++) any |= live_flag[k % 256];
+    return any;
+  endfunction
+
+  // CLAMPED with SLOT_DONE, after a clear made at a count within the clear
+  // range, in a read made at a count from first to last.
+  function automatic bit clamp_bit_allowed(logic seen, int first, int last);
+    for (int m = watch_clear_low; m <= watch_clear_high; m++)
+      for (int n = first; n <= last; n++)
+        if (n > m && flags_any(m + 1, n) == seen) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit status_allowed(logic seen, int first, int last);
+    for (int n = first; n <= last; n++)
+      if (live_flag[n % 256] == seen) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The watch lets a waiting access go first, or it would take the APB agent
+  // again in the time step in which it frees it and starve the encoder's
+  // configuration writes.
+  task automatic watch_read(input logic [11:0] address, output logic [31:0] value);
+    #0.001;
+    apb_read(address, value);
+  endtask
+
+  task automatic watch_write(input logic [11:0] address, input logic [31:0] value);
+    #0.001;
+    apb_write(address, value);
+  endtask
+
+  task automatic watch_clear(input logic [31:0] earlier);
+    logic [31:0] after;
+    watch_write(ADDR_IRQ_STATUS, IRQ_SLOT_DONE | IRQ_CLAMPED);
+    watch_read(ADDR_SLOT_COUNT, after);
+    watch_clear_low  = int'(earlier[15:0]);
+    watch_clear_high = int'(after[15:0]);
+    if (watch_clear_high == watch_clear_low && irq !== 1'b0)
+      fail($sformatf("watch: irq high after CLAMPED is cleared at SLOT_COUNT %0d", watch_clear_low));
+  endtask
+
+  function automatic void watch_check(logic [31:0] first, logic [31:0] status, logic [31:0] irq_bits,
+                                      logic irq_level, logic [31:0] last);
+    int a;
+    int b;
+    a = int'(first[15:0]);
+    b = int'(last[15:0]);
+    if (b < a || b > live_slots) begin
+      fail($sformatf("watch: SLOT_COUNT reads %0d, then %0d, with %0d slots sent", a, b, live_slots));
+      return;
+    end
+    if (!status_allowed(status[3], a, b))
+      fail($sformatf("watch: STATUS reads 0x%08h between SLOT_COUNT reads of %0d and %0d, whose flags are %0d and %0d",
+                     status, a, b, live_flag[a % 256], live_flag[b % 256]));
+    if (irq_bits[3] && !irq_bits[0])
+      fail($sformatf("watch: IRQ_STATUS reads 0x%08h, CLAMPED without SLOT_DONE", irq_bits));
+    if (irq_bits[0] && !clamp_bit_allowed(irq_bits[3], a, b))
+      fail($sformatf("watch: IRQ_STATUS reads 0x%08h at SLOT_COUNT %0d to %0d after a clear at %0d to %0d",
+                     irq_bits, a, b, watch_clear_low, watch_clear_high));
+    if (!irq_bits[0] && a > watch_clear_high)
+      fail($sformatf("watch: IRQ_STATUS reads 0x%08h, no SLOT_DONE, with SLOT_COUNT %0d after a clear at %0d",
+                     irq_bits, a, watch_clear_high));
+    if (irq_bits[3] && irq_level !== 1'b1)
+      fail($sformatf("watch: irq low with IRQ_STATUS 0x%08h and CLAMPED enabled", irq_bits));
+  endfunction
+
+  task automatic watch_poll();
+    logic [31:0] first;
+    logic [31:0] status;
+    logic [31:0] irq_bits;
+    logic [31:0] last;
+    logic        irq_level;
+    watch_read(ADDR_SLOT_COUNT, first);
+    watch_read(ADDR_STATUS, status);
+    watch_read(ADDR_IRQ_STATUS, irq_bits);
+    irq_level = irq;
+    watch_read(ADDR_SLOT_COUNT, last);
+    watch_check(first, status, irq_bits, irq_level, last);
+    if (irq_bits & (IRQ_SLOT_DONE | IRQ_CLAMPED)) watch_clear(last);
+  endtask
+
+  // Back-to-back reads of IRQ_STATUS across the end of a stream slot.
+  task automatic watch_burst(input int slot);
+    logic [31:0] irq_bits;
+    logic [31:0] count;
+    logic        irq_level;
+    int          reads_after;
+    reads_after = 0;
+    do begin
+      watch_read(ADDR_IRQ_STATUS, irq_bits);
+      irq_level = irq;
+      if (irq_bits[3] && !irq_bits[0])
+        fail($sformatf("watch: IRQ_STATUS reads 0x%08h, CLAMPED without SLOT_DONE", irq_bits));
+      if (irq_bits[3] && irq_level !== 1'b1)
+        fail($sformatf("watch: irq low with IRQ_STATUS 0x%08h and CLAMPED enabled", irq_bits));
+      if (live_stream_slot > slot) reads_after++;
+      if (clamp_watch_abort) return;
+    end while (irq_bits[0] !== 1'b1 && reads_after < 400);
+    if (irq_bits[0] !== 1'b1) begin
+      fail($sformatf("watch: no SLOT_DONE within 800 pclk cycles of the end of stream slot %0d", slot));
+      return;
+    end
+    if (irq_bits[3] !== stream_slot_clamp[slot])
+      fail($sformatf("watch: IRQ_STATUS reads 0x%08h at the end of stream slot %0d, whose clamp flag is %0d",
+                     irq_bits, slot, stream_slot_clamp[slot]));
+    watch_read(ADDR_SLOT_COUNT, count);
+    if (int'(count[15:0]) != live_slots)
+      fail($sformatf("watch: SLOT_COUNT reads %0d with SLOT_DONE of stream slot %0d, expected %0d", count, slot, live_slots));
+    if (watch_keep_last && slot == stream_slots - 1) begin
+      watch_clear_low  = int'(count[15:0]) - 1;
+      watch_clear_high = watch_clear_low;
+    end else begin
+      watch_clear(count);
+    end
+  endtask
+
+  // Clears of CLAMPED, one in every other pclk cycle, across a slot end.
+  task automatic watch_clears_across(input int slot);
+    logic [31:0] count;
+    logic [31:0] irq_bits;
+    // Every other stream is one pclk cycle out of the watch's own access
+    // phase, so that the status transfer meets a clear in some of them.
+    irq_high_cycles = 0;
+    irq_watch       = 1'b1;
+    watch_streams++;
+    if (watch_streams % 2 == 0) @(posedge pclk);
+    while (live_stream_slot <= slot && !clamp_watch_abort) watch_write(ADDR_IRQ_STATUS, IRQ_CLAMPED);
+    repeat (150) watch_write(ADDR_IRQ_STATUS, IRQ_CLAMPED);
+    if (watch_streams % 2 == 0) @(posedge pclk);
+    irq_watch = 1'b0;
+    if (clamp_watch_abort) return;
+    note($sformatf("irq high for %0d pclk cycles while clears of CLAMPED cross the end of stream slot %0d",
+                   irq_high_cycles, slot));
+    if (irq_high_cycles == 0)
+      fail($sformatf("CLAMPED of stream slot %0d lost against a stream of IRQ_STATUS clears", slot));
+    watch_read(ADDR_SLOT_COUNT, count);
+    if (int'(count[15:0]) != live_slots)
+      fail($sformatf("watch: SLOT_COUNT reads %0d after the clears, expected %0d", count, live_slots));
+    watch_read(ADDR_IRQ_STATUS, irq_bits);
+    if (irq_bits[0] !== 1'b1 || irq_bits[3] !== 1'b0)
+      fail($sformatf("watch: IRQ_STATUS reads 0x%08h after clears of CLAMPED across a slot end", irq_bits));
+    watch_clear(count);
+  endtask
+
+  initial begin
+    logic [31:0] count;
+    forever begin
+      wait (clamp_watch_on);
+      clamp_watch_idle = 1'b0;
+      watch_next       = live_stream_slot;
+      watch_read(ADDR_SLOT_COUNT, count);
+      watch_clear(count);
+      while ((clamp_watch_on || watch_next < stream_slots) && !clamp_watch_abort) begin
+        if (watch_next < stream_slots && fe_done + 24 >= stream_slot_last[watch_next]) begin
+          if (stream_slot_clears[watch_next]) watch_clears_across(watch_next);
+          else watch_burst(watch_next);
+          watch_next++;
+        end else begin
+          watch_poll();
+        end
+      end
+      clamp_watch_on   = 1'b0;
+      clamp_watch_idle = 1'b1;
+    end
+  end
+
+  task automatic start_watch();
+    clamp_watch_abort = 1'b0;
+    clamp_watch_on    = 1'b1;
+    wait (!clamp_watch_idle);
+  endtask
+
+  task automatic stop_watch();
+    clamp_watch_on = 1'b0;
+    wait (clamp_watch_idle);
+  endtask
+
+  task automatic abort_watch();
+    clamp_watch_abort = 1'b1;
+    clamp_watch_on    = 1'b0;
+    wait (clamp_watch_idle);
+    clamp_watch_abort = 1'b0;
+  endtask
+
+  // Every slot that clamps gets the clears but the last, whose bits the
+  // watch reads back to back and may leave set.
+  function automatic void mark_clears();
+    for (int s = 0; s < stream_slots; s++) stream_slot_clears[s] = stream_slot_clamp[s] && s < stream_slots - 1;
+  endfunction
+
+  // Every beat taken, the counters, and the interrupt bits that the watch
+  // leaves (it clears SLOT_DONE and CLAMPED itself).
+  task automatic close_watch_phase(input string what);
+    logic [31:0] expected;
+    repeat (2000) begin
+      if (desc_done >= desc_count && bits_done >= bits_count) break;
+      @(posedge clk);
+    end
+    if (desc_done < desc_count || bits_done < bits_count)
+      fail($sformatf("%s: %0d of %0d descriptor beats and %0d of %0d coded-bit beats taken after the last output beat",
+                     what, desc_done, desc_count, bits_done, bits_count));
+    slots_since_reset       += expect_slots;
+    desc_errors_since_reset += expect_desc_errors;
+    bits_errors_since_reset += expect_bits_errors;
+    check_counters(what);
+    expected = (expect_desc_errors > 0 ? IRQ_DESC_ERROR : 32'h0) | (expect_bits_errors > 0 ? IRQ_BITS_ERROR : 32'h0)
+             | (watch_keep_last ? IRQ_SLOT_DONE : 32'h0);
+    expect_irq_read(expected, what);
+    note($sformatf("%s: %0d output beats checked, %0d slots", what, fe_count, expect_slots));
+  endtask
+
+  function automatic void traffic_mode();
+    string mode;
+    if (!$value$plusargs("ready=%s", mode)) return;
+    if (mode == "random") begin
+      ready_mode     = READY_RANDOM;
+      encoder_random = 1'b1;
+    end else if (mode != "always") begin
+      fail($sformatf("+ready=%s: the runs take always or random", mode));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Test: clamp record
+  // ==========================================================================
+
+  int boundary_slot = -1;
+
+  // The last beat of a slot followed by one whose first beat clamps is
+  // held back until the next slot's first symbol is ready, so that the two
+  // beats are taken in consecutive cycles.
+  function automatic void set_boundary();
+    boundary_slot = -1;
+    for (int s = 0; s + 1 < stream_slots; s++) begin
+      if (boundary_slot < 0 && !stream_slot_clamp[s] && stream_clamp_first[s + 1] == stream_slot_last[s] + 1) begin
+        boundary_slot = s;
+        boundary_beat = stream_slot_last[s];
+        boundary_left = 12000;
+      end
+    end
+    if (boundary_slot < 0) fail("no slot without a clamp before a slot whose first beat clamps");
+  endfunction
+
+  function automatic void check_boundary();
+    int     last;
+    longint gap;
+    boundary_beat = -1;
+    if (boundary_slot < 0) return;
+    last = stream_slot_last[boundary_slot];
+    if (last + 1 >= fe_done) begin
+      fail("boundary: the beats around the slot end never came");
+      return;
+    end
+    gap = fe_cycle[last + 1] - fe_cycle[last];
+    note($sformatf("last beat of stream slot %0d taken %0d cycles before the first beat of the next, which clamps",
+                   boundary_slot, gap));
+    if (gap != 1) fail($sformatf("boundary: the first beat of the next slot came %0d cycles after the slot end", gap));
+  endfunction
+
+  // IRQ_ENABLE of CLAMPED against the bits that the last slot left.
+  task automatic check_clamp_enable();
+    logic [31:0] status;
+    apb_read(ADDR_IRQ_STATUS, status);
+    if ((status & (IRQ_SLOT_DONE | IRQ_CLAMPED)) !== (IRQ_SLOT_DONE | IRQ_CLAMPED)) begin
+      fail($sformatf("IRQ_STATUS reads 0x%08h after a slot that clamped", status));
+      return;
+    end
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    repeat (2) @(posedge pclk);
+    if (irq !== 1'b0) fail("irq high with IRQ_ENABLE 0 and CLAMPED set");
+    apb_write(ADDR_IRQ_ENABLE, IRQ_CLAMPED);
+    repeat (2) @(posedge pclk);
+    if (irq !== 1'b1) fail("irq low with CLAMPED set and enabled");
+    apb_write(ADDR_IRQ_STATUS, IRQ_MASK & ~IRQ_CLAMPED);
+    repeat (2) @(posedge pclk);
+    if (irq !== 1'b1) fail("irq low with CLAMPED set and enabled, after clearing every other bit");
+    expect_read(ADDR_IRQ_STATUS, IRQ_CLAMPED, "IRQ_STATUS after clearing every bit but CLAMPED");
+    apb_write(ADDR_IRQ_ENABLE, IRQ_MASK & ~IRQ_CLAMPED);
+    repeat (2) @(posedge pclk);
+    if (irq !== 1'b0) fail("irq high with only CLAMPED set, and every other bit enabled");
+    apb_write(ADDR_IRQ_ENABLE, IRQ_CLAMPED);
+    apb_write(ADDR_IRQ_STATUS, IRQ_CLAMPED);
+    repeat (2) @(posedge pclk);
+    if (irq !== 1'b0) fail("irq high after CLAMPED is cleared");
+    expect_read(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing CLAMPED");
+  endtask
+
+  task automatic test_clamp();
+    traffic_mode();
+    start_run(1'b0);
+    apb_write(ADDR_IRQ_ENABLE, IRQ_CLAMPED);
+
+    // slots with and without a clamp, and a slot end into a clamping beat
+    clear_stream();
+    append_case("clamp_slots");
+    mark_clears();
+    set_boundary();
+    watch_keep_last = 1'b1;
+    launch_phase();
+    start_watch();
+    wait (!phase_running);
+    stop_watch();
+    close_watch_phase("clamp_slots");
+    watch_keep_last = 1'b0;
+    check_boundary();
+    check_clamp_enable();
+    apb_write(ADDR_IRQ_STATUS, IRQ_MASK);
+
+    // malformed slots after a slot that clamps in symbols 11 and 12
+    clear_stream();
+    append_case("clamp_malformed");
+    mark_clears();
+    launch_phase();
+    start_watch();
+    wait (!phase_running);
+    stop_watch();
+    close_watch_phase("clamp_malformed");
+    apb_write(ADDR_IRQ_STATUS, IRQ_MASK);
+  endtask
+
+  // ==========================================================================
+  // Test: commit-done interrupt
+  // ==========================================================================
+
+  int commit_length = 0;
+
+  // The new bits alone: IRQ_ENABLE holds them, IRQ_STATUS takes no write of
+  // 1 as a set, and STATUS CLAMPED is 0 before any slot.
+  task automatic check_new_bits();
+    apb_write(ADDR_IRQ_ENABLE, IRQ_CLAMPED);
+    expect_read(ADDR_IRQ_ENABLE, IRQ_CLAMPED, "IRQ_ENABLE written with CLAMPED only");
+    apb_write(ADDR_IRQ_ENABLE, IRQ_COMMIT_DONE);
+    expect_read(ADDR_IRQ_ENABLE, IRQ_COMMIT_DONE, "IRQ_ENABLE written with COMMIT_DONE only");
+    apb_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFE0);
+    expect_read(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE written with bits 31:5 only");
+    apb_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_read(ADDR_IRQ_ENABLE, IRQ_MASK, "IRQ_ENABLE written with every bit");
+    apb_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    expect_read(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS written with every bit and no event");
+    repeat (2) @(posedge pclk);
+    if (irq !== 1'b0) fail("irq high with no event and every bit enabled");
+    expect_read(ADDR_STATUS, STATUS_CONFIG_VALID, "STATUS before any slot");
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Polls COMMIT back to back until SEND_PENDING falls, with the sample
+  // edge of each read (the edge before its setup phase is seen).
+  task automatic poll_pending(input string what, inout longint last_one, output longint first_zero, output bit fell);
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    fell  = 1'b0;
+    do begin
+      apb_read(ADDR_COMMIT, value);
+      polls++;
+      if (value[0] === 1'b1) last_one = apb_done_pcycle - 2;
+    end while (value[0] !== 1'b0 && polls < 500);
+    first_zero = apb_done_pcycle - 2;
+    fell       = value[0] === 1'b0;
+    if (!fell) fail($sformatf("%s: SEND_PENDING stays 1", what));
+  endtask
+
+  // COMMIT_DONE from the irq pin: the edge at which the bit was set, from
+  // its first rise and the delay that a clear gives to its fall.
+  task automatic done_edge(input string what, output longint set_edge, output bit ok);
+    logic [31:0] value;
+    longint      clear_edge;
+    longint      latency;
+    ok = 1'b0;
+    repeat (3) @(posedge pclk);
+    if (irq !== 1'b1 || irq_rise_edge < 0) begin
+      fail($sformatf("%s: irq low after SEND_PENDING fell, with COMMIT_DONE enabled", what));
+      return;
+    end
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (value !== IRQ_COMMIT_DONE) fail($sformatf("%s: IRQ_STATUS reads 0x%08h, expected COMMIT_DONE", what, value));
+    apb_write(ADDR_IRQ_STATUS, IRQ_COMMIT_DONE);
+    clear_edge = apb_done_pcycle;
+    repeat (3) @(posedge pclk);
+    if (irq !== 1'b0) begin
+      fail($sformatf("%s: irq high after COMMIT_DONE is cleared", what));
+      return;
+    end
+    latency = irq_fall_edge - clear_edge - 1;
+    if (latency < 0 || latency > 1) begin
+      fail($sformatf("%s: irq falls %0d pclk edges after the clear", what, latency));
+      return;
+    end
+    set_edge = irq_rise_edge - 1 - latency;
+    ok       = 1'b1;
+  endtask
+
+  // After the fall and the clear, no later COMMIT_DONE.
+  task automatic expect_no_more_done(input string what);
+    logic [31:0] value;
+    repeat (4 * commit_length + 20) @(posedge pclk);
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (value[4] !== 1'b0) fail($sformatf("%s: a second COMMIT_DONE, IRQ_STATUS reads 0x%08h", what, value));
+    apb_read(ADDR_COMMIT, value);
+    if (value[0] !== 1'b0) fail($sformatf("%s: SEND_PENDING rises again", what));
+  endtask
+
+  // One commit, or two with the second a gap of pclk cycles after the
+  // first. COMMIT_DONE must rise at the edge at which SEND_PENDING falls,
+  // after the last commit, and only once. A first commit acknowledged before
+  // the second may set it early, since SEND_PENDING then fell.
+  task automatic commit_trial(input int gap, input bit late_poll, input string what);
+    longint first_edge;
+    longint second_edge;
+    longint last_one;
+    longint first_zero;
+    longint set_edge;
+    bit     fell;
+    bit     ok;
+    irq_rise_edge = -1;
+    apb_write(ADDR_COMMIT, 32'h1);
+    first_edge  = apb_done_pcycle;
+    second_edge = first_edge;
+    if (gap >= 0) begin
+      repeat (gap) @(posedge pclk);
+      apb_write(ADDR_COMMIT, 32'h1);
+      second_edge = apb_done_pcycle;
+    end
+    if (late_poll) @(posedge pclk);
+    last_one = second_edge;
+    poll_pending(what, last_one, first_zero, fell);
+    if (!fell) return;
+    done_edge(what, set_edge, ok);
+    if (!ok) return;
+    if (gap >= 0 && set_edge < second_edge) begin
+      if (set_edge <= first_edge) fail($sformatf("%s: COMMIT_DONE set at edge %0d, before the commit at %0d", what, set_edge, first_edge));
+    end else if (set_edge <= last_one || set_edge > first_zero) begin
+      fail($sformatf("%s: COMMIT_DONE set at pclk edge %0d, SEND_PENDING reads 1 at edge %0d and 0 at edge %0d",
+                     what, set_edge - first_edge, last_one - first_edge, first_zero - first_edge));
+    end
+    if (gap < 0) commit_length = int'(first_zero - first_edge);
+    expect_no_more_done(what);
+  endtask
+
+  // A commit and clears of COMMIT_DONE in every other pclk cycle across the
+  // acknowledge: the event must show on irq at least once.
+  task automatic commit_clears(input int delay, input string what);
+    logic [31:0] value;
+    apb_write(ADDR_COMMIT, 32'h1);
+    repeat (delay) @(posedge pclk);
+    irq_high_cycles = 0;
+    irq_watch       = 1'b1;
+    repeat (commit_length + 16) apb_write(ADDR_IRQ_STATUS, IRQ_COMMIT_DONE);
+    irq_watch = 1'b0;
+    note($sformatf("%s: irq high for %0d pclk cycles", what, irq_high_cycles));
+    apb_read(ADDR_COMMIT, value);
+    if (value[0] !== 1'b0) fail($sformatf("%s: SEND_PENDING still 1 after the clears", what));
+    if (irq_high_cycles == 0) fail($sformatf("%s: COMMIT_DONE lost against a stream of IRQ_STATUS clears", what));
+    apb_write(ADDR_IRQ_STATUS, IRQ_COMMIT_DONE);
+    expect_read(ADDR_IRQ_STATUS, 32'h0, {what, ", after the clears"});
+  endtask
+
+  // A commit, and a core reset at its minimum length whose pin falls a
+  // number of clk cycles after the commit's access. Up to three cycles the
+  // core is in reset before the request can reach it, so SEND_PENDING stays
+  // 1 and COMMIT_DONE rises when the set sent again after the reset is
+  // acknowledged. Later the acknowledge may already be under way, and the
+  // rules of one commit alone apply.
+  task automatic commit_core_reset(input int offset, input string what);
+    logic [31:0] value;
+    logic        error;
+    longint      first_edge;
+    longint      last_one;
+    longint      first_zero;
+    longint      set_edge;
+    bit          strict;
+    bit          fell;
+    bit          ok;
+    strict        = offset <= 3;
+    irq_rise_edge = -1;
+    apb_write(ADDR_COMMIT, 32'h1);
+    first_edge = apb_done_pcycle;
+    repeat (offset) @(posedge clk);
+    #0.1;
+    pulse_reset(1'b1, 1'b0);
+    last_one = first_edge;
+    apb_access(1'b0, ADDR_COMMIT, 32'h0, value, error, 1'b0);
+    if (value[0] === 1'b1) last_one = apb_done_pcycle - 2;
+    if (strict && value[0] !== 1'b1)
+      fail($sformatf("%s: SEND_PENDING 0 in the first access after the core reset", what));
+    if (strict && irq_rise_edge >= 0) fail($sformatf("%s: COMMIT_DONE set across the core reset", what));
+    if (value[0] === 1'b1) begin
+      poll_pending(what, last_one, first_zero, fell);
+      if (!fell) return;
+    end else begin
+      first_zero = apb_done_pcycle - 2;
+    end
+    done_edge(what, set_edge, ok);
+    if (!ok) return;
+    if (set_edge <= last_one || set_edge > first_zero)
+      fail($sformatf("%s: COMMIT_DONE set at pclk edge %0d, SEND_PENDING reads 1 at edge %0d and 0 at edge %0d",
+                     what, set_edge - first_edge, last_one - first_edge, first_zero - first_edge));
+    expect_no_more_done(what);
+    wait_config_valid(what);
+  endtask
+
+  // A commit, then an APB reset at its minimum length while SEND_PENDING is
+  // 1: IRQ_STATUS clears, SEND_PENDING reads 0, and no COMMIT_DONE follows.
+  task automatic commit_apb_reset(input int offset, input string what);
+    logic [31:0] value;
+    logic        error;
+    apb_write(ADDR_COMMIT, 32'h1);
+    repeat (offset) @(posedge pclk);
+    apb_busy = 1'b1;
+    #1.0;
+    pulse_reset(1'b0, 1'b1);
+    apb_busy = 1'b0;
+    apb_access(1'b0, ADDR_IRQ_STATUS, 32'h0, value, error, 1'b1);
+    if (value !== 32'h0 || error !== 1'b0)
+      fail($sformatf("%s: first access reads IRQ_STATUS 0x%08h with pslverr %0d", what, value, error));
+    expect_read(ADDR_COMMIT, 32'h0, {what, ", SEND_PENDING after the reset"});
+    repeat (4 * commit_length + 40) @(posedge pclk);
+    expect_read(ADDR_IRQ_STATUS, 32'h0, {what, ", IRQ_STATUS once the defaults have been sent"});
+    wait_config_valid(what);
+    apb_write(ADDR_IRQ_ENABLE, IRQ_COMMIT_DONE);
+  endtask
+
+  task automatic test_commit_done();
+    int reset_offsets [6];
+    reset_offsets = '{0, 1, 2, 3, 6, 12};
+    traffic_mode();
+    start_run(1'b0);
+    check_new_bits();
+
+    // one commit, then two at every gap around the acknowledge
+    apb_write(ADDR_IRQ_ENABLE, IRQ_COMMIT_DONE);
+    commit_trial(-1, 1'b0, "one commit");
+    note($sformatf("SEND_PENDING falls %0d pclk cycles after a commit", commit_length));
+    commit_trial(-1, 1'b1, "one commit, polled a cycle later");
+    for (int gap = 0; gap <= commit_length + 3; gap++)
+      commit_trial(gap, gap % 2 == 1, $sformatf("second commit %0d pclk cycles after the first", gap));
+
+    // three commits back to back
+    apb_write(ADDR_COMMIT, 32'h1);
+    commit_trial(0, 1'b0, "three commits back to back");
+
+    // clears meeting the event
+    for (int trial = 0; trial < 12; trial++)
+      commit_clears(trial % 4, $sformatf("clears after a commit, trial %0d", trial));
+
+    // core reset while SEND_PENDING is 1, and a commit made in the reset
+    foreach (reset_offsets[step])
+      commit_core_reset(reset_offsets[step], $sformatf("core reset %0d clk cycles after a commit", reset_offsets[step]));
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    repeat (RESET_CLK_EDGES) @(posedge clk);
+    irq_rise_edge = -1;
+    apb_write(ADDR_COMMIT, 32'h1);
+    repeat (20) @(posedge pclk);
+    expect_read(ADDR_COMMIT, 32'h1, "commit in the core reset: SEND_PENDING");
+    if (irq_rise_edge >= 0) fail("commit in the core reset: COMMIT_DONE set in the reset");
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    clear_core_counts();
+    commit_trial(-2, 1'b0, "commit made in the core reset");
+
+    // APB reset while SEND_PENDING is 1
+    for (int step = 0; step < 4; step++)
+      commit_apb_reset(step * commit_length / 4, $sformatf("APB reset %0d pclk cycles after a commit", step * commit_length / 4));
+    commit_trial(-1, 1'b0, "commit after the APB resets");
+
+    // commits between slots under traffic, each seen as COMMIT_DONE
+    apb_write(ADDR_IRQ_ENABLE, IRQ_MASK);
+    check_done_each = 1'b1;
+    clear_stream();
+    append_case("psfch_commit");
+    run_phase();
+    check_done_each = 1'b0;
+    finish_phase(1'b1, "psfch_commit with COMMIT_DONE after each commit");
+  endtask
+
+  // ==========================================================================
+  // Test: resets and the clamp record
+  // ==========================================================================
+
+  // STATUS and SLOT_COUNT in the first pclk cycle after a core reset ends:
+  // the clamp record is cleared, so CLAMPED reads 0.
+  task automatic first_after_core_reset(input string what);
+    logic [31:0] value;
+    logic        error;
+    apb_access(1'b0, ADDR_STATUS, 32'h0, value, error, 1'b0);
+    if (value[3] !== 1'b0 || error !== 1'b0)
+      fail($sformatf("%s: first access after the core reset reads STATUS 0x%08h", what, value));
+    apb_read(ADDR_SLOT_COUNT, value);
+    if (value !== 32'h0) fail($sformatf("%s: SLOT_COUNT reads %0d right after the core reset", what, value));
+  endtask
+
+  task automatic test_eco2_resets();
+    logic [31:0] value;
+    logic        error;
+    int          offsets [2];
+    traffic_mode();
+    start_run(1'b0);
+    apb_write(ADDR_IRQ_ENABLE, IRQ_CLAMPED);
+
+    // a slot that clamps, then a core reset after the first beats of a slot
+    // whose first beat clamps
+    clear_stream();
+    append_slot("clamp_slots", 2, 1'b1);
+    append_slot("clamp_slots", 1, 1'b1);
+    mark_clears();
+    launch_phase();
+    start_watch();
+    wait (fe_done >= stream_slot_last[0] + 700 || !phase_running);
+    abort_watch();
+    if (fe_done < stream_slot_last[0] + 700) begin
+      fail("core reset in a slot: traffic ended before the reset point");
+      return;
+    end
+    expect_read(ADDR_SLOT_COUNT, 32'h1, "core reset in a slot: SLOT_COUNT before the reset");
+    expect_read(ADDR_STATUS, STATUS_CONFIG_VALID | STATUS_CORE_BUSY | STATUS_CLAMPED,
+                "core reset in a slot: STATUS before the reset");
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    stop_traffic();
+    note($sformatf("rst_n falls after %0d output beats, %0d of them in the slot whose first beat clamps",
+                   fe_done, fe_done - stream_slot_last[0] - 1));
+    fork
+      repeat (RESET_CLK_EDGES) @(posedge clk);
+      repeat (RESET_PCLK_EDGES) @(posedge pclk);
+    join
+    clear_stream();
+    append_slot("clamp_slots", 0, 1'b1);
+    clear_core_counts();
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    launch_phase();
+    first_after_core_reset("core reset in a slot");
+
+    // an APB reset in the slot that follows
+    start_watch();
+    wait (fe_done >= 900 || !phase_running);
+    abort_watch();
+    while (apb_busy) wait (!apb_busy);
+    apb_busy = 1'b1;
+    @(posedge pclk);
+    #1.0;
+    pulse_reset(1'b0, 1'b1);
+    apb_busy = 1'b0;
+    apb_access(1'b0, ADDR_IRQ_STATUS, 32'h0, value, error, 1'b1);
+    if (value !== 32'h0 || error !== 1'b0)
+      fail($sformatf("APB reset in a slot: first access reads IRQ_STATUS 0x%08h with pslverr %0d", value, error));
+    expect_read(ADDR_IRQ_ENABLE, 32'h0, "APB reset in a slot: IRQ_ENABLE");
+    apb_write(ADDR_IRQ_ENABLE, IRQ_CLAMPED);
+    wait_config_valid("APB reset in a slot");
+    expect_read(ADDR_IRQ_STATUS, 32'h0, "APB reset in a slot: IRQ_STATUS after the first status transfer");
+    start_watch();
+    wait (!phase_running);
+    stop_watch();
+    close_watch_phase("slot after the core reset and the APB reset");
+
+    // core reset at points of the status transfer after a slot that clamps
+    offsets = '{0, 19};
+    foreach (offsets[step]) begin
+      string what;
+      what = $sformatf("%s reset %0d clk cycles after the end of a slot that clamps",
+                       step == 1 ? "combined" : "core", offsets[step]);
+      clear_stream();
+      append_slot("clamp_slots", step == 1 ? 1 : 5, 1'b1);
+      launch_phase();
+      wait (!phase_running);
+      repeat (offsets[step]) @(posedge clk);
+      #0.1;
+      pulse_reset(1'b1, step == 1);
+      if (step == 1) begin
+        apb_access(1'b0, ADDR_ID, 32'h0, value, error, 1'b1);
+        apb_write(ADDR_IRQ_ENABLE, IRQ_CLAMPED);
+      end
+      first_after_core_reset(what);
+      apb_read(ADDR_IRQ_STATUS, value);
+      if (value[3] && !value[0]) fail($sformatf("%s: IRQ_STATUS reads 0x%08h, CLAMPED without SLOT_DONE", what, value));
+      apb_write(ADDR_IRQ_STATUS, IRQ_MASK);
+      wait_config_valid(what);
+      repeat (40) @(posedge pclk);
+      expect_read(ADDR_STATUS, STATUS_CONFIG_VALID, {what, ", STATUS once the core holds a snapshot"});
+      expect_read(ADDR_SLOT_COUNT, 32'h0, {what, ", SLOT_COUNT"});
+      expect_irq_read(32'h0, {what, ", IRQ_STATUS after the first status transfers"});
+      apb_write(ADDR_IRQ_STATUS, IRQ_MASK);
+    end
+
+    // a slot that clamps, then APB resets at points of the transfers while
+    // the core keeps the flag: the first transfer loads CLAMPED and sets no bit
+    clear_stream();
+    append_slot("clamp_slots", 2, 1'b1);
+    launch_phase();
+    start_watch();
+    wait (!phase_running);
+    stop_watch();
+    close_watch_phase("slot that clamps before the APB resets");
+    apb_write(ADDR_IRQ_STATUS, IRQ_MASK);
+    for (int step = 0; step < 8; step++) begin
+      string what;
+      what = $sformatf("APB reset %0d of 8 with the clamp flag set", step + 1);
+      repeat (1 + 3 * step) @(posedge pclk);
+      while (apb_busy) wait (!apb_busy);
+      apb_busy = 1'b1;
+      #1.0;
+      pulse_reset(1'b0, 1'b1);
+      apb_busy = 1'b0;
+      // STATUS bits of one transfer come together, and the core holds a
+      // snapshot throughout, so CLAMPED never shows without CONFIG_VALID
+      if (step % 2 == 0) begin
+        apb_access(1'b0, ADDR_IRQ_STATUS, 32'h0, value, error, 1'b1);
+        if (value !== 32'h0 || error !== 1'b0)
+          fail($sformatf("%s: first access reads IRQ_STATUS 0x%08h with pslverr %0d", what, value, error));
+      end else begin
+        apb_access(1'b0, ADDR_STATUS, 32'h0, value, error, 1'b1);
+        if ((value !== 32'h0 && value !== (STATUS_CONFIG_VALID | STATUS_CLAMPED)) || error !== 1'b0)
+          fail($sformatf("%s: first access reads STATUS 0x%08h with pslverr %0d", what, value, error));
+      end
+      wait_config_valid(what);
+      expect_read(ADDR_STATUS, STATUS_CONFIG_VALID | STATUS_CLAMPED, {what, ", STATUS after the first status transfer"});
+      expect_read(ADDR_SLOT_COUNT, 32'h1, {what, ", SLOT_COUNT"});
+      repeat (40) @(posedge pclk);
+      expect_read(ADDR_IRQ_STATUS, 32'h0, {what, ", IRQ_STATUS after the first status transfers"});
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs after the first
+  // ==========================================================================
+
+  // +then=NAME[,NAME] runs release 2.1 tests after the test of +test=, each
+  // from both resets, so that the bench keeps its number of runs.
+  task automatic restart_bench();
+    if (phase_running) stop_traffic();
+    if (!clamp_watch_idle) abort_watch();
+    ready_mode         = READY_ALWAYS;
+    encoder_random     = 1'b0;
+    encoder_sequential = 1'b0;
+    encoder_paced      = 1'b0;
+    hold_position      = -1;
+    desc_holding       = 1'b0;
+    irq_watch          = 1'b0;
+    boundary_beat      = -1;
+    check_done_each    = 1'b0;
+    test_mode          = 1'b0;
+    #(HOLD_NS);
+    desc_valid = 1'b0;
+    bits_valid = 1'b0;
+    clear_stream();
+  endtask
+
+  task automatic run_more_tests();
+    string list;
+    string names [8];
+    int    count;
+    if (!$value$plusargs("then=%s", list)) return;
+    count = split_cases(list, names);
+    for (int i = 0; i < count; i++) begin
+      restart_bench();
+      test_name = names[i];
+      case (names[i])
+        "clamp":       test_clamp();
+        "commit_done": test_commit_done();
+        "eco2_resets": test_eco2_resets();
+        default:       fail($sformatf("+then=%s: only clamp, commit_done and eco2_resets can follow a test", names[i]));
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
 
@@ -2404,8 +3401,12 @@ module sltx_tb;
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
       "registers":   test_registers();
+      "clamp":       test_clamp();
+      "commit_done": test_commit_done();
+      "eco2_resets": test_eco2_resets();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
+    run_more_tests();
     finish_run();
   end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// readout_tb.sv  Readout clamp flag against a slot model
+// sltx_readout_clamp_tb.sv  Readout clamp flag against a slot model
 // ============================================================================
 
 `timescale 1ns/1ps

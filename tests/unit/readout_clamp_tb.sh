@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # ============================================================================
-# readout_tb.sh  Build and run the ECO 2 readout bench
+# readout_clamp_tb.sh  Build and run the readout clamp bench
 # ============================================================================
 
 set -uo pipefail
 
-root=$(cd "$(dirname "$0")/.." && pwd)
-rtl=${1:-${READOUT_TB_RTL:-$root/build/eco2/src/rtl}}
-out=${READOUT_TB_OUT:-$root/build/eco2/readout_tb}
-bench=$root/eco2/readout_tb.sv
+root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${1:-${READOUT_TB_RTL:-$root/rtl}}
+out=${READOUT_TB_OUT:-$root/build/checks/readout_tb}
+bench=$root/tests/unit/sltx_readout_clamp_tb.sv
 
 verdict() {
   echo "READOUT TB $*"
