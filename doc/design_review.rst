@@ -454,3 +454,268 @@ that covers each.
 |      | reference in section 3.4 was      |          | the interface document, section   | both levels                  |
 |      | broken.                           |          | 3.1.                              |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
+
+5 Release 3.0
+=============
+
+Release 3.0, the 1,228.8 MHz speed grade (813.8 ps) on the same die, was
+reviewed before design work by a reviewer who had no part in it and who
+received only the requirements, the specification, the interface document
+and the release plan. Cell and SRAM delays are taken from the kit's SS, TT
+and FF libraries and the SRAM's typical-only model, so every path figure
+below is an estimate until a run measures it. The findings S1 to S17 are
+listed below with the fix and the test or run that covers each.
+
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| ID   | Failing case                      | Severity | Fix                               | Cover                        |
++======+===================================+==========+===================================+==============================+
+| S1   | The plan gives the ``fe_*``       | serious  | The specification states the      | Sign-off port budget figures |
+|      | outputs 334.8 ps inside the block |          | clock reference of the port       | per class at SS. The tree    |
+|      | and leaves out the launch clock.  |          | budgets and derives the inside    | report of insertion at every |
+|      | If sign-off times a port register |          | time of each port class with it.  | port register.               |
+|      | with its propagated clock, 285 ps |          | If the insertion counts, the      |                              |
+|      | of insertion takes 299 ps at 5%   |          | ``fe_*``, ``desc_ready`` and      |                              |
+|      | OCV, which leaves 35.6 ps for     |          | ``bits_ready`` registers stand    |                              |
+|      | ``fe_*`` (134 pins) and 80.6 ps   |          | beside their pins on an early     |                              |
+|      | for ``desc_ready`` and            |          | branch of the tree, at most about |                              |
+|      | ``bits_ready`` (379.8 ps). The    |          | 209 ps for ``fe_*`` and 252 ps    |                              |
+|      | clock-to-pin path needs about 115 |          | for the ready outputs with LVT    |                              |
+|      | ps (SDFHx1 LVT clock to QN 73 to  |          | flops, or 231 ps and 274 ps with  |                              |
+|      | 78 ps at SS, a BUFx4f of about 34 |          | SLVT flops and port buffers. If   |                              |
+|      | ps, derated). A register at the   |          | the insertion does not count, the |                              |
+|      | pin is then needed but not        |          | plan's figures stand. The inputs  |                              |
+|      | enough, and the two ready         |          | keep about 630 ps (encoder) and   |                              |
+|      | outputs, which the plan does not  |          | 530 to 590 ps (``fe_ready``) and  |                              |
+|      | list, fail as well.               |          | need no change.                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S2   | Without the extra clone level the | serious  | Insertion and skew targets are    | Sign-off clock skew,         |
+|      | tree reaches about 279 ps (297 -  |          | derived from the port budgets and | insertion at SS and          |
+|      | 18 ps), 6 ps inside the 285 ps    |          | the sink count, not scaled from   | port-register skew. CTS      |
+|      | target. An LVT ``fe_*`` register  |          | release 2.0. With SLVT port flops | report of levels and sinks.  |
+|      | at 209 ps or less (S1) then       |          | and buffers the port branch needs |                              |
+|      | receives data from readout flops  |          | about 231 ps, 48 ps below the     |                              |
+|      | at 279 ps with 70 ps of skew,     |          | rest of the tree. The target      |                              |
+|      | over the 66 ps limit, and that    |          | states the levels and sinks that  |                              |
+|      | path also gives up the 70 ps in   |          | it assumes, and the limit of      |                              |
+|      | setup. The added stages bring 4%  |          | sign-off's skew check at port     |                              |
+|      | to 22% more sinks (300 to 1,600   |          | registers is stated beside it.    |                              |
+|      | flops), and one more buffer level |          |                                   |                              |
+|      | of about 20 ps at SS puts the     |          |                                   |                              |
+|      | insertion over 285 ps.            |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S3   | The interface document (section   | moderate | The specification (sections 8,    | Locked bench and ECO 2's     |
+|      | 1) says every output comes        |          | 8.1 and 10.2) shows the output    | readout bench under random   |
+|      | straight from a flop, while the   |          | register after the scaling,       | ``fe_ready``. ``workload``   |
+|      | plan names release 2.0's worst    |          | loaded when ``fe_ready`` is high  | (``FIGURE latency_cycles``). |
+|      | path as the FIFO head through the |          | or ``fe_valid`` low, with the     |                              |
+|      | scaling to ``fe_data[103]`` (398  |          | FIFO read on the same enable. The |                              |
+|      | ps of 425 ps, the +27.0 ps of run |          | release note says whether release |                              |
+|      | 019). One of the two is wrong for |          | 2.x kept the interface rule.      |                              |
+|      | release 2.x. An output register   |          |                                   |                              |
+|      | after the scaling adds one cycle  |          |                                   |                              |
+|      | to the readout (10 to 11 in the   |          |                                   |                              |
+|      | table of 8.1) and must keep       |          |                                   |                              |
+|      | ``fe_ready`` an enable only.      |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S4   | A stage keeps about 674 ps for    | moderate | The first run's record gives the  | First run record             |
+|      | logic and wire (813.8 - 27        |          | count of failing endpoints by     | (synthesized, placed and     |
+|      | uncertainty - 78 clock to Q - 20  |          | class with logic depth, wire      | globally routed at 813.8     |
+|      | setup - 15 OCV on the unshared    |          | share and the clock arrival at    | ps).                         |
+|      | clock), against 764 ps at 904 ps, |          | the clock-gate clones. Every path |                              |
+|      | or about 30 LVT gate delays at    |          | that crosses a column height or   |                              |
+|      | SS. Every endpoint below +90.2 ps |          | column A has a register at each   |                              |
+|      | in release 2.0 fails, and every   |          | end.                              |                              |
+|      | one below +105.2 ps misses the    |          |                                   |                              |
+|      | aim. The plan gives neither       |          |                                   |                              |
+|      | count. Likely classes are a       |          |                                   |                              |
+|      | twiddle product with its 34-bit   |          |                                   |                              |
+|      | carry-propagate sum in one stage  |          |                                   |                              |
+|      | (600 to 680 ps, estimate), the    |          |                                   |                              |
+|      | crossbars over a column's 168 um  |          |                                   |                              |
+|      | of banks, the readout's reads of  |          |                                   |                              |
+|      | column B about 200 um away,       |          |                                   |                              |
+|      | around or over column A (the      |          |                                   |                              |
+|      | SRAMs block M1 to M4), and        |          |                                   |                              |
+|      | clock-gate enables, whose clone   |          |                                   |                              |
+|      | CLK pins sit early in the tree.   |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S5   | The SRAM model is typical only,   | minor    | Both bank-controller registers    | First run record (SRAM arcs  |
+|      | with 218 ps clock to ``rd_out``,  |          | stay within the macro's 42 um pin | in the top classes or not).  |
+|      | 50 ps setup and hold, derated 10% |          | span after any floorplan change.  | Sign-off hold at FF.         |
+|      | to 240 ps and 55 ps. The kit's SS |          | Every slack that rests on an SRAM |                              |
+|      | to TT ratio for LVT logic is 1.40 |          | arc is marked as an estimate in   |                              |
+|      | to 1.47, which would put the      |          | the run records.                  |                              |
+|      | access at 305 to 320 ps. With the |          |                                   |                              |
+|      | read data registered beside the   |          |                                   |                              |
+|      | pins (section 10.2) the read path |          |                                   |                              |
+|      | uses about 300 ps of 787 ps, so   |          |                                   |                              |
+|      | an SRAM arc in a top class means  |          |                                   |                              |
+|      | the register has moved away from  |          |                                   |                              |
+|      | the macro. At FF each of the 592  |          |                                   |                              |
+|      | SRAM inputs needs about one hold  |          |                                   |                              |
+|      | buffer (clock to Q 39 ps against  |          |                                   |                              |
+|      | 55 ps).                           |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S6   | By the access order of 7.3 the    | moderate | Loop stages are added in pairs (L | Model bank check at the new  |
+|      | least read-to-read distance of a  |          | = 17, 19 and so on). Sections 7.3 | L. Engine assertions.        |
+|      | word is 130 cycles from pass 1 to |          | and 8.1 state L's bounds (odd, at | ``workload`` (``FIGURE       |
+|      | 2, then 418, 490, 508 and 514     |          | most 129, and what the latency    | latency_cycles``).           |
+|      | (pass 5 to 6), so dependencies    |          | table leaves) and share the 66    |                              |
+|      | allow any odd L up to 129. The    |          | cycles up to 3,600 among loop,    |                              |
+|      | latency bound is tighter. Without |          | bubbles, mapper and readout. With |                              |
+|      | L the table of 8.1 holds 3,519    |          | the bubble pair the passes start  |                              |
+|      | cycles, so L may reach 81, or 71  |          | 516 cycles apart and the least    |                              |
+|      | with the block floating point     |          | distance becomes 132.             |                              |
+|      | bubbles, or 69 with an output     |          |                                   |                              |
+|      | register too. One added stage     |          |                                   |                              |
+|      | gives L = 16 and puts every write |          |                                   |                              |
+|      | in a read cycle.                  |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S7   | With L = 17, the first odd value  | moderate | Every control stage of the loop   | ``resets`` at exactly 16     |
+|      | above 16, an assertion that       |          | (write enables, bank selects, the | edges in mid-pass. A formal  |
+|      | compares ``write_enable`` with    |          | write address valid) takes the    | proof that no bank write     |
+|      | ``read_enable`` 17 edges earlier  |          | synchronous reset, and data       | follows a reset before a new |
+|      | looks back past a 16-edge core    |          | stages need none. The assertions  | read.                        |
+|      | reset, the length that the locked |          | hold from L edges after the       |                              |
+|      | bench uses, and fires from a      |          | synchronized reset ends. Section  |                              |
+|      | random start. If a write-enable   |          | 9.2 states that the reset then    |                              |
+|      | stage has no reset and is only    |          | puts no bound on L.               |                              |
+|      | flushed, 16 reset edges clear 16  |          |                                   |                              |
+|      | of 17 stages, and a write from    |          |                                   |                              |
+|      | before the reset reaches a bank   |          |                                   |                              |
+|      | after it. The 16-edge minimum     |          |                                   |                              |
+|      | cannot grow, because the          |          |                                   |                              |
+|      | interface document and the locked |          |                                   |                              |
+|      | bench fix it.                     |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S8   | The arithmetic holds. 3,072 + 5 x | minor    | S needs only three flags, whether | Unit bench of the decision   |
+|      | 2 = 3,082, two pairs a hand-over  |          | the OR over the written values of | against the model for every  |
+|      | give 3,092 and three give 3,102,  |          | ``v XOR (v >>> 15)`` has a bit at | m. ``workload`` (``FIGURE    |
+|      | over 3,100. Bubbles come in pairs |          | or above B - 3, B - 2 and B - 1   | symbol_cycles``).            |
+|      | so that reads stay in even        |          | (bits 10, 11 and 12 at W = 16),   |                              |
+|      | cycles, so one register costs 10  |          | of which pass 6 uses two.         |                              |
+|      | of the 18 spare cycles and leaves |          | Accumulated at the writes, they   |                              |
+|      | 8. The plan accepts the register  |          | take the bit-length encoder and   |                              |
+|      | for a decision with no spare      |          | adder off the path, so no bubble  |                              |
+|      | cycle, which leaves 8 cycles for  |          | is needed. The register with      |                              |
+|      | anything else that touches the    |          | 3,092 stays the fallback.         |                              |
+|      | symbol period (S9).               |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S9   | The mapper may start 420 cycles   | moderate | The specification derives this    | ``workload`` (``FIGURE       |
+|      | before the transform's last read. |          | margin (420 - 400 - pipeline -    | symbol_cycles``) with N_PRB  |
+|      | The largest symbol (N_PRB 133,    |          | start hand-over). A stage added   | 133 at 256QAM and coded bits |
+|      | 400 cycles of group writes)       |          | before the bank write moves the   | every other cycle.           |
+|      | reaches the bank 10 cycles after  |          | 420-cycle rule with it, which     |                              |
+|      | its last RE, so its last write    |          | costs latency, not throughput.    |                              |
+|      | lands 10 cycles before that read, |          |                                   |                              |
+|      | less the start hand-over. A stage |          |                                   |                              |
+|      | added to the intake, modulator or |          |                                   |                              |
+|      | mapper beyond that margin delays  |          |                                   |                              |
+|      | the next first pass and lengthens |          |                                   |                              |
+|      | every symbol period by the        |          |                                   |                              |
+|      | excess. With the bubble pair of   |          |                                   |                              |
+|      | S8 only 8 cycles remain below     |          |                                   |                              |
+|      | 3,100.                            |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S10  | The core is 26,794.6 um2, so 50%  | moderate | Loop stages are cut where the     | Floorplan check's            |
+|      | leaves 7,779.4 um2 of cells,      |          | datapath is narrowest, after the  | utilization of the           |
+|      | 563.9 um2 above release 2.0. A    |          | twiddle rounding or after the     | synthesized netlist. Placed  |
+|      | scan flop (SDFHx1) is 0.3645 um2. |          | shifter. The specification lists  | cells against 61,000.        |
+|      | A cut inside the twiddle          |          | each added stage's flops and area |                              |
+|      | multipliers' carry-save trees     |          | against the ceiling before        |                              |
+|      | holds at least two rows of about  |          | synthesis.                        |                              |
+|      | 34 bits for each of the six       |          |                                   |                              |
+|      | product sums (about 410 flops,    |          |                                   |                              |
+|      | 149 um2), more in mid-tree, and   |          |                                   |                              |
+|      | the pair that keeps L odd takes   |          |                                   |                              |
+|      | 300 to 580 um2 of the 564 um2 of  |          |                                   |                              |
+|      | headroom. A cut after the         |          |                                   |                              |
+|      | rounding holds 8 x 17 bits (about |          |                                   |                              |
+|      | 57 um2 with control), and the     |          |                                   |                              |
+|      | ``fe_*`` registers take 49 um2.   |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S11  | Section 10.4 gives release 2.0's  | minor    | The specification names the run   | Floorplan check report.      |
+|      | synthesized cells as 7,215.5 um2  |          | and the figure that the 50%       |                              |
+|      | (47.9%), and the table of 10.5    |          | ceiling is measured from.         |                              |
+|      | gives 12,719.2 um2 with 5,617.9   |          |                                   |                              |
+|      | um2 of SRAM, which is 7,101.3 um2 |          |                                   |                              |
+|      | (47.5%). The 114.2 um2 between    |          |                                   |                              |
+|      | them is 0.43 points, nearly the   |          |                                   |                              |
+|      | check's half point, so the        |          |                                   |                              |
+|      | headroom to 50% is either 564 or  |          |                                   |                              |
+|      | 678 um2.                          |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S12  | At the same energy per cycle      | moderate | The specification gives release   | Sign-off ``ir`` with         |
+|      | every current grows by 1,228.8 /  |          | 2.0's worst drop per rail and the | ``power.sources`` at 3.34 mW |
+|      | 1,105.92 = 1.111 (each SRAM 3 to  |          | scaled estimate. Above 2.7%, the  | per SRAM. Strap share        |
+|      | 3.34 mW, 26.7 mW for eight), and  |          | M6 straps over the columns are    | script.                      |
+|      | the static drop on the same grid  |          | widened within the 10% share      |                              |
+|      | grows by that factor. Release 3.0 |          | before the first routed run.      |                              |
+|      | meets 3% only if release 2.0's    |          |                                   |                              |
+|      | worst rail was at or below 2.70%, |          |                                   |                              |
+|      | and the plan does not give that   |          |                                   |                              |
+|      | figure. Added stages and SLVT     |          |                                   |                              |
+|      | leakage add to it.                |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S13  | The targets 79.4 mW and 10.0 mW   | moderate | The targets start from release    | Sign-off power and clock     |
+|      | are release 2.0's targets times   |          | 2.0's measured power and clock    | power at TT on ``workload``  |
+|      | 1.111 and allow nothing for what  |          | power, scaled, plus the stated    | run at ``+period_ns``        |
+|      | release 3.0 adds. If release 2.0  |          | cost of each added stage, with    | 0.8138.                      |
+|      | used its 9.0 mW, a clock sink     |          | reasons. Added stages stay behind |                              |
+|      | costs about 10.0 mW / 7,330, or   |          | their unit's clock gate.          |                              |
+|      | 1.4 uW, so the ``fe_*`` registers |          |                                   |                              |
+|      | and a narrow loop pair (about 434 |          |                                   |                              |
+|      | flops) bring 10.6 mW. SLVT leaks  |          |                                   |                              |
+|      | ten times as much as LVT at TT    |          |                                   |                              |
+|      | (INVx2 1.0 against 10.1 nW,       |          |                                   |                              |
+|      | DFFHQNx1 1.9 against 19 nW).      |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S14  | SLVT is about 15% faster than LVT | moderate | SLVT comes after the stage and    | Sign-off Vt share. ``make    |
+|      | at SS (INVx2 18.6 against 15.7    |          | placement fixes, only on          | check-hold-cells``.          |
+|      | ps), so 63 ps from the Vt alone   |          | endpoints that still fail, with   |                              |
+|      | needs about 410 ps of LVT cell    |          | hold checked on each swap. The    |                              |
+|      | delay on one path, and release    |          | run record gives the share before |                              |
+|      | 2.0's 10.55% (about 6,065 cells)  |          | and after.                        |                              |
+|      | is likely already on its worst    |          |                                   |                              |
+|      | paths. 32% of 61,000 is 19,520    |          |                                   |                              |
+|      | cells, fewer than the engine's    |          |                                   |                              |
+|      | 28,494, so the engine cannot go   |          |                                   |                              |
+|      | SLVT as a whole. At FF SLVT is    |          |                                   |                              |
+|      | 11% faster (9.3 against 8.3 ps),  |          |                                   |                              |
+|      | which shortens hold paths.        |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S15  | Hold checks do not change with    | moderate | Hold repair runs after the setup  | Sign-off hold at FF in       |
+|      | the period, but their repair      |          | fixes with the setup margin as    | ``func`` and ``shift``,      |
+|      | costs more. An HB1xp67 adds 16.4  |          | its limit, and uses skew (the     | setup at SS. ``make          |
+|      | ps at FF and 33.7 ps at SS, so a  |          | early port branch of S1) where it | check-hold-cells``.          |
+|      | path short of 20 ps of hold at FF |          | helps. The ceiling of 2,700 hold  |                              |
+|      | takes two and loses 67 ps of      |          | buffers stays.                    |                              |
+|      | setup. A path that kept 70 ps of  |          |                                   |                              |
+|      | setup slack at 904 ps with them   |          |                                   |                              |
+|      | fails by about 20 ps at 813.8 ps, |          |                                   |                              |
+|      | and taking them out breaks its    |          |                                   |                              |
+|      | hold.                             |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S16  | The scan target says every flop   | minor    | The target excludes the spare     | ``make check-scan``, ``make  |
+|      | but the synchronizers is in a     |          | flops by name. The integration    | check-chains``, scan shift   |
+|      | chain, but the 136 spare flops    |          | notes list each chain's length    | simulation.                  |
+|      | are in none (section 9). Added    |          | and polarity.                     |                              |
+|      | stages change the chain lengths,  |          |                                   |                              |
+|      | and a chain whose length changes  |          |                                   |                              |
+|      | parity inverts its ``scan_out``   |          |                                   |                              |
+|      | polarity.                         |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+
+| S17  | The west region's 52 groups at a  | minor    | The groups are placed at their    | ``make check-spares`` on the |
+|      | 16 um pitch stand 4 by 13, about  |          | lattice points before detailed    | routed design of release     |
+|      | 15 by 14.9 um apart, which puts a |          | placement, so that no group       | 3.0.                         |
+|      | cell up to 10.6 um from the       |          | moves, or the west region gets a  |                              |
+|      | nearest group, and release 1.1's  |          | 14th row (56 groups, 64 more      |                              |
+|      | trial measured 11.2 um against 12 |          | spares and 12 more ties).         |                              |
+|      | um. A group that lands more than  |          |                                   |                              |
+|      | 0.8 um from its lattice point in  |          |                                   |                              |
+|      | the denser re-placement (up to    |          |                                   |                              |
+|      | 61,000 cells, 6.1% more) leaves   |          |                                   |                              |
+|      | cells beyond 12 um. The channel's |          |                                   |                              |
+|      | 2 by 7 groups give 17.7 um        |          |                                   |                              |
+|      | against 21 um.                    |          |                                   |                              |
++------+-----------------------------------+----------+-----------------------------------+------------------------------+

@@ -19,3 +19,8 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+
+# Failing setup paths at SS, one per endpoint, for the path classes of the
+# run records (scripts/path_classes.py)
+set paths [file join $::env(REPORTS_DIR) 5_1_grt_paths.json]
+report_checks -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0 -format json > $paths

@@ -106,6 +106,44 @@ MUTANTS = {
          "  // ==========================================================================\n"
          "  // PSFCH entry store\n"),
     ],
+    # Readout group flags without their reset term
+    "clamp_seen": [
+        ("sltx_readout.sv",
+         "      clamp_seen <= 3'd0;\n",
+         "      clamp_seen <= fifo_empty ? 3'd0 : {value_clamp[1] | value_clamp[0],\n"
+         "                                         value_clamp[7] | value_clamp[3] | value_clamp[2],\n"
+         "                                         value_clamp[6] | value_clamp[5] | value_clamp[4]};\n"),
+    ],
+    # Readout slot end decoded on symbol 12
+    "slot_end_symbol": [
+        ("sltx_readout.sv",
+         "      slot_end   <= fifo_read & fifo_head.last & (fifo_head.symbol == 4'd13);\n",
+         "      slot_end   <= fifo_read & fifo_head.last & (fifo_head.symbol == 4'd12);\n"),
+    ],
+    # Readout slot end taken in the read cycle of the last beat
+    "slot_end_read": [
+        ("sltx_readout.sv",
+         "    else if (slot_end) begin\n",
+         "    else if (fifo_read & fifo_head.last & (fifo_head.symbol == 4'd13)) begin\n"),
+    ],
+    # Readout pending flag not reset
+    "pending_reset": [
+        ("sltx_readout.sv",
+         "      slot_pending <= 1'b0;\n",
+         ""),
+    ],
+    # Readout pending flag from the record alone
+    "pending_record": [
+        ("sltx_readout.sv",
+         "      slot_pending <= slot_clamp | clamp_any;\n",
+         "      slot_pending <= slot_clamp;\n"),
+    ],
+    # Bad input: the clamp flag kept through a core reset
+    "clamped_reset_bad": [
+        ("sltx_readout.sv",
+         "      slot_clamped <= 1'b0;\n",
+         ""),
+    ],
 }
 
 
