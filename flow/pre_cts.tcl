@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
 set end_x [expr {min(max($pin_x, $column_a_east + 5 * $micron), $column_b_west - 5 * $micron)}]
 set end_y [expr {$sum_y / $sinks}]
 
-set spacing [expr {40.0 * $micron}]
+set spacing [expr {60.0 * $micron}]
 set length [expr {abs($pin_x - $end_x) + abs($pin_y - $end_y)}]
 set stages [expr {int(ceil($length / $spacing)) + 1}]
 
@@ -239,5 +239,11 @@ utl::info FLW 178 "cts: $gate_count clock gates cloned into [llength $::clone_ne
 # ----------------------------------------------------------------------------
 
 # One strong buffer on every level keeps the branches alike. The clones'
-# nets get no tree of their own.
-set_cts_config -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -skip_nets [lmap net $::clone_nets {$net getName}]
+# nets get no tree of their own. Left to its characterization, the builder
+# buffered a second level above the clones once their clusters grew past a
+# segment of 32 units (release 2.0), so every register sat one buffer
+# deeper. A fixed buffer distance of 100 um gives three buffers on every
+# path of the three trees, and with the trunk's 60 um spacing the mean
+# insertion at SS fell from 302.0 to 275.0 ps at the tree step (run 022).
+set_cts_config -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -distance_between_buffers 100 \
+    -skip_nets [lmap net $::clone_nets {$net getName}]
