@@ -51,6 +51,11 @@ set scan_outputs      [get_ports scan_out[*]]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
+# A net of more than 64 loads is split. Run 022 read 324 ps of slew at FF
+# on a 124-load select net of the readout that the flow's estimate held
+# under its 272 ps target at SS.
+set_max_fanout 64 [current_design]
+
 set_load 3.0  $encoder_outputs
 set_load 10.0 $front_end_outputs
 set_load 5.0  $apb_outputs

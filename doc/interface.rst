@@ -62,7 +62,7 @@ output comes straight from a flop, except the scan outputs in shift.
 +-------------------+-----+--------+-------+---------------------------------------+
 | ``irq``           | out | 1      | pclk  | interrupt, active high                |
 +-------------------+-----+--------+-------+---------------------------------------+
-| ``clk``           | in  | 1      |       | core clock, 904 ps                    |
+| ``clk``           | in  | 1      |       | core clock, 813.8 ps (904 ps to 2.1)  |
 +-------------------+-----+--------+-------+---------------------------------------+
 | ``rst_n``         | in  | 1      |       | core reset, active low, asynchronous  |
 +-------------------+-----+--------+-------+---------------------------------------+
@@ -165,8 +165,10 @@ registers are listed below.
 Unlisted bits read 0 and ignore writes. Releases 1.0 and 1.1 have no
 PSFCH_SHIFT: OUTPUT resets to 0x00000005 there and bits 12:8 read 0.
 Releases before 2.1 have no CLAMPED and no COMMIT_DONE: STATUS bit 3 and
-bits 4:3 of IRQ_STATUS and IRQ_ENABLE read 0 there and ignore writes.
-Release 2.1 adds them as a metal-only change of release 2.0 (ECO 2).
+bits 4:3 of IRQ_STATUS and IRQ_ENABLE read 0 there and ignore writes. They
+are present from release 2.1 on, as a metal-only change of release 2.0
+(ECO 2) in release 2.1 and in the RTL from release 3.0, with the same
+layout, reset values and behaviour in both.
 
 OUT_SHIFT and PSFCH_SHIFT set the output scaling of the specification,
 section 8. PSFCH_SHIFT applies to the PSFCH symbol (12) and its AGC copy

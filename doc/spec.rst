@@ -19,8 +19,9 @@ the samples of the following symbol with their own prefix. Guard symbols are
 sent as zeros.
 
 The block is one flat level named ``sltx`` on ASAP7 with the metal stack cut
-to M1 to M7. The core clock ``clk`` runs at 1,105.92 MHz (904 ps), 18 times
-the 61.44 Msps sample rate. The APB registers run on their own clock
+to M1 to M7. The core clock ``clk`` runs at 1,228.8 MHz (813.8 ps), 20 times
+the 61.44 Msps sample rate, from release 3.0 (1,105.92 MHz and 904 ps in
+earlier releases). The APB registers run on their own clock
 ``pclk`` at 250 MHz, asynchronous to ``clk``. The ports and registers are
 given in the SLTX Interface Specification. 3GPP TS 38.211, clauses 5 and 8,
 is the reference for the physical channels. Where this specification departs
@@ -486,7 +487,7 @@ The clocks and modes are listed below.
 | Clock     | Port  | Period   | Uncertainty         | Mode                   |
 |           |       |          | setup / hold        |                        |
 +===========+=======+==========+=====================+========================+
-| ``clk``   | clk   | 0.904 ns | 27 ps / 8 ps        | ``func``               |
+| ``clk``   | clk   | 813.8 ps | 27 ps / 8 ps        | ``func``               |
 +-----------+-------+----------+---------------------+------------------------+
 | ``pclk``  | pclk  | 4.0 ns   | 120 ps / 8 ps       | ``func``, asynchronous |
 +-----------+-------+----------+---------------------+------------------------+
@@ -1025,6 +1026,13 @@ registers, and IRQ_STATUS and IRQ_ENABLE bits 4:3. The falling
 edge of SEND_PENDING is taken from the next state of the commit flags, so
 it needs no register. Level ``sltx_eco2`` synthesizes the patched RTL with
 the project's own scripts as the netlist that ``equiv`` compares with.
+
+Release 2.1 builds at commit ``2887eb4``, which holds the patch, the level
+and its make targets. From release 3.0 the fourteen registers are part of
+the RTL under the names that the patch gave them, and ECO 2's vectors stay
+in ``eco2/cases``, where the bench reads them. The stage scripts stay in
+``eco2/`` as a library for later metal-only changes. The section below
+describes release 2.1 as built at that commit.
 
 The change is made in the routed netlist by scripted stages
 (``make eco2-final``):

@@ -22,6 +22,7 @@ module clamp_record_proof
   input  logic         fe_ready
 );
 
+  // Symbol after a slot's symbol
   function automatic logic [3:0] next_symbol(logic [3:0] symbol);
     return (symbol == 4'd13) ? 4'd0 : symbol + 4'd1;
   endfunction
@@ -32,8 +33,8 @@ module clamp_record_proof
 
   // Both copies start from one free state, as one block would. A core reset
   // is asserted from the start, and every core reset lasts at least 16 clk
-  // cycles (specification, section 9.2). rst_early, buffer_ready, the
-  // exponents, the bank data and fe_ready are free.
+  // cycles (SLTX Specification, section 9.2). rst_early, scan_en,
+  // buffer_ready, the exponents, the bank data and fe_ready are free.
   logic       started = 1'b0;
   logic [4:0] reset_run = 5'd0;
 
@@ -164,10 +165,11 @@ module clamp_record_proof
   // ==========================================================================
 
   // Every slot sends its 14 symbols in order, and symbol 13 is a guard in
-  // every slot, a malformed one too (specification, sections 2 and 3.4).
-  // The queue hands the readout one entry a symbol (section 7.1), and a core
-  // reset drops every slot in flight, so the first entry after it is the
-  // next slot's symbol 0 (section 9.2). Entries popped in reset are free.
+  // every slot, a malformed one too (SLTX Specification, sections 2 and
+  // 3.4). AGC copies and guards are queue entries like the transformed
+  // symbols (section 7.1), and a core reset drops every slot in flight, so
+  // the first entry after it is the next slot's symbol 0 (section 9.2).
+  // Entries popped in reset are free.
   logic [3:0] expected_symbol;
 
   always_ff @(posedge readout_clk) begin
@@ -192,8 +194,9 @@ module clamp_record_proof
   // Outputs
   // ==========================================================================
 
-  logic [194:0] original_outputs;
-  logic [194:0] mutant_outputs;
+  // Every readout output, in every cycle
+  logic [188:0] original_outputs;
+  logic [188:0] mutant_outputs;
 
   assign original_outputs = {
     original_entry_pop, original_release_valid, original_release_buffer, original_read_valid,
@@ -277,9 +280,9 @@ module clamp_record_proof
   // Induction strengthening, beat order of the original
   // ==========================================================================
 
-  // The symbol and last flag of the last beat read from the FIFO. A reset
-  // leaves the last beat of a symbol 13 behind, so that the next slot's
-  // first beat follows it.
+  // Symbol and last flag of the last beat read from the FIFO. After a reset
+  // they read as the last beat of symbol 13, which the next slot's first
+  // beat follows.
   logic [3:0] read_symbol;
   logic       read_last;
 
@@ -348,14 +351,16 @@ module clamp_record_proof
     end
   end
 
-  logic skid_x;
-  logic output_x;
+  // Last beat of a slot in the skid or output register
+  logic skid_slot_last;
+  logic output_slot_last;
 
-  assign skid_x   = u_original.skid_valid & u_original.skid_beat.last & (u_original.skid_beat.symbol == 4'd13);
-  assign output_x = u_original.fe_valid & u_original.fe_last & (u_original.fe_symbol == 4'd13);
+  assign skid_slot_last   = u_original.skid_valid & u_original.skid_beat.last & (u_original.skid_beat.symbol == 4'd13);
+  assign output_slot_last = u_original.fe_valid & u_original.fe_last & (u_original.fe_symbol == 4'd13);
 
   always_comb begin
     if (started) begin
+      // Beat order and credits
       assert (beat_follows == '1);
       assert (u_original.occupancy <= 4'(u_original.CAPACITY));
       assert (u_original.fifo_count <= 3'(u_original.FIFO_DEPTH));
@@ -452,7 +457,7 @@ module clamp_record_proof
         assert (u_mutant.slot_pending == u_original.slot_clamp);
         assert (u_original.clamp_seen == 3'd0);
         assert (!u_original.slot_sent);
-        assert (!skid_x && !output_x);
+        assert (!skid_slot_last && !output_slot_last);
       end
       else if (u_original.slot_end) begin
         assert (!u_mutant.slot_clamp);
@@ -477,7 +482,7 @@ module clamp_record_proof
       assert (u_original.slot_clamp == u_mutant.slot_clamp);
       if (u_original.slot_pending != u_mutant.slot_pending) begin
         assert (!u_original.slot_sent);
-        assert (u_original.slot_end || (!skid_x && !output_x));
+        assert (u_original.slot_end || (!skid_slot_last && !output_slot_last));
       end
 `else
       assert (same_record);
