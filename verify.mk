@@ -137,6 +137,29 @@ formal-cmul:
 	! cmp -s rtl/sltx_cmul.sv $(FORMAL)/cmul_bad.sv
 	$(PYTHON) scripts/must_fail.py --expect 'proof did fail' -- $(call CMUL_PROOF,cmul_trim_bad,$(FORMAL)/cmul_bad.sv)
 
+# The readout's clamp-record mutants (group flags without their reset term,
+# slot end on symbol 12 or in the read cycle, pending flag not reset or from
+# the record alone) are proved equivalent on every readout output, under the
+# queue's symbol order, the guard of symbol 13 and the minimum core reset.
+# The clamp flag kept through a core reset must fail the same proof.
+CLAMP_MUTANTS := $(FORMAL)/clamp_mutants
+
+.PHONY: formal-clamp
+formal-clamp:
+	rm -rf $(CLAMP_MUTANTS)
+	$(PYTHON) tests/formal/mutate.py clamp_seen --out $(CLAMP_MUTANTS)/clamp_seen
+	$(PYTHON) tests/formal/mutate.py slot_end_symbol --out $(CLAMP_MUTANTS)/slot_end_symbol
+	$(PYTHON) tests/formal/mutate.py slot_end_read --out $(CLAMP_MUTANTS)/slot_end_read
+	$(PYTHON) tests/formal/mutate.py pending_reset --out $(CLAMP_MUTANTS)/pending_reset
+	$(PYTHON) tests/formal/mutate.py pending_record --out $(CLAMP_MUTANTS)/pending_record
+	$(PYTHON) tests/formal/mutate.py clamped_reset_bad --out $(CLAMP_MUTANTS)/clamped_reset_bad
+	SLTX_MUTANTS=$(CLAMP_MUTANTS) sby -f -d $(FORMAL)/clamp_record_seen tests/formal/clamp_record.sby seen
+	SLTX_MUTANTS=$(CLAMP_MUTANTS) sby -f -d $(FORMAL)/clamp_record_symbol tests/formal/clamp_record.sby symbol
+	SLTX_MUTANTS=$(CLAMP_MUTANTS) sby -f -d $(FORMAL)/clamp_record_read tests/formal/clamp_record.sby read
+	SLTX_MUTANTS=$(CLAMP_MUTANTS) sby -f -d $(FORMAL)/clamp_record_reset tests/formal/clamp_record.sby reset
+	SLTX_MUTANTS=$(CLAMP_MUTANTS) sby -f -d $(FORMAL)/clamp_record_record tests/formal/clamp_record.sby record
+	SLTX_MUTANTS=$(CLAMP_MUTANTS) $(PYTHON) scripts/must_fail.py --expect 'DONE \(FAIL' -- sby -f -d $(FORMAL)/clamp_record_bad tests/formal/clamp_record.sby bad
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
@@ -331,7 +354,7 @@ signoff:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target check-x check-scan check-layers check-vt check-capture \
-		check-floorplan check-chains check-chains-bad check-hold-cells check-hold-cells-bad check-views check-views-bad check-views-bad-arc check-abstract check-spares formal-dmrs formal-bank formal-bfp formal-psfch formal-cmul \
+		check-floorplan check-chains check-chains-bad check-hold-cells check-hold-cells-bad check-views check-views-bad check-views-bad-arc check-abstract check-spares formal-dmrs formal-bank formal-bfp formal-psfch formal-cmul formal-clamp \
 		model-check cases-check readout-tb readout-tb-bad check-period check-period-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; fi; \
 	exit $$status

@@ -12,10 +12,11 @@ SLTX Verification Notes
 The self-checking testbench ``tb/sltx_tb.sv`` was written from the SLTX
 Sidelink Transmit Chain Specification and the SLTX Interface Specification
 by an engineer who did not write the RTL. It compares every output beat with
-the reference model's vectors in ``tests/cases/`` and, for PSFCH_SHIFT, in
-``eco/cases/``, which ``model/gen_cases.py`` writes. The bench and the
-vectors are those of release 1.2, unchanged. The twelve runs are listed
-below.
+the reference model's vectors in ``tests/cases/``, for PSFCH_SHIFT in
+``eco/cases/`` and for CLAMPED and COMMIT_DONE in ``eco2/cases/``, which
+``model/gen_cases.py`` writes. From release 3.0 the bench and the vectors
+are those of release 2.1, unchanged. The twelve runs are listed below;
+section 2.2 gives the tests that ECO 2 added after them.
 
 +-----------------+-----------------------------------------------------------+
 | Run             | What it checks                                            |
@@ -296,8 +297,9 @@ benches are listed below.
 | beating COMMIT_DONE; IRQ_ENABLE bit 4 stuck at 0   |                                |                            |
 +----------------------------------------------------+--------------------------------+----------------------------+
 
-The mutants marked argued change no flag that software can read, by the
-arguments given, which are not proved; two of them survive both benches.
+The mutants marked argued change no flag that software can read. In
+release 2.1 the arguments were not proved. From release 3.0 they are
+proved on the RTL (section 2.3).
 The two-group mutants and five others were not run on the readout bench.
 
 Not run: gate-level runs of the ECO netlist outside sign-off's own, a
@@ -306,6 +308,64 @@ bench read of SLOT_COUNT, STATUS and SLOT_COUNT in the order that the
 interface document gives. Clears meet the CLAMPED event in 6 of 10 random
 streams, by chance.
 
+2.3 Verification of release 3.0
+-------------------------------
+
+Release 3.0 takes ECO 2 into the RTL and the model (``rtl/``, ``model/``),
+so the locked bench is release 2.1's (release 2.0's with ECO 2's patch),
+with ECO 2's vectors in ``eco2/cases`` and the plusargs that level
+``sltx_eco2`` gave it (``design.json``). ``make cases-check`` holds all
+three vector sets to the model. The readout bench of ECO 2 runs on the RTL
+as ``tests/unit/sltx_readout_clamp_tb.sv`` (``make readout-tb``, and
+``make readout-tb-bad`` with value 7 left out of its group), in CI and in
+``make signoff``. The release keeps the RTL of ECO 2 otherwise unchanged,
+because the first routed pass at 813.8 ps met setup at sign-off (run
+022), so no register stage was added for timing and no new unit bench was
+needed.
+
+The five clamp-record mutants that release 2.1 only argued (section 2.2)
+are proved equivalent on every readout output by k-induction (``make
+formal-clamp``, ``tests/formal/clamp_record.sby``, smtbmc with z3, depth
+4). Each proof takes the original readout and a copy with the mutant, on
+the same inputs and behind one clock gate, from one free state, and
+compares all thirteen outputs in every step, with strengthening
+assertions that are proved with them: every register outside the clamp
+record agrees between the copies, the beats keep their order from the
+last beat read through the FIFO, the pipeline and the sequencer to the
+next entry, the beats of symbol 13 are zeros, and the two records are
+related in a form written for each mutant. The inputs are free except for
+three assumptions taken from the specification. A core reset lasts at
+least 16 edges (section 9.2), entries are popped in symbol order 0 to 13
+and start again at 0 after a core reset (sections 2, 3.4, 7.1 and 9.2),
+and the entry of symbol 13 is a guard (sections 2 and 3.4). A copy that
+keeps the clamp flag through a core reset must fail, and fails in the
+first step after the reset. With one-cycle resets the mutant without the
+group flags' reset term shows a real difference, so the minimum reset
+length is what makes it equivalent. The target takes about seven minutes.
+
++----------------------------------------------------+---------------------------------+
+| Mutant                                             | Result (``make formal-clamp``)  |
++====================================================+=================================+
+| Group flags without their reset term               | proved equivalent               |
++----------------------------------------------------+---------------------------------+
+| Slot end decoded on symbol 12                      | proved equivalent               |
++----------------------------------------------------+---------------------------------+
+| Slot end in the read cycle itself                  | proved equivalent               |
++----------------------------------------------------+---------------------------------+
+| Pending flag not reset                             | proved equivalent               |
++----------------------------------------------------+---------------------------------+
+| Pending flag from the record alone                 | proved equivalent               |
++----------------------------------------------------+---------------------------------+
+| Clamp flag kept through a core reset (bad input)   | fails, as it must               |
++----------------------------------------------------+---------------------------------+
+
+The proof names every readout register, so a register added to the
+readout needs its line in the proof, and the proof stays undecided and
+the target fails until it has one. The bad input is caught one step after
+a reset; a difference that shows only at a slot end lies about 7,700
+cycles deep, beyond a bounded run, and that such traces are reachable
+under the assumptions rests on the assumptions constraining inputs only.
+
 3 Known weaknesses
 ==================
 
@@ -313,8 +373,8 @@ The weaknesses found so far are listed below. None is hidden by a change of
 the design or of the mutant draw.
 
 - Three mutants of sign-off's draw survive on the frozen RTL (runs 010 to
-  012: 28 of 30 and 19 of 20 caught), and one hand mutant of ECO 1 survived
-  its bench. None of them changes an output that the specification
+  012: 28 of 30 and 19 of 20 caught), one hand mutant of ECO 1 survived
+  its bench, and five hand mutants of ECO 2 survived the block bench. None of them changes an output that the specification
   defines, so no testbench run can catch them. Each is proved equivalent by
   SBY, as listed below. The proofs run in ``make signoff``, not in
   ``make ci``.
@@ -337,6 +397,9 @@ the design or of the mutant draw.
   | Mapper reads the intake's live       | Proved equivalent               |
   | PSFCH_SHIFT in place of its slot     | (``make formal-psfch``)         |
   | copy (``sltx_mapper.sv``, 178)       |                                 |
+  +--------------------------------------+---------------------------------+
+  | Five hand mutants of the readout's   | Proved equivalent               |
+  | clamp record (section 2.3)           | (``make formal-clamp``)         |
   +--------------------------------------+---------------------------------+
 
   The PSFCH_SHIFT proof (``tests/formal/psfch_shift.sby``) takes a lemma
