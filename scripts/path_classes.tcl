@@ -5,7 +5,7 @@
 # PATHS_ODB     routed database
 # PATHS_SPEF    its SS parasitics (sign-off's extraction)
 # PATHS_OUT     JSON file written
-# PATHS_SLACK   largest slack reported, in ps
+# PATHS_SLACK   largest slack reported, in the kit's time unit (ps)
 # PLATFORM_DIR  derived platform
 
 source [file join [file dirname [info script]] .. flow corner_libraries.tcl]
@@ -22,4 +22,4 @@ read_sdc [file join [file dirname [info script]] .. constraints sltx_func.sdc]
 set_propagated_clock [all_clocks]
 
 report_checks -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max [expr {$::env(PATHS_SLACK) * 1e-12}] -format json > $::env(PATHS_OUT)
+    -slack_max $::env(PATHS_SLACK) -format json > $::env(PATHS_OUT)
