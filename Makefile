@@ -7,6 +7,9 @@ SHELL         := /bin/bash
 .DEFAULT_GOAL := place
 
 ROOT          := $(CURDIR)
+
+# SDC copies outside constraints/ find the period file through SLTX_ROOT.
+export SLTX_ROOT := $(ROOT)
 BUILD         := $(ROOT)/build
 PYTHON        ?= python3
 FLOW_HOME     ?= /opt/orfs/flow

@@ -713,6 +713,14 @@ check's tolerance of half a point. The spare cells (section 10.8) are placed
 after synthesis and are not in that share. From the freeze on, an RTL
 change needs a reason from a report, a review finding or a failing test.
 
+Release 3.0 freezes the RTL again at commit ``2861be4``, which takes ECO
+2's fourteen registers into the RTL and changes nothing else. Its first
+routed pass at 813.8 ps met setup and hold at every corner at sign-off
+(run 022), so no register stage was added for timing. Synthesized for the
+813.8 ps target, the RTL gives 56,830 cells and 7,241.5 um2 of standard
+cells, 48.0% of the core with the SRAMs, against the ceiling of 50% that
+release 3.0 sets (section 10.10).
+
 10.5 Size
 ---------
 
