@@ -53,8 +53,31 @@ lappend output "" \
     "# alone with the extracted netlist and SPEF. Clocks are propagated" \
     "# because a reference pin needs the built tree."
 
+# The design's file finds the core period in constraints/sltx_clocks.tcl,
+# which the copy states as a value.
+set file [open [file join $::env(SLTX_ROOT) constraints sltx_clocks.tcl]]
+if {![regexp -line {^set sltx_clk_period ([0-9.]+)$} [read $file] -> period]} {
+    error "write_sdc: constraints/sltx_clocks.tcl sets no sltx_clk_period"
+}
+close $file
+
+set skipping 0
 foreach line [lrange $lines $banner_end end] {
     if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
+        continue
+    }
+    if {[regexp {^set sltx_clocks } $line]} {
+        while {[llength $output] && [string match "#*" [lindex $output end]]} {
+            set output [lrange $output 0 end-1]
+        }
+        set skipping 1
+        continue
+    }
+    if {$skipping} {
+        if {[regexp {^source \$sltx_clocks\s*$} $line]} {
+            lappend output "set sltx_clk_period $period"
+            set skipping 0
+        }
         continue
     }
     if {[regexp {^(\s*set\s+\S+\s+)\[at_mean_arrival\s+([^\s\]]+)\]\s*$} $line -> head clock]} {
