@@ -10,11 +10,13 @@
 # alone with the extracted netlist and SPEF. Clocks are propagated
 # because a reference pin needs the built tree.
 
+set sltx_clk_period 813.8
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk  -period 904  [get_ports clk]
+create_clock -name clk  -period $sltx_clk_period [get_ports clk]
 create_clock -name pclk -period 4000 [get_ports pclk]
 
 set_clock_uncertainty -setup 27  [get_clocks clk]
@@ -49,6 +51,11 @@ set scan_outputs      [get_ports scan_out[*]]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
+# A net of more than 64 loads is split. Run 022 read 324 ps of slew at FF
+# on a 124-load select net of the readout that the flow's estimate held
+# under its 272 ps target at SS.
+set_max_fanout 64 [current_design]
+
 set_load 3.0  $encoder_outputs
 set_load 10.0 $front_end_outputs
 set_load 5.0  $apb_outputs
@@ -66,7 +73,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [get_clocks clk]
-set core_clock [list -clock clk -reference_pin [get_pins {u_engine.u_cmul_1.stage1_real[2]$_DFF_P_/CLK}]]
+set core_clock [list -clock clk -reference_pin [get_pins {u_mapper.u_pscch_gold.x2[7]$_DFFE_PP_/CLK}]]
 
 set_input_delay  {*}$core_clock -max 407 $encoder_inputs
 set_input_delay  {*}$core_clock -min 0   $encoder_inputs
@@ -99,7 +106,7 @@ set_input_delay  {*}$core_clock -min 0   [get_ports rst_n]
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [get_clocks pclk]
-set apb_clock [list -clock pclk -reference_pin [get_pins {u_apb_regs.status_hold[9]$_DFFE_PP_/CLK}]]
+set apb_clock [list -clock pclk -reference_pin [get_pins {u_apb_regs.prdata[1]$_SDFF_PP0_/CLK}]]
 
 set_input_delay  {*}$apb_clock -max 1600 $apb_inputs
 set_input_delay  {*}$apb_clock -min 0    $apb_inputs
@@ -119,7 +126,7 @@ set_input_delay  {*}$apb_clock -min 0    [get_ports presetn]
 # from the launching edge, and the pins' 452 ps input delay already takes
 # the tree's mean arrival through its reference pin, so the period is given
 # on top of that delay.
-set_max_delay [expr {452 + 904}] -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay [expr {452 + $sltx_clk_period}] -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # ----------------------------------------------------------------------------
@@ -130,7 +137,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # clk to pclk. Its input delay already holds the core tree's mean arrival
 # through the reference pin, so the bound gives the period on top of that
 # delay, as for the reset pins. The hold check stays with the crossings'.
-set_max_delay [expr {452 + 904}] -ignore_clock_latency -from $scan_inputs -to [get_clocks pclk]
+set_max_delay [expr {452 + $sltx_clk_period}] -ignore_clock_latency -from $scan_inputs -to [get_clocks pclk]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk
@@ -140,7 +147,7 @@ set_max_delay [expr {452 + 904}] -ignore_clock_latency -from $scan_inputs -to [g
 # handshake. Each crossing path is bounded to one core period, so the held
 # data settles before the synchronized request can sample it, and has no
 # hold check because the clocks are asynchronous.
-set_max_delay 904 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay $sltx_clk_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay 904 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $sltx_clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
