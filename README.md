@@ -215,7 +215,7 @@ Open and known weaknesses:
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog 13, SBY with Yices and ABC for the survivor
+Verilator 5, Icarus Verilog 13, SBY with Yices, Z3 and ABC for the survivor
 proofs, KLayout with its Python module, and Python
 3.11 with NumPy and pytest. The ASAP7 kit is read in place from
 `$FLOW_HOME/platforms/asap7`, and its seven-metal variant is derived into
@@ -225,24 +225,21 @@ proofs, KLayout with its Python module, and Python
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command of continuous integration: model checks, the three vector sets, X check, bad-input runs (the spare, abstract and mask checks' included), sign-off function checks of both levels, ECO 2's readout bench, flow through detailed placement with the spares in, floorplan check, `signoff --early` on the placed design and on ECO 2's synthesized netlist, scan and spare checks of the placed design |
+| `make ci` | the test command of continuous integration: model checks, the three vector sets, X check, bad-input runs (the spare, abstract and period checks' included), sign-off's function checks, the readout clamp bench and its bad input, the period check, flow through detailed placement with the spares in, floorplan check, `signoff --early` on the placed design, scan and spare checks of the placed design |
 | `make final` | clock tree, global and detailed route, fill, final database and GDS |
-| `make signoff` | every stage from the RTL to GDS, the hand-off views (six timing models side by side), the whole sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, `SIGNOFF_RECORD=--release` applies the release bar (the two need runs of their own); runs 015 to 021 used `NUM_CORES=8`, and runs repeat exactly only at a fixed count |
+| `make signoff` | every stage from the RTL to GDS, the hand-off views (six timing models side by side), the whole sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, `SIGNOFF_RECORD=--release` applies the release bar (the two need runs of their own); runs 015 to 023 used `NUM_CORES=8`, and runs repeat exactly only at a fixed count |
 | `make handoff` | GDS, seven-metal LEF, Liberty per mode and corner, earliest and latest output times, netlist, SPEF, stand-alone SDC, pin order and spare list; `make -j 6 handoff` writes them side by side at `VIEW_THREADS` threads each |
 | `make check-views check-abstract` | reads the hand-off views back in a small top (pins, edges, feed points, port timing and output times of all six models at their own corner), and compares the abstract with release 1.1's |
 | `make check-spares` | the spare groups of the routed design against the plan: counts, distances by type, ties, open outputs, places, supplies |
 | `make check-chains check-hold-cells` | the routed design's scan chains against the chain rules, and its hold buffers by class against the target |
+| `make check-period` | every copy of the core period (design file, synthesis target, SDCs) against `constraints/sltx_clocks.tcl` |
 | `make release-views` | copies the abstract, timing models, SDCs and spare list just built into `views/` |
 | `make spare-picture` | the routed layout with the spare groups highlighted |
-| `make formal-dmrs formal-bank formal-bfp formal-psfch formal-cmul` | proofs that the four surviving mutants change no output, and of the trimmed multiplier against its release 1.2 form, each with a bad input |
+| `make formal-dmrs formal-bank formal-bfp formal-psfch formal-cmul formal-clamp` | proofs that the four surviving mutants of sign-off's draw and ECO 1, and the five clamp-record mutants of ECO 2, change no output, and of the trimmed multiplier against its release 1.2 form, each with a bad input |
+| `make readout-tb readout-tb-bad` | the readout's clamp record at its own ports against a slot model, and its run on a bad input |
 | `make bench` | sign-off lock, design, bench, coverage and mutants |
 | `make place` | synthesis, floorplan, power grid, scan, placement and spare groups |
-| `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases/` (`--eco1 --out eco/cases` for those of PSFCH_SHIFT) |
-| `make eco2-final` | ECO 2 on the base's final database: taps, mapping onto the spare types, spare choice and connections, scan cuts and chain balance, routing of the changed nets, final database and GDS of level `sltx_eco2` |
-| `make eco2-handoff eco2-release-views` | ECO 2's views in `build/eco2/handoff`, and their copy into `views/eco2` |
-| `make eco2-checks` | ECO 2's own checks: crossing names, X check, scan and chains, hold cells, layers, Vt mix, capture, views, abstract, spares after the change, masks against the base and the base's digest against run 019's |
-| `make eco2-function eco2-picture` | sign-off's function checks at level `sltx_eco2`, and the picture of the used spares and their wires |
-| `make eco2-readout-tb eco2-readout-tb-bad` | ECO 2's readout bench: the clamp record at the readout's ports against a slot model, and its run on a bad input |
+| `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases/` (`--eco1 --out eco/cases` for those of PSFCH_SHIFT, `--eco2 --out eco2/cases` for those of CLAMPED and COMMIT_DONE) |
 
 ## Layout of the repository
 
@@ -251,13 +248,13 @@ proofs, KLayout with its Python module, and Python
 | `doc/` | specification, interface, design review, integration notes, verification notes, release note |
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `eco/` | ECO 1's vectors (read by the bench) and its stage scripts, kept as a library for later ECOs |
-| `eco2/` | ECO 2: RTL, model and bench patches, its vectors, the readout bench and its bad input, the change's logic on the base's nets (`patch.v`, `clamp.v`), and the scripted stages (taps, map, spare choice and connections, scan, routing) |
+| `eco2/` | ECO 2's vectors (read by the bench) and, as a library for later metal-only changes, its logic on release 2.0's nets (`patch.v`, `clamp.v`) and scripted stages (taps, map, spare choice and connections, scan, routing); the patches and make targets are at `2887eb4` |
 | `tb/` | top-level testbench |
 | `model/` | bit-exact reference model, bank check, vector generator |
-| `constraints/` | SDC of the `func`, `shift` and capture modes |
+| `constraints/` | SDC of the `func`, `shift` and capture modes, and the core period (`sltx_clocks.tcl`) |
 | `flow/` | platform derivation, flow settings and Tcl scripts, spare groups |
 | `scripts/` | own checks that sign-off does not make, the correlation, cell-count, hold-class, delay-cell, worst-path and picture scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `tests/` | generated vectors, bad inputs, release 1.1's abstract as the reference, unit benches, models for own simulations, formal proofs |
-| `views/` | released abstract, timing models, SDCs and spare list of release 2.0, and in `views/eco2` those of release 2.1 with its chain order and mask list; sign-off compares them with the views just built |
+| `views/` | released abstract, timing models, SDCs and spare list of release 3.0; sign-off compares them with the views just built |
 | `runs/` | run records and the run table |
