@@ -719,3 +719,57 @@ listed below with the fix and the test or run that covers each.
 |      | 2 by 7 groups give 17.7 um        |          |                                   |                              |
 |      | against 21 um.                    |          |                                   |                              |
 +------+-----------------------------------+----------+-----------------------------------+------------------------------+
+
+The results of release 3.0 against the findings are listed below, from
+runs 022 and 023. Both serious findings were covered by sign-off runs.
+
++------+----------------------------------------------------------------------------------------+
+| ID   | Result                                                                                 |
++======+========================================================================================+
+| S1   | The port delays count from the tree's mean arrival (``at_mean_arrival``), so the       |
+|      | insertion does not come off the budgets. Sign-off's port paths pass at every corner:   |
+|      | ``fe_ready`` to the readout +28.4 ps at SS (run 022), the ready outputs and ``fe_*``   |
+|      | outputs leave registers, and the port registers lie within 24.2 ps of the mean (run    |
+|      | 023).                                                                                  |
++------+----------------------------------------------------------------------------------------+
+| S2   | The extra clone level was removed by a fixed buffer distance and a shorter trunk:      |
+|      | insertion at SS 264.2 ps against 285 ps, skew 63.8 ps against 66 ps, clock slew 40.3   |
+|      | ps (run 023).                                                                          |
++------+----------------------------------------------------------------------------------------+
+| S3   | Every front-end output already leaves a register; release 2.0's path to                |
+|      | ``fe_data[103]`` ends at that register's D pin. No change.                             |
++------+----------------------------------------------------------------------------------------+
+| S4   | Synthesis and repair at the new target left no failing endpoint; 394 endpoints lie     |
+|      | within 60 ps at SS, listed by class in run 022.                                        |
++------+----------------------------------------------------------------------------------------+
+| S5   | No class within 60 ps of failing holds an SRAM arc (run 022). The SRAM paths remain    |
+|      | estimates on the typical view.                                                         |
++------+----------------------------------------------------------------------------------------+
+| S6,  | No stage was added to the loop, so L stays 15, the latency 3,495 cycles and the        |
+| S7,  | symbol period 3,082 cycles (bench ``workload``). The loop check accepts L = 17 and     |
+| S8,  | rejects L = 16 (``model/bank_check.py``). The assertions and bubbles that a longer L   |
+| S10  | would need were not exercised.                                                         |
++------+----------------------------------------------------------------------------------------+
+| S9   | No stage was added ahead of the grid; the symbol period is unchanged.                  |
++------+----------------------------------------------------------------------------------------+
+| S11  | The two figures come from different steps: 7,101.3 um2 is synthesis's area less the    |
+|      | SRAMs (specification, section 10.5), 7,215.5 um2 the floorplan step's, which the       |
+|      | floorplan check uses. The cause of the 1.6% difference was not traced. Release 3.0's   |
+|      | floorplan step reads 7,241.5 um2, 48.0%, within the 50% ceiling.                       |
++------+----------------------------------------------------------------------------------------+
+| S12  | IR drop 1.82% with 3.34 mW on each SRAM, against 3% (run 023).                         |
++------+----------------------------------------------------------------------------------------+
+| S13  | Power 76.8 mW and clock power 7.3 mW at TT, against 79.4 and 10.0 mW (run 023).        |
++------+----------------------------------------------------------------------------------------+
+| S14  | The share of SLVT cells is measured by ``make check-vt`` in run 023.                   |
++------+----------------------------------------------------------------------------------------+
+| S15  | Hold at FF +12.4 ps in ``func`` and ``shift`` (run 023); the hold buffers are counted  |
+|      | by ``make check-hold-cells``.                                                          |
++------+----------------------------------------------------------------------------------------+
+| S16  | The 136 spare flops stay out of the chains by the plan of specification, section 10.8  |
+|      | (their clock pins are tied); the chain lengths and ``scan_out`` polarity are in the    |
+|      | integration notes.                                                                     |
++------+----------------------------------------------------------------------------------------+
+| S17  | The spare groups stand at release 2.0's places (the spare list is unchanged), and      |
+|      | ``make check-spares`` measures their distances to the re-placed cells in run 023.      |
++------+----------------------------------------------------------------------------------------+

@@ -12,8 +12,9 @@ SLTX Integration Notes
 SLTX is delivered as one hard macro, ``sltx``, on ASAP7 with the metal stack
 cut to M1 to M7. The macro is 140.184 um wide and 196.290 um tall, and every
 signal pin lies on its west or north edge. The core clock ``clk`` has a
-period of 904 ps, and the APB clock ``pclk`` a period of 4 ns, asynchronous
-to ``clk``. The ports are given in the SLTX Interface Specification, section
+period of 813.8 ps (1,228.8 MHz) from release 3.0 and of 904 ps in earlier
+releases, and the APB clock ``pclk`` a period of 4 ns, asynchronous to
+``clk``. The ports are given in the SLTX Interface Specification, section
 1, and the function in the SLTX Sidelink Transmit Chain Specification.
 
 Every figure below names the run of the run records that it comes from.
@@ -23,8 +24,8 @@ Figures that rest on the SRAM's typical view are estimates (section 8).
 ------------
 
 Each release and the layout of its OUTPUT register are listed below. The
-pins, the outline, the pin order and the constraints are the same in all
-five.
+pins, the outline and the pin order are the same in all six, and the
+constraints differ only in the core period of release 3.0.
 
 +---------+-------------+-----------------+------------------------------+----------------+
 | Release | Commit      | Level and views | OUTPUT (0x00C)               | Reset value    |
@@ -41,8 +42,12 @@ five.
 | 2.0     | ``3052635`` | ``sltx``,       | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
 |         |             | ``views/``      | PSFCH_SHIFT                  |                |
 +---------+-------------+-----------------+------------------------------+----------------+
-| 2.1     | ``c059b49`` | ``sltx_eco2``,  | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
+| 2.1     | ``2887eb4`` | ``sltx_eco2``,  | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
 |         |             | ``views/eco2``  | PSFCH_SHIFT                  |                |
++---------+-------------+-----------------+------------------------------+----------------+
+| 3.0     | see the     | ``sltx``,       | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
+|         | release     | ``views/``      | PSFCH_SHIFT                  |                |
+|         | note        |                 |                              |                |
 +---------+-------------+-----------------+------------------------------+----------------+
 
 Release 1.2 is ECO 1 on release 1.1's layout (run 018). To take it, the
@@ -95,6 +100,28 @@ shifted bits inverted, and the order of every chain changes, so the
 patterns must be written again from ``sltx_eco2_chains.csv``. The spare
 list after the change (``sltx_eco2_spares.csv``) marks each used spare
 with what it became.
+
+Release 3.0 is a new layout from the RTL, which holds ECO 2's registers,
+on the same outline, with the core clock at 813.8 ps (1,228.8 MHz, run
+023). For the integrator, the chip's tree must deliver ``clk`` at the
+shorter period, and the port delays outside the block stay as before (407
+ps for the encoder, 452 ps for the front end and the other core-clock
+ports, 1,600 ps for APB). The pins, their shapes and order, the outline,
+the feed points and the SRAM places are those of release 1.1 (``make
+check-abstract``). Every view changes: the GDS, the abstract's
+obstructions, the six timing models (now at 813.8 ps), the netlist, the
+SPEF and the stand-alone SDC are taken from release 3.0's hand-off, and
+the top is timed again. The insertion delay of ``clk`` falls by 32.5 ps
+at SS (section 5.1), so the chip's tree must balance against the new
+figure. Power at TT on the workload rises to 76.8 mW, mostly in the SRAMs
+at the higher access rate (section 4). For software nothing changes
+against release 2.1: the registers, their reset values and the bits
+CLAMPED and COMMIT_DONE are the same. For test, the chains hold 1,227,
+1,227, 1,226, 1,226, 1,226 and 1,226 flops, so ``scan_out[0]`` and
+``scan_out[1]`` give the shifted bits inverted as in release 2.1, and the
+order of every chain changes, so patterns are generated again from the
+netlist. The 1,088 spares and 204 ties stand in the same groups and places
+as in release 2.0 (``sltx_spares.csv``), all of them free again.
 
 2 Views
 =======
@@ -220,11 +247,11 @@ the straps, at y = 20j + 10 um. The block's figures are listed below.
 +-----------------------------------------+-------------------------------+---------+
 | Figure                                  | Value                         | Run     |
 +=========================================+===============================+=========+
-| Static IR drop, worst rail, from the    | 1.64% (11.5 mV)               | run 019 |
-| feed points, TT                         |                               |         |
+| Static IR drop, worst rail, from the    | 1.82% (12.7 mV), with 3.34 mW | run 023 |
+| feed points, TT                         | on each SRAM                  |         |
 +-----------------------------------------+-------------------------------+---------+
-| Power, sustained workload, TT           | 68.4 mW, of which SRAMs       | run 019 |
-|                                         | 40.0 mW and clock 6.4 mW      |         |
+| Power, sustained workload, TT           | 76.8 mW, of which SRAMs       | run 023 |
+|                                         | 44.3 mW and clock 7.3 mW      |         |
 +-----------------------------------------+-------------------------------+---------+
 
 The block's drop counts from the feed points, so the chip's own drop down
@@ -249,18 +276,18 @@ against this delay.
 +---------------+----------+----------+----------+---------+
 | Clock, mode   | SS       | TT       | FF       | Run     |
 +===============+==========+==========+==========+=========+
-| ``clk``,      | 296.7 ps | 223.6 ps | 182.7 ps | run 019 |
+| ``clk``,      | 264.2 ps | 199.3 ps | 163.7 ps | run 023 |
 | ``func``      |          |          |          |         |
 +---------------+----------+----------+----------+---------+
-| ``clk``,      | 296.6 ps | 223.5 ps | 182.7 ps | run 019 |
+| ``clk``,      | 264.2 ps | 199.3 ps | 163.6 ps | run 023 |
 | ``shift``     |          |          |          |         |
 +---------------+----------+----------+----------+---------+
-| ``pclk``,     | 135.7 ps | 97.5 ps  | 75.6 ps  | run 019 |
+| ``pclk``,     | 142.1 ps | 101.4 ps | 78.0 ps  | run 023 |
 | ``func``      |          |          |          |         |
 +---------------+----------+----------+----------+---------+
 
-The skew of ``clk`` over the registers is 57.0 ps, and the port
-registers lie within 25.9 ps of the mean (run 019). Sign-off drives every
+The skew of ``clk`` over the registers is 63.8 ps, and the port
+registers lie within 24.2 ps of the mean (run 023). Sign-off drives every
 input through a BUFx2 cell, so these delays count from that cell's input.
 The timing models are written without that driver, so their arcs count
 from an ideal edge at each pin. At SS the drivers add 15.7 ps (``clk``)
@@ -336,7 +363,7 @@ in each mode are listed below.
 +---------------+-------------+-------------+-----------------------------------+
 | Mode          | test_mode   | scan_en     | Clocks                            |
 +===============+=============+=============+===================================+
-| Function      | 0           | 0           | ``clk`` 904 ps, ``pclk`` 4 ns     |
+| Function      | 0           | 0           | ``clk`` 813.8 ps, ``pclk`` 4 ns   |
 +---------------+-------------+-------------+-----------------------------------+
 | Scan shift    | 1           | 1           | ``clk`` 10 ns (100 MHz), which    |
 |               |             |             | also clocks the APB domain        |
@@ -350,15 +377,18 @@ synchronizers' is in a chain, and in test mode the reset pins bypass the
 synchronizers. The 136 spare flops are in no chain, with every input tied
 low. Each
 stage inverts the shifted bit, and with an even chain length ``scan_out``
-gives the bits in the polarity in which they entered. The chains and the
-test figures are listed below.
+gives the bits in the polarity in which they entered. Chains 0 and 1 have
+odd lengths, so their ``scan_out`` gives the bits inverted. The chains and
+the test figures are listed below.
 
 +---------------------------------------------+---------------------------+---------+
 | Figure                                      | Value                     | Run     |
 +=============================================+===========================+=========+
-| Chain length                                | 1,224 flops in each chain | run 019 |
+| Chain length                                | 1,227 flops in chains 0   | run 023 |
+|                                             | and 1, 1,226 in chains 2  |         |
+|                                             | to 5                      |         |
 +---------------------------------------------+---------------------------+---------+
-| Shift, setup / hold slack, worst corner     | +4,973 ps / +13.0 ps      | run 019 |
+| Shift, setup / hold slack, worst corner     | +5,059 ps / +12.4 ps      | run 023 |
 +---------------------------------------------+---------------------------+---------+
 | Capture, hold slack between the domains,    | +79.1 ps / +35.3 ps       | run 019 |
 | SS / FF                                     |                           |         |

@@ -9,6 +9,46 @@ SLTX Release Note
 1 Release
 =========
 
+Release 3.0 is SLTX at the 1,228.8 MHz speed grade: the core clock
+``clk`` runs at 813.8 ps, 20 times the 61.44 Msps sample rate, on the die,
+pins, pin order and feed points of release 1.1. ECO 2's clamp report and
+commit-done interrupt are part of the RTL, and the layout carries the
+spare groups of release 2.0 again, all free. Its views were built by
+``make handoff`` in a clean clone whose build folder started empty (run
+023), and in that clone ``make signoff`` gave SIGNOFF PASS with
+``--record`` and then with ``--release``, every own check passing. The
+changes are listed below.
+
++----------------------------------------------+----------------------------------------------+
+| Change                                       | Effect in run 023                            |
++==============================================+==============================================+
+| Core period 813.8 ps in every SDC, the       | setup at SS +22.5 ps, hold at FF +12.4 ps;   |
+| synthesis target and the design file, from   | port delays outside the block unchanged      |
+| ``constraints/sltx_clocks.tcl``              |                                              |
++----------------------------------------------+----------------------------------------------+
+| ECO 2's registers in the RTL, model and      | release 2.1's bench passes unchanged (16 of  |
+| bench; its hand mutants proved equivalent    | 16), coverage 97.9% / 96.2%, mutants 28 of   |
+| (``make formal-clamp``)                      | 30 and 19 of 20; ``rtl`` proves 7,364        |
+|                                              | registers                                    |
++----------------------------------------------+----------------------------------------------+
+| Clock tree with a fixed buffer distance and  | insertion at SS 264.2 ps (release 2.0: 296.7 |
+| a shorter trunk (run 022)                    | ps), skew 63.8 ps, clock slew 40.3 ps        |
++----------------------------------------------+----------------------------------------------+
+| Nets limited to 64 loads                     | slew at FF within 320 ps on every pin        |
++----------------------------------------------+----------------------------------------------+
+| Power at TT on the workload                  | 76.8 mW, clock 7.3 mW; IR drop 1.82% with    |
+|                                              | 3.34 mW on each SRAM                         |
++----------------------------------------------+----------------------------------------------+
+| Chains 1,227 x 2 and 1,226 x 4               | ``scan_out[0]`` and ``scan_out[1]`` invert;  |
+|                                              | patterns must be generated again             |
++----------------------------------------------+----------------------------------------------+
+
+Software needs no change against release 2.1. What changes for the
+integrator and for test is in the SLTX Integration Notes, section 1.1.
+
+2 Release 2.1
+=============
+
 Release 2.1 adds STATUS bit CLAMPED and IRQ_STATUS and IRQ_ENABLE bits
 CLAMPED and COMMIT_DONE to release 2.0 as ECO 2, a metal-only change on
 its spare cells (run 021). It is commit ``2887eb4``. Its views
@@ -44,7 +84,7 @@ every IRQ bit gets the new interrupts on release 2.1 (SLTX Interface
 Specification, section 3.1). What changes for the integrator and for test
 is in the SLTX Integration Notes, section 1.1.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 This release hands the SLTX hard macro to chip integration. Release 2.0 is
@@ -63,7 +103,7 @@ Release 1.2 is commit ``75a5dc3`` (run 018), release 1.1 commit
 ``4cd6c9f`` (run 017) and release 1.0 commit ``845059f`` (run 015).
 ``make signoff`` at each of those commits builds that release again.
 
-3 Changes in release 2.0
+4 Changes in release 2.0
 ========================
 
 The changes of release 2.0 are listed below. The pins, the outline and the
@@ -98,7 +138,7 @@ the specification, section 10.6. Software written for release 1.1 must
 write PSFCH_SHIFT too, as for release 1.2 (SLTX Interface Specification,
 section 3).
 
-4 Changes of release 1.1
+5 Changes of release 1.1
 ========================
 
 The changes of release 1.1 are listed below. None touches the RTL, the
@@ -137,14 +177,13 @@ pins or the constraints.
 The power and area figures against the targets of release 1.1 are in the
 README and in the specification, section 10.6.
 
-5 Views
+6 Views
 =======
 
 The released views are listed below. The abstract, the timing models, the
 stand-alone constraints and the spare list are committed in ``views/``,
 and the pin order in ``flow/``. The others are written into
-``build/handoff`` and are never committed. Release 1.2's views are in
-``views/eco1`` at its commit.
+``build/handoff`` and are never committed.
 
 +-----------------+-----------------------------------------------+-----------+
 | View            | Files                                         | Committed |
@@ -171,9 +210,11 @@ and the pin order in ``flow/``. The others are written into
 +-----------------+-----------------------------------------------+-----------+
 
 The abstract's pins and the timing models' ports are those of release 1.0.
-The models' arcs of release 2.0 follow its new layout.
+The models' arcs of release 3.0 follow its new layout and the 813.8 ps
+core clock. Release 2.1's views are in ``views/eco2`` at commit
+``2887eb4``, release 2.0's in ``views/`` at commit ``3052635``.
 
-6 Checks run on the views
+7 Checks run on the views
 =========================
 
 The checks that ``make signoff`` ran on release 2.0's views in run 019 are
@@ -210,7 +251,7 @@ repeated them with the same results.
 | sign-off ``drc``, ``lvs``   | the GDS against the kit's decks: pass, pass     |
 +-----------------------------+-------------------------------------------------+
 
-7 Not run
+8 Not run
 =========
 
 The following were not run on these views:
