@@ -10,7 +10,7 @@ Each run that decided something has its own record beside this table. Setup
 is at SS with 5% OCV in ``func``, hold at FF, both from the flow's own
 timing with estimated or global-route wires unless the stage says
 otherwise. Cells leave out taps, fill and the eight SRAMs (5,618 um2). The sign-off
-rows (007, 008, 010, 011, 012, 014, 015, 016, 017, 018, 019, 020, 021) give sign-off's own timing on extracted
+rows (007, 008, 010, 011, 012, 014, 015, 016, 017, 018, 019, 020, 021, 022, 023) give sign-off's own timing on extracted
 parasitics, at every corner and mode.
 
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
@@ -129,4 +129,12 @@ parasitics, at every corner and mode.
 | 021  | base rebuilt, --record PASS      | +27.0 ps | 0         | +13.0 / +13.0 ps func / shift     | 0          | 0 router, 0 deck      | 57,487           | 8,108 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
 | 021  | release 2.1, --record PASS       | +22.8 ps | 0         | +13.0 / +13.0 ps func / shift     | 0          | 0 router, 0 deck      | 57,487           | 8,108 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 022  | 813.8 ps, global route (flow)    | +21.5 ps | 0         | +13.2 ps                          | 0          | not routed            | 58,288           | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 022  | 813.8 ps, sign-off of first pass | +23.0 ps | 0         | +12.1 / +12.1 ps func / shift     | 0          | 0 router, 0 deck      | 58,280           | 8,198 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 023  | release 3.0, global route (flow) | +21.6 ps | 0         | +13.6 ps                          | 0          | not routed            | not recorded     | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 023  | release 3.0, build sign-off      | +22.5 ps | 0         | +12.4 / +12.4 ps func / shift     | 0          | 0 router, 0 deck      | 58,835           | 8,266 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
