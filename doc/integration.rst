@@ -45,9 +45,8 @@ constraints differ only in the core period of release 3.0.
 | 2.1     | ``2887eb4`` | ``sltx_eco2``,  | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
 |         |             | ``views/eco2``  | PSFCH_SHIFT                  |                |
 +---------+-------------+-----------------+------------------------------+----------------+
-| 3.0     | see the     | ``sltx``,       | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
-|         | release     | ``views/``      | PSFCH_SHIFT                  |                |
-|         | note        |                 |                              |                |
+| 3.0     | ``b7f5bc0`` | ``sltx``,       | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
+|         |             | ``views/``      | PSFCH_SHIFT                  |                |
 +---------+-------------+-----------------+------------------------------+----------------+
 
 Release 1.2 is ECO 1 on release 1.1's layout (run 018). To take it, the

@@ -13,7 +13,8 @@ Release 3.0 is SLTX at the 1,228.8 MHz speed grade: the core clock
 ``clk`` runs at 813.8 ps, 20 times the 61.44 Msps sample rate, on the die,
 pins, pin order and feed points of release 1.1. ECO 2's clamp report and
 commit-done interrupt are part of the RTL, and the layout carries the
-spare groups of release 2.0 again, all free. Its views were built by
+spare groups of release 2.0 again, all free. It is commit ``b7f5bc0``.
+Its views were built by
 ``make handoff`` in a clean clone whose build folder started empty (run
 023), and in that clone ``make signoff`` gave SIGNOFF PASS with
 ``--record`` and then with ``--release``, every own check passing. The
@@ -217,12 +218,12 @@ core clock. Release 2.1's views are in ``views/eco2`` at commit
 7 Checks run on the views
 =========================
 
-The checks that ``make signoff`` ran on release 2.0's views in run 019 are
+The checks that ``make signoff`` ran on release 3.0's views in run 023 are
 listed below with their results, from the record run. The release run
 repeated them with the same results.
 
 +-----------------------------+-------------------------------------------------+
-| Check                       | What it covers, and the result in run 019       |
+| Check                       | What it covers, and the result in run 023       |
 +=============================+=================================================+
 | sign-off ``rebuilt``        | the committed views equal the views just built: |
 |                             | 10 of 10 equal                                  |
@@ -235,7 +236,7 @@ repeated them with the same results.
 |                             | order; VDD and VSS over every feed point; port  |
 |                             | arcs and output times of all six models against |
 |                             | the block at their own corner: pass, largest    |
-|                             | difference 0.2 ps                               |
+|                             | difference 0.1 ps                               |
 +-----------------------------+-------------------------------------------------+
 | ``make check-abstract``     | die, pins, directions, shapes, edges, order and |
 |                             | feed points against release 1.1's abstract:     |

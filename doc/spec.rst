@@ -1283,3 +1283,13 @@ An aim that three well-founded attempts miss stays listed with its best
 figure and what limits it. Setup at 813.8 ps is the specification's limit:
 if three well-founded attempts miss it, it stays open with its best
 figure, and release 3.0 is not signed off at its grade.
+
+The first routed pass at 813.8 ps met setup and hold at sign-off with the
+RTL unchanged (run 022), since synthesis and repair at the new target
+removed every path that release 2.0's netlist would have failed. The
+clock tree builder now places its buffers at a fixed distance of 100 um
+below a trunk of 60 um spacing, which gives three buffers on every path,
+where the builder's own buffering had added a level above the clock gate
+clones (insertion at SS 264.2 ps against release 2.0's 296.7 ps), and the
+functional constraints limit a net to 64 loads, after one select net of
+the readout read 324 ps of slew at FF. Run 023 measures every target.

@@ -178,7 +178,9 @@ reset value; the seven runs of locked vectors alone pass there.
 2.2 Verification of ECO 2
 -------------------------
 
-Release 2.1 adds CLAMPED and COMMIT_DONE as ECO 2, with its RTL, model
+This section describes release 2.1 as built at commit ``2887eb4``, whose
+make targets it names; section 2.3 gives what runs on main from release
+3.0. Release 2.1 adds CLAMPED and COMMIT_DONE as ECO 2, with its RTL, model
 and bench as patches (``eco2/rtl.patch``, ``eco2/model.patch``,
 ``eco2/tb.patch``). The model and the bench were written from the
 specification, section 8, and the interface document, section 3, by an

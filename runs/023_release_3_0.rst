@@ -13,9 +13,12 @@ limit of 64 loads a net. ``make -j 4 handoff`` then wrote the views, which
 were committed (``9c9993d``), and in the same clone ``make signoff
 NUM_CORES=8 SIGNOFF_RECORD=--record`` rebuilt nothing (rebuilt 10 of 10)
 and gave SIGNOFF PASS for ``sltx`` (29 checks), every own check passing.
-The release run with ``--release`` on the commit that holds the record
-followed in the same clone. Before the record, the same database was
-signed off once in a folder of its own, with the same figures.
+At ``b7f5bc0``, which holds the record, ``make signoff NUM_CORES=8
+SIGNOFF_RECORD=--release`` in the same clone rebuilt nothing and gave
+SIGNOFF PASS (30 checks: rebuilt 10 of 10, record 17 of 17, goals 13 of
+13), every own check passing again, so release 3.0 is commit ``b7f5bc0``.
+Before the record, the same database was signed off once in a folder of
+its own, with the same figures.
 
 Two faults of the hand-off stage showed on the way and were fixed before
 the views were committed. The timing-view sessions read a copy of the SDC
