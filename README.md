@@ -72,10 +72,10 @@ their timing is an estimate.
 | Setup, func at SS | at least 0; aim +15 ps | +27.0 ps | +22.8 ps | +22.5 ps |
 | Setup at TT / FF; shift, worst corner | at least 0 | | | +97.9 / +135.8 ps; +5,059 ps |
 | Hold, func / shift at FF | at least 0; aim +10 ps | +13.0 / +13.0 ps | +13.0 / +13.0 ps | +12.4 / +12.4 ps |
-| Scan capture hold, SS / FF | at least 0 | +79.1 / +35.3 ps | +68.7 / +30.7 ps |
+| Scan capture hold, SS / FF | at least 0 | +79.1 / +35.3 ps | +79.1 / +35.3 ps | +68.7 / +30.7 ps |
 | Clock skew; insertion at SS; clock slew | at most 66; 285; 60 ps | 57.0; 296.7; 38.3 ps | 56.8; 297.2; 53.1 ps | 63.8; 264.2; 40.3 ps |
 | Power; clock power, TT on the workload | at most 79.4; 10.0 mW | 68.4; 6.4 mW | 68.5; 6.4 mW | 76.8; 7.3 mW |
-| SLVT share | at most 32% | 10.55% | 14.12% |
+| SLVT share | at most 32% | 10.55% | 10.55% | 14.12% |
 | IR drop; M7 / M6 strap share | at most 3% (3.34 mW SRAMs); 20% / 10% | 1.64% (3 mW) | 1.64% | 1.82%; 6.5% / 8.9% |
 | Layers, DRC, LVS | nothing on M8, M9, V7, V8; pass | pass | pass | pass |
 | Die, pins, pin order, feed points, SRAM places | equal to release 1.1's | equal | equal | equal (`make check-abstract`) |
@@ -85,7 +85,7 @@ their timing is an estimate.
 | `rtl`, `equiv` | every register, no init value or keep | 7,609 | 7,364 | pass, 7,364 registers |
 | Coverage; mutants | 90%; locked bars | 97.8 / 96.0%; 28 of 30, 19 of 20 | 97.9 / 96.2%; 28 of 30, 19 of 20 | 97.9 / 96.2%; 28 of 30, 19 of 20 |
 | Scan | six chains within one flop | 6 x 1,224 | 1,227 x 2, 1,226 x 4 | 1,227 x 2, 1,226 x 4 |
-| CI | green, within 20 minutes | 11.6 min | 15.8 min | 15.3 min (commit `cd5c45c`, a clean clone with an empty HOME and `CI_CORES=4` beside other runs) |
+| CI | green, within 20 minutes | 11.6 min | 15.8 min | 17.5 min (commit `6c52ffa`, a clean clone with an empty HOME; this commit changes only the README) |
 
 ## Status
 
