@@ -1589,6 +1589,7 @@ module sltx_tb;
     for (int r = 0; r < lat_count; r++) begin
       longint taken;
       longint latency;
+      bit     early;
       if (lat_channel[r] != 0 ? lat_beat[r] >= desc_done : lat_beat[r] >= bits_done) begin
         fail($sformatf("latency record %0d names a beat that was never taken", r));
         continue;
@@ -1602,10 +1603,14 @@ module sltx_tb;
       latency = fe_cycle[lat_output[r]] - taken;
       if (latency < 0)
         fail($sformatf("symbol of latency record %0d leaves before its data arrives", r));
-      if (check_bound && latency > LATENCY_BOUND)
+
+      // PSFCH entries taken into the store before the slot's last coded-bit
+      // beat came by the deadlock escape, and their symbol has no bound
+      early = r > 0 && lat_channel[r] != 0 && lat_channel[r - 1] == 0 && taken < bits_cycle[lat_beat[r - 1]];
+      if (check_bound && !early && latency > LATENCY_BOUND)
         fail($sformatf("latency record %0d, first output beat %0d in symbol %0d: %0d cycles, above %0d",
                        r, lat_output[r], stream_fe[lat_output[r]][131:128], latency, LATENCY_BOUND));
-      if (latency > worst) worst = latency;
+      if (!early && latency > worst) worst = latency;
 
       // slot of the record
       slot_of_record = 0;
@@ -3372,11 +3377,11 @@ module sltx_tb;
       "starve": begin
         encoder_random = 1'b1;
         start_run(1'b1);
-        run_cases(case_list != "" ? case_list : "small,errors", 1'b0, 1'b0, 1'b0);
+        run_cases(case_list != "" ? case_list : "small,errors", 1'b1, 1'b0, 1'b1);
       end
       "errors": begin
         start_run(1'b1);
-        run_cases(case_list != "" ? case_list : "errors", 1'b0, 1'b0, 1'b0);
+        run_cases(case_list != "" ? case_list : "errors", 1'b1, 1'b0, 1'b1);
         run_late_desc_last();
       end
       "twoslots": begin
