@@ -77,8 +77,17 @@ module sltx_grid_ctrl
   logic          start_take;
 
   // Buffers are granted in turn and freed in the same order, so only the
-  // buffer next in turn can be free when the mapper asks.
-  assign grant      = buffer_request & !buffer_grant & engine_ending & (state[next_grant] == BUFFER_FREE);
+  // buffer next in turn can be free when the mapper asks. The grant also
+  // waits until at most QUEUE_AHEAD entries wait in the readout queue: the
+  // mapper pushes nothing between the grant and the symbol's own entries,
+  // so the readout then has at most QUEUE_AHEAD + 1 symbols (with the one
+  // it is sending) of at most 556 beats ahead of the symbol, 2,780 beats,
+  // within the latency bound (specification, sections 7.1 and 8.1).
+  localparam int QUEUE_AHEAD = 4;
+
+  logic queue_room;
+
+  assign grant      = buffer_request & !buffer_grant & engine_ending & queue_room & (state[next_grant] == BUFFER_FREE);
   assign start_take = start_valid & start_ready;
 
   // A buffer sees at most one of these events in a cycle, because each
@@ -233,6 +242,8 @@ module sltx_grid_ctrl
   logic [3:0]   queue_count_next;
   logic         push;
   logic         pop;
+
+  assign queue_room = queue_count <= 4'(QUEUE_AHEAD);
 
   assign push_entry.symbol         = queue_symbol;
   assign push_entry.kind           = queue_kind;
