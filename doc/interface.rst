@@ -96,8 +96,9 @@ behind it is in reset.
 1.2 Output timing
 -----------------
 
-A symbol's beats follow each other without gaps while ``fe_ready`` is high.
-``fe_valid`` can be low between symbols, when the next symbol's transform has
+A symbol's beats follow each other without gaps: ``fe_valid`` stays high
+from a symbol's first beat until its last beat is accepted. ``fe_valid``
+can be low between symbols, when the next symbol's transform has
 not ended.
 
 2 Resets
@@ -143,9 +144,9 @@ registers are listed below.
 | 0x010  | COMMIT         | RW     | 0x00000000  | write bit 0 = 1: commit;    |
 |        |                |        |             | read [0] SEND_PENDING       |
 +--------+----------------+--------+-------------+-----------------------------+
-| 0x014  | STATUS         | RO     | 0x00000001  | [0] CORE_RESET, [1]         |
-|        |                |        |             | CORE_BUSY, [2] CONFIG_VALID,|
-|        |                |        |             | [3] CLAMPED (from release   |
+| 0x014  | STATUS         | RO     | 0x00000000, | [0] CORE_RESET, [1]         |
+|        |                |        | bit 0 from  | CORE_BUSY, [2] CONFIG_VALID,|
+|        |                |        | ``rst_n``   | [3] CLAMPED (from release   |
 |        |                |        |             | 2.1)                        |
 +--------+----------------+--------+-------------+-----------------------------+
 | 0x018  | IRQ_STATUS     | RW1C   | 0x00000000  | [0] SLOT_DONE, [1]          |
@@ -196,14 +197,20 @@ core's snapshot is therefore the committed set of the last commit, or the
 defaults after an APB reset, and never a mixture of register writes.
 
 STATUS bit CORE_RESET reads 1 while the core's reset pin is asserted, through
-a synchronizer in the ``pclk`` domain. CORE_BUSY is 1 while a slot is in
-flight, and CONFIG_VALID is 1 once the core holds a snapshot. Both come with
-the latest status transfer. SLOT_COUNT and ERROR_COUNT show the core's
-counters from the latest status transfer. A malformed slot counts as a
-slot sent. The counters wrap, and a core reset clears them.
+a two-stage synchronizer in the ``pclk`` domain, which ``presetn`` does not
+reset. CORE_BUSY is 1 from the edge that accepts a slot's header until the
+slot's last output beat is accepted and every descriptor and coded-bit beat
+of the slot, discarded ones included, has been taken. CONFIG_VALID is 1 once
+the core holds a snapshot. Both come with the latest status transfer.
+SLOT_COUNT and ERROR_COUNT show the core's counters from the latest status
+transfer. A malformed slot counts as a slot sent. The counters wrap, and a
+core reset clears them. One ``pclk`` cycle after CORE_RESET reads 1,
+SLOT_COUNT, ERROR_COUNT and STATUS bits 3:1 read 0, until the first status
+transfer after the reset loads them.
 
-SEND_PENDING covers commits only. After an APB reset the defaults are the
-first transfer, and software that must know that they have reached the core
+SEND_PENDING covers commits only. It falls within 12 ``pclk`` cycles and
+12 ``clk`` cycles of the later of the COMMIT write and the end of a core
+reset. After an APB reset the defaults are the first transfer, and software that must know that they have reached the core
 writes COMMIT and waits for SEND_PENDING to fall.
 
 From release 2.1, STATUS bit CLAMPED comes with the latest status transfer
@@ -213,8 +220,12 @@ at least one sample clamped by the output scaling (specification, section
 accepted: prefix, body and AGC copies. Guard symbols never clamp. CLAMPED
 and SLOT_COUNT of one transfer always describe the same slot. A core reset
 clears the record, and CLAMPED reads 0 until a slot has ended after it. A
-transfer follows the previous one within a few ``pclk`` cycles, far less
-than a slot, so every slot end is seen by a transfer of its own. An AGC
+core event shows in STATUS, SLOT_COUNT, ERROR_COUNT and IRQ_STATUS within
+14 ``pclk`` cycles and 8 ``clk`` cycles, far less than a slot, so every slot
+end is seen by a transfer of its own while ``pclk`` runs. ``pclk`` may stop
+outside resets. Slot ends that fall in a stop are seen by one transfer: the
+counters are exact, and STATUS CLAMPED and IRQ_STATUS CLAMPED describe only
+the last of those slots. An AGC
 copy carries the samples of the symbol that it repeats with the same
 scaling, so it clamps exactly when that symbol does. SLOT_COUNT and STATUS
 are read at two addresses, so software that pairs them reads SLOT_COUNT,

@@ -108,7 +108,7 @@ fields are listed below.
 +---------+------------------+------------------------------------------------+
 | 12:8    | ``group``        | sequence group u, 0 to 29                      |
 +---------+------------------+------------------------------------------------+
-| 16:13   | ``shift``        | initial cyclic shift m0, 0 to 11               |
+| 16:13   | ``shift``        | (m0 + n_cs) mod 12, 0 to 11 (section 6.2)      |
 +---------+------------------+------------------------------------------------+
 | 17      | ``ack``          | HARQ bit: 1 ACK, 0 NACK                        |
 +---------+------------------+------------------------------------------------+
@@ -142,7 +142,11 @@ the latency of section 8 counts from the data's arrival:
 
 - a coded-bit beat is accepted only once the mapper has started the symbol
   that the beat belongs to, and the intake holds at most two beats ahead of
-  the mapper, both of the symbol being mapped;
+  the mapper, both of the symbol being mapped. The mapper starts a symbol
+  only under the buffer rule of section 7.1, which also holds the start
+  while more than four entries wait for the readout, so that no symbol's
+  data enter while the readout has more ahead of it than the latency bound
+  of section 8.1 allows, after a malformed slot as after any other;
 - the header of a slot is accepted once the mapper has finished the previous
   slot's last transformed symbol, or at once when no slot is open;
 - PSFCH entry beats are accepted once the mapper has started symbol 12. To
@@ -151,12 +155,14 @@ the latency of section 8 counts from the data's arrival:
   a 16-entry store, when the mapper waits for a coded-bit beat,
   ``bits_valid`` is low and an entry beat is offered. The condition is taken
   from registered copies of the pins, so acceptance follows it by two
-  cycles. The latency of symbol 12 then counts from that earlier
-  acceptance.
+  cycles. Section 8.1's bound then does not apply to symbol 12.
 
 One exception is allowed. Because ``bits_ready`` is registered, one beat
-after an early ``bits_last`` can be accepted before the next slot's symbol 1
-has started. It is kept as the first beat of the next slot.
+after a ``bits_last`` that ends a slot's beats early or ends discarded beats
+(section 3.4) can be accepted before the next slot's symbol 1 has started,
+even before its header. It is kept as the first beat of the next slot.
+Symbol 1 needs at least three beats (180 bits of PSCCH at 10 PRBs), so that
+beat never carries the symbol's last RE.
 
 The two channels are independent. The encoder must not hold back the header
 of a slot until coded bits are accepted, because the header is needed before
@@ -300,10 +306,12 @@ PRB 0 for both, with no amplitude boost, is this block's convention.
 6.2 PSFCH
 ---------
 
-An entry with group u, initial shift m0 and HARQ bit h sends the length-12
+An entry with group u, shift m and HARQ bit h sends the length-12
 low-PAPR sequence of TS 38.211 clause 5.2.2.2, with phi(n) from Table
-5.2.2.2-2 and the cyclic shift cs = (m0 + 6 h) mod 12 (NACK 0, ACK 6, as
-TS 38.213 Table 16.3-1 gives for HARQ-ACK alone). Subcarrier n of the PRB
+5.2.2.2-2 and the cyclic shift cs = (m + 6 h) mod 12 (NACK 0, ACK 6, as
+TS 38.213 Table 16.3-1 gives for HARQ-ACK alone). The block adds no hopping
+term: the encoder puts (m0 + n_cs(n_s, l')) mod 12 of TS 38.211 clause
+8.3.4.2.1 into the entry's shift, and cs = (shift + 6 h) mod 12. Subcarrier n of the PRB
 takes the phase index t(n) = (3 phi(n) + 2 cs n) mod 24 and the value
 (round(4096 cos(pi t / 12)), round(4096 sin(pi t / 12))), rounded half away
 from zero.
@@ -326,8 +334,16 @@ symbol number and the block exponent. AGC copies and guard symbols are
 entries of the mapper-to-readout queue, with the same context and no buffer.
 The readout holds the buffer of symbol 1, and in a PSFCH slot that of symbol
 12, for two symbols. The mapper starts a symbol that needs a buffer only when
-a buffer is free and the transform is idle or within 420 cycles of its last
-read of the symbol before.
+a buffer is free, the transform is idle or within 420 cycles of its last
+read of the symbol before, and at most four entries wait in the
+mapper-to-readout queue. The mapper pushes a symbol's guards ahead of its
+buffer request and nothing between the grant and the symbol's own entries,
+so at the start the readout has at most five symbols ahead of it, four
+waiting and one being sent, which is 2,780 beats at 556 beats a symbol. A
+slot that follows a well-formed slot, with the front end ready, has at most
+three entries waiting when the mapper asks, so the rule holds back only a
+start behind a malformed slot's guards or behind a front end that holds
+the readout.
 
 7.2 Transform
 -------------
@@ -449,8 +465,9 @@ the last port beat carrying its data (the coded-bit beat with its last RE,
 or for the PSFCH symbol the entry beat with its last entry) to the edge that
 accepts its first output beat. The first output beat of symbols 1 and 12 is
 the first beat of their AGC copies. A PSFCH symbol with no entries has no
-latency. With the front end always ready, the latency is at most 3,600
-cycles:
+latency. The bound does not apply to a PSFCH symbol whose entries were
+taken early into the store (section 3.3). With the front end always ready,
+the latency is at most 3,600 cycles, by the steps of the transform path:
 
 +---------------------------------------------------+--------------+
 | Step                                              | Cycles       |
@@ -470,8 +487,16 @@ cycles:
 | Total, at most                                    | 3,534        |
 +---------------------------------------------------+--------------+
 
-The symbol period is the spacing, in cycles, of the first output beats of
-consecutive transformed symbols of a slot, averaged over the slot, with the
+The readout adds no wait. When the mapper is granted the symbol's buffer,
+the readout has at most five symbols ahead of it (section 7.1), and only
+those that read the previous symbol's buffer wait for that symbol's
+transform. From the end of that transform the readout needs at most
+5 x 556 + 10 = 2,790 cycles to reach the symbol, while the symbol's own
+transform ends at least 3,097 cycles later.
+
+The symbol period is the spacing, in cycles, of the first output beats (for
+symbols 1 and 12, those of their AGC copies) of consecutive transformed
+symbols of a slot, averaged over the slot, with the
 front end always ready and the encoder never stalling. It is 3,082 cycles
 (3,072 for the passes and 10 for the bubbles), against a goal of 3,100 and
 an air time of 39,456 cycles a symbol. The goal also holds when the encoder

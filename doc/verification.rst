@@ -51,6 +51,27 @@ section 2.2 gives the tests that ECO 2 added after them.
 | ``headroom``    | the largest constellation values on every RE, bit-exact   |
 +-----------------+-----------------------------------------------------------+
 
+The latency bound of the specification, section 8.1, is checked in the
+four runs with the front end always ready. The ``slots``, ``starve`` and
+``errors`` runs fail on any symbol above 3,600 cycles, and sign-off holds
+the ``workload`` run's printed worst to the same bound. A PSFCH symbol
+whose entries were taken early into the store is exempt (specification,
+section 3.3), and the ``starve`` run meets that case. The other runs hold
+the front end or the encoder back and do not measure the latency. The
+worst figures are listed below.
+
++-----------------+---------------------+
+| Run             | Worst latency       |
++=================+=====================+
+| ``workload``    | 3,495 cycles        |
++-----------------+---------------------+
+| ``slots``       | 3,523 cycles        |
++-----------------+---------------------+
+| ``starve``      | 3,522 cycles        |
++-----------------+---------------------+
+| ``errors``      | 3,523 cycles        |
++-----------------+---------------------+
+
 The RTL also carries assertions on the transform schedule (reads and writes
 on their own cycle parity, no bank read and written in one cycle, no read of
 a word before the previous pass has written it) and on the intake and
