@@ -49,6 +49,18 @@ readout-tb-bad:
 	READOUT_TB_OUT=$(CHECKS)/readout_tb_bad $(PYTHON) scripts/must_fail.py --expect '^READOUT TB FAIL in' -- \
 		tests/unit/readout_clamp_tb.sh $(CHECKS)/readout_bad/rtl
 
+# Symbol latency at the ports after malformed slots; the grant without the
+# readout queue's room must miss the bound.
+.PHONY: latency-tb latency-tb-bad
+latency-tb:
+	LATENCY_TB_OUT=$(CHECKS)/latency_tb tests/unit/latency_tb.sh $(ROOT)/rtl
+
+latency-tb-bad:
+	rm -rf $(CHECKS)/latency_bad && mkdir -p $(CHECKS)/latency_bad && cp -r rtl $(CHECKS)/latency_bad/
+	patch --quiet -p1 -d $(CHECKS)/latency_bad < tests/cases/bad/latency_bad.patch
+	LATENCY_TB_OUT=$(CHECKS)/latency_tb_bad $(PYTHON) scripts/must_fail.py --expect '^LATENCY TB FAIL' -- \
+		tests/unit/latency_tb.sh $(CHECKS)/latency_bad/rtl
+
 # Every copy of the core period against constraints/sltx_clocks.tcl; a
 # design file still at 904 ps must miss.
 .PHONY: check-period check-period-bad
@@ -226,7 +238,7 @@ check-bad-scan: $(RESULTS)/3_place.odb
 
 # The flow through placement and the function checks run side by side.
 .PHONY: ci ci-flow ci-function
-ci-function: model-check cases-check check-x check-bad check-abstract-bad bench readout-tb readout-tb-bad check-period check-period-bad
+ci-function: model-check cases-check check-x check-bad check-abstract-bad bench readout-tb readout-tb-bad latency-tb latency-tb-bad check-period check-period-bad
 
 ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline check-floorplan-bad-die check-bad-straps signoff-early check-scan-placed check-bad-scan check-spares-placed check-spares-bad
 
@@ -355,6 +367,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target check-x check-scan check-layers check-vt check-capture \
 		check-floorplan check-chains check-chains-bad check-hold-cells check-hold-cells-bad check-views check-views-bad check-views-bad-arc check-abstract check-spares formal-dmrs formal-bank formal-bfp formal-psfch formal-cmul formal-clamp \
-		model-check cases-check readout-tb readout-tb-bad check-period check-period-bad || status=1; \
+		model-check cases-check readout-tb readout-tb-bad latency-tb latency-tb-bad check-period check-period-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; fi; \
 	exit $$status
