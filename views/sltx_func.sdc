@@ -73,7 +73,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [get_clocks clk]
-set core_clock [list -clock clk -reference_pin [get_pins {u_mapper.u_pscch_gold.x2[7]$_DFFE_PP_/CLK}]]
+set core_clock [list -clock clk -reference_pin [get_pins {u_engine.u_cmul_3.stage2_real[30]$_DFF_P_/CLK}]]
 
 set_input_delay  {*}$core_clock -max 407 $encoder_inputs
 set_input_delay  {*}$core_clock -min 0   $encoder_inputs
@@ -106,7 +106,7 @@ set_input_delay  {*}$core_clock -min 0   [get_ports rst_n]
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [get_clocks pclk]
-set apb_clock [list -clock pclk -reference_pin [get_pins {u_apb_regs.prdata[1]$_SDFF_PP0_/CLK}]]
+set apb_clock [list -clock pclk -reference_pin [get_pins {u_apb_regs.status_hold[17]$_DFFE_PP_/CLK}]]
 
 set_input_delay  {*}$apb_clock -max 1600 $apb_inputs
 set_input_delay  {*}$apb_clock -min 0    $apb_inputs
