@@ -85,7 +85,7 @@ CTS_IN        := flow/pre_cts.tcl flow/post_cts.tcl flow/tree_constraints.tcl fl
                  flow/shift_hold.tcl constraints/sltx_shift.sdc
 GRT_IN        := flow/pre_grt.tcl flow/post_grt.tcl flow/hold_repair.tcl
 ROUTE_IN      :=
-FINAL_IN      := flow/rename_trunk.tcl flow/eco_timing.tcl
+FINAL_IN      := flow/rename_trunk.tcl flow/eco_clock.tcl flow/eco_timing.tcl
 
 $(eval $(call stamp,platform,$(PLATFORM_IN),,))
 $(eval $(call stamp,synth,$(SYNTH_IN),$(STAMPS)/platform.sha,$(DONT_USE)))
@@ -191,14 +191,17 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/5_1_grt.odb
 final: $(RESULTS)/6_final.gds
 
 # The final stage starts from the routed database as the route stage left
-# it, renames the trunk nets, and swaps threshold flavours where the flow's
-# own extraction reads a path short of the closure's aims
-# (flow/eco_timing.tcl); both edit 5_route.odb in place.
+# it, renames the trunk nets, swaps the clock tree's threshold flavours
+# until the registers' arrivals at SS lie within the spread aim
+# (flow/eco_clock.tcl), and swaps threshold flavours where the flow's own
+# extraction reads a path short of the closure's aims (flow/eco_timing.tcl);
+# all three edit 5_route.odb in place.
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha | $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/6_*
 	test -f $(RESULTS)/5_4_routed.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb
 	cp $(RESULTS)/5_4_routed.odb $(RESULTS)/5_route.odb
 	ROUTE_ODB=$(RESULTS)/5_route.odb openroad -no_init -no_splash -exit flow/rename_trunk.tcl
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_timing
 	$(ORFS) do-final
 	$(ORFS) do-gds
