@@ -73,7 +73,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [get_clocks clk]
-set core_clock [list -clock clk -reference_pin [get_pins {u_engine.u_cmul_3.stage2_real[30]$_DFF_P_/CLK}]]
+set core_clock [list -clock clk -reference_pin [get_pins {u_engine.u_cmul_3.stage1_real[7]$_DFF_P_/CLK}]]
 
 set_input_delay  {*}$core_clock -max 407 $encoder_inputs
 set_input_delay  {*}$core_clock -min 0   $encoder_inputs

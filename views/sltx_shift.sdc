@@ -50,7 +50,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set data_inputs [get_ports -filter "direction == input" {desc_* bits_* fe_* psel penable pwrite paddr[*] pwdata[*] rst_n presetn scan_in[*]}]
 
 set_propagated_clock [get_clocks clk]
-set test_clock [list -clock clk -reference_pin [get_pins {u_intake.u_entry_store.read_index[2]$_SDFFE_PP0P_/CLK}]]
+set test_clock [list -clock clk -reference_pin [get_pins {u_intake.store_high[1]$_DFF_P_/CLK}]]
 
 set_input_delay  {*}$test_clock -max 4000 $data_inputs
 set_input_delay  {*}$test_clock -min 0    $data_inputs
