@@ -1,19 +1,19 @@
 name,figure,value
 sltx,bench_latency_cycles,3495
 sltx,bench_symbol_cycles,3082
-sltx,cell_area_um2,8265.9
+sltx,cell_area_um2,8251.94
 sltx,core_area_um2,26794.6
 sltx,die_area_um2,27516.7
 sltx,excepted_endpoints,209
 sltx,exceptions,11
-sltx,hold_slack_ns,0.012381
+sltx,hold_slack_ns,0.012326
 sltx,max_delays_ns,2.0796
 sltx,period_ns,0.8138
-sltx,power_mw,76.8096
-sltx,setup_slack_ns,0.022492
-sltx,synth_cells,56822
-sltx,timed_endpoints,31798
-sltx,wire_length_um,324357
+sltx,power_mw,76.3138
+sltx,setup_slack_ns,0.021247
+sltx,synth_cells,56474
+sltx,timed_endpoints,31784
+sltx,wire_length_um,320154
 sltx_eco1,bench_latency_cycles,3495
 sltx_eco1,bench_symbol_cycles,3082
 sltx_eco1,cell_area_um2,8062.73
