@@ -24,8 +24,8 @@ Figures that rest on the SRAM's typical view are estimates (section 8).
 ------------
 
 Each release and the layout of its OUTPUT register are listed below. The
-pins, the outline and the pin order are the same in all six, and the
-constraints differ only in the core period of release 3.0.
+pins, the outline and the pin order are the same in all seven, and the
+constraints differ only in the core period of releases 3.0 and 3.1.
 
 +---------+-------------+-----------------+------------------------------+----------------+
 | Release | Commit      | Level and views | OUTPUT (0x00C)               | Reset value    |
@@ -46,6 +46,9 @@ constraints differ only in the core period of release 3.0.
 |         |             | ``views/eco2``  | PSFCH_SHIFT                  |                |
 +---------+-------------+-----------------+------------------------------+----------------+
 | 3.0     | ``b7f5bc0`` | ``sltx``,       | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
+|         |             | ``views/``      | PSFCH_SHIFT                  |                |
++---------+-------------+-----------------+------------------------------+----------------+
+| 3.1     | ``d27d59d`` | ``sltx``,       | [4:0] OUT_SHIFT, [12:8]      | 0x00000505     |
 |         |             | ``views/``      | PSFCH_SHIFT                  |                |
 +---------+-------------+-----------------+------------------------------+----------------+
 
@@ -121,6 +124,25 @@ CLAMPED and COMMIT_DONE are the same. For test, the chains hold 1,227,
 order of every chain changes, so patterns are generated again from the
 netlist. The 1,088 spares and 204 ties stand in the same groups and places
 as in release 2.0 (``sltx_spares.csv``), all of them free again.
+
+Release 3.1 is a new layout from the RTL on the same outline and clock
+(run 024). The mapper now starts a symbol only while at most four entries
+wait for the readout (SLTX Sidelink Transmit Chain Specification, section
+7.1), so the first good slot after a malformed one meets the latency bound.
+For the encoder, the coded bits of the slot after a malformed slot are
+taken later, about 2,200 cycles later than in release 3.0 in the locked
+bench's ``errors`` run, and ``bits_ready`` stays low meanwhile. For the
+front end, ``fe_valid`` can be low between a malformed slot's last guard
+symbol and the next slot's first symbol, as between any two symbols (SLTX
+Interface Specification, section 1.2). Software needs no change. For the
+integrator, the pins, their shapes and order, the outline, the feed points
+and the SRAM places are those of release 1.1 (``make check-abstract``),
+and every other view changes: the GDS, the abstract's obstructions, the
+six timing models, the netlist, the SPEF and the stand-alone SDC are taken
+from release 3.1's hand-off, and the top is timed again against the
+insertion delay of section 5.1. For test, the chains hold 1,227, 1,227, 1,226, 1,226, 1,226 and 1,226 flops as in release 3.0, so ``scan_out[0]`` and ``scan_out[1]`` give the shifted bits inverted,, and
+the order of every chain changes, so patterns are generated again from the
+netlist. The spares and ties are those of release 3.0, all free.
 
 2 Views
 =======
@@ -246,11 +268,11 @@ the straps, at y = 20j + 10 um. The block's figures are listed below.
 +-----------------------------------------+-------------------------------+---------+
 | Figure                                  | Value                         | Run     |
 +=========================================+===============================+=========+
-| Static IR drop, worst rail, from the    | 1.82% (12.7 mV), with 3.34 mW | run 023 |
+| Static IR drop, worst rail, from the    | 1.82% (12.7 mV), with 3.34 mW | run 024 |
 | feed points, TT                         | on each SRAM                  |         |
 +-----------------------------------------+-------------------------------+---------+
-| Power, sustained workload, TT           | 76.8 mW, of which SRAMs       | run 023 |
-|                                         | 44.3 mW and clock 7.3 mW      |         |
+| Power, sustained workload, TT           | 76.3 mW, of which SRAMs       | run 024 |
+|                                         | 44.3 mW and clock 7.2 mW      |         |
 +-----------------------------------------+-------------------------------+---------+
 
 The block's drop counts from the feed points, so the chip's own drop down
@@ -267,31 +289,33 @@ allowance for the block's supply.
 buffered tree and the clock gates, which the flow clones once for every
 cluster of registers that one gate drives within 40 ps at SS, each clone
 sized to its load and driving its registers directly, and once beside
-each SRAM. ``pclk`` has a tree of its
-own. The mean insertion delay to the registers at each corner, as sign-off
+each SRAM. After routing, tree buffers and gates are swapped between
+threshold flavours of one footprint to even out the arrivals at the
+registers (SLTX Sidelink Transmit Chain Specification, section 10.10).
+``pclk`` has a tree of its own. The mean insertion delay to the registers at each corner, as sign-off
 measures it, is listed below. The chip's tree must balance the ``clk`` pin
 against this delay.
 
 +---------------+----------+----------+----------+---------+
 | Clock, mode   | SS       | TT       | FF       | Run     |
 +===============+==========+==========+==========+=========+
-| ``clk``,      | 264.2 ps | 199.3 ps | 163.7 ps | run 023 |
+| ``clk``,      | 270.5 ps | 204.6 ps | 168.1 ps | run 024 |
 | ``func``      |          |          |          |         |
 +---------------+----------+----------+----------+---------+
-| ``clk``,      | 264.2 ps | 199.3 ps | 163.6 ps | run 023 |
+| ``clk``,      | 270.2 ps | 204.3 ps | 167.9 ps | run 024 |
 | ``shift``     |          |          |          |         |
 +---------------+----------+----------+----------+---------+
-| ``pclk``,     | 142.1 ps | 101.4 ps | 78.0 ps  | run 023 |
+| ``pclk``,     | 131.2 ps | 94.7 ps  | 73.9 ps  | run 024 |
 | ``func``      |          |          |          |         |
 +---------------+----------+----------+----------+---------+
 
-The skew of ``clk`` over the registers is 63.8 ps, and the port
-registers lie within 24.2 ps of the mean (run 023). Sign-off drives every
+The skew of ``clk`` over the registers is 52.9 ps, and the port
+registers lie within @@PORT ps of the mean (run 024). Sign-off drives every
 input through a BUFx2 cell, so these delays count from that cell's input.
 The timing models are written without that driver, so their arcs count
 from an ideal edge at each pin. At SS the drivers add 15.7 ps (``clk``)
-and 31.8 ps (``pclk``) to the latest output change (``make check-views``
-in run 017). The top's own drivers take their place.
+and 22.3 ps (``pclk``) to the latest output change (``make check-views``
+in run 024). The top's own drivers take their place.
 
 5.2 Port budgets
 ----------------
@@ -326,8 +350,8 @@ carry no hold check, because they enter only the reset synchronizers.
 -----------------------
 
 A timing model holds one clock-to-output table for each output, and it is
-the latest change. The earliest change comes up to 87.0 ps sooner at SS
-(run 017), so a hold check at the block's outputs that uses the
+the latest change. The earliest change comes up to 74.8 ps sooner at SS
+(run 024), so a hold check at the block's outputs that uses the
 model alone is optimistic. The earliest and latest change of every output
 in each mode and corner, at the load that the constraints set, are given
 in ``sltx_outputs.csv``. The top should check hold at the block's outputs
@@ -383,13 +407,13 @@ the test figures are listed below.
 +---------------------------------------------+---------------------------+---------+
 | Figure                                      | Value                     | Run     |
 +=============================================+===========================+=========+
-| Chain length                                | 1,227 flops in chains 0   | run 023 |
+| Chain length                                | 1,227 flops in chains 0   | run 024 |
 |                                             | and 1, 1,226 in chains 2  |         |
 |                                             | to 5                      |         |
 +---------------------------------------------+---------------------------+---------+
-| Shift, setup / hold slack, worst corner     | +5,059 ps / +12.4 ps      | run 023 |
+| Shift, setup / hold slack, worst corner     | +5,083 ps / +12.3 ps      | run 024 |
 +---------------------------------------------+---------------------------+---------+
-| Capture, hold slack between the domains,    | +79.1 ps / +35.3 ps       | run 019 |
+| Capture, hold slack between the domains,    | +66.1 ps / +28.7 ps       | run 024 |
 | SS / FF                                     |                           |         |
 +---------------------------------------------+---------------------------+---------+
 

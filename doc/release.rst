@@ -9,7 +9,47 @@ SLTX Release Note
 1 Release
 =========
 
-Release 3.0 is SLTX at the 1,228.8 MHz speed grade: the core clock
+Release 3.1 is release 3.0 with the latency after a malformed slot
+mended: the mapper starts a symbol only while at most four entries wait
+for the readout (SLTX Sidelink Transmit Chain Specification, section 7.1),
+so the first good slot after a malformed one meets the bound of 3,600
+cycles. It is a new layout from the RTL on the same die, pins, pin order,
+feed points and clock, with the spare groups of release 2.0 at their
+places, all free. It is commit ``d27d59d``. Its views were built by ``make
+handoff`` in a clean clone whose build folder started empty (run 024),
+and in that clone ``make signoff`` gave SIGNOFF PASS with ``--record`` and
+then with ``--release``, every own check passing. The changes are listed
+below.
+
++----------------------------------------------+----------------------------------------------+
+| Change                                       | Effect in run 024                            |
++==============================================+==============================================+
+| Buffer grant held while more than four       | latency of the locked bench's ``errors`` and |
+| entries wait in the readout queue            | ``starve`` runs 3,523 and 3,522 cycles       |
+|                                              | (release 3.0: 4,819 and 3,888); symbol       |
+|                                              | period 3,082 cycles, ``workload`` latency    |
+|                                              | 3,495 cycles, both unchanged                 |
++----------------------------------------------+----------------------------------------------+
+| Clock-tree threshold ECO in the final stage  | clock skew 52.9 ps (96.9 ps before the ECO); |
+| (``flow/eco_clock.tcl``)                     | insertion at SS 270.5 ps                     |
++----------------------------------------------+----------------------------------------------+
+| New layout from the RTL                      | setup at SS +21.2 ps, hold at FF +12.3 ps;   |
+|                                              | power 76.3 mW, clock 7.2 mW                  |
++----------------------------------------------+----------------------------------------------+
+| Chains 1,227 x 2 and 1,226 x 4               | as in release 3.0, in a new order, so        |
+|                                              | patterns are generated again                 |
++----------------------------------------------+----------------------------------------------+
+
+Software needs no change against release 3.0. After a malformed slot the
+encoder waits longer before the next slot's coded bits are taken, and the
+front end can see ``fe_valid`` low between the last guard symbol and the
+next slot's first symbol. What changes for the integrator and for test is
+in the SLTX Integration Notes, section 1.1.
+
+2 Release 3.0
+=============
+
+Release 3.0 was SLTX at the 1,228.8 MHz speed grade: the core clock
 ``clk`` runs at 813.8 ps, 20 times the 61.44 Msps sample rate, on the die,
 pins, pin order and feed points of release 1.1. ECO 2's clamp report and
 commit-done interrupt are part of the RTL, and the layout carries the
@@ -44,10 +84,9 @@ changes are listed below.
 |                                              | patterns must be generated again             |
 +----------------------------------------------+----------------------------------------------+
 
-Software needs no change against release 2.1. What changes for the
-integrator and for test is in the SLTX Integration Notes, section 1.1.
+Software needs no change against release 2.1.
 
-2 Release 2.1
+3 Release 2.1
 =============
 
 Release 2.1 adds STATUS bit CLAMPED and IRQ_STATUS and IRQ_ENABLE bits
@@ -85,7 +124,7 @@ every IRQ bit gets the new interrupts on release 2.1 (SLTX Interface
 Specification, section 3.1). What changes for the integrator and for test
 is in the SLTX Integration Notes, section 1.1.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
 This release hands the SLTX hard macro to chip integration. Release 2.0 is
@@ -104,7 +143,7 @@ Release 1.2 is commit ``75a5dc3`` (run 018), release 1.1 commit
 ``4cd6c9f`` (run 017) and release 1.0 commit ``845059f`` (run 015).
 ``make signoff`` at each of those commits builds that release again.
 
-4 Changes in release 2.0
+5 Changes in release 2.0
 ========================
 
 The changes of release 2.0 are listed below. The pins, the outline and the
@@ -139,7 +178,7 @@ the specification, section 10.6. Software written for release 1.1 must
 write PSFCH_SHIFT too, as for release 1.2 (SLTX Interface Specification,
 section 3).
 
-5 Changes of release 1.1
+6 Changes of release 1.1
 ========================
 
 The changes of release 1.1 are listed below. None touches the RTL, the
@@ -178,7 +217,7 @@ pins or the constraints.
 The power and area figures against the targets of release 1.1 are in the
 README and in the specification, section 10.6.
 
-6 Views
+7 Views
 =======
 
 The released views are listed below. The abstract, the timing models, the
@@ -211,19 +250,20 @@ and the pin order in ``flow/``. The others are written into
 +-----------------+-----------------------------------------------+-----------+
 
 The abstract's pins and the timing models' ports are those of release 1.0.
-The models' arcs of release 3.0 follow its new layout and the 813.8 ps
-core clock. Release 2.1's views are in ``views/eco2`` at commit
+The models' arcs of release 3.1 follow its new layout and the 813.8 ps
+core clock. Release 3.0's views are in ``views/`` at commit ``b7f5bc0``,
+release 2.1's are in ``views/eco2`` at commit
 ``2887eb4``, release 2.0's in ``views/`` at commit ``3052635``.
 
-7 Checks run on the views
+8 Checks run on the views
 =========================
 
-The checks that ``make signoff`` ran on release 3.0's views in run 023 are
+The checks that ``make signoff`` ran on release 3.1's views in run 024 are
 listed below with their results, from the record run. The release run
 repeated them with the same results.
 
 +-----------------------------+-------------------------------------------------+
-| Check                       | What it covers, and the result in run 023       |
+| Check                       | What it covers, and the result in run 024       |
 +=============================+=================================================+
 | sign-off ``rebuilt``        | the committed views equal the views just built: |
 |                             | 10 of 10 equal                                  |
@@ -252,7 +292,7 @@ repeated them with the same results.
 | sign-off ``drc``, ``lvs``   | the GDS against the kit's decks: pass, pass     |
 +-----------------------------+-------------------------------------------------+
 
-8 Not run
+9 Not run
 =========
 
 The following were not run on these views:

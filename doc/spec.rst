@@ -746,6 +746,14 @@ routed pass at 813.8 ps met setup and hold at every corner at sign-off
 cells, 48.0% of the core with the SRAMs, against the ceiling of 50% that
 release 3.0 sets (section 10.10).
 
+Release 3.1 freezes the RTL at commit ``0b8a6bf``, for a failing test: the
+locked bench's ``errors`` and ``starve`` runs measured 4,819 and 3,888
+cycles of latency for the first good slot after a malformed one. The grid
+controller now grants a buffer only while at most four entries wait in
+the readout queue (section 7.1), one comparison on the queue count, and
+nothing else changes. Synthesized for 813.8 ps, the RTL gives 56,474 cells
+at sign-off's count and 47.9% of the core with the SRAMs.
+
 10.5 Size
 ---------
 
@@ -1318,3 +1326,19 @@ where the builder's own buffering had added a level above the clock gate
 clones (insertion at SS 264.2 ps against release 2.0's 296.7 ps), and the
 functional constraints limit a net to 64 loads, after one select net of
 the readout read 324 ps of slew at FF. Run 023 measures every target.
+
+Release 3.1 keeps these targets and aims, and its function target is its
+own locked bench, which also checks the latency bound in the ``errors``
+and ``starve`` runs. Its new layout (run 024) met every target at the
+first record run but the clock skew, 96.9 ps at SS. The tree builder
+balances the tree at the clock gates' inputs and leaves the clones' own
+nets alone, so the clones' delays, which follow their loads, and the
+routed wires reach the registers unbalanced: the earliest registers hung
+under lightly loaded clones near the SRAMs and the latest under the readout
+FIFO's branch. The final stage therefore swaps clock buffers and gates
+between threshold flavours of one footprint before the threshold ECO of
+the data paths, from the earliest and latest registers up, keeping a swap
+only where it narrows the spread, until the arrivals at SS lie within 56
+ps in the flow's own extraction, 10 ps inside the target for the gap to
+sign-off. It made 37 swaps (97.8 to 52.6 ps in the flow) and sign-off read
+52.9 ps.

@@ -58,7 +58,15 @@ the ``workload`` run's printed worst to the same bound. A PSFCH symbol
 whose entries were taken early into the store is exempt (specification,
 section 3.3), and the ``starve`` run meets that case. The other runs hold
 the front end or the encoder back and do not measure the latency. The
-worst figures are listed below.
+own latency test ``tests/unit/sltx_latency_tb.sv`` (``make latency-tb``),
+written from the specification by an engineer who did not write the RTL,
+sends malformed slots and then good slots, with and without PSFCH, on a
+steady encoder and an always-ready front end. It holds every symbol to
+3,600 cycles and checks the output order, beat counts, guards, prefixes,
+AGC copies and counters. It does not cover back-pressure, encoder gaps,
+early or late ``bits_last`` or PSFCH entries taken early, and it does not
+compare sample values with the model. The worst figures of the sign-off
+bench and of the own test in the record run of run 024 are listed below.
 
 +-----------------+---------------------+
 | Run             | Worst latency       |
@@ -70,6 +78,8 @@ worst figures are listed below.
 | ``starve``      | 3,522 cycles        |
 +-----------------+---------------------+
 | ``errors``      | 3,523 cycles        |
++-----------------+---------------------+
+| ``latency-tb``  | 3,522 cycles        |
 +-----------------+---------------------+
 
 The RTL also carries assertions on the transform schedule (reads and writes
@@ -119,6 +129,10 @@ it is run in ``make ci`` and must fail.
 | ``make formal-cmul``, trimmed    | a carry row taken one bit off            |
 | multiplier against its release   |                                          |
 | 1.2 form                         |                                          |
++----------------------------------+------------------------------------------+
+| ``make latency-tb``, latency of  | the buffer grant without the readout     |
+| every symbol after malformed     | queue's room (release 3.0's grant), which|
+| slots at the block's ports       | misses at 4,918 cycles                   |
 +----------------------------------+------------------------------------------+
 
 The read-back of the hand-off views (``scripts/view_check.py``) needs the
@@ -394,6 +408,12 @@ under the assumptions rests on the assumptions constraining inputs only.
 
 The weaknesses found so far are listed below. None is hidden by a change of
 the design or of the mutant draw.
+
+- The readout rule of the buffer grant (at most five symbols ahead of a
+  symbol when its data enter) rests on the argument of the specification,
+  section 7.1, and on the runs above. No proof covers every sequence of
+  slots, and no run combines a malformed slot with back-pressure and a
+  check of the bound, since the bound does not apply under back-pressure.
 
 - Three mutants of sign-off's draw survive on the frozen RTL (runs 010 to
   012: 28 of 30 and 19 of 20 caught), one hand mutant of ECO 1 survived

@@ -10,7 +10,7 @@ Each run that decided something has its own record beside this table. Setup
 is at SS with 5% OCV in ``func``, hold at FF, both from the flow's own
 timing with estimated or global-route wires unless the stage says
 otherwise. Cells leave out taps, fill and the eight SRAMs (5,618 um2). The sign-off
-rows (007, 008, 010, 011, 012, 014, 015, 016, 017, 018, 019, 020, 021, 022, 023) give sign-off's own timing on extracted
+rows (007, 008, 010, 011, 012, 014, 015, 016, 017, 018, 019, 020, 021, 022, 023, 024) give sign-off's own timing on extracted
 parasitics, at every corner and mode.
 
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
@@ -137,4 +137,10 @@ parasitics, at every corner and mode.
 | 023  | release 3.0, global route (flow) | +21.6 ps | 0         | +13.6 ps                          | 0          | not routed            | not recorded     | not recorded |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
 | 023  | release 3.0, build sign-off      | +22.5 ps | 0         | +12.4 / +12.4 ps func / shift     | 0          | 0 router, 0 deck      | 58,835           | 8,266 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 024  | release 3.1, global route (flow) | +21.2 ps | 0         | +12.6 ps                          | 0          | not routed            | not recorded     | not recorded |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 024  | release 3.1, first record        | +21.3 ps | 0         | +10.9 ps func / shift             | 0          | 0 router, 0 deck      | 58,791           | 8,252 um2    |
++------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
+| 024  | 3.1 clock ECO, --record PASS     | +21.2 ps | 0         | +12.3 / +12.3 ps func / shift     | 0          | 0 router, 0 deck      | 58,791           | 8,252 um2    |
 +------+----------------------------------+----------+-----------+-----------------------------------+------------+-----------------------+------------------+--------------+
