@@ -310,7 +310,7 @@ against this delay.
 +---------------+----------+----------+----------+---------+
 
 The skew of ``clk`` over the registers is 52.9 ps, and the port
-registers lie within @@PORT ps of the mean (run 024). Sign-off drives every
+registers lie within 21.9 ps of the mean (run 024). Sign-off drives every
 input through a BUFx2 cell, so these delays count from that cell's input.
 The timing models are written without that driver, so their arcs count
 from an ideal edge at each pin. At SS the drivers add 15.7 ps (``clk``)

@@ -18,8 +18,9 @@ feed points and clock, with the spare groups of release 2.0 at their
 places, all free. It is commit ``d27d59d``. Its views were built by ``make
 handoff`` in a clean clone whose build folder started empty (run 024),
 and in that clone ``make signoff`` gave SIGNOFF PASS with ``--record`` and
-then with ``--release``, every own check passing. The changes are listed
-below.
+then with ``--release``, every own check passing in the release run (in
+the record run ``make model-check`` could not start without pytest). The
+changes are listed below.
 
 +----------------------------------------------+----------------------------------------------+
 | Change                                       | Effect in run 024                            |

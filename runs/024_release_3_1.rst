@@ -65,7 +65,7 @@ release 3.0 unchanged. Synthesis gave 56,474 cells at sign-off's count,
 seven passes. The views were written (``make -j 4 handoff``) and committed
 (``57df8cb``), and ``make signoff NUM_CORES=8 SIGNOFF_RECORD=--record``
 rebuilt nothing and gave SIGNOFF FAIL on one goal, with every other check
-and every own check passing:
+passing:
 
 ::
 
@@ -96,10 +96,18 @@ not change. On run 024's routed database it made 37 swaps:
 In the same clone ``make final`` redid only the final stage, the views
 were written again and committed (``c42ea59``), and ``make signoff
 NUM_CORES=8 SIGNOFF_RECORD=--record`` rebuilt nothing and gave SIGNOFF
-PASS for ``sltx`` (29 checks), every own check passing. At
+PASS for ``sltx`` (29 checks). In both record runs every own check passed
+but ``make model-check``, which could not start because pytest was not
+installed on the machine::
+
+    /root/.pyenv/versions/3.11.7/bin/python3: No module named pytest
+    make[1]: *** [verify.mk:14: model-check] Error 1
+
+It passed (27 tests) once pytest was installed, before the release run. At
 ``d27d59d``, which holds the record, ``make signoff NUM_CORES=8
-SIGNOFF_RECORD=--release`` gave SIGNOFF PASS (d27d59dCHECKS), every own
-check passing again, so release 3.1 is commit ``d27d59d``.
+SIGNOFF_RECORD=--release`` gave SIGNOFF PASS (30 checks: rebuilt 10 of
+10, record 17 of 17, goals 13 of 13), every own check passing, so release
+3.1 is commit ``d27d59d``.
 
 Results
 =======

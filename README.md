@@ -85,7 +85,7 @@ their timing is an estimate.
 | `rtl`, `equiv` | every register, no init value or keep | 7,364 | pass, 7,364 registers |
 | Coverage; mutants | 90%; locked bars | 97.9 / 96.2%; 28 of 30, 19 of 20 | 98.0 / 96.0%; 28 of 30, 19 of 20 |
 | Scan | six chains within one flop | 1,227 x 2, 1,226 x 4 | 1,227 x 2, 1,226 x 4 |
-| CI | green, within 20 minutes | 17.5 min | @@CI |
+| CI | green, within 20 minutes | 17.5 min | 14.3 min (commit `f2319db`, a clean clone with an empty environment and HOME, `CI_CORES=4` beside the release run; later commits change only documents) |
 
 ## Status
 
@@ -93,16 +93,19 @@ Release 3.1 is signed off; it is commit `d27d59d`. In run 024 a clean clone
 with an empty build folder built it from the RTL to GDS (`make final
 NUM_CORES=8`) and wrote its views (`make -j 4 handoff`). Its first record
 run gave SIGNOFF FAIL on one goal, the clock skew (96.9 ps against 66 ps),
-with every other check and every own check passing. The clock-tree
+with every other check passing. The clock-tree
 threshold ECO was added to the final stage (`1aadd24`); in the same clone
 `make final` then redid only that stage, the views were written again and
 committed (`c42ea59`), and `make signoff SIGNOFF_RECORD=--record` rebuilt
-nothing and gave SIGNOFF PASS (29 checks), every own check passing.
-At `d27d59d`, which holds that record, `make signoff
-SIGNOFF_RECORD=--release` gave SIGNOFF PASS (d27d59dCHECKS), every own check
+nothing and gave SIGNOFF PASS (29 checks). In both record runs every own
+check passed but `make model-check`, which could not start because pytest
+was not installed on this machine (`.ci/run` installs it); it passed once
+pytest was installed. At `d27d59d`, which holds that record, `make signoff
+SIGNOFF_RECORD=--release` gave SIGNOFF PASS (30 checks: rebuilt 10 of 10, record 17 of 17, goals 13 of 13), every own check
 passing again. Every target of the specification, section 10.10, is met,
-and so are the aims (setup +21.2 ps against +15 ps, hold +12.3 ps against +10 ps). `signoff/pending` is empty. The figures
-above are from run 024; later commits change only documents.
+and so are the aims (setup +21.2 ps against +15 ps, hold +12.3 ps
+against +10 ps). `signoff/pending` is empty. The figures above are from
+run 024; later commits change only documents.
 
 Releases 3.0, 2.1, 2.0, 1.2, 1.1 and 1.0 are signed off and stay buildable
 from their commits.
