@@ -61,6 +61,34 @@ latency-tb-bad:
 	LATENCY_TB_OUT=$(CHECKS)/latency_tb_bad $(PYTHON) scripts/must_fail.py --expect '^LATENCY TB FAIL' -- \
 		tests/unit/latency_tb.sh $(CHECKS)/latency_bad/rtl
 
+# The block at every accepted sample width against the model's vectors for
+# that width; the butterfly with the fraction bits of widths above 18 wrong
+# must miss at 19 and 20 and at nothing else.
+WIDTH_TB_WIDTHS ?= 16 17 18 19 20
+
+.PHONY: width-tb width-tb-bad
+width-tb:
+	WIDTH_TB_OUT=$(CHECKS)/width_tb WIDTH_TB_WIDTHS="$(WIDTH_TB_WIDTHS)" tests/unit/width_tb.sh $(ROOT)/rtl
+
+width-tb-bad:
+	rm -rf $(CHECKS)/width_bad && mkdir -p $(CHECKS)/width_bad && cp -r rtl $(CHECKS)/width_bad/
+	patch --quiet -p1 -d $(CHECKS)/width_bad < tests/cases/bad/butterfly_width_bad.patch
+	WIDTH_TB_OUT=$(CHECKS)/width_tb_bad WIDTH_TB_WIDTHS="$(WIDTH_TB_WIDTHS)" $(PYTHON) scripts/must_fail.py \
+		--expect '^WIDTH TB FAIL in 19/errors/always( 19/\S+)* 20/errors/always( 20/\S+)*$$' -- \
+		tests/unit/width_tb.sh $(CHECKS)/width_bad/rtl
+
+# The slot and error counters across core resets at the block's ports; the
+# coded-bit error counter without its reset must miss.
+.PHONY: counter-tb counter-tb-bad
+counter-tb:
+	COUNTER_TB_OUT=$(CHECKS)/counter_tb tests/unit/counter_tb.sh $(ROOT)/rtl
+
+counter-tb-bad:
+	rm -rf $(CHECKS)/counter_bad && mkdir -p $(CHECKS)/counter_bad && cp -r rtl $(CHECKS)/counter_bad/
+	patch --quiet -p1 -d $(CHECKS)/counter_bad < tests/cases/bad/error_count_bad.patch
+	COUNTER_TB_OUT=$(CHECKS)/counter_tb_bad $(PYTHON) scripts/must_fail.py --expect '^COUNTER TB FAIL in zero random' -- \
+		tests/unit/counter_tb.sh $(CHECKS)/counter_bad/rtl
+
 # Every copy of the core period against constraints/sltx_clocks.tcl; a
 # design file still at 904 ps must miss.
 .PHONY: check-period check-period-bad
@@ -238,7 +266,7 @@ check-bad-scan: $(RESULTS)/3_place.odb
 
 # The flow through placement and the function checks run side by side.
 .PHONY: ci ci-flow ci-function
-ci-function: model-check cases-check check-x check-bad check-abstract-bad bench readout-tb readout-tb-bad latency-tb latency-tb-bad check-period check-period-bad
+ci-function: model-check cases-check check-x check-bad check-abstract-bad bench readout-tb readout-tb-bad latency-tb latency-tb-bad width-tb width-tb-bad counter-tb counter-tb-bad check-period check-period-bad
 
 ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline check-floorplan-bad-die check-bad-straps signoff-early check-scan-placed check-bad-scan check-spares-placed check-spares-bad
 
@@ -367,6 +395,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target check-x check-scan check-layers check-vt check-capture \
 		check-floorplan check-chains check-chains-bad check-hold-cells check-hold-cells-bad check-views check-views-bad check-views-bad-arc check-abstract check-spares formal-dmrs formal-bank formal-bfp formal-psfch formal-cmul formal-clamp \
-		model-check cases-check readout-tb readout-tb-bad latency-tb latency-tb-bad check-period check-period-bad || status=1; \
+		model-check cases-check readout-tb readout-tb-bad latency-tb latency-tb-bad width-tb width-tb-bad counter-tb counter-tb-bad check-period check-period-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; fi; \
 	exit $$status
