@@ -72,7 +72,7 @@ width-tb:
 
 width-tb-bad:
 	rm -rf $(CHECKS)/width_bad && mkdir -p $(CHECKS)/width_bad && cp -r rtl $(CHECKS)/width_bad/
-	patch --quiet -p1 -d $(CHECKS)/width_bad < tests/cases/bad/butterfly_width_bad.patch
+	patch --quiet -p1 -d $(CHECKS)/width_bad < tests/cases/bad/fraction_bad.patch
 	WIDTH_TB_OUT=$(CHECKS)/width_tb_bad WIDTH_TB_WIDTHS="$(WIDTH_TB_WIDTHS)" $(PYTHON) scripts/must_fail.py \
 		--expect '^WIDTH TB FAIL in 19/errors/always( 19/\S+)* 20/errors/always( 20/\S+)*$$' -- \
 		tests/unit/width_tb.sh $(CHECKS)/width_bad/rtl

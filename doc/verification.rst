@@ -134,6 +134,14 @@ it is run in ``make ci`` and must fail.
 | every symbol after malformed     | queue's room (release 3.0's grant), which|
 | slots at the block's ports       | misses at 4,918 cycles                   |
 +----------------------------------+------------------------------------------+
+| ``make width-tb``, every output  | the butterfly's fraction bits at W + 18  |
+| beat at ``SAMPLE_WIDTH`` 16 to 20| in place of W - 18, which must fail every|
+| against the model                | run at 19 and 20 and no run below        |
++----------------------------------+------------------------------------------+
+| ``make counter-tb``, SLOT_COUNT  | the coded-bit error counter without its  |
+| and ERROR_COUNT across core      | reset, which reads 0x00030000 after the  |
+| resets                           | reset in both runs                       |
++----------------------------------+------------------------------------------+
 
 The read-back of the hand-off views (``scripts/view_check.py``) needs the
 final database, so it runs in ``make signoff`` and not in ``make ci``. Each
@@ -403,6 +411,61 @@ a reset; a difference that shows only at a slot end lies about 7,700
 cycles deep, beyond a bounded run, and that such traces are reachable
 under the assumptions rests on the assumptions constraining inputs only.
 
+2.4 Sample widths and counters
+------------------------------
+
+The locked bench builds the block at ``SAMPLE_WIDTH`` 16 only, so two
+faults passed every test in CI. The fraction bits F of the transform
+(specification, section 7.4) matter only above a width of 18, and the
+coded-bit error counter's reset shows only after a core reset that follows
+counted errors, because registers start at 0 in a two-state simulation.
+Two own tests at the block's ports, written from the specification and the
+interface document by an engineer who did not write the RTL, cover them.
+Both run in ``make ci`` and ``make signoff``, each with its bad input.
+
+``make width-tb`` (``tests/unit/sltx_width_tb.sv``,
+``tests/unit/width_tb.sh``) builds the block at each width from 16 to 20,
+writes the model's vectors for that width (``model/gen_cases.py --width``,
+the six cases of ``tests/cases`` and the three of ``eco/cases``) and plays
+every case twice, with the front end always ready and with a seeded random
+ready. Every output beat's ``fe_data``, ``fe_sop`` and ``fe_symbol`` and
+their order must equal the model's, ``fe_valid`` must stay high inside a
+symbol, and a beat must hold still while ``fe_ready`` is low. At the end,
+SLOT_COUNT, ERROR_COUNT and STATUS must match the case. At 16 the
+vectors must also equal the committed ones. The 90 runs pass on the RTL
+and take about one minute on four cores. With F = W + 18 in the butterfly,
+every run at 19 and 20 fails (the first beat of ``workload`` at 20 reads
+zeros) and every run at 16 to 18 passes, and ``make width-tb-bad`` demands
+exactly that. The test does not check the latency, CLAMPED, the interrupts
+or COMMIT_DONE, and it plays no ECO 2 case, no encoder gaps and no resets
+in traffic. It takes one random seed per width.
+
+``make counter-tb`` (``tests/unit/sltx_counter_tb.sv``,
+``tests/unit/counter_tb.sh``) sends seven slots, one at a time, that give
+four descriptor errors and three coded-bit errors (a malformed header,
+``bits_last`` early and late, ``desc_last`` early, PSFCH entries out of
+order) between good slots. After each slot end and the interface
+document's bound (section 3.1) it reads SLOT_COUNT, ERROR_COUNT, STATUS
+and IRQ_STATUS and the ``irq`` pin. It then asserts ``rst_n`` while
+``pclk`` runs, checks that CORE_RESET reads 1 and the counters read 0,
+and after the release and the first status transfer that the counters
+read 0 and no interrupt bit is set. Three more slots must count 1, 2 and 3
+from zero. Last, a core reset of the minimum length in the middle of a
+slot with one error of each kind must clear the counts again. The test
+runs twice, with zero and with random initial values (seed 7). It holds
+the RTL assertions off until the first reset has acted (section 3). Both
+runs pass in about 20 seconds with the build. Without the reset of the
+coded-bit error counter both fail, and ERROR_COUNT reads 0x00030000 after
+the reset where 0 is due (``make counter-tb-bad``). Once-off runs, which are
+not kept as targets, also failed with the descriptor error counter's reset
+removed, with the slot counter's reset removed and with the register
+mirror kept through a core reset. The test does not reach a counter's
+wrap, compare sample values, hold the front end back, commit around a core
+reset or reset the APB side. It reads CLAMPED only after core resets,
+where it must be 0. The rule that the first status transfer after a core
+reset sets no interrupt cannot be told apart at the ports while the
+counters are right, since old and new counts both read 0 then.
+
 3 Known weaknesses
 ==================
 
@@ -545,6 +608,9 @@ the design or of the mutant draw.
   only after three edges. From an all-ones start, an assertion of the bit
   window fires in the first cycles, before reset acts. Sign-off's gate-level
   runs carry no assertions and are not affected.
+- The counter test's APB master leaves one idle ``pclk`` cycle between
+  accesses, so its read "one ``pclk`` cycle after CORE_RESET reads 1" comes
+  three cycles after the STATUS sample, where APB allows two.
 - A clear of IRQ_STATUS in the same ``pclk`` cycle as a setting event is
   checked only statistically from the pins.
 - The flow's global-route estimate read some clock branches up to 20 ps

@@ -105,7 +105,15 @@ SIGNOFF_RECORD=--release` gave SIGNOFF PASS (30 checks: rebuilt 10 of 10, record
 passing again. Every target of the specification, section 10.10, is met,
 and so are the aims (setup +21.2 ps against +15 ps, hold +12.3 ps
 against +10 ps). `signoff/pending` is empty. The figures above are from
-run 024; later commits change only documents.
+run 024; later commits change only documents and add own tests.
+
+Two own tests were added after the release, with no change of the RTL,
+for two faults that had passed every test in CI: `make width-tb` holds the
+block at `SAMPLE_WIDTH` 17 to 20 (and 16) to the model, where the locked
+bench runs at 16 only, and `make counter-tb` reads the counters again after
+a core reset that follows counted errors (verification notes, section 2.4).
+Both pass, and each fails on its fault. They run in `make ci` and
+`make signoff`; release 3.1's sign-off figures above are unchanged by them.
 
 Releases 3.0, 2.1, 2.0, 1.2, 1.1 and 1.0 are signed off and stay buildable
 from their commits.
@@ -160,7 +168,7 @@ proofs, KLayout with its Python module, and Python
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command of continuous integration: model checks, the three vector sets, X check, bad-input runs (the spare, abstract and period checks' included), sign-off's function checks, the readout clamp bench and the latency test with their bad inputs, the period check, flow through detailed placement with the spares in, floorplan check, `signoff --early` on the placed design, scan and spare checks of the placed design |
+| `make ci` | the test command of continuous integration: model checks, the three vector sets, X check, bad-input runs (the spare, abstract and period checks' included), sign-off's function checks, the readout clamp bench, the latency test, the sample-width test and the counter test with their bad inputs, the period check, flow through detailed placement with the spares in, floorplan check, `signoff --early` on the placed design, scan and spare checks of the placed design |
 | `make final` | clock tree, global and detailed route, fill, final database and GDS |
 | `make signoff` | every stage from the RTL to GDS, the hand-off views (six timing models side by side), the whole sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, `SIGNOFF_RECORD=--release` applies the release bar (the two need runs of their own); runs 015 to 024 used `NUM_CORES=8`, and runs repeat exactly only at a fixed count |
 | `make handoff` | GDS, seven-metal LEF, Liberty per mode and corner, earliest and latest output times, netlist, SPEF, stand-alone SDC, pin order and spare list; `make -j 6 handoff` writes them side by side at `VIEW_THREADS` threads each |
@@ -173,6 +181,8 @@ proofs, KLayout with its Python module, and Python
 | `make formal-dmrs formal-bank formal-bfp formal-psfch formal-cmul formal-clamp` | proofs that the four surviving mutants of sign-off's draw and ECO 1, and the five clamp-record mutants of ECO 2, change no output, and of the trimmed multiplier against its release 1.2 form, each with a bad input |
 | `make readout-tb readout-tb-bad` | the readout's clamp record at its own ports against a slot model, and its run on a bad input |
 | `make latency-tb latency-tb-bad` | every symbol's latency at the block's ports after malformed slots, held to 3,600 cycles, and its run on release 3.0's buffer grant |
+| `make width-tb width-tb-bad` | the block built at `SAMPLE_WIDTH` 16 to 20, every output beat against the model's vectors of that width, and its run with the butterfly's fraction bits wrong above 18 |
+| `make counter-tb counter-tb-bad` | SLOT_COUNT and ERROR_COUNT over slots with descriptor and coded-bit errors and across core resets, with zero and random initial values, and its run with the coded-bit error counter's reset removed |
 | `make bench` | sign-off lock, design, bench, coverage and mutants |
 | `make place` | synthesis, floorplan, power grid, scan, placement and spare groups |
 | `python3 model/gen_cases.py` | writes the bench vectors in `tests/cases/` (`--eco1 --out eco/cases` for those of PSFCH_SHIFT, `--eco2 --out eco2/cases` for those of CLAMPED and COMMIT_DONE) |
