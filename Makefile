@@ -50,7 +50,11 @@ NUM_CORES     ?= 8
 # flow/hold_repair.tcl, so no other repair uses them as buffers.
 DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The goals of one flow call must run in order. Under a parallel make the
+# call would take free job slots and start them side by side, so that
+# synthesis reads the canonical RTLIL before it is written, and -j 1 stops
+# that. The flow's tools take NUM_CORES threads of their own.
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_DIR) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
