@@ -264,14 +264,16 @@ check-bad-scan: $(RESULTS)/3_place.odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The flow through placement and the function checks run side by side.
+# The flow through placement and the function checks run side by side. The
+# flow is named first so that it takes a job slot at once, since the
+# function checks alone would fill both slots until they end.
 .PHONY: ci ci-flow ci-function
 ci-function: model-check cases-check check-x check-bad check-abstract-bad bench readout-tb readout-tb-bad latency-tb latency-tb-bad width-tb width-tb-bad counter-tb counter-tb-bad check-period check-period-bad
 
 ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline check-floorplan-bad-die check-bad-straps signoff-early check-scan-placed check-bad-scan check-spares-placed check-spares-bad
 
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-flow ci-function
 	@echo "ci: all stages passed"
 
 # ----------------------------------------------------------------------------
