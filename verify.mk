@@ -264,16 +264,20 @@ check-bad-scan: $(RESULTS)/3_place.odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The flow through placement and the function checks run side by side. The
-# flow is named first so that it takes a job slot at once, since the
-# function checks alone would fill both slots until they end.
-.PHONY: ci ci-flow ci-function
+# The flow through placement and the function checks run side by side, each
+# in a make of its own. In one parallel make the function checks would take
+# every free slot while the flow waits on a stage, and start it only at
+# their end.
+.PHONY: ci ci-flow ci-function ci-flow-run ci-function-run
 ci-function: model-check cases-check check-x check-bad check-abstract-bad bench readout-tb readout-tb-bad latency-tb latency-tb-bad width-tb width-tb-bad counter-tb counter-tb-bad check-period check-period-bad
 
 ci-flow: place check-floorplan check-floorplan-bad check-floorplan-bad-outline check-floorplan-bad-die check-bad-straps signoff-early check-scan-placed check-bad-scan check-spares-placed check-spares-bad
 
+ci-flow-run ci-function-run:
+	+$(MAKE) --no-print-directory -j 1 --output-sync=target $(@:-run=)
+
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-flow ci-function
+	$(MAKE) --no-print-directory -j 2 ci-flow-run ci-function-run
 	@echo "ci: all stages passed"
 
 # ----------------------------------------------------------------------------
