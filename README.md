@@ -85,7 +85,7 @@ their timing is an estimate.
 | `rtl`, `equiv` | every register, no init value or keep | 7,364 | pass, 7,364 registers |
 | Coverage; mutants | 90%; locked bars | 97.9 / 96.2%; 28 of 30, 19 of 20 | 98.0 / 96.0%; 28 of 30, 19 of 20 |
 | Scan | six chains within one flop | 1,227 x 2, 1,226 x 4 | 1,227 x 2, 1,226 x 4 |
-| CI | green, within 20 minutes | 17.5 min | 14.3 min (commit `f2319db`, a clean clone with an empty environment and HOME, `CI_CORES=4` beside the release run; later commits change only documents) |
+| CI | green, within 20 minutes | 17.5 min | 14.5 min with the width and counter tests (commit `618bbad`, a clean clone with an empty environment and HOME, `CI_CORES=8`; later commits change only documents) |
 
 ## Status
 
