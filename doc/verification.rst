@@ -414,14 +414,14 @@ under the assumptions rests on the assumptions constraining inputs only.
 2.4 Sample widths and counters
 ------------------------------
 
-The locked bench builds the block at ``SAMPLE_WIDTH`` 16 only, so two
-faults passed every test in CI. The fraction bits F of the transform
-(specification, section 7.4) matter only above a width of 18, and the
-coded-bit error counter's reset shows only after a core reset that follows
-counted errors, because registers start at 0 in a two-state simulation.
-Two own tests at the block's ports, written from the specification and the
-interface document by an engineer who did not write the RTL, cover them.
-Both run in ``make ci`` and ``make signoff``, each with its bad input.
+The locked bench builds the block at ``SAMPLE_WIDTH`` 16 only, where the
+fraction bits F of the transform (specification, section 7.4) are 0. A
+counter's reset shows at the ports only after a core reset that follows
+counted events, because registers start at 0 in a two-state simulation.
+Two own tests at the block's ports cover the other widths and the counters
+across core resets. They were written from the specification and the
+interface document by an engineer who did not write the RTL, and both run
+in ``make ci`` and ``make signoff``, each with its bad input.
 
 ``make width-tb`` (``tests/unit/sltx_width_tb.sv``,
 ``tests/unit/width_tb.sh``) builds the block at each width from 16 to 20,

@@ -107,13 +107,13 @@ and so are the aims (setup +21.2 ps against +15 ps, hold +12.3 ps
 against +10 ps). `signoff/pending` is empty. The figures above are from
 run 024; later commits change only documents and add own tests.
 
-Two own tests were added after the release, with no change of the RTL,
-for two faults that had passed every test in CI: `make width-tb` holds the
-block at `SAMPLE_WIDTH` 17 to 20 (and 16) to the model, where the locked
-bench runs at 16 only, and `make counter-tb` reads the counters again after
-a core reset that follows counted errors (verification notes, section 2.4).
-Both pass, and each fails on its fault. They run in `make ci` and
-`make signoff`; release 3.1's sign-off figures above are unchanged by them.
+Two own tests at the block's ports run on release 3.1's RTL in `make ci`
+and `make signoff` (verification notes, section 2.4). `make width-tb` holds
+the block at `SAMPLE_WIDTH` 16 to 20 to the model, where the locked bench
+runs at 16 only, and `make counter-tb` reads the counters again after a
+core reset that follows counted errors. Both pass, and each fails on its
+bad input. They change no RTL and no stage of the flow, so the sign-off
+figures above stand.
 
 Releases 3.0, 2.1, 2.0, 1.2, 1.1 and 1.0 are signed off and stay buildable
 from their commits.
